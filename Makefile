@@ -20,7 +20,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) OR_SEED=$(SEED) DONT_USE_CELLS='$(DONT_USE)'
 STAGE := STAMP_DIR=$(STAMPS) scripts/stage.sh
 
-.PHONY: all platform synth floorplan globalplace place cts route final signoff \
+.PHONY: all platform synth floorplan globalplace place cts route eco final signoff \
 	check-platform check-floorplan check-placed check-gds early ci test-checks clean power-sources views picture gds-cases
 
 all: final
@@ -67,11 +67,21 @@ cts: place
 		$(ORFS) do-cts
 
 route: cts
-	@$(STAGE) route $(RESULTS)/5_route.odb $(STAMPS)/cts flow/route.mk -- \
+	@$(STAGE) route $(RESULTS)/5_route.odb $(STAMPS)/cts flow/route.mk flow/grt_pre.tcl -- \
 		$(ORFS) do-route
 
-final: route
-	@$(STAGE) final $(RESULTS)/6_final.gds $(STAMPS)/route -- \
+# ECO on the routed database: threshold-voltage swaps against extracted parasitics, no wire changes
+ECO_ENV := INPUT=$(RESULTS)/5_3_fillcell.odb OUTPUT=$(RESULTS)/5_4_eco.odb REPORT=$(BUILD)/reports/eco.txt \
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REMOSAIC_SDC=flow/remosaic.sdc \
+	DONT_USE_CELLS="$(DONT_USE)"
+eco: route
+	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.tcl flow/remosaic.sdc -- \
+		sh -c 'rm -f $(RESULTS)/5_4_eco.odb && mkdir -p $(BUILD)/reports && \
+		$(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 && \
+		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
+
+final: eco
+	@$(STAGE) final $(RESULTS)/6_final.gds $(STAMPS)/eco -- \
 		$(ORFS) do-finish do-gds
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds
 

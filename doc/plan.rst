@@ -446,12 +446,16 @@ and horizontal straps on M6:
 layer  direction   width     pitch (each net)       first VSS, VDD       joins
 =====  ==========  ========  =====================  ===================  =========================
 M5     vertical    0.984 um  5.76 um                x 1.44, 4.32 um      rails, macro M4 stripes
-M6     horizontal  0.288 um  6.4 um                 y 2.70, 5.90 um      M5 to M7
+M6     horizontal  0.416 um  6.4 um                 y 2.70, 5.90 um      M5 to M7
 M7     vertical    0.544 um  5.76 um                x 1.44, 4.32 um      supply pins
 =====  ==========  ========  =====================  ===================  =========================
 
 Each M5 strap lies under the M7 strap of the same net. The rails are joined to M5 at every
-crossing, M5 to M6 and M6 to M7. The V6 arrays are set to a cut pitch of 0.078 um, because the tool's default arrays stand
+crossing, by via stacks at most eight cuts wide, M5 to M6 and M6 to M7. Full-width stacks (27
+cuts on V2) put an M3 pad across every M5 strap at each rail, which left the router no M3 track
+under the straps and 238 M3 shorts and spacing markers against the pads in the dense centre
+column (Runs, first routed database). A stack eight cuts wide still carries a rail's current with
+a drop of well under 1 mV. The V6 arrays are set to a cut pitch of 0.078 um, because the tool's default arrays stand
 34 nm apart, under the 45 nm that the rule deck asks. The macros' supply pins are horizontal M4
 stripes, which the M5 straps cross and join. M5 and M7 run the full height, except the 14 VDD and
 15 VSS straps that meet the TSV field, which end at its south side.
@@ -464,9 +468,12 @@ the strap plus 0.072 + 0.016 um on each side.
 * M7: the band is 0.544 + 0.176 = 0.72 um, 11.25 track pitches, so a strap takes 11 or 12 tracks
   by alignment. A 5.76 um pitch holds 90 tracks and one strap of each net, which gives at most
   2 x 12 / 90 = 26.7 %, within the limit of 30 %.
-* M6: the band is 0.288 + 0.176 = 0.464 um, 7.25 track pitches, so a strap takes 7 or 8 tracks. A
-  6.4 um pitch holds 100 tracks, which gives at most 2 x 8 / 100 = 16 %, within the limit of 20 %,
-  and leaves most of M6 for the east-west read buses.
+* M6: the band is 0.416 + 0.176 = 0.592 um, 9.25 track pitches, so a strap takes 9 or 10 tracks.
+  A 6.4 um pitch holds 100 tracks, which gives at most 2 x 10 / 100 = 20 %, the limit; measured
+  on the built grid it is about 18 % (``make check-floorplan``), and most of M6 stays free for the
+  east-west read buses. The M6 width table offers 0.288, 0.416 and 0.544 um; the first grid used
+  0.288 um, and 0.544 um would take about 22 %. The wider M6 carries the current of the centre
+  column sideways to the straps that are fed at both edges.
 
 M5 has no track limit. Its straps are the widest that the M5 width table allows, 0.984 um, and
 take a third of M5, which the vertical signals share with M3 and M7.
@@ -509,7 +516,10 @@ builder balances every macro with its registers. The macros' 50 ps hold requirem
 by the data paths, two to four hold buffers on each macro input. Three other arrangements were
 tried and dropped, because they clocked the macros later than their registers (Runs, clock tree
 and the raw macros' hold). The ``clk_pix`` pin net and the
-nets of the first three buffer levels get a rule of double width and double spacing on M4 to M7.
+nets of the first three buffer levels get a rule of double spacing on M5 to M7. Double width is
+not in the M5 to M7 width tables (on M5, 0.024 um is followed by 0.12 um), and the doubled M5 wires
+of the first routed database drew 33 "rect only" router markers, so the rule widens the spacing
+only, which shields the trunk from its neighbours' coupling.
 Clock nets are routed on M4 to M7, and other signals on M2 to M7. The clock tree step's own
 timing repair is skipped. Once the tree is built the constraints are read again, so that the port
 budgets count from the mean arrival of the built tree, and setup and hold are then repaired with
@@ -535,6 +545,15 @@ south to north and the eastern half from north to south, so that both ends lie n
 edge, where the scan pins are. No chain ends on a synchronizer's first stage (``sync_first``),
 whose output would then reach a port. If the chain ends on one, the last flop that is not a first
 stage is moved to the end.
+
+Both ends of a chain are port registers in mode ``func`` (the scan ports are timed there too), and
+the clock must reach all port registers within 5 % of the period of their mean. The gated trees
+arrive up to about 100 ps apart from the ungated ``clk_pix`` tree (first routed database: the raw
+buffer's gated registers 620 ps, ``refine`` 687 ps, the ungated registers 723 ps on average at
+SS), so each chain starts on the ungated flop nearest its start and ends on the ungated flop
+nearest its end, the flop being moved there out of the geometric order. The two outer strips hold
+only the raw buffer's gated flops, so each takes the two nearest ungated flops of the next strip
+inwards.
 
 ``SDFH`` has only the ``QN`` output, and each stage's ``SI`` is driven by the ``QN`` of the stage
 before it. The data therefore invert at every stage, and the scan shift test accounts for it. Each

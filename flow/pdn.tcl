@@ -5,11 +5,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The die feeds the M7 straps only at the north and south edges, so the current runs along M7
-# and M5 in parallel. M5 is the widest in its width table. M7 takes at most 27 % of its tracks
-# and M6 16 %, under the 30 % and 20 % allowed.
+# and M5 in parallel; M6 spreads it sideways, which the centre column below the TSV field, fed
+# from the south only, needs most. M5 and M7 are the widest in their width tables. M6 is the
+# widest that stays under its 20 % track share (0.544 um would take about 22 %).
 set strap_pitch 5.76
 set m7_width 0.544
-set m6_width 0.288
+set m6_width 0.416
 set m6_pitch 6.4
 set m5_width 0.984
 
@@ -24,7 +25,10 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_pitch /
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$strap_pitch / 2 - $m7_width}] \
     -pitch $strap_pitch -offset 1.44 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Rail-to-M5 stacks at most eight cuts wide: full-width stacks (27 cuts) took the M3 tracks under
+# every M5 strap at each rail, and the router left 238 M3 shorts and spacing markers against
+# their pads in the dense centre column (first routed database).
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 8
 add_pdn_connect -grid core -layers {M5 M6}
 
 # pdngen's default V6 arrays stand 34 nm apart, under the 45 nm that the deck asks

@@ -1,6 +1,10 @@
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# The router reaches about 150 violations by its eleventh iteration and then stalls on shorts
-# between signals and the pads of the supply via stacks, so it stops after eight; the rest are
-# left for the layout's own fixes.
-export DETAILED_ROUTE_END_ITERATION = 8
+# With full-width supply via stacks the router stalled near 150 violations (shorts against the
+# stacks' M3 pads) by its eleventh iteration. The stacks are narrower now; the router stops after
+# twenty iterations at most, and what is left goes to the ECO stage.
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# margins of the repair after global route, set in the step's hook so that the clock tree step
+# keeps its own
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl

@@ -27,6 +27,24 @@ proc clock_port {iterm} {
     return ""
 }
 
+# whether a clock pin's clock passes a clock gate on its way from the port
+proc gated {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term getIoType] eq "OUTPUT"} { set driver [$term getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+        set iterm [$driver findITerm A]
+    }
+    return 0
+}
+
 proc centre_x {inst} {
     set box [$inst getBBox]
     return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -45,9 +63,31 @@ proc chain_order {flops} {
     set down [lsort -command {apply {{a b} {expr {[centre_y $b] - [centre_y $a]}}}} [lrange $by_x $half end]]
     set chain [concat $up $down]
 
-    # a chain never ends on a synchronizer's first stage, whose output then reaches a port
-    for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
-        if {![string match *sync_first* [[lindex $chain $last] getName]]} break
+    # Both ends are port registers in the functional mode, where the clock arrivals at port
+    # registers must stay within 5 % of the period of their mean. The gated trees arrive up to
+    # 100 ps apart from the ungated one (first routed database), so each chain starts and ends on
+    # the ungated flop nearest its geometric end, where the strip has one. A chain never ends on
+    # a synchronizer's first stage, whose output then reaches a port.
+    set ungated {}
+    set ends {}
+    foreach inst $chain {
+        lappend ungated [expr {![gated [$inst findITerm CLK]]}]
+        lappend ends [expr {![string match *sync_first* [$inst getName]]}]
+    }
+    set first [lsearch -exact $ungated 1]
+    if {$first > 0} {
+        set chain [concat [list [lindex $chain $first]] [lreplace $chain $first $first]]
+        set ungated [concat 1 [lreplace $ungated $first $first]]
+        set ends [concat [list [lindex $ends $first]] [lreplace $ends $first $first]]
+    }
+    set last -1
+    for {set index [expr {[llength $chain] - 1}]} {$index > 0} {incr index -1} {
+        if {[lindex $ends $index] && [lindex $ungated $index]} { set last $index; break }
+    }
+    if {$last < 0} {
+        for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+            if {[lindex $ends $index]} { set last $index; break }
+        }
     }
     if {$last < 0} { error "scan_stitch: a chain holds only synchronizer first stages" }
     return [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
@@ -100,12 +140,45 @@ if {[llength $pixel] < 15 || [llength $register] < 1} {
 # fifteen strips of equal count across the block, west to east
 set pixel [lsort -command {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}} $pixel]
 set count [llength $pixel]
-set report [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
+set strips {}
 for {set index 0} {$index < 15} {incr index} {
     set first [expr {$index * $count / 15}]
     set last [expr {($index + 1) * $count / 15 - 1}]
-    set chain [chain_order [lrange $pixel $first $last]]
+    lappend strips [lrange $pixel $first $last]
+}
+
+# A strip with fewer than two ungated flops (the outer strips hold only the raw buffer's gated
+# flops) takes the two nearest from the next strip inwards, so that its chain can start and end
+# on the ungated tree.
+proc ungated_flops {flops} {
+    return [lmap inst $flops { expr {[gated [$inst findITerm CLK]] ? [continue] : $inst} }]
+}
+for {set index 0} {$index < 15} {incr index} {
+    if {[llength [ungated_flops [lindex $strips $index]]] >= 2} continue
+    set step [expr {$index < 7 ? 1 : -1}]
+    for {set other [expr {$index + $step}]} {$other >= 0 && $other < 15} {incr other $step} {
+        set spare [ungated_flops [lindex $strips $other]]
+        if {[llength $spare] >= 4} break
+    }
+    if {$other < 0 || $other >= 15} { error "scan_stitch: no ungated flops to lend to strip $index" }
+    # the ones nearest the borrowing strip
+    set spare [lsort -command {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}} $spare]
+    set lent [expr {$step > 0 ? [lrange $spare 0 1] : [lrange $spare end-1 end]}]
+    set kept [lindex $strips $other]
+    foreach inst $lent { set kept [lsearch -all -inline -not -exact $kept $inst] }
+    lset strips $other $kept
+    lset strips $index [concat [lindex $strips $index] $lent]
+    puts "scan_stitch: strip $index takes two ungated flops from strip $other"
+}
+
+set report [open [file join $::env(REPORTS_DIR) scan_chains.txt] w]
+for {set index 0} {$index < 15} {incr index} {
+    set chain [chain_order [lindex $strips $index]]
     stitch $chain $index
+    set ends [lmap inst [list [lindex $chain 0] [lindex $chain end]] {
+        expr {[gated [$inst findITerm CLK]] ? "gated" : "ungated"}
+    }]
+    puts "scan_stitch: chain $index starts and ends on [join $ends { and }] flops"
     puts $report "chain $index clk_pix [llength $chain]: [lmap inst $chain {$inst getName}]"
 }
 set chain [chain_order $register]

@@ -112,6 +112,11 @@ set lyt [file join $staging KLayout asap7.lyt]
 set text [slurp $lyt]
 regsub -all "'$pattern\[.A-Z\]* : \[0-9/\]+';?" $text {} text
 regsub -all {;'\)} $text {')} text
+# The stream-out writes placement blockages as marker shapes on a layer that no mask uses (26/0
+# here); the TSV field's blockage would then put a shape in the field, so none are written.
+if {![regsub {<produce-placement-blockages>true<} $text {<produce-placement-blockages>false<} text]} {
+    error "derive_platform: the layer map does not write placement blockages as expected"
+}
 spit $lyt [drop_lines $text "<(connection|symbols)>.*$pattern"]
 
 # KLayout layer properties: one <properties> block per GDS layer and purpose

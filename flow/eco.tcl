@@ -1,0 +1,183 @@
+# ECO stage on the routed database: the last setup, slew and hold misses are repaired with
+# parasitics extracted from the detailed routes, at the slow and the fast corner, by threshold
+# voltage swaps only. The three flavours of a cell have the same outline and pins, so no cell
+# moves and no wire changes, and the routed database stays routed; the GDS is streamed again
+# from the result.
+#
+# OpenROAD's router, run on the loaded routed database after buffers were added, routed the
+# whole block again from its first pass (890,000 markers in the first iteration, with or
+# without the unchanged nets' guides), so this stage adds no cell and changes no net.
+#
+# usage: INPUT=5_3_fillcell.odb OUTPUT=5_4_eco.odb REPORT=eco.txt openroad -exit flow/eco.tcl
+# (the Makefile's eco stage sets PLATFORM_DIR, RCX_RULES, REMOSAIC_SDC and DONT_USE_CELLS)
+
+proc note {text} {
+    puts "eco: $text"
+    set channel [open $::env(REPORT) a]
+    puts $channel $text
+    close $channel
+}
+close [open $::env(REPORT) w]
+
+# margins beyond the flow's own view of the extracted design
+set setup_margin 5
+set hold_margin 5
+set slew_margin 0.03
+
+# Liberty at both corners, the files that the flow reads: the standard cells in every threshold
+# flavour, and the macros, which have a typical view only
+set libraries [file join $::env(PLATFORM_DIR) lib NLDM]
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach flavour {RVT LVT SLVT} {
+        foreach {part issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+            set file [file join $libraries asap7sc7p5t_${part}_${flavour}_${tag}_nldm_$issue]
+            if {![file exists $file]} { error "eco: no Liberty file $file" }
+            read_liberty -corner $corner $file
+        }
+    }
+    read_liberty -corner $corner [file join $libraries fakeram7_2048x39.lib]
+    read_liberty -corner $corner [file join $libraries fakeram_256x128.lib]
+}
+read_db $::env(INPUT)
+set block [ord::get_db_block]
+source [file join $::env(PLATFORM_DIR) setRC.tcl]
+
+# the constraints as the flow reads them once the tree is built, with scan_en free, so that
+# functional and shift paths are repaired together
+set ::clock_tree_built 1
+read_sdc $::env(REMOSAIC_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join [file dirname $::env(REPORT)] eco.spef]
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# a cell's flavours, slowest first; the don't-use list stays out
+set flavours {R L SL}
+set dont_use {}
+foreach pattern $::env(DONT_USE_CELLS) {
+    foreach cell [get_lib_cells -quiet $pattern] { lappend dont_use [get_name $cell] }
+}
+proc variant {master step} {
+    global flavours dont_use
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} { return "" }
+    set index [expr {[lsearch -exact $flavours $flavour] + $step}]
+    if {$index < 0 || $index >= [llength $flavours]} { return "" }
+    set name "$stem[lindex $flavours $index]"
+    if {$name in $dont_use || ![llength [get_lib_cells -quiet */$name]]} { return "" }
+    return $name
+}
+
+# the cells of a path's data part, from its endpoint back to its launching register
+proc data_cells {path_end} {
+    set cells {}
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} break
+        if {[string match fakeram* [get_property $cell ref_name]]} break
+        if {[get_property $pin lib_pin_name] eq "CLK"} break
+        set name [get_full_name $cell]
+        if {$name ni $cells} { lappend cells $name }
+    }
+    return $cells
+}
+
+# a cell by its full name, whose brackets are not patterns
+proc cell_named {name} {
+    return [get_cells [string map {[ \\[ ] \\]} $name]]
+}
+
+proc swap {name step} {
+    set cell [cell_named $name]
+    set target [variant [get_property $cell ref_name] $step]
+    if {$target eq ""} { return 0 }
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    return 1
+}
+
+proc figures {tag} {
+    set slews 0
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    foreach line [split $text \n] { if {[string match *VIOLATED* $line]} { incr slews } }
+    note [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew misses" \
+        $tag [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $slews]
+}
+
+figures "before"
+set swaps_faster 0
+set swaps_slower 0
+
+# setup: each cell of a failing path one flavour faster, until no path fails or none can change
+for {set round 1} {$round <= 6} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max [expr {$setup_margin}]]
+    if {![llength $ends]} break
+    set changed 0
+    set seen {}
+    foreach end $ends {
+        foreach name [data_cells $end] {
+            if {$name in $seen} continue
+            lappend seen $name
+            incr changed [swap $name 1]
+        }
+    }
+    note "setup round $round: [llength $ends] endpoints under $setup_margin ps, $changed cells one flavour faster"
+    incr swaps_faster $changed
+    if {!$changed} break
+}
+
+# slew: the driver of each pin over its limit one flavour faster
+for {set round 1} {$round <= 3} {incr round} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set name [get_full_name [get_cells -of_objects $driver]]
+            if {$name ni $drivers} { lappend drivers $name }
+        }
+    }
+    if {![llength $drivers]} break
+    set changed 0
+    foreach name $drivers { incr changed [swap $name 1] }
+    note "slew round $round: $changed of [llength $drivers] drivers one flavour faster"
+    incr swaps_faster $changed
+    if {!$changed} break
+}
+
+# hold: on each failing path, the cells with setup slack to spare one flavour slower
+for {set round 1} {$round <= 6} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin}]]
+    if {![llength $ends]} break
+    set changed 0
+    set seen {}
+    foreach end $ends {
+        foreach name [data_cells $end] {
+            if {$name in $seen} continue
+            lappend seen $name
+            set worst 1e9
+            foreach pin [get_pins -quiet -of_objects [cell_named $name] -filter "direction==output"] {
+                set slack [get_property $pin slack_max]
+                if {$slack ne "" && $slack < $worst} { set worst $slack }
+            }
+            if {$worst < 60} continue
+            incr changed [swap $name -1]
+        }
+    }
+    note "hold round $round: [llength $ends] endpoints under $hold_margin ps, $changed cells one flavour slower"
+    incr swaps_slower $changed
+    if {!$changed} break
+}
+
+figures "after"
+note "swaps: $swaps_faster cells to a faster flavour, $swaps_slower to a slower one"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+write_db $::env(OUTPUT)

@@ -72,6 +72,7 @@ route: cts
 
 # ECO on the routed database: threshold-voltage swaps against extracted parasitics, no wire changes
 ECO_ENV := INPUT=$(RESULTS)/5_3_fillcell.odb OUTPUT=$(RESULTS)/5_4_eco.odb REPORT=$(BUILD)/reports/eco.txt \
+	ROUTE_DRC=$(BUILD)/reports/asap7/remosaic/base/5_route_drc.rpt \
 	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REMOSAIC_SDC=flow/remosaic.sdc \
 	DONT_USE_CELLS="$(DONT_USE)"
 eco: route
@@ -80,17 +81,17 @@ eco: route
 		$(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 && \
 		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 
+# the GDS's layers and the TSV field are checked by the signoff target, with the other own checks
 final: eco
 	@$(STAGE) final $(RESULTS)/6_final.gds $(STAMPS)/eco -- \
 		$(ORFS) do-finish do-gds
-	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds
 
 # the sign-off command, then the project's own checks of what it does not measure; every one
 # runs, and the target fails if any of them failed
 FINAL := $(RESULTS)/6_final.odb
 signoff: final
 	@failed=""; \
-	signoff run signoff/remosaic.toml --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/remosaic.toml -j 14 --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	DATABASE=$(FINAL) $(OPENROAD) scripts/check_vt.tcl || failed="$$failed check-vt"; \
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds || failed="$$failed check-gds"; \

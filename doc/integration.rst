@@ -110,8 +110,9 @@ In mode ``func``, ``scan_en`` is low, ``clk_pix`` runs at 909 ps and ``clk_reg``
 mode ``shift``, ``scan_en`` is high and both clocks run at 10 ns. Chains 0 to 14 shift on ``clk_pix``
 and chain 15 on ``clk_reg``, each from ``scan_in[i]`` to ``scan_out[i]``, and every chain inverts
 the data at each stage. The flow writes the order of each chain into ``scan_chains.txt`` among its
-reports. The placement of commit 0523a0c gives 428 or 429 flops in each of chains 0 to 14 and 190
-in chain 15.
+reports. The placement of the second route gives 426 to 431 flops in each of chains 0 to 14 and
+190 in chain 15. Every chain starts and ends on a flop of the ungated ``clk_pix`` tree (chain 15
+on ``clk_reg``).
 
 The constraints are in ``flow/remosaic.sdc``. With ``SIGNOFF_MODE`` set to ``func`` or ``shift``
 it gives that mode. Without it, it gives the flow's own set, in which ``scan_en`` is free and

@@ -501,6 +501,15 @@ straps under the TSV field are fed from the south only and lean on the M6 straps
 neighbours, which the formula does not cover. These figures are estimates until the sign-off
 ``ir`` check runs with the workload's power.
 
+Macro power in the drop check. The requirement counts each 2048x39 macro at 2.0 mW and each
+256x128 at 1.5 mW. The sign-off command adds the limits' macro power to the power that the
+macros' Liberty views give in the workload, about 3.1 mW each (their clock pins' internal
+power), so its drop analysis counts 5.1 mW and 4.6 mW a macro: 121.6 mW for the block, of which
+100 mW are macros, where the requirement's figures give 59.7 mW with 38 mW of macros. The
+project's own estimate (``scripts/ir_whatif.tcl``, the same feed points and layer resistances)
+reproduces the sign-off figure on the first routed database with the sign-off's macro power
+(21.8 mV on VSS against 21.8 mV) and separates the two parts; see Runs, second route.
+
 Clock structure
 ---------------
 
@@ -510,7 +519,13 @@ unit's clock passes its ``clock_gate`` (``ICGx2_ASAP7_75t_R``), which the RTL in
 flow adds no clock gates of its own, because ICG cells are on its don't-use list.
 
 The trees are built by the flow's clock tree step, which clusters the sinks and buffers the nets,
-with clock wires estimated on M5. The raw macros are clocked behind the raw buffer's clock gate,
+with clock wires estimated on M5. The builder leaves some of its upper buffers at their parent's
+branch point, up to 80 um from the leaf buffers that they drive; on the second placement the long
+nets made the ``refine`` tree's leaves spread from 393 to 549 ps at the fast corner, and hold
+repair stopped at -107 ps. After the tree is built, every tree buffer that drives four or more
+standard cells and stands over 20 um from their centre is moved there and legalized; buffers that
+drive macros keep the builder's place. On that placement it moved 30 buffers, and the ``refine``
+tree's spread fell to 35 ps (Runs, second route). The raw macros are clocked behind the raw buffer's clock gate,
 like the registers that drive them, and the guide macros from ``clk_pix``, like theirs, so the
 builder balances every macro with its registers. The macros' 50 ps hold requirement is then met
 by the data paths, two to four hold buffers on each macro input. Three other arrangements were
@@ -559,10 +574,28 @@ inwards.
 before it. The data therefore invert at every stage, and the scan shift test accounts for it. Each
 ``scan_out`` port is moved from its tie cell onto the last ``QN`` of its chain, and the tie cell is
 removed once it drives nothing. The flow writes the order of every chain into
-``scan_chains.txt`` among its reports. The placement of commit 0523a0c gives 428 or 429 flops in
-each of chains 0 to 14 and 190 in chain 15.
+``scan_chains.txt`` among its reports. The placement of the second route gives 428 or 429 flops
+in chains 2 to 12, 430 in chain 0, 431 in chain 14, 426 in chains 1 and 13, and 190 in chain 15.
 
 In mode ``func`` case analysis holds ``scan_en`` low, and in mode ``shift`` it holds it high. In the
 flow's own timing, which runs with no mode, ``scan_en`` is left free, so that shift and functional
 paths are repaired together. Its path from the pin is then bounded by one shift period, 10 ns, and
 has no hold check, because it changes only between shift and capture.
+
+Timing closure
+--------------
+
+Setup and hold are repaired by the flow after the clock tree (20 ps of hold margin), and again
+after global route with wires estimated from the global routes. That second repair keeps margins
+for what the detailed routes add, measured on the first routed database: 50 ps of setup (its
+extracted setup was 51.8 ps below the global-route view), 15 % of slew and 10 % of capacitance,
+and the 20 ps of hold (``flow/grt_pre.tcl``).
+
+The ``eco`` stage then works on the routed database (``flow/eco.tcl``). It extracts the routed
+parasitics, times the block at both corners with ``scan_en`` free, and changes only threshold
+voltage flavours: each cell on a path with less than 5 ps of setup slack and each driver of a
+slew miss one flavour faster, and on each path with less than 5 ps of hold slack the cells with
+40 ps of setup slack one flavour slower. The flavours of a cell have the same outline and pins,
+so no cell moves and no wire changes; the GDS is streamed from the result. A buffer or a larger
+cell would need the router, which on this version routes the whole block again from its first
+pass (Runs, second route), so the stage adds none.

@@ -8,7 +8,8 @@
 # whole block again from its first pass (890,000 markers in the first iteration, with or
 # without the unchanged nets' guides), so this stage adds no cell and changes no net.
 #
-# usage: INPUT=5_3_fillcell.odb OUTPUT=5_4_eco.odb REPORT=eco.txt openroad -exit flow/eco.tcl
+# usage: INPUT=5_3_fillcell.odb OUTPUT=5_4_eco.odb REPORT=eco.txt ROUTE_DRC=5_route_drc.rpt \
+#        openroad -exit flow/eco.tcl
 # (the Makefile's eco stage sets PLATFORM_DIR, RCX_RULES, REMOSAIC_SDC and DONT_USE_CELLS)
 
 proc note {text} {
@@ -42,6 +43,53 @@ foreach {corner tag} {slow SS fast FF} {
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
+
+# Router markers against a supply via stack: the router cannot move the stack, so where it left
+# a signal too close to the M3 or M4 pad of a rail-to-M5 stack, that stack is taken out. The rail
+# keeps its stacks at every other crossing of a strap of its net, 5.76 um on either side.
+set removed 0
+set left 0
+if {![file exists $::env(ROUTE_DRC)]} { error "eco: no router report $::env(ROUTE_DRC)" }
+set channel [open $::env(ROUTE_DRC)]
+set text [read $channel]
+close $channel
+set dbu [$block getDbUnitsPerMicron]
+foreach {all type srcs x1 y1 x2 y2 layer} [regexp -all -inline \
+        {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set supply ""
+    foreach src $srcs {
+        if {$src in {net:VDD net:VSS}} { set supply [string range $src 4 end] }
+    }
+    if {$supply eq "" || $layer ni {M2 M3 M4}} {
+        note "router marker left: $type, $srcs at ($x1, $y1) on $layer"
+        incr left
+        continue
+    }
+    set cx [expr {($x1 + $x2) / 2 * $dbu}]
+    set cy [expr {($y1 + $y2) / 2 * $dbu}]
+    set stack {}
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            if {![regexp {^VIA(23|34|45)_} [$via getName]]} continue
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($x - $cx) <= 0.6 * $dbu && abs($y - $cy) <= 0.15 * $dbu} { lappend stack $box }
+        }
+    }
+    if {![llength $stack]} {
+        note "router marker left: $type, $srcs at ($x1, $y1) on $layer, no $supply via stack there"
+        incr left
+        continue
+    }
+    foreach box $stack { odb::dbSBox_destroy $box }
+    incr removed
+    note "router marker $type, $srcs at ($x1, $y1) on $layer: $supply via stack of [llength $stack] vias taken out"
+}
+note "router markers: $removed supply via stacks taken out, $left markers left"
+
 
 # the constraints as the flow reads them once the tree is built, with scan_en free, so that
 # functional and shift paths are repaired together
@@ -116,15 +164,15 @@ for {set round 1} {$round <= 6} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
         -slack_max [expr {$setup_margin}]]
     if {![llength $ends]} break
-    set changed 0
-    set seen {}
+    # the paths are read whole before any swap, which invalidates them
+    set names {}
     foreach end $ends {
         foreach name [data_cells $end] {
-            if {$name in $seen} continue
-            lappend seen $name
-            incr changed [swap $name 1]
+            if {$name ni $names} { lappend names $name }
         }
     }
+    set changed 0
+    foreach name $names { incr changed [swap $name 1] }
     note "setup round $round: [llength $ends] endpoints under $setup_margin ps, $changed cells one flavour faster"
     incr swaps_faster $changed
     if {!$changed} break
@@ -156,21 +204,23 @@ for {set round 1} {$round <= 6} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
         -slack_max [expr {$hold_margin}]]
     if {![llength $ends]} break
-    set changed 0
-    set seen {}
+    set names {}
     foreach end $ends {
         foreach name [data_cells $end] {
-            if {$name in $seen} continue
-            lappend seen $name
-            set worst 1e9
-            foreach pin [get_pins -quiet -of_objects [cell_named $name] -filter "direction==output"] {
-                set slack [get_property $pin slack_max]
-                if {$slack ne "" && $slack < $worst} { set worst $slack }
-            }
-            if {$worst < 60} continue
-            incr changed [swap $name -1]
+            if {$name ni $names} { lappend names $name }
         }
     }
+    set candidates {}
+    foreach name $names {
+        set worst 1e9
+        foreach pin [get_pins -quiet -of_objects [cell_named $name] -filter "direction==output"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack < $worst} { set worst $slack }
+        }
+        if {$worst >= 40} { lappend candidates $name }
+    }
+    set changed 0
+    foreach name $candidates { incr changed [swap $name -1] }
     note "hold round $round: [llength $ends] endpoints under $hold_margin ps, $changed cells one flavour slower"
     incr swaps_slower $changed
     if {!$changed} break

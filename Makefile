@@ -72,13 +72,15 @@ route: cts
 
 # ECO on the routed database: threshold-voltage swaps against extracted parasitics, no wire changes
 ECO_ENV := INPUT=$(RESULTS)/5_3_fillcell.odb OUTPUT=$(RESULTS)/5_4_eco.odb REPORT=$(BUILD)/reports/eco.txt \
-	ROUTE_DRC=$(BUILD)/reports/asap7/remosaic/base/5_route_drc.rpt \
+	ROUTE_DRC=$(BUILD)/reports/asap7/remosaic/base/5_route_drc.rpt SWAPS=$(BUILD)/reports/eco_swaps.txt \
 	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REMOSAIC_SDC=flow/remosaic.sdc \
 	DONT_USE_CELLS="$(DONT_USE)"
 eco: route
-	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.tcl flow/remosaic.sdc -- \
+	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.tcl flow/eco_apply.tcl flow/remosaic.sdc -- \
 		sh -c 'rm -f $(RESULTS)/5_4_eco.odb && mkdir -p $(BUILD)/reports && \
 		$(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 && \
+		DATABASE=$(RESULTS)/5_4_eco.odb SWAPS=$(BUILD)/reports/eco_swaps.txt $(OPENROAD) flow/eco_apply.tcl \
+			>> $(BUILD)/reports/eco.log 2>&1 && \
 		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 
 # the GDS's layers and the TSV field are checked by the signoff target, with the other own checks

@@ -9,7 +9,8 @@
 # without the unchanged nets' guides), so this stage adds no cell and changes no net.
 #
 # usage: INPUT=5_3_fillcell.odb OUTPUT=5_4_eco.odb REPORT=eco.txt ROUTE_DRC=5_route_drc.rpt \
-#        openroad -exit flow/eco.tcl
+#        SWAPS=eco_swaps.txt openroad -exit flow/eco.tcl
+#        then DATABASE=5_4_eco.odb SWAPS=eco_swaps.txt openroad -exit flow/eco_apply.tcl
 # (the Makefile's eco stage sets PLATFORM_DIR, RCX_RULES, REMOSAIC_SDC and DONT_USE_CELLS)
 
 proc note {text} {
@@ -173,6 +174,11 @@ foreach {all type srcs x1 y1 x2 y2 layer} [regexp -all -inline \
 note "router markers: $removed supply via stacks taken out, $left markers left"
 
 
+# The database is written here, before extraction: extract_parasitics drops the router's patches
+# from the wires in memory (the first database written after it lacked three M2 patches that the
+# GDS check then missed). The swaps found below are applied to this file by flow/eco_apply.tcl.
+write_db $::env(OUTPUT)
+
 # the constraints as the flow reads them once the tree is built, with scan_en free, so that
 # functional and shift paths are repaired together
 set ::clock_tree_built 1
@@ -226,8 +232,10 @@ proc swap {name step} {
     set target [variant [get_property $cell ref_name] $step]
     if {$target eq ""} { return 0 }
     replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    lappend ::swapped [list $name $target]
     return 1
 }
+set ::swapped {}
 
 proc figures {tag} {
     set slews 0
@@ -312,4 +320,6 @@ figures "after"
 note "swaps: $swaps_faster cells to a faster flavour, $swaps_slower to a slower one"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-write_db $::env(OUTPUT)
+set channel [open $::env(SWAPS) w]
+foreach swap $::swapped { puts $channel $swap }
+close $channel

@@ -1,0 +1,26 @@
+# usage: DATABASE=5_4_eco.odb SWAPS=eco_swaps.txt openroad -exit flow/eco_apply.tcl
+# Applies the threshold-voltage swaps that flow/eco.tcl chose (one "instance master" a line) to
+# the database that it wrote before extraction, and writes it back. The flavours of a cell have
+# the same outline and pins, so no wire changes.
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set applied 0
+set channel [open $::env(SWAPS)]
+while {[gets $channel line] >= 0} {
+    lassign $line name target
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} { error "eco_apply: no instance $name" }
+    set master [$db findMaster $target]
+    if {$master eq "NULL"} { error "eco_apply: no master $target" }
+    set old [$inst getMaster]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+        error "eco_apply: $target is not the size of [$old getName]"
+    }
+    if {![$inst swapMaster $master]} { error "eco_apply: $name could not take $target" }
+    incr applied
+}
+close $channel
+puts "eco_apply: $applied threshold-voltage swaps applied"
+write_db $::env(DATABASE)

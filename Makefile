@@ -93,15 +93,17 @@ final: eco
 FINAL := $(RESULTS)/6_final.odb
 signoff: final
 	@failed=""; \
-	signoff run signoff/remosaic.toml -j 14 --record --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	mkdir -p $(BUILD); \
+	signoff run signoff/remosaic.toml -j 14 --record --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || failed="$$failed signoff($$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/signoff.log))"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	DATABASE=$(FINAL) $(OPENROAD) scripts/check_vt.tcl || failed="$$failed check-vt"; \
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds || failed="$$failed check-gds"; \
 	$(MAKE) --no-print-directory test-xprop || failed="$$failed test-xprop"; \
 	$(MAKE) --no-print-directory test-scan SCAN_DATABASE=$(FINAL) || failed="$$failed test-scan"; \
 	$(MAKE) --no-print-directory test-checks || failed="$$failed test-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command and every own check passed"
+	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "signoff: SIGNOFF PASS and every own check passed"
 
 # layout picture for the README: macros, standard cells and the TSV field of the final database
 picture: final

@@ -16,63 +16,76 @@ and `doc/interface.rst` (ports, formats, registers, and the outcome wherever req
 
 ## Targets and results
 
-Figures come from the commit named in each row's run. Layout figures are from the flow run
-of the commit below; runs are listed in `runs/runs.csv` with their records.
+Layout and sign-off figures are from one `make signoff` run of commit 895fc17 (the second routed
+database, `runs/06-second-route.rst`), except where a row names another run; runs are listed in
+`runs/runs.csv` with their records, and the sign-off command's figures are in `runs/signoff.csv`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, full resolution | 1,000 pixels per 1,000 cycles | 1,000 | sign-off bench, workload run, commit 06e6238 |
-| lag, input to output | at most 70,464 cycles | 61,648 (7 rows of 8,800 + 48) | sign-off bench, workload run, commit 06e6238 |
-| line coverage, all runs | at least 90 % | 100 % (1,074 lines) | sign-off coverage, commit 06e6238 |
-| branch coverage, all runs | at least 90 % | 100 % (436 branches) | sign-off coverage, commit 06e6238 |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors listed in `tests/cases/README.rst`) | sign-off mutants, commit 06e6238 |
-| gate-level runs, synthesized netlist | every run from four starts | pass | sign-off gatesim (synthesized netlist), commit 0d18268 |
-| equivalence, final netlist to synthesized | proved | proved in `func` (scan_en = 0) | sign-off equiv on the clock-tree database, commit 8d008c9 |
-| cell count | about 50,000 | 29,359 at synthesis (41 % below) | `runs/01-synthesis-window-cols.rst`, `runs/02-placement-reset-net.rst` |
+| throughput, full resolution | 1,000 pixels per 1,000 cycles | 1,000 | sign-off bench, workload run |
+| lag, input to output | at most 70,464 cycles | 61,648 (7 rows of 8,800 + 48) | sign-off bench, workload run |
+| line coverage, all runs | at least 90 % | 100 % (1,074 lines) | sign-off coverage (also in CI) |
+| branch coverage, all runs | at least 90 % | 100 % (436 branches) | sign-off coverage (also in CI) |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors listed in `tests/cases/README.rst`) | sign-off mutants |
+| gate-level runs, synthesized and final netlists | every run from four starts | pass | sign-off gatesim |
+| equivalence, final netlist to synthesized | proved | proved in `func` (scan_en = 0) | sign-off equiv |
+| cell count | about 50,000 | 29,359 at synthesis (41 % below); 40,738 placed cells after the tree, hold repair and scan, fill and taps aside | `runs/01-synthesis-window-cols.rst`; flow final report |
 | `WINDOW_COLS` | 7 to 11, nearest 50,000 cells | 11 | `runs/01-synthesis-window-cols.rst` |
-| outline | about 2:1 at 52 % starting utilization | 486.648 x 251.91 um (1.93:1), 52.0 % | `doc/plan.rst`, RTL freeze |
-| placed setup slack, SS, `func` | no worse than -45 ps | +24.8 ps | run 5 in `runs/runs.csv`, commit 1b696c8 |
-| M6 / M7 grid share | at most 20 % / 30 % | 13.9 % / 24.4 % | `make check-floorplan`, commit 0523a0c |
-| SLVT share | at most 35 % | 7.0 % after the clock tree | `scripts/check_vt.tcl`, run 9 |
-| scan shift through all 16 chains | every chain shifts | pass, 6,613 flops, 428 or 429 per `clk_pix` chain, 190 on `clk_reg` | `make test-scan` on the clock-tree database of commit f8231ee |
-| floorplan, pins, grid share, chains | held | all held | `make check-floorplan`, commit f8231ee |
+| outline | about 2:1 at 52 % starting utilization | 486.648 x 251.91 um (1.93:1), 52.4 % | `make check-floorplan` |
+| M6 / M7 grid share | at most 20 % / 30 % | 17.8 % / 24.4 % | `make check-floorplan` |
+| floorplan, pins, layers, chains | held | all held | `make check-floorplan` |
+| global route overflow | none | 0 on every layer, 5.2 % of resources used | run 19 |
+| router markers | none | 0 after 19 iterations | run 19 |
+| setup, flow's final report (SS, extracted) | met | +43.0 ps WNS, 0 TNS | flow final report |
+| sign-off setup, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner | sign-off slack |
+| sign-off hold | at least 0 | fails on scan inputs: -17.6 ps at SS (2 endpoints), -12.2 ps at TT (3), -12.4 ps at FF (9), the same in `shift` | sign-off slack |
+| port register skew, `clk_pix`, SS | 5 % of the period (45.5 ps) | 56.3 ps, 13 of 60 registers over | sign-off clocks |
+| slew, capacitance, fanout | within limits | met | sign-off electrical |
+| constraints, exceptions, corners, parasitics | pass | pass | sign-off |
+| structure, equivalence, netlist against RTL, crossings, placement, grid, macros | pass | pass | sign-off |
+| power (workload on the final netlist) | activity of 95 % of pins | pass, 121.6 mW (macros counted at their Liberty power plus the limits' macro power) | sign-off power |
+| static IR drop, VDD and VSS, SS, fed at the strap ends | at most 3 % (18.9 mV) | 3.26 % (20.5 mV) VDD, 3.38 % (21.3 mV) VSS; with the requirement's macro powers 2.51 % on each (own estimate, `scripts/ir_whatif.tcl`) | sign-off ir; `runs/06-second-route.rst` |
+| sign-off routing | no marker | pass: no marker, no open or short | sign-off routing |
+| DRC | no rule beyond a stock block's | pass (the flow's KLayout deck on 255 of 1,274 windows, as the command samples) | sign-off drc |
+| LVS | clean | pass (ASAP7 has no LVS deck: the GDS's metal and vias traced to the cells' pins) | sign-off lvs |
+| no shape on M8, M9 or their vias | none | none in `6_final.gds` | `scripts/check_gds_layers.py` |
+| TSV field empty on every layer | empty | empty on every layer (the stream-out no longer writes the placement-blockage marker) | `scripts/check_gds_layers.py` |
+| SLVT share | at most 35 % | 6.8 % of 40,738 instances | `scripts/check_vt.tcl` |
+| scan shift through all 16 chains | every chain shifts | pass, 6,613 flops in 16 chains (426 to 431 per `clk_pix` chain, 190 on `clk_reg`); a cut chain 7 is found | `make test-scan` on the final database |
+| four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
+| own checks fail on their broken inputs | each fails | all eight fail as they must | `make test-checks` |
 | CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passes in 21 minutes | commit 0d18268 |
-| global route overflow | none | 0 on every layer, 5.4 % of resources used | run 11, `runs/04-route.rst`, commit f8231ee |
-| setup and hold after global route, flow's view | met | +1.6 ps setup, hold met with 20 ps margin | run 11, commit f8231ee |
-| setup at the final database, flow's report (SS, extracted) | met | -50.16 ps WNS, -104.92 ps TNS | `runs/05-first-signoff.rst`, commit 68c0294 |
-| sign-off setup, `func` and `shift`, SS, extracted | at least 0 | -46.6 ps, 4 endpoints (`shift` met) | sign-off timing, `runs/05-first-signoff.rst`, commit 68c0294 |
-| sign-off hold, FF, extracted | at least 0 | -1.0 ps, one scan input | same run |
-| port register skew, `clk_pix` | 5 % of the period (45.5 ps) | 59.9 ps | same run |
-| slew | at most 0.32 ns | 12 pins over, worst 0.338 ns | same run |
-| constraints, exceptions, corners, parasitics | pass | pass | same run |
-| structure, equivalence, netlist against RTL, crossings, placement, grid, macros | pass | pass | sign-off layout and logic checks, commit 68c0294 |
-| power (workload on the final netlist) | activity of 95 % of pins | pass | sign-off power, commit 68c0294 |
-| static IR drop, VDD and VSS, SS, fed at the strap ends | at most 3 % (18.9 mV) | 3.08 % VDD, 3.46 % VSS, below the TSV field | sign-off ir, `runs/05-first-signoff.rst`, commit 68c0294 |
-| power, workload | | 121.6 mW | sign-off power, commit 68c0294 |
-| sign-off routing | no marker | fails: 271 (M3 shorts and spacing at supply via-stack pads, M5 width of the clock trunk) | `runs/05-first-signoff.rst`, commit 68c0294 |
-| DRC, LVS | clean | not run yet | |
-| no shape on M8, M9 or their vias | none | none in `6_final.gds` | `scripts/check_gds_layers.py`, commit 68c0294 |
-| TSV field empty on every layer | empty | one marker shape on unmapped layer 26/0 (the placement blockage) | `scripts/check_gds_layers.py`, commit 68c0294 |
-| SLVT share, final database | at most 35 % | 6.9 % of 39,835 instances | `scripts/check_vt.tcl`, commit 68c0294 |
 
 ## Status
 
 Closed: specification, reference model, full RTL (frozen at commit 1b696c8), testbench with
 coverage and mutants in CI, constraints for `func` and `shift`, the seven-metal platform, the
-floorplan, grid, pins, scan and clock tree scripts, and placement at 909 ps.
+floorplan, grid, pins, scan and clock tree scripts, a clean detailed route (no router marker), an
+ECO stage on the routed database, and `make signoff` from the stages through GDS, the sign-off
+command and the project's own checks. Setup is met in every mode and corner at sign-off
+(+48.0 ps at SS), with no slew, capacitance or fanout miss.
 
-Open, each listed in `signoff/pending`: a clean detailed route (271 router markers remain),
-setup (-46.6 ps) and hold (-1.0 ps) at sign-off, port skew, twelve slews, the drop below the TSV
-field (3.46 %), and the TSV marker in the GDS (`runs/05-first-signoff.rst`). DRC, LVS, gate-level runs on the final
-netlist and the scan shift simulation on the final database (it passes on the clock-tree
-database) have not been run, nor `make signoff` from a clean checkout. A first detailed route was stopped with 159
-violations, some of them pins on top of supply straps that no routing could clear; the pins were
-moved and the flow run again (`runs/04-route.rst`). The layout needs about 8,300 hold buffers (7,514 after the clock tree and 755 after global
-route), a fifth of its instances, mostly on the raw macros' inputs (`runs/03-clock-tree-macros.rst`). The design
-is 41 % below the estimated cell count, and four mutants survive.
+Open, each listed in `signoff/pending` with its figure and cause:
+
+- hold on scan inputs only (-17.6 ps at SS, -12.4 ps at FF, 2 to 9 endpoints), which needs hold
+  buffers that the ECO stage, limited to threshold-voltage swaps, does not add;
+- `clk_pix` port register skew, 56.3 ps against 45.5 ps: the ungated tree's registers at the
+  south edge arrive latest;
+- the static drop, 3.26 % on VDD and 3.38 % on VSS against 3 %. The sign-off command adds the
+  limits' macro power to the macros' Liberty power, so it counts each 2048x39 macro at 5.1 mW where
+  the requirement counts 2.0 mW; the project's estimate with the requirement's figures is in
+  `runs/06-second-route.rst`. Part of the VDD drop comes from a strap whose rail stacks the grid
+  generator dropped for the raw macros' halo.
+
+The sign-off command ended `SIGNOFF OPEN remosaic (not signed off): 25 passed; open: ir, slack,
+clocks` (`runs/06-second-route.rst`): every check but those three passed, DRC, LVS and routing
+included, and the three open ones fail only on the rows listed in `signoff/pending`. Every own
+check passed in the same run. The target's last line then read "the command and every own check
+passed", because the command exits with 0 on an open result; the target now fails unless the
+command prints SIGNOFF PASS (changed after that run, not run since).
 
 The picture shows the macros (grey), the standard cells (blue) and the TSV field (red) of the
-final database of commit 68c0294 (`make picture`).
+final database (`make picture`).
 
 The block is not signed off: no run of `make signoff` has yet ended in SIGNOFF PASS.
 
@@ -99,7 +112,7 @@ and each own check on a deliberately broken input.
 | `make vectors` | expected outputs of the bench runs from the reference model (`model/`) |
 | `make sim-verilator`, `make sim-icarus` | the ten bench runs in either simulator |
 | `make platform` | the seven-metal set-up derived from the installed ASAP7 platform into `build/` |
-| `make synth` ... `make final` | the flow stage by stage; each restarts only when its inputs' contents change |
+| `make synth` ... `make final` | the flow stage by stage (synth, floorplan, globalplace, place, cts, route, eco, final); each restarts only when its inputs' contents change |
 | `make signoff` | everything to GDS, then the sign-off command and every own check |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC in `build/views` |
 | `make test-checks` | every own check on its broken input, which it must fail |

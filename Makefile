@@ -50,7 +50,7 @@ synth: platform
 
 floorplan: synth
 	@$(STAGE) floorplan $(RESULTS)/2_floorplan.odb $(STAMPS)/synth flow/config.mk flow/floorplan.mk \
-		flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl -- \
+		flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_post.tcl -- \
 		$(ORFS) do-floorplan
 
 globalplace: floorplan

@@ -460,6 +460,13 @@ a drop of well under 1 mV. The V6 arrays are set to a cut pitch of 0.078 um, bec
 stripes, which the M5 straps cross and join. M5 and M7 run the full height, except the 14 VDD and
 15 VSS straps that meet the TSV field, which end at its south side.
 
+The grid generator drops the rail stacks of the VDD strap at x = 286.56 um over the raw macros'
+height, because the macros' 1 um halo reaches 0.05 um into that strap; the 94 short rows between
+the TSV field and the macros (x = 283.878 to 286.956 um) then have no VDD stack. Right after the
+grid is built, ``flow/pdn_post.tcl`` takes out every row whose rails reach no stack of each
+supply, with its end caps and rail pieces; the ECO stage applies the same rule to the routed
+database.
+
 Track share. M6 and M7 both have a track pitch of 0.064 um in the seven-layer technology and track
 set-up, and a wire 0.033 um wide or more needs 0.072 um of spacing. A strap therefore takes every
 track whose minimum-width wire (0.032 um) would come closer than that spacing, a band as wide as

@@ -12,6 +12,7 @@ export MAX_ROUTING_LAYER = M7
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 
 # keep-out between macros and rows
 export MACRO_PLACE_HALO = 1 1

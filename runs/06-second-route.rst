@@ -259,3 +259,15 @@ The project's own checks in the same ``make signoff``: see the README's table.
 Open from this run: hold on scan inputs (hold buffers, which need a router pass), the ungated
 tree's spread at the port registers, the halo conflict that drops the VDD stacks at x = 286.56 um,
 and the drop as counted by the sign-off command.
+
+After the run. ``make check-placed``, which CI runs on the globally placed database, found the
+same VDD rows broken there (``check_power_grid``, PSM-0069), since the ECO stage takes them out
+only after routing. ``flow/pdn_post.tcl`` now takes out rows without a supply stack right after
+the grid is built, with the same rule; the flow through global placement was run again with it
+for ``make check-placed`` (below). The routed database and the sign-off figures above come from
+the flow before this change, whose routed result had the rows taken out by the ECO stage instead.
+
+With ``flow/pdn_post.tcl`` the grid step took out the 94 rows (188 end caps, 429 rail pieces), and
+on the new global placement ``make check-placed`` passed (``All shapes on net VDD are connected``)
+and ``make check-floorplan`` held every target. The layout stages after global placement were not
+run again with it.

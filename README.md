@@ -19,6 +19,9 @@ and `doc/interface.rst` (ports, formats, registers, and the outcome wherever req
 Layout and sign-off figures are from one `make signoff` run of commit 895fc17 (the second routed
 database, `runs/06-second-route.rst`), except where a row names another run; runs are listed in
 `runs/runs.csv` with their records, and the sign-off command's figures are in `runs/signoff.csv`.
+Commit 1c1c227 then moved the removal of rows without a supply stack from the ECO stage to the
+grid step (CI's placed-database check found them); the flow after global placement and the
+sign-off have not been run again with it.
 
 | target | required | measured | run |
 |---|---|---|---|

@@ -153,6 +153,7 @@ test-checks: globalplace
 	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_tsv_wire.gds,gds_tsv_wire,shapes in the TSV field)
 	DATABASE=$(PLACED) OUTPUT=$(TESTS)/all_slvt.odb $(OPENROAD) tests/cases/all_slvt.tcl > $(TESTS)/all_slvt.build.log 2>&1
 	$(call fails_with,DATABASE=$(TESTS)/all_slvt.odb $(OPENROAD) scripts/check_vt.tcl,all_slvt,over 35 %)
+	$(call fails_with,DATABASE=$(PLACED) $(OPENROAD) tests/cases/row_without_stack.tcl,row_without_stack,rows have no supply stack)
 	$(call fails_with,SDC=tests/cases/unmatched_port.sdc REPORT=$(TESTS)/unmatched_port.check_setup.txt DATABASE=$(PLACED) $(OPENROAD) scripts/check_placed.tcl,unmatched_port,matches nothing)
 	@echo "test-checks: every own check failed on its broken input"
 

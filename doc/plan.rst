@@ -361,8 +361,10 @@ libraries, delay-mapped ABC at 909 ps). Its cell counts, with the 20 macros, are
 11               28,429
 ===============  ======
 
-``WINDOW_COLS`` is 11, the nearest of the three to the 50,000 cells planned, and the block is about
-43 % below that count. At 11 the engine computes the same pixels as at 9, because no estimate
+``WINDOW_COLS`` is 11, the widest accepted and the nearest of the three to the estimate of about
+50,000 cells. The planned size is corrected to this synthesis, about 29,400 cells at 11, which is
+about 41 % below the estimate. The cell ceiling of the limits is 60,000, room for the scan, tree
+and repair cells that the layout adds. At 11 the engine computes the same pixels as at 9, because no estimate
 reaches more than four columns from its centre, and synthesis removes the outer window columns.
 The logic cells at 11 take 3,940 um² (a Liberty chip area of 63,105.7 um² less the macros'
 59,165.5 um²), and the netlist has 6,597 flip-flops.

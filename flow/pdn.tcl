@@ -36,5 +36,5 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # macros: their supply pins are M4 stripes, which the M5 straps cross
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
-    -halo {1.0 1.0 1.0 1.0} -default
+    -halo {0.5 0.5 0.5 0.5} -default
 add_pdn_connect -grid macros -layers {M4 M5}

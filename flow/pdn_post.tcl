@@ -1,12 +1,8 @@
-# After the grid is built: rows whose rails reach no rail-to-M5 stack are taken out, as the ECO
-# stage does on the routed database (flow/eco.tcl), so that placement never uses them and the
-# placed database's supplies are whole.
+# After the grid is built: every row's rails must reach a rail-to-M5 stack of each supply. The
+# macros' grid halo is 0.5 um, so the stacks of the straps beside the raw macros' row halo stay
+# (at 1.0 um the VDD strap at x = 286.56 um lost them, and 94 short rows had no VDD).
 set block [ord::get_db_block]
-# Row segments whose rails reach no strap. The rail-to-M5 stacks of the VDD strap at x = 286.56 um,
-# the only strap over the short rows between the TSV field and the raw macros' halo, are dropped
-# by the grid generator for the halo, so those rows (fillers and end caps only) are left without a
-# VDD connection, and the drop analysis stops on them. Such a row is taken out with its cells and
-# its rail pieces; a row that holds any other cell stops the stage.
+
 # the x of each rail-to-M5 stack of a net, by the rail's height
 proc stacks_by_rail {net} {
     set rails [dict create]
@@ -25,7 +21,7 @@ proc stacks_by_rail {net} {
 set supplies [list [$block findNet VDD] [$block findNet VSS]]
 set stacks [dict create]
 foreach net $supplies { dict set stacks [$net getName] [stacks_by_rail $net] }
-set dropped_rows {}
+set bare_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     foreach net $supplies {
@@ -37,50 +33,18 @@ foreach row [$block getRows] {
             }
         }
         if {!$found} {
-            lappend dropped_rows $row
+            lappend bare_rows $row
             break
         }
     }
 }
-# a rail lies on the row's edge, so a row is searched 0.1 um beyond it
-proc inside {shape box} {
-    expr {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax]
-          && [$shape yMin] >= [$box yMin] - 100 && [$shape yMax] <= [$box yMax] + 100}
-}
-set dropped_cells 0
-set dropped_shapes 0
-if {[llength $dropped_rows]} {
-    set boxes [lmap row $dropped_rows { $row getBBox }]
-    foreach inst [$block getInsts] {
-        set ibox [$inst getBBox]
-        foreach box $boxes {
-            if {![inside $ibox $box]} continue
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(FILLER|TAPCELL|DECAP)} $master] && ![string match PHY_EDGE* [$inst getName]]} {
-                error "pdn_post: a row without a supply stack holds [$inst getName] ($master)"
-            }
-            odb::dbInst_destroy $inst
-            incr dropped_cells
-            break
-        }
-    }
-    foreach net $supplies {
-        foreach swire [$net getSWires] {
-            foreach shape [$swire getWires] {
-                foreach box $boxes {
-                    if {![inside $shape $box]} continue
-                    odb::dbSBox_destroy $shape
-                    incr dropped_shapes
-                    break
-                }
-            }
-        }
-    }
-    foreach row $dropped_rows box $boxes {
-        puts [format "pdn_post: %s" [format "row %s at (%.3f, %.3f) to (%.3f, %.3f) um has no supply stack: taken out" [$row getName] \
-            [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]]
-        odb::dbRow_destroy $row
-    }
-}
-puts "pdn_post: rows without a supply stack: [llength $dropped_rows] taken out, with $dropped_cells cells and $dropped_shapes rail pieces"
 
+if {[llength $bare_rows]} {
+    foreach row $bare_rows {
+        set box [$row getBBox]
+        puts [format "pdn_post: row %s at (%.3f, %.3f) to (%.3f, %.3f) um has no supply stack" [$row getName] \
+            [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+    error "pdn_post: [llength $bare_rows] rows have no supply stack"
+}
+puts "pdn_post: every row reaches a rail-to-M5 stack of VDD and of VSS"

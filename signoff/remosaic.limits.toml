@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 50,000 cells; the ceiling allows for synthesis settings
-cells = 100000
+# about 29,400 cells at synthesis with the widest window; the ceiling allows for synthesis settings
+cells = 60000
 
 [limits]
 ir_drop_pct = 3
@@ -11,11 +11,13 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# static drop is judged at the slow corner, with these macro powers
+# Static drop is judged at the slow corner. The check adds macro_mw to each macro's Liberty power
+# in the workload, about 3.1 mW for either macro, which already exceeds the 2.0 mW (2048x39) and
+# 1.5 mW (256x128) that the specification counts, so nothing is added.
 [power]
 corner = "SS"
-macro_mw.fakeram7_2048x39 = 2.0
-macro_mw.fakeram_256x128 = 1.5
+macro_mw.fakeram7_2048x39 = 0.0
+macro_mw.fakeram_256x128 = 0.0
 
 # pixel clock, 1.1 GHz
 [[timing.clock]]
@@ -65,3 +67,9 @@ min = 1000
 [[goal]]
 figure = "bench_lag_cycles"
 max = 70464
+
+# outline fixed at RTL freeze: 486.648 x 251.91 um, 52 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 122591
+max = 122592

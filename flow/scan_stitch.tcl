@@ -27,22 +27,26 @@ proc clock_port {iterm} {
     return ""
 }
 
-# whether a clock pin's clock passes a clock gate on its way from the port
-proc gated {iterm} {
+# the clock gate that a clock pin's clock passes on its way from the port, or "" for none
+proc clock_gate {iterm} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+        if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
         set driver ""
         foreach term [$net getITerms] {
             if {[$term getIoType] eq "OUTPUT"} { set driver [$term getInst] }
         }
-        if {$driver eq ""} { return 0 }
+        if {$driver eq ""} { return "" }
         set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} { return 1 }
-        if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+        if {[string match ICG* $master]} { return [$driver getName] }
+        if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
         set iterm [$driver findITerm A]
     }
-    return 0
+    return ""
+}
+
+proc gated {iterm} {
+    expr {[clock_gate $iterm] ne ""}
 }
 
 proc centre_x {inst} {
@@ -55,42 +59,67 @@ proc centre_y {inst} {
     return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# up the west half of a strip and back down its east half, so both ends sit near the south edge
-proc chain_order {flops} {
+# up the west half of a group and back down its east half, so both ends sit near the south edge
+proc serpentine {flops} {
     set by_x [lsort -command {apply {{a b} {expr {[centre_x $a] - [centre_x $b]}}}} $flops]
     set half [expr {[llength $by_x] / 2}]
     set up [lsort -command {apply {{a b} {expr {[centre_y $a] - [centre_y $b]}}}} [lrange $by_x 0 $half-1]]
     set down [lsort -command {apply {{a b} {expr {[centre_y $b] - [centre_y $a]}}}} [lrange $by_x $half end]]
-    set chain [concat $up $down]
+    return [concat $up $down]
+}
 
-    # Both ends are port registers in the functional mode, where the clock arrivals at port
-    # registers must stay within 5 % of the period of their mean. The gated trees arrive up to
-    # 100 ps apart from the ungated one (first routed database), so each chain starts and ends on
-    # the ungated flop nearest its geometric end, where the strip has one. A chain never ends on
-    # a synchronizer's first stage, whose output then reaches a port.
+# Consecutive flops share a clock tree wherever the strip allows: the flops are grouped by the
+# clock gate that they sit behind, each group in a serpentine, so a chain changes tree only
+# between groups. Both ends are port registers in the functional mode, whose clock arrivals
+# must stay within 5 % of the period of their mean, so each chain starts and ends on the
+# southernmost ungated flops, beside the scan pins, with the ungated group after the first. A
+# chain never ends on a synchronizer's first stage, whose output then reaches a port.
+proc chain_order {flops} {
+    set groups [dict create]
+    foreach inst $flops { dict lappend groups [clock_gate [$inst findITerm CLK]] $inst }
     set ungated {}
-    set ends {}
-    foreach inst $chain {
-        lappend ungated [expr {![gated [$inst findITerm CLK]]}]
-        lappend ends [expr {![string match *sync_first* [$inst getName]]}]
+    if {[dict exists $groups ""]} {
+        set ungated [lsort -command {apply {{a b} {expr {[centre_y $a] - [centre_y $b]}}}} [dict get $groups ""]]
+        dict unset groups ""
     }
-    set first [lsearch -exact $ungated 1]
-    if {$first > 0} {
-        set chain [concat [list [lindex $chain $first]] [lreplace $chain $first $first]]
-        set ungated [concat 1 [lreplace $ungated $first $first]]
-        set ends [concat [list [lindex $ends $first]] [lreplace $ends $first $first]]
-    }
-    set last -1
-    for {set index [expr {[llength $chain] - 1}]} {$index > 0} {incr index -1} {
-        if {[lindex $ends $index] && [lindex $ungated $index]} { set last $index; break }
-    }
-    if {$last < 0} {
-        for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-            if {[lindex $ends $index]} { set last $index; break }
+    set first {}
+    set last {}
+    if {[llength $ungated] >= 2} {
+        set first [list [lindex $ungated 0]]
+        set ungated [lrange $ungated 1 end]
+        foreach inst $ungated {
+            if {![string match *sync_first* [$inst getName]]} {
+                set last [list $inst]
+                set ungated [lsearch -all -inline -not -exact $ungated $inst]
+                break
+            }
         }
     }
-    if {$last < 0} { error "scan_stitch: a chain holds only synchronizer first stages" }
-    return [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+    set chain [concat $first [serpentine $ungated]]
+    foreach gate [lsort [dict keys $groups]] {
+        set chain [concat $chain [serpentine [dict get $groups $gate]]]
+    }
+    if {![llength $last]} {
+        for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+            if {![string match *sync_first* [[lindex $chain $index] getName]]} { set last $index; break }
+        }
+        if {![llength $last]} { error "scan_stitch: a chain holds only synchronizer first stages" }
+        set last [list [lindex $chain $last]]
+        set chain [lsearch -all -inline -not -exact $chain [lindex $last 0]]
+    }
+    return [concat $chain $last]
+}
+
+# the places where a chain passes from one clock tree to another
+proc tree_changes {chain} {
+    set changes 0
+    set previous [clock_gate [[lindex $chain 0] findITerm CLK]]
+    foreach inst [lrange $chain 1 end] {
+        set gate [clock_gate [$inst findITerm CLK]]
+        if {$gate ne $previous} { incr changes }
+        set previous $gate
+    }
+    return $changes
 }
 
 proc stitch {chain index} {
@@ -178,7 +207,7 @@ for {set index 0} {$index < 15} {incr index} {
     set ends [lmap inst [list [lindex $chain 0] [lindex $chain end]] {
         expr {[gated [$inst findITerm CLK]] ? "gated" : "ungated"}
     }]
-    puts "scan_stitch: chain $index starts and ends on [join $ends { and }] flops"
+    puts "scan_stitch: chain $index starts and ends on [join $ends { and }] flops, [tree_changes $chain] changes of clock tree"
     puts $report "chain $index clk_pix [llength $chain]: [lmap inst $chain {$inst getName}]"
 }
 set chain [chain_order $register]

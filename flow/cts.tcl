@@ -54,7 +54,100 @@ puts "cts: $relocated tree buffers moved to the centre of their loads"
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 read_sdc $::env(REMOSAIC_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Tree balance. The builder balances the gated trees against the ungated one only coarsely (the
+# raw buffer's registers and macros came 95 ps before the ungated registers at SS on the second
+# routed database), and hold repair then pays for the difference on every path between trees.
+# Each clock gate whose registers arrive earlier on average than the ungated clk_pix registers
+# gets delay buffers in front of its clock pin until the means are within 10 ps at the slow
+# corner. Arrivals are read as the latest (slow) and earliest (fast) over both corners.
+proc clock_gate_of {inst} {
+    set term [$inst findITerm CLK]
+    if {$term eq "NULL"} { set term [$inst findITerm clk] }
+    for {set depth 0} {$depth < 64 && $term ne "NULL"} {incr depth} {
+        set net [$term getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set term [$driver findITerm A]
+    }
+    return ""
+}
+
+# the clock pins of the registers and macros of clk_pix, by clock gate ("" for none)
+proc clock_sinks {} {
+    set sinks [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} continue
+        set term ""
+        foreach name {CLK clk} {
+            if {[$inst findITerm $name] ne "NULL"} { set term [$inst findITerm $name] }
+        }
+        if {$term eq "" || [$term getNet] eq "NULL"} continue
+        set gate [clock_gate_of $inst]
+        if {$gate eq "" && [regexp {(^|_)clk_reg$} [[$term getNet] getName]]} continue
+        set pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "name==[[$term getMTerm] getName]"]
+        if {$pin ne ""} { dict lappend sinks $gate $pin }
+    }
+    return $sinks
+}
+
+proc tree_mean {pins} {
+    set late_sum 0.0
+    set early_sum 0.0
+    foreach pin $pins {
+        set late_sum [expr {$late_sum + [get_property $pin arrival_max_rise]}]
+        set early_sum [expr {$early_sum + [get_property $pin arrival_min_rise]}]
+    }
+    return [list [llength $pins] [expr {$late_sum / [llength $pins]}] [expr {$early_sum / [llength $pins]}]]
+}
+
+proc tree_means {sinks} {
+    set means [dict create]
+    dict for {gate pins} $sinks { dict set means $gate [tree_mean $pins] }
+    return $means
+}
+
+proc report_trees {label means} {
+    dict for {gate mean} $means {
+        lassign $mean count late early
+        puts [format "cts: %-8s %-36s %5d sinks, mean %.1f ps slow, %.1f ps fast" $label \
+            [expr {$gate eq "" ? "ungated clk_pix" : $gate}] $count $late $early]
+    }
+}
+
+set balance_buffer BUFx2_ASAP7_75t_R
+set sinks [clock_sinks]
+report_trees before [tree_means $sinks]
+if {![dict exists $sinks ""]} { error "cts: no ungated clk_pix registers found" }
+set target [lindex [tree_mean [dict get $sinks ""]] 1]
+set inserted 0
+dict for {gate pins} $sinks {
+    if {$gate eq ""} continue
+    set icg [[ord::get_db_block] findInst $gate]
+    for {set step 0} {$step < 12} {incr step} {
+        if {$target - [lindex [tree_mean $pins] 1] <= 10} break
+        set clock_pin [$icg findITerm CLK]
+        lassign [$icg getLocation] x y
+        insert_buffer -buffer_cell $balance_buffer -net [[$clock_pin getNet] getName] \
+            -load_pins [get_pins -of_objects [get_cells $gate] -filter "name==CLK"] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
+        incr inserted
+        estimate_parasitics -placement
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+report_trees after [tree_means $sinks]
+puts "cts: $inserted delay buffers in front of clock gates, toward [format %.1f $target] ps at the slow corner"
 
 repair_timing_helper
 detailed_placement

@@ -1,3 +1,5 @@
-# Clock wires are estimated on M5, where the trunk runs; the platform's default of 51 ohm/um
-# is that of the lowest layers.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated with the mean of M6 and M7. The tree's long nets are routed there,
+# and with the M5 model the arrivals estimated after the tree ran 18 to 55 ps later than the
+# routed ones at FF, the raw buffer's tree most (second routed database). With M6 and M7 every
+# tree's leaves came within 4 to 12 ps of the routed figures.
+set_wire_rc -clock -layers {M6 M7}

@@ -55,7 +55,7 @@ floorplan: synth
 
 globalplace: floorplan
 	@$(STAGE) globalplace $(RESULTS)/3_3_place_gp.odb $(STAMPS)/floorplan flow/config.mk flow/place.mk \
-		flow/scan_stitch.tcl flow/pins.tcl flow/release_channels.tcl -- \
+		flow/scan_stitch.tcl flow/pins.tcl flow/release_channels.tcl flow/port_registers.tcl -- \
 		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: globalplace

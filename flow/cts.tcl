@@ -60,9 +60,9 @@ estimate_parasitics -placement
 # Tree balance. The builder balances the gated trees against the ungated one only coarsely (the
 # raw buffer's registers and macros came 95 ps before the ungated registers at SS on the second
 # routed database), and hold repair then pays for the difference on every path between trees.
-# Each clock gate whose registers arrive earlier on average than the ungated clk_pix registers
-# gets delay buffers in front of its clock pin until the means are within 10 ps at the slow
-# corner. Arrivals are read as the latest (slow) and earliest (fast) over both corners.
+# Each clock gate whose registers arrive earlier on average than the ungated clk_pix registers,
+# and each guide macro that arrives earlier, gets delay buffers in front of its clock pin until
+# the means are within 10 ps at the slow corner. Arrivals are read as the latest (slow) and earliest (fast) over both corners.
 proc clock_gate_of {inst} {
     set term [$inst findITerm CLK]
     if {$term eq "NULL"} { set term [$inst findITerm clk] }
@@ -80,7 +80,8 @@ proc clock_gate_of {inst} {
     return ""
 }
 
-# the clock pins of the registers and macros of clk_pix, by clock gate ("" for none)
+# the clock pins of the registers and macros of clk_pix, by clock gate ("" for none); a macro
+# behind no gate is a tree of its own
 proc clock_sinks {} {
     set sinks [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -93,6 +94,7 @@ proc clock_sinks {} {
         if {$term eq "" || [$term getNet] eq "NULL"} continue
         set gate [clock_gate_of $inst]
         if {$gate eq "" && [regexp {(^|_)clk_reg$} [[$term getNet] getName]]} continue
+        if {$gate eq "" && [string match fakeram* $master]} { set gate [$inst getName] }
         set pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "name==[[$term getMTerm] getName]"]
         if {$pin ne ""} { dict lappend sinks $gate $pin }
     }
@@ -123,7 +125,9 @@ proc report_trees {label means} {
     }
 }
 
+# a BUFx2 in front of a macro's 25 fF clock pin added 85 ps at the slow corner
 set balance_buffer BUFx2_ASAP7_75t_R
+set macro_buffer BUFx12f_ASAP7_75t_R
 set sinks [clock_sinks]
 report_trees before [tree_means $sinks]
 if {![dict exists $sinks ""]} { error "cts: no ungated clk_pix registers found" }
@@ -131,13 +135,21 @@ set target [lindex [tree_mean [dict get $sinks ""]] 1]
 set inserted 0
 dict for {gate pins} $sinks {
     if {$gate eq ""} continue
-    set icg [[ord::get_db_block] findInst $gate]
+    set root [[ord::get_db_block] findInst $gate]
+    set pin_name CLK
+    set buffer $balance_buffer
+    if {![string match ICG* [[$root getMaster] getName]]} {
+        set pin_name clk
+        set buffer $macro_buffer
+    }
     for {set step 0} {$step < 12} {incr step} {
         if {$target - [lindex [tree_mean $pins] 1] <= 10} break
-        set clock_pin [$icg findITerm CLK]
-        lassign [$icg getLocation] x y
-        insert_buffer -buffer_cell $balance_buffer -net [[$clock_pin getNet] getName] \
-            -load_pins [get_pins -of_objects [get_cells $gate] -filter "name==CLK"] \
+        set clock_pin [$root findITerm $pin_name]
+        set box [$clock_pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        insert_buffer -buffer_cell $buffer -net [[$clock_pin getNet] getName] \
+            -load_pins [get_pins -of_objects [get_cells $gate] -filter "name==$pin_name"] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
             -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
         incr inserted
@@ -147,7 +159,7 @@ dict for {gate pins} $sinks {
 detailed_placement
 estimate_parasitics -placement
 report_trees after [tree_means $sinks]
-puts "cts: $inserted delay buffers in front of clock gates, toward [format %.1f $target] ps at the slow corner"
+puts "cts: $inserted delay buffers in front of clock gates and macros, toward [format %.1f $target] ps at the slow corner"
 
 repair_timing_helper
 detailed_placement

@@ -9,3 +9,6 @@ foreach blockage [$block getBlockages] {
     }
 }
 puts "release_channels: $released channel blockages removed"
+
+# port registers
+source [file join $::env(FLOW_DIR) port_registers.tcl]

@@ -60,9 +60,10 @@ estimate_parasitics -placement
 # Tree balance. The builder balances the gated trees against the ungated one only coarsely (the
 # raw buffer's registers and macros came 95 ps before the ungated registers at SS on the second
 # routed database), and hold repair then pays for the difference on every path between trees.
-# Each clock gate whose registers arrive earlier on average than the ungated clk_pix registers,
-# and each guide macro that arrives earlier, gets delay buffers in front of its clock pin until
-# the means are within 10 ps at the slow corner. Arrivals are read as the latest (slow) and earliest (fast) over both corners.
+# The latest register tree sets the target: every other register tree (a clock gate's, or the
+# ungated one at the root of its registers) and every guide macro that arrives earlier gets delay
+# buffers in front of its root until its mean is within 10 ps of it at the slow corner. Arrivals
+# are read as the latest (slow) and earliest (fast) over both corners.
 proc clock_gate_of {inst} {
     set term [$inst findITerm CLK]
     if {$term eq "NULL"} { set term [$inst findITerm clk] }
@@ -101,6 +102,32 @@ proc clock_sinks {} {
     return $sinks
 }
 
+# the buffer nearest the ungated registers that drives all of them
+proc ungated_root {pins} {
+    set counts [dict create]
+    set first {}
+    foreach pin $pins {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set chain {}
+        set term [$inst findITerm CLK]
+        while {$term ne "NULL" && [$term getNet] ne "NULL" && ![llength [[$term getNet] getBTerms]]} {
+            set driver ""
+            foreach other [[$term getNet] getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            if {$driver eq ""} break
+            lappend chain $driver
+            set term [$driver findITerm A]
+        }
+        foreach driver $chain { dict incr counts [$driver getName] }
+        if {![llength $first]} { set first $chain }
+    }
+    foreach driver $first {
+        if {[dict get $counts [$driver getName]] == [llength $pins]} { return $driver }
+    }
+    error "cts: the ungated registers share no buffer"
+}
+
 proc tree_mean {pins} {
     set late_sum 0.0
     set early_sum 0.0
@@ -129,18 +156,29 @@ proc report_trees {label means} {
 set balance_buffer BUFx2_ASAP7_75t_R
 set macro_buffer BUFx12f_ASAP7_75t_R
 set sinks [clock_sinks]
-report_trees before [tree_means $sinks]
+set means [tree_means $sinks]
+report_trees before $means
 if {![dict exists $sinks ""]} { error "cts: no ungated clk_pix registers found" }
-set target [lindex [tree_mean [dict get $sinks ""]] 1]
+set target 0
+dict for {gate mean} $means {
+    set root [expr {$gate eq "" ? "" : [[ord::get_db_block] findInst $gate]}]
+    if {$root ne "" && ![string match ICG* [[$root getMaster] getName]]} continue
+    set target [expr {max($target, [lindex $mean 1])}]
+}
 set inserted 0
 dict for {gate pins} $sinks {
-    if {$gate eq ""} continue
-    set root [[ord::get_db_block] findInst $gate]
-    set pin_name CLK
-    set buffer $balance_buffer
-    if {![string match ICG* [[$root getMaster] getName]]} {
-        set pin_name clk
-        set buffer $macro_buffer
+    if {$gate eq ""} {
+        set root [ungated_root $pins]
+        set pin_name A
+        set buffer $balance_buffer
+    } else {
+        set root [[ord::get_db_block] findInst $gate]
+        set pin_name CLK
+        set buffer $balance_buffer
+        if {![string match ICG* [[$root getMaster] getName]]} {
+            set pin_name clk
+            set buffer $macro_buffer
+        }
     }
     for {set step 0} {$step < 12} {incr step} {
         if {$target - [lindex [tree_mean $pins] 1] <= 10} break
@@ -149,7 +187,7 @@ dict for {gate pins} $sinks {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         insert_buffer -buffer_cell $buffer -net [[$clock_pin getNet] getName] \
-            -load_pins [get_pins -of_objects [get_cells $gate] -filter "name==$pin_name"] \
+            -load_pins [get_pins -of_objects [get_cells [$root getName]] -filter "name==$pin_name"] \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
             -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
         incr inserted

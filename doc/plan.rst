@@ -392,7 +392,7 @@ guide pin channel                  16 um, one to each pair
 clock gap                          14 um, x 236.324 to 250.324
 south band                         y 0 to 85.28
 TSV field                          81.108 x 25.191 um, x 202.770 to 283.878, y 226.719 to 251.910
-macro halo                         1 um
+macro halo                         1 um (rows), 0.5 um (grid)
 =================================  ================================================================
 
 Raw macros. The sixteen raw macros stand along the north edge in two halves of eight, groups 0
@@ -438,6 +438,12 @@ ports are on the south edge on M5, 5 um clear of the corners and the guide macro
 ``scan_en`` and chains 0 to 7 are west of the guide macros, and ``clk_reg``, ``rst_reg_n``, the
 register port and chains 8 to 15 are east of them.
 
+Port registers. After global placement the pixel capture registers (``pix_input``'s pin
+registers) and their port buffers are moved to the west edge, and the pixel launch registers
+(``pix_output``) with the buffers between them and their pins to the east edge, each at its
+pin's height; detailed placement then legalizes them. The global placer had put them about 270 um
+inside, beside the logic that they feed (``flow/port_registers.tcl``).
+
 Power grid
 ----------
 
@@ -462,12 +468,12 @@ a drop of well under 1 mV. The V6 arrays are set to a cut pitch of 0.078 um, bec
 stripes, which the M5 straps cross and join. M5 and M7 run the full height, except the 14 VDD and
 15 VSS straps that meet the TSV field, which end at its south side.
 
-The grid generator drops the rail stacks of the VDD strap at x = 286.56 um over the raw macros'
-height, because the macros' 1 um halo reaches 0.05 um into that strap; the 94 short rows between
-the TSV field and the macros (x = 283.878 to 286.956 um) then have no VDD stack. Right after the
-grid is built, ``flow/pdn_post.tcl`` takes out every row whose rails reach no stack of each
-supply, with its end caps and rail pieces; the ECO stage applies the same rule to the routed
-database.
+The macros' grid halo is 0.5 um, half the rows' halo. At 1 um the grid generator dropped the rail
+stacks of the VDD strap at x = 286.56 um over the raw macros' height, because the halo reached
+0.05 um into that strap, and the 94 short rows between the TSV field and the macros
+(x = 283.878 to 286.956 um) had no VDD stack. Right after the grid is built,
+``flow/pdn_post.tcl`` checks that every row's rails reach a stack of each supply and stops the
+flow if one does not.
 
 Track share. M6 and M7 both have a track pitch of 0.064 um in the seven-layer technology and track
 set-up, and a wire 0.033 um wide or more needs 0.072 um of spacing. A strap therefore takes every
@@ -527,19 +533,30 @@ Clock structure
 unit's clock passes its ``clock_gate`` (``ICGx2_ASAP7_75t_R``), which the RTL instantiates. The
 flow adds no clock gates of its own, because ICG cells are on its don't-use list.
 
-The trees are built by the flow's clock tree step, which clusters the sinks and buffers the nets,
-with clock wires estimated on M5. The builder leaves some of its upper buffers at their parent's
-branch point, up to 80 um from the leaf buffers that they drive; on the second placement the long
-nets made the ``refine`` tree's leaves spread from 393 to 549 ps at the fast corner, and hold
-repair stopped at -107 ps. After the tree is built, every tree buffer that drives four or more
-standard cells and stands over 20 um from their centre is moved there and legalized; buffers that
-drive macros keep the builder's place. On that placement it moved 30 buffers, and the ``refine``
-tree's spread fell to 35 ps (Runs, second route). The raw macros are clocked behind the raw buffer's clock gate,
-like the registers that drive them, and the guide macros from ``clk_pix``, like theirs, so the
-builder balances every macro with its registers. The macros' 50 ps hold requirement is then met
-by the data paths, two to four hold buffers on each macro input. Three other arrangements were
-tried and dropped, because they clocked the macros later than their registers (Runs, clock tree
-and the raw macros' hold). The ``clk_pix`` pin net and the
+The trees are built by the flow's clock tree step, which clusters the sinks and buffers the nets.
+Clock wires are estimated with the mean resistance and capacitance of M6 and M7, where the
+router puts the trees' long nets. With the M5 figures used before, the estimate after the tree
+put every tree's leaves 18 to 55 ps later than the routed database showed at FF, and the raw
+buffer's tree, whose nets are the longest, the most; with M6 and M7 the leaves come within 4 to
+12 ps of the routed figures (Runs, closure).
+
+The builder leaves some of its upper buffers at their parent's branch point, up to 80 um from the
+leaf buffers that they drive; on the second placement the long nets made the ``refine`` tree's
+leaves spread from 393 to 549 ps at the fast corner. After the tree is built, every tree buffer
+that drives four or more standard cells and stands over 20 um from their centre is moved there
+and legalized; buffers that drive macros keep the builder's place (Runs, second route).
+
+The builder balances the gated trees against the ungated one only coarsely. After it, the mean
+arrival of each clock gate's registers is compared with that of the ungated ``clk_pix``
+registers at the slow corner, and a gate whose registers arrive more than 10 ps earlier gets
+``BUFx2`` delay buffers in front of its clock pin, one at a time, until they do not. The guide
+macros, which hang on the ungated tree, are treated alike with ``BUFx12f`` (a ``BUFx2`` into the
+macro's 25 fF clock pin adds about 85 ps). Trees that arrive later are left. The raw macros are
+clocked behind the raw buffer's clock gate, like the registers that drive them, and the guide
+macros from ``clk_pix``, like theirs. The macros' 50 ps hold requirement is then met by the data
+paths, two to four hold buffers on each macro input. Three other arrangements were tried and
+dropped, because they clocked the macros later than their registers (Runs, clock tree and the raw
+macros' hold). The ``clk_pix`` pin net and the
 nets of the first three buffer levels get a rule of double spacing on M5 to M7. Double width is
 not in the M5 to M7 width tables (on M5, 0.024 um is followed by 0.12 um), and the doubled M5 wires
 of the first routed database drew 33 "rect only" router markers, so the rule widens the spacing
@@ -560,24 +577,22 @@ threshold voltage, under the same instance name. ``SE`` is joined to ``scan_en``
 is left open. Any other register without a scan twin stops the flow. ``DFFHQx4`` has no twin and
 is on the flow's don't-use list.
 
-The chains are stitched by location after the first global placement, the one made before the pins
-are placed. Each flop is assigned to the clock port that its ``CLK`` pin reaches through buffers,
+The chains are stitched after the first global placement, the one made before the pins are
+placed. Each flop is assigned to the clock port that its ``CLK`` pin reaches through buffers,
 inverters and clock gates, and a flop that reaches neither clock stops the flow. The ``clk_pix``
 flops are sorted from west to east and divided into fifteen strips of equal count, chains 0 to 14.
-Chain 15 takes every ``clk_reg`` flop. Within a chain the western half of its flops is linked from
-south to north and the eastern half from north to south, so that both ends lie near the south
-edge, where the scan pins are. No chain ends on a synchronizer's first stage (``sync_first``),
-whose output would then reach a port. If the chain ends on one, the last flop that is not a first
-stage is moved to the end.
+Chain 15 takes every ``clk_reg`` flop.
 
-Both ends of a chain are port registers in mode ``func`` (the scan ports are timed there too), and
-the clock must reach all port registers within 5 % of the period of their mean. The gated trees
-arrive up to about 100 ps apart from the ungated ``clk_pix`` tree (first routed database: the raw
-buffer's gated registers 620 ps, ``refine`` 687 ps, the ungated registers 723 ps on average at
-SS), so each chain starts on the ungated flop nearest its start and ends on the ungated flop
-nearest its end, the flop being moved there out of the geometric order. The two outer strips hold
-only the raw buffer's gated flops, so each takes the two nearest ungated flops of the next strip
-inwards.
+Within a chain the flops are grouped by the clock gate that they sit behind, so that consecutive
+flops share a clock tree wherever the strip allows, and the chain passes from one tree to another
+only between groups (two to five times per chain). Each group is linked from south to north over
+its western half and from north to south over its eastern half, so that it begins and ends near
+the south edge, where the scan pins are. Both ends of a chain are port registers in mode
+``func`` (the scan ports are timed there too), so each chain starts and ends on the southernmost
+ungated flops of its strip, and the ungated group follows the first flop. The two outer strips
+hold only the raw buffer's gated flops, so each takes the two nearest ungated flops of the next
+strip inwards. No chain ends on a synchronizer's first stage (``sync_first``), whose output would
+then reach a port.
 
 ``SDFH`` has only the ``QN`` output, and each stage's ``SI`` is driven by the ``QN`` of the stage
 before it. The data therefore invert at every stage, and the scan shift test accounts for it. Each

@@ -70,17 +70,21 @@ route: cts
 	@$(STAGE) route $(RESULTS)/5_route.odb $(STAMPS)/cts flow/route.mk flow/grt_pre.tcl -- \
 		$(ORFS) do-route
 
-# ECO on the routed database: threshold-voltage swaps against extracted parasitics, no wire changes
+# ECO on the routed database: threshold-voltage swaps against extracted parasitics, then hold
+# buffers on the nets that the swaps left short, with only those nets routed again
 ECO_ENV := INPUT=$(RESULTS)/5_3_fillcell.odb OUTPUT=$(RESULTS)/5_4_eco.odb REPORT=$(BUILD)/reports/eco.txt \
 	ROUTE_DRC=$(BUILD)/reports/asap7/remosaic/base/5_route_drc.rpt SWAPS=$(BUILD)/reports/eco_swaps.txt \
+	SPEF=$(BUILD)/reports/eco.spef HOLD_DRC=$(BUILD)/reports/eco_hold_drc.rpt \
 	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REMOSAIC_SDC=flow/remosaic.sdc \
 	DONT_USE_CELLS="$(DONT_USE)"
 eco: route
-	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.tcl flow/eco_apply.tcl flow/remosaic.sdc -- \
+	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl \
+		flow/remosaic.sdc -- \
 		sh -c 'rm -f $(RESULTS)/5_4_eco.odb && mkdir -p $(BUILD)/reports && \
 		$(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 && \
 		DATABASE=$(RESULTS)/5_4_eco.odb SWAPS=$(BUILD)/reports/eco_swaps.txt $(OPENROAD) flow/eco_apply.tcl \
 			>> $(BUILD)/reports/eco.log 2>&1 && \
+		$(ECO_ENV) DATABASE=$(RESULTS)/5_4_eco.odb $(OPENROAD) flow/eco_hold.tcl >> $(BUILD)/reports/eco.log 2>&1 && \
 		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 
 # the GDS's layers and the TSV field are checked by the signoff target, with the other own checks

@@ -1,16 +1,13 @@
 # ECO stage on the routed database: the last setup, slew and hold misses are repaired with
-# parasitics extracted from the detailed routes, at the slow and the fast corner, by threshold
-# voltage swaps only. The three flavours of a cell have the same outline and pins, so no cell
-# moves and no wire changes, and the routed database stays routed; the GDS is streamed again
-# from the result.
-#
-# OpenROAD's router, run on the loaded routed database after buffers were added, routed the
-# whole block again from its first pass (890,000 markers in the first iteration, with or
-# without the unchanged nets' guides), so this stage adds no cell and changes no net.
+# parasitics extracted from the detailed routes, at the slow and the fast corner, first by
+# threshold voltage swaps. The three flavours of a cell have the same outline and pins, so no
+# cell moves and no wire changes. The hold misses that the swaps leave get delay buffers in
+# flow/eco_hold.tcl, which routes only their nets again; the GDS is streamed from the result.
 #
 # usage: INPUT=5_3_fillcell.odb OUTPUT=5_4_eco.odb REPORT=eco.txt ROUTE_DRC=5_route_drc.rpt \
-#        SWAPS=eco_swaps.txt openroad -exit flow/eco.tcl
+#        SWAPS=eco_swaps.txt SPEF=eco.spef openroad -exit flow/eco.tcl
 #        then DATABASE=5_4_eco.odb SWAPS=eco_swaps.txt openroad -exit flow/eco_apply.tcl
+#        then flow/eco_hold.tcl on the same database
 # (the Makefile's eco stage sets PLATFORM_DIR, RCX_RULES, REMOSAIC_SDC and DONT_USE_CELLS)
 
 proc note {text} {
@@ -44,88 +41,6 @@ foreach {corner tag} {slow SS fast FF} {
 read_db $::env(INPUT)
 set block [ord::get_db_block]
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
-
-# Row segments whose rails reach no strap. The rail-to-M5 stacks of the VDD strap at x = 286.56 um,
-# the only strap over the short rows between the TSV field and the raw macros' halo, are dropped
-# by the grid generator for the halo, so those rows (fillers and end caps only) are left without a
-# VDD connection, and the drop analysis stops on them. Such a row is taken out with its cells and
-# its rail pieces; a row that holds any other cell stops the stage.
-# the x of each rail-to-M5 stack of a net, by the rail's height
-proc stacks_by_rail {net} {
-    set rails [dict create]
-    foreach swire [$net getSWires] {
-        foreach shape [$swire getWires] {
-            if {![$shape isVia]} continue
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getBlockVia] }
-            if {![string match VIA23_* [$via getName]]} continue
-            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-            dict lappend rails $y [expr {([$shape xMin] + [$shape xMax]) / 2}]
-        }
-    }
-    return $rails
-}
-set supplies [list [$block findNet VDD] [$block findNet VSS]]
-set stacks [dict create]
-foreach net $supplies { dict set stacks [$net getName] [stacks_by_rail $net] }
-set dropped_rows {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    foreach net $supplies {
-        set found 0
-        foreach y [list [$box yMin] [$box yMax]] {
-            if {![dict exists $stacks [$net getName] $y]} continue
-            foreach x [dict get $stacks [$net getName] $y] {
-                if {$x >= [$box xMin] && $x <= [$box xMax]} { set found 1 }
-            }
-        }
-        if {!$found} {
-            lappend dropped_rows $row
-            break
-        }
-    }
-}
-# a rail lies on the row's edge, so a row is searched 0.1 um beyond it
-proc inside {shape box} {
-    expr {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax]
-          && [$shape yMin] >= [$box yMin] - 100 && [$shape yMax] <= [$box yMax] + 100}
-}
-set dropped_cells 0
-set dropped_shapes 0
-if {[llength $dropped_rows]} {
-    set boxes [lmap row $dropped_rows { $row getBBox }]
-    foreach inst [$block getInsts] {
-        set ibox [$inst getBBox]
-        foreach box $boxes {
-            if {![inside $ibox $box]} continue
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(FILLER|TAPCELL|DECAP)} $master] && ![string match PHY_EDGE* [$inst getName]]} {
-                error "eco: a row without a supply stack holds [$inst getName] ($master)"
-            }
-            odb::dbInst_destroy $inst
-            incr dropped_cells
-            break
-        }
-    }
-    foreach net $supplies {
-        foreach swire [$net getSWires] {
-            foreach shape [$swire getWires] {
-                foreach box $boxes {
-                    if {![inside $shape $box]} continue
-                    odb::dbSBox_destroy $shape
-                    incr dropped_shapes
-                    break
-                }
-            }
-        }
-    }
-    foreach row $dropped_rows box $boxes {
-        note [format "row %s at (%.3f, %.3f) to (%.3f, %.3f) um has no supply stack: taken out" [$row getName] \
-            [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
-        odb::dbRow_destroy $row
-    }
-}
-note "rows without a supply stack: [llength $dropped_rows] taken out, with $dropped_cells cells and $dropped_shapes rail pieces"
 
 # Router markers against a supply via stack: the router cannot move the stack, so where it left
 # a signal too close to the M3 or M4 pad of a rail-to-M5 stack, that stack is taken out. The rail
@@ -187,10 +102,9 @@ set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join [file dirname $::env(REPORT)] eco.spef]
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+write_spef $::env(SPEF)
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
 
 # a cell's flavours, slowest first; the don't-use list stays out
 set flavours {R L SL}

@@ -1,0 +1,140 @@
+# usage: DATABASE=5_4_eco.odb SPEF=eco.spef REPORT=eco.txt HOLD_DRC=eco_route_drc.rpt \
+#        openroad -exit flow/eco_hold.tcl
+# (after flow/eco_apply.tcl; the Makefile's eco stage sets PLATFORM_DIR, REMOSAIC_SDC)
+
+proc note {text} {
+    puts "eco_hold: $text"
+    set channel [open $::env(REPORT) a]
+    puts $channel $text
+    close $channel
+}
+
+# liberty at both corners
+set libraries [file join $::env(PLATFORM_DIR) lib NLDM]
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach flavour {RVT LVT SLVT} {
+        foreach {part issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+            read_liberty -corner $corner [file join $libraries asap7sc7p5t_${part}_${flavour}_${tag}_nldm_$issue]
+        }
+    }
+    read_liberty -corner $corner [file join $libraries fakeram7_2048x39.lib]
+    read_liberty -corner $corner [file join $libraries fakeram_256x128.lib]
+}
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(REMOSAIC_SDC)
+set_propagated_clock [all_clocks]
+
+# The parasitics are those that flow/eco.tcl extracted before its swaps, which change no wire.
+# Nothing is extracted in this session, since extraction drops the router's patches from the
+# wires in memory and the database is written at the end.
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+
+set hold_margin 10
+set setup_margin 5
+# setup slack that an endpoint must keep for one more buffer, its delay at the slow corner
+set buffer_setup 45
+set buffer_cell BUFx2_ASAP7_75t_R
+
+proc figures {tag} {
+    note [format "%s: setup WNS %.1f ps, hold WNS %.1f ps at the slow corner, %.1f ps at the fast one" $tag \
+        [worst_slack -max] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+}
+figures "hold step, before"
+
+set fillers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $fillers} { lappend fillers [$master getName] }
+}
+remove_fillers
+global_route -start_incremental
+
+# hold buffers, each in front of an endpoint pin and placed at it
+set dbu [$block getDbUnitsPerMicron]
+set touched {}
+set inserted 0
+set skipped {}
+for {set round 1} {$round <= 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $hold_margin]
+    # the endpoints are read whole before any buffer goes in, which invalidates the paths
+    set names {}
+    foreach end $ends {
+        set name [get_full_name [$end pin]]
+        if {$name ni $names && $name ni $skipped} { lappend names $name }
+    }
+    if {![llength $names]} break
+    set added 0
+    foreach name $names {
+        set pin [get_pins $name]
+        set setup [get_property $pin slack_max]
+        if {$setup ne "" && $setup < $setup_margin + $buffer_setup} {
+            note "endpoint $name: setup slack [format %.1f $setup] ps leaves no room for a hold buffer"
+            lappend skipped $name
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend touched [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name eco_hold_buffer \
+            -net_name eco_hold_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        lappend touched [$iterm getNet]
+        incr added
+    }
+    note "hold round $round: [llength $names] endpoints under $hold_margin ps, $added buffers"
+    incr inserted $added
+    if {!$added} break
+}
+figures "hold step, after $inserted buffers (new nets without parasitics)"
+
+# only the new buffers move
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_buffer* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+
+# The router keeps every net that still has its wires and routes only the others in its first
+# passes, so the wires of the nets whose pins changed are taken off.
+set touched [lsort -unique $touched]
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+note "nets rerouted: [llength $touched]"
+
+# Ripped up beside a new wire, the root net clk_reg, which has a non-default rule and a port, was
+# left open in the fourth iteration (DRT-0206, "pin not visited"), and holding it FIXED changed
+# nothing. The nets with a non-default rule and the nets of the ports are therefore routed afresh
+# from the first pass, with the touched ones.
+set fresh 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getNonDefaultRule] eq "NULL" && ![llength [$net getBTerms]]} continue
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr fresh
+}
+note "nets with a rule or a port routed afresh: $fresh"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(HOLD_DRC) -droute_end_iter 20 -verbose 1
+
+filler_placement $fillers
+global_connect
+check_placement
+
+set channel [open $::env(HOLD_DRC)]
+set markers [regexp -all {violation type:} [read $channel]]
+close $channel
+note "router markers after the hold buffers: $markers"
+if {$markers} { error "eco_hold: $markers router markers left" }
+write_db $::env(DATABASE)

@@ -172,13 +172,70 @@ ci:
 clean:
 	rm -rf $(BUILD) $(PLATFORM_DIR)
 
-# hand-off views: timing models written in one run for each corner, so that the fast model does
-# not take the slow corner's clock-to-output
-VIEWS := build/views
+# Hand-off views of the final database. views-only builds them from FINAL_DIR without starting
+# the flow. Each timing model is written in a session with its corner alone: with several
+# corners loaded, the fast model takes the slow corner's clock-to-output.
+.PHONY: views-only views-test-checks
+VIEWS ?= build/views
+FINAL_DIR ?= $(RESULTS)
+IR_DIR ?= $(SIGNOFF_OUT)/ir
+VIEW_WORK = $(VIEWS)/work
+VIEW_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(FINAL_DIR)/6_final.odb openroad -threads 4 -no_init -exit
+VIEW_STA = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/remosaic_SS.spef \
+	sta -threads 4 -no_splash -exit
+
+define view_check
+$(2) > $(VIEW_WORK)/check_$(1).log 2>&1 && echo "views: $(1): $$(tail -n 1 $(VIEW_WORK)/check_$(1).log)" || { failed="$$failed $(1)"; echo "views: $(1): FAILED, $$(tail -n 1 $(VIEW_WORK)/check_$(1).log)"; };
+endef
+
 views: final
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
-		$(RESULTS)/remosaic.lef $(RESULTS)/remosaic_slow.lib $(RESULTS)/remosaic_fast.lib $(VIEWS)/
-	@echo "views: $$(ls $(VIEWS) | tr '\n' ' ')"
+	@$(MAKE) --no-print-directory views-only
+
+views-only:
+	mkdir -p $(VIEW_WORK)
+	cp $(FINAL_DIR)/6_final.gds $(FINAL_DIR)/6_final.v $(VIEWS)/
+	LEF=$(VIEWS)/remosaic.lef $(VIEW_OPENROAD) scripts/views_lef.tcl > $(VIEW_WORK)/lef.log 2>&1
+	SPEF=$(VIEWS)/remosaic_SS.spef $(VIEW_OPENROAD) scripts/views_extract.tcl > $(VIEW_WORK)/extract.log 2>&1
+	# the extraction rules hold one process corner, so every corner gets the same parasitics
+	cp $(VIEWS)/remosaic_SS.spef $(VIEWS)/remosaic_FF.spef
+	cp $(VIEWS)/remosaic_SS.spef $(VIEWS)/remosaic_TT.spef
+	MODE=func REMOSAIC_SDC=flow/remosaic.sdc OUTPUT=$(VIEWS)/remosaic_func.sdc MODEL_SDC=$(VIEWS)/remosaic_model.sdc \
+		FIGURES=$(VIEW_WORK)/flat_func.txt $(VIEW_STA) scripts/views_sdc.tcl > $(VIEW_WORK)/sdc_func.log 2>&1
+	MODE=shift REMOSAIC_SDC=flow/remosaic.sdc OUTPUT=$(VIEWS)/remosaic_shift.sdc \
+		FIGURES=$(VIEW_WORK)/flat_shift.txt $(VIEW_STA) scripts/views_sdc.tcl > $(VIEW_WORK)/sdc_shift.log 2>&1
+	for corner in SS FF TT; do \
+		CORNER=$$corner MODE=func SDC=$(VIEWS)/remosaic_model.sdc REPORT=$(VIEW_WORK)/model_$$corner.txt \
+			MODEL=$(VIEWS)/remosaic_$$corner.lib $(VIEW_STA) scripts/views_timing.tcl > $(VIEW_WORK)/model_$$corner.log 2>&1 || exit 1; \
+	done
+	for run in func_SS func_FF shift_SS shift_FF; do \
+		CORNER=$${run#*_} MODE=$${run%_*} SDC=$(VIEWS)/remosaic_$${run%_*}.sdc REPORT=$(VIEW_WORK)/standalone_$$run.txt \
+			$(VIEW_STA) scripts/views_timing.tcl > $(VIEW_WORK)/standalone_$$run.log 2>&1 || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/views_figures.py $(VIEWS)/remosaic.lef signoff/remosaic_sources.toml $(IR_DIR) $(VIEWS)/figures.rst \
+		$(VIEW_WORK)/model_SS.txt $(VIEW_WORK)/model_FF.txt
+	@failed=""; \
+	$(call view_check,gds,$(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS)/6_final.gds) \
+	$(call view_check,lef,$(PYTHON_EXE) scripts/views_check_lef.py $(VIEWS)/remosaic.lef $(VIEWS)/6_final.v) \
+	$(call view_check,liberty,$(PYTHON_EXE) scripts/views_check_liberty.py $(VIEWS)/6_final.v $(VIEWS)/remosaic_SS.lib \
+		$(VIEWS)/remosaic_FF.lib $(VIEWS)/remosaic_TT.lib) \
+	$(call view_check,model-SS,CORNER=SS MODEL=$(VIEWS)/remosaic_SS.lib SDC=$(VIEWS)/remosaic_model.sdc \
+		FLAT=$(VIEW_WORK)/model_SS.txt WORK=$(VIEW_WORK) $(VIEW_STA) scripts/views_check_model.tcl) \
+	$(call view_check,model-FF,CORNER=FF MODEL=$(VIEWS)/remosaic_FF.lib SDC=$(VIEWS)/remosaic_model.sdc \
+		FLAT=$(VIEW_WORK)/model_FF.txt WORK=$(VIEW_WORK) $(VIEW_STA) scripts/views_check_model.tcl) \
+	$(call view_check,sdc,$(PYTHON_EXE) scripts/views_check_sdc.py $(VIEW_WORK)/flat_func.txt $(VIEW_WORK)/flat_shift.txt \
+		-- $(VIEW_WORK)/standalone_*.txt) \
+	if [ -n "$$failed" ]; then echo "views: checks failed:$$failed (logs in $(VIEW_WORK))"; exit 1; fi; \
+	echo "views: every check passed"
+
+# each views check must fail on its broken copy of the views, after views or views-only
+views-test-checks: TESTS = $(VIEWS)/tests
+views-test-checks:
+	@mkdir -p $(TESTS)
+	$(PYTHON_EXE) tests/cases/views_cases.py $(VIEWS) $(TESTS)
+	$(call fails_with,$(PYTHON_EXE) scripts/views_check_lef.py $(TESTS)/views_pin_moved.lef $(VIEWS)/6_final.v,views_pin_moved,FAIL: pin pix_in_valid on the north edge on M5)
+	$(call fails_with,$(PYTHON_EXE) scripts/views_check_liberty.py $(VIEWS)/6_final.v $(TESTS)/views_arc_missing.lib,views_arc_missing,port pix_in_valid: missing \[setup_rising to clk_pix\])
+	$(call fails_with,CORNER=FF MODEL=$(TESTS)/views_outputs_unclocked.lib SDC=$(VIEWS)/remosaic_model.sdc FLAT=$(VIEW_WORK)/model_FF.txt WORK=$(TESTS) $(VIEW_STA) scripts/views_check_model.tcl,views_outputs_unclocked,pix_out  *setup model  *none)
+	CORNER=SS MODE=func SDC=$(TESTS)/views_no_hold_uncertainty.sdc REPORT=$(TESTS)/views_no_hold_uncertainty.txt \
+		$(VIEW_STA) scripts/views_timing.tcl > $(TESTS)/views_no_hold_uncertainty.build.log 2>&1
+	$(call fails_with,$(PYTHON_EXE) scripts/views_check_sdc.py $(VIEW_WORK)/flat_func.txt -- $(TESTS)/views_no_hold_uncertainty.txt,views_no_hold_uncertainty,func SS hold .*FAIL)
+	@echo "views-test-checks: every views check failed on its broken input"

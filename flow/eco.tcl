@@ -160,6 +160,93 @@ proc figures {tag} {
 }
 
 figures "before"
+
+# Port registers of clk_pix. Sign-off holds each one within 5 % of the period (45.5 ps) of the
+# mean arrival over all the clock's registers at every corner. The launch registers beside the
+# east edge hang on the tree's last leaves there and arrived 61 ps after that mean at SS, so the
+# clock buffers above a port register more than 30 ps late (its leaf buffer and two above it)
+# are made one flavour faster, in up to two rounds. Their outlines and pins are those of the
+# cells that they replace, so no wire changes.
+proc port_registers {} {
+    set names {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in {clk_pix clk_reg}} continue
+        foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+            set cell [get_cells -quiet -of_objects [$end pin]]
+            if {$cell ne ""} { lappend names [get_full_name $cell] }
+        }
+    }
+    foreach port [all_outputs] {
+        foreach end [find_timing_paths -to $port -path_delay max -group_path_count 10 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+                    lappend names [get_full_name $cell]
+                    break
+                }
+            }
+        }
+    }
+    set pins {}
+    foreach name [lsort -unique $names] {
+        set pin [get_pins -quiet -of_objects [cell_named $name] -filter "name==CLK"]
+        if {$pin ne "" && [get_full_name [get_property $pin clocks]] eq "clk_pix"} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc clock_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk_pix -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+proc port_spread {pins mean} {
+    set worst 0.0
+    set late {}
+    foreach pin $pins {
+        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+        if {abs($offset) > abs($worst)} { set worst $offset }
+        if {$offset > 30} { lappend late $pin }
+    }
+    return [list $worst $late]
+}
+
+set port_pins [port_registers]
+set swaps_clock 0
+for {set round 1} {$round <= 2} {incr round} {
+    set mean [clock_mean]
+    lassign [port_spread $port_pins $mean] worst late
+    note [format "port registers round %d: %d of clk_pix, mean arrival %.1f ps at the slow corner, worst %+.1f ps, %d over 30 ps late" \
+        $round [llength $port_pins] $mean $worst [llength $late]]
+    if {![llength $late]} break
+    set buffers {}
+    foreach pin $late {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { set driver [$term getInst] }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            if {[$driver getName] ni $buffers} { lappend buffers [$driver getName] }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    set changed 0
+    foreach name $buffers { incr changed [swap $name 1] }
+    incr swaps_clock $changed
+    if {!$changed} break
+}
+lassign [port_spread $port_pins [clock_mean]] worst late
+note [format "port registers after: worst %+.1f ps from the mean, %d over 30 ps late, %d clock buffers one flavour faster" \
+    $worst [llength $late] $swaps_clock]
 set swaps_faster 0
 set swaps_slower 0
 

@@ -54,9 +54,43 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# hold buffers, each in front of an endpoint pin and placed at it
 set dbu [$block getDbUnitsPerMicron]
 set touched {}
+
+# Slew misses that the swaps leave: a long wire from a driver already at its fastest flavour, or
+# from a port to its buffer (scan_in[5] reached its buffer 150 um away, 355 ps against 320 ps).
+# A BUFx4 goes halfway between the driver and each pin over the limit.
+set slew_buffer BUFx4_ASAP7_75t_R
+set slew_added 0
+with_output_to_variable text { report_check_types -max_slew -violators }
+foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set source ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set source $term }
+    }
+    if {$source ne ""} {
+        lassign [$source getAvgXY] found source_x source_y
+    } else {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set source_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set source_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend touched $net
+    insert_buffer -buffer_cell $slew_buffer -load_pins $pin -buffer_name eco_slew_buffer -net_name eco_slew_net \
+        -location [list [expr {($source_x + $x) / 2.0 / $dbu}] [expr {($source_y + $y) / 2.0 / $dbu}]]
+    lappend touched [$iterm getNet]
+    note "slew: [get_full_name $pin] gets a buffer halfway from its driver"
+    incr slew_added
+}
+note "slew buffers: $slew_added"
+
+# hold buffers, each in front of an endpoint pin and placed at it
 set inserted 0
 set skipped {}
 for {set round 1} {$round <= 4} {incr round} {
@@ -95,7 +129,7 @@ figures "hold step, after $inserted buffers (new nets without parasitics)"
 # only the new buffers move
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_buffer* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^eco_(hold|slew)_buffer} [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }

@@ -170,7 +170,7 @@ figures "before"
 proc port_registers {} {
     set names {}
     foreach port [all_inputs] {
-        if {[get_full_name $port] in {clk_pix clk_reg}} continue
+        if {[get_full_name $port] in {clk_pix clk_reg scan_en rst_pix_n rst_reg_n}} continue
         foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
             set cell [get_cells -quiet -of_objects [$end pin]]
             if {$cell ne ""} { lappend names [get_full_name $cell] }

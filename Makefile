@@ -20,7 +20,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) OR_SEED=$(SEED) DONT_USE_CELLS='$(DONT_USE)'
 STAGE := STAMP_DIR=$(STAMPS) scripts/stage.sh
 
-.PHONY: all platform synth floorplan globalplace place cts route eco final signoff \
+.PHONY: all platform synth floorplan globalplace place cts route eco final signoff check-drop test-drop \
 	check-platform check-floorplan check-placed check-gds early ci test-checks clean power-sources views picture gds-cases
 
 all: final
@@ -106,8 +106,35 @@ signoff: final
 	$(MAKE) --no-print-directory test-xprop || failed="$$failed test-xprop"; \
 	$(MAKE) --no-print-directory test-scan SCAN_DATABASE=$(FINAL) || failed="$$failed test-scan"; \
 	$(MAKE) --no-print-directory test-checks || failed="$$failed test-checks"; \
+	$(MAKE) --no-print-directory check-drop || failed="$$failed check-drop"; \
+	$(MAKE) --no-print-directory test-drop || failed="$$failed test-drop"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: SIGNOFF PASS and every own check passed"
+
+# The project's drop estimate at the feed points with the sign-off run's workload power, which
+# stands in while the command refuses the limits' macro power of 0 (scripts/ir_whatif.tcl)
+DROP := $(BUILD)/drop
+DROP_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+DROP_LIMIT := 3.0
+check-drop:
+	@mkdir -p $(DROP)
+	@[ -s $(DROP_POWER) ] || { echo "check-drop: FAIL, no workload power $(DROP_POWER)"; exit 1; }
+	@failed=""; for net in VDD VSS; do \
+		DATABASE=$(FINAL) POWER=$(DROP_POWER) NET=$$net OUTPUT=$(DROP)/$$net.csv $(OPENROAD) scripts/ir_whatif.tcl \
+			> $(DROP)/$$net.log 2>&1 || { failed="$$failed $$net"; continue; }; \
+		drop=$$(awk '/^Percentage drop/ {print $$4}' $(DROP)/$$net.log); \
+		if [ -z "$$drop" ]; then failed="$$failed $$net"; echo "check-drop: $$net, no figure in $(DROP)/$$net.log"; \
+		elif [ "$$(echo "$$drop > $(DROP_LIMIT)" | bc)" = 1 ]; then failed="$$failed $$net"; echo "check-drop: $$net $$drop % over $(DROP_LIMIT) %"; \
+		else echo "check-drop: $$net $$drop %"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-drop: FAIL on$$failed"; exit 1; fi
+
+# the drop check on macros counted at 30 mW each, which it must fail
+test-drop:
+	@mkdir -p $(BUILD); MACRO_MW="fakeram7_2048x39 30 fakeram_256x128 30" $(MAKE) --no-print-directory check-drop DROP=$(BUILD)/drop-bad \
+		> $(BUILD)/drop-bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "over $(DROP_LIMIT) %" $(BUILD)/drop-bad.log; then echo "test-drop: fails as it must"; \
+	else echo "test-drop: the check did not fail with 30 mW macros, see $(BUILD)/drop-bad.log"; exit 1; fi
 
 # layout picture for the README: macros, standard cells and the TSV field of the final database
 picture: final

@@ -29,7 +29,7 @@ ports                                                    edge          layer  ra
 =======================================================  ============  =====  ===========================
 ``pix_in_*``                                             west          M4     y = 5 to 80.28 um
 ``pix_out_*``                                            east          M4     y = 5 to 80.28 um
-``clk_pix``                                              south         M5     x = 243.324 um
+``clk_pix``                                              south         M5     x = 241.932 um
 ``rst_pix_n``, ``scan_en``, chains 0 to 7                south         M5     x = 5 to 181.884 um
 ``clk_reg``, ``rst_reg_n``, ``reg_*``, chains 8 to 15    south         M5     x = 304.764 to 481.648 um
 ``VDD``, ``VSS``                                         north, south  M7     strap ends, see Supply

@@ -433,7 +433,7 @@ can reach them. Rows are also cut 1 um around each macro.
 
 Pins. Pixel inputs are on the west edge and pixel outputs on the east edge, on M4, within the
 south band from 5 um above the south edge to 5 um below the raw macros. ``clk_pix`` is on M5 at
-the centre of the south edge (x = 243.324 um), in the gap between the guide pairs. The other
+the centre of the south edge (x = 241.932 um), in the gap between the guide pairs. The other
 ports are on the south edge on M5, 5 um clear of the corners and the guide macros. ``rst_pix_n``,
 ``scan_en`` and chains 0 to 7 are west of the guide macros, and ``clk_reg``, ``rst_reg_n``, the
 register port and chains 8 to 15 are east of them.
@@ -615,11 +615,27 @@ for what the detailed routes add, measured on the first routed database: 50 ps o
 extracted setup was 51.8 ps below the global-route view), 15 % of slew and 10 % of capacitance,
 and the 20 ps of hold (``flow/grt_pre.tcl``).
 
-The ``eco`` stage then works on the routed database (``flow/eco.tcl``). It extracts the routed
-parasitics, times the block at both corners with ``scan_en`` free, and changes only threshold
-voltage flavours: each cell on a path with less than 5 ps of setup slack and each driver of a
-slew miss one flavour faster, and on each path with less than 5 ps of hold slack the cells with
-40 ps of setup slack one flavour slower. The flavours of a cell have the same outline and pins,
-so no cell moves and no wire changes; the GDS is streamed from the result. A buffer or a larger
-cell would need the router, which on this version routes the whole block again from its first
-pass (Runs, second route), so the stage adds none.
+The ``eco`` stage then works on the routed database in three sessions. The first
+(``flow/eco.tcl``) takes out a supply via stack wherever the router left a marker against one,
+writes the database, extracts the routed parasitics, and times the block at both corners with
+``scan_en`` free. It changes only threshold voltage flavours, whose cells have the same outline
+and pins. First the ``clk_pix`` port registers: the leaf buffer and two buffers above each port
+register that arrives more than 30 ps after the clock's mean at the slow corner are made one
+flavour faster, in up to two rounds, because sign-off holds each port register within 5 % of the
+period of that mean. Then each cell on a path with less than 5 ps of setup slack and each driver
+of a slew miss one flavour faster, and on each path with less than 5 ps of hold slack the cells
+with 40 ps of setup slack one flavour slower. The second session (``flow/eco_apply.tcl``)
+applies the swaps to the database written before extraction, since extraction drops the
+router's patches from the wires in memory.
+
+The third session (``flow/eco_hold.tcl``) reads that database with the extracted parasitics at
+both corners. It puts a ``BUFx4`` halfway between the driver and each pin still over its slew
+limit, and a ``BUFx2`` in front of each endpoint with less than 10 ps of hold slack at either
+corner (up to four rounds; an endpoint without 50 ps of setup slack is skipped). Only the new
+cells are legalized. The wires of the nets whose pins changed, and of the nets with a
+non-default rule or a port, are taken off, and the router routes them around the rest (an
+untouched ``clk_reg`` root net was left open by the router otherwise, ``DRT-0206``). The stage
+stops if any router marker is left. The GDS is streamed from the result.
+
+Sign-off times the block with one set of parasitics for every corner, since the extraction rules
+of the kit hold one process corner, and the flow's last figures come from the same extraction.

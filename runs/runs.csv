@@ -1,22 +1,28 @@
-run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing from,record
-1,"first synthesis at WINDOW_COLS 7, 9 and 11",synthesis,,,,,,"3864, 3921, 3940",,01-synthesis-window-cols.rst
-2,timing-driven global placement,global placement (stopped),-4500,,,,,,flow log,02-placement-reset-net.rst
-3,placement without the timing-driven passes,placement,-152.9,-2020.4,10.2,,,,report_timing SS after repair_design,02-placement-reset-net.rst
-4,reset register for each unit,placement,-13.4,-22.1,10.3,,,4477,report_timing SS,02-placement-reset-net.rst
-5,raw macros behind their clock gate,placement,24.8,0,13.2,,,,report_timing SS,03-clock-tree-macros.rst
-6,macro clock on the nearest flop's leaf (A),clock tree,,,-115.0,,,,flow repair log,03-clock-tree-macros.rst
-7,"stock tree, macros ungated (B)",clock tree,1.6,0,-84.2 FF,,,,report_timing FF,03-clock-tree-macros.rst
-8,macro clock one level above the leaf (C),clock tree,,,-258.3 FF,,,,report_timing FF,03-clock-tree-macros.rst
-9,"stock tree, raw macros gated (D)",clock tree,8.1,0,20.0,,,,flow repair log,03-clock-tree-macros.rst
-10,first route of run 9,detailed route (stopped at iteration 12),,,,0,159,,,04-route.rst
-11,south pins between the M5 straps,global route,1.6,0,20.0 (margin met),0,,,flow global-route report,04-route.rst
-12,"detailed route, eight iterations",detailed route,,,,0,271,,,05-first-signoff.rst
-13,"ECO by buffers and incremental route, on run 12's database",ECO (stopped),,,,,"890,417 router markers in the first pass",,,06-second-route.rst
-14,"ECO by threshold-voltage swaps, on run 12's database",ECO,15.2,0,-8.3 (flow mode),,,,eco stage report (extracted),06-second-route.rst
-15,"grid, trunk rule, chain ends; stock tree",clock tree,,,-107.2 (flow),,,,flow repair log,06-second-route.rst
-16,"CTS_BUF_DISTANCE 40, trial",clock tree,,,-130.5 (flow),,,,flow repair log,06-second-route.rst
-17,tree buffers moved to their loads' centre,clock tree,0.6,0,20.0 (margin met),,,,flow repair log,06-second-route.rst
-18,"repair margins after global route: setup 50, hold 30",global route (stopped),35.4,,,0,,,flow repair log,06-second-route.rst
-19,"repair margins after global route: setup 50, hold 20",detailed route,35.4 (global-route view),0,20.0 (margin met),0,0,,flow repair log and router,06-second-route.rst
-20,"ECO stage wrote its database after extraction (commit 75517e4)",sign-off (stopped before DRC),48.0 (sign-off SS),0,-17.6 (sign-off SS),0,"28,419 Min_Area and 58 Corner_Spacing markers (router patches dropped)",5689 (sign-off cell area),sign-off run,06-second-route.rst
-21,"ECO stage writes before extraction; make signoff end to end",sign-off,48.0 (sign-off SS),0,-17.6 (sign-off SS; -12.4 FF),0,0 (router); DRC pass,5689 (sign-off cell area),sign-off run with --record,06-second-route.rst
+run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing from,record,hold buffers,placed cells,tree means SS ps
+1,"first synthesis at WINDOW_COLS 7, 9 and 11",synthesis,,,,,,"3864, 3921, 3940",,01-synthesis-window-cols.rst,,,
+2,timing-driven global placement,global placement (stopped),-4500,,,,,,flow log,02-placement-reset-net.rst,,,
+3,placement without the timing-driven passes,placement,-152.9,-2020.4,10.2,,,,report_timing SS after repair_design,02-placement-reset-net.rst,,,
+4,reset register for each unit,placement,-13.4,-22.1,10.3,,,4477,report_timing SS,02-placement-reset-net.rst,,,
+5,raw macros behind their clock gate,placement,24.8,0,13.2,,,,report_timing SS,03-clock-tree-macros.rst,,,
+6,macro clock on the nearest flop's leaf (A),clock tree,,,-115.0,,,,flow repair log,03-clock-tree-macros.rst,,,
+7,"stock tree, macros ungated (B)",clock tree,1.6,0,-84.2 FF,,,,report_timing FF,03-clock-tree-macros.rst,,,
+8,macro clock one level above the leaf (C),clock tree,,,-258.3 FF,,,,report_timing FF,03-clock-tree-macros.rst,,,
+9,"stock tree, raw macros gated (D)",clock tree,8.1,0,20.0,,,,flow repair log,03-clock-tree-macros.rst,,,
+10,first route of run 9,detailed route (stopped at iteration 12),,,,0,159,,,04-route.rst,,,
+11,south pins between the M5 straps,global route,1.6,0,20.0 (margin met),0,,,flow global-route report,04-route.rst,,,
+12,"detailed route, eight iterations",detailed route,,,,0,271,,,05-first-signoff.rst,,,
+13,"ECO by buffers and incremental route, on run 12's database",ECO (stopped),,,,,"890,417 router markers in the first pass",,,06-second-route.rst,,,
+14,"ECO by threshold-voltage swaps, on run 12's database",ECO,15.2,0,-8.3 (flow mode),,,,eco stage report (extracted),06-second-route.rst,,,
+15,"grid, trunk rule, chain ends; stock tree",clock tree,,,-107.2 (flow),,,,flow repair log,06-second-route.rst,,,
+16,"CTS_BUF_DISTANCE 40, trial",clock tree,,,-130.5 (flow),,,,flow repair log,06-second-route.rst,,,
+17,tree buffers moved to their loads' centre,clock tree,0.6,0,20.0 (margin met),,,,flow repair log,06-second-route.rst,,,
+18,"repair margins after global route: setup 50, hold 30",global route (stopped),35.4,,,0,,,flow repair log,06-second-route.rst,,,
+19,"repair margins after global route: setup 50, hold 20",detailed route,35.4 (global-route view),0,20.0 (margin met),0,0,,flow repair log and router,06-second-route.rst,,,
+20,ECO stage wrote its database after extraction (commit 75517e4),sign-off (stopped before DRC),48.0 (sign-off SS),0,-17.6 (sign-off SS),0,"28,419 Min_Area and 58 Corner_Spacing markers (router patches dropped)",5689 (sign-off cell area),sign-off run,06-second-route.rst,,,
+21,ECO stage writes before extraction; make signoff end to end,sign-off,48.0 (sign-off SS),0,-17.6 (sign-off SS; -12.4 FF),0,0 (router); DRC pass,5689 (sign-off cell area),sign-off run with --record,06-second-route.rst,8356 tree + 372 global route,"40738 (own count, fill and taps aside)",621.4 to 729.7 (sign-off SPEF; guide macros 702.4 and 763.5)
+22,clock wires on M6 and M7; gated trees delayed toward the ungated tree (trial build),clock tree,,,,,,,flow repair log,07-closure.rst,4970 tree,,736.8 to 755.4 (placement estimate)
+23,"clean clone of 274a279: pixel port registers at the edges, guide macros balanced",clock tree (stopped),,,,,,,tree step log,07-closure.rst,,,"656.4 to 723.9 before, 684.3 to 723.9 after (tree step, slow corner)"
+24,"same build, tree step of 1022918 (balance toward the latest tree); ECO with hold buffers (db83246)","sign-off (FAIL: port skew 61.1 ps, two slews; power and drop stopped on macro_mw = 0)",32.9 (sign-off SS),0,8.5 (sign-off FF; 11.0 SS),0,0 after ECO (5 after the router),5456 (sign-off cell area),sign-off run,07-closure.rst,5280 tree + 711 global route + 80 ECO,37646 (sign-off placed cells),718.7 to 740.6 (placement estimate; registers)
+25,hold-buffer ECO on run 21's database (development),"ECO (stopped, DRT-0206 on clk_reg)",,,,,186 markers in the first pass,,eco stage report,07-closure.rst,70 ECO,,
+26,"same, with the rule and port nets routed afresh",ECO,43.0 (extracted SS),0,10.6 (extracted FF; 19.5 SS),,0,,own extraction,07-closure.rst,63 ECO,,
+27,ECO port round (faster clock buffers above late port registers) and halfway slew buffers (474ae00); make signoff at 4a4443b,"sign-off (OPEN: power and drop, tool rows)",52.7 (sign-off SS),0,"9.0 (sign-off FF; 31.1 SS, 21.0 TT)",0,0 after ECO; DRC pass,5457 (sign-off cell area),sign-off run with --record,07-closure.rst,5280 tree + 711 global route + 88 ECO,"37656 (check_vt count, fill and taps aside)",683.2 to 704.0 (sign-off SPEF; with macros 679.1 to 704.0)

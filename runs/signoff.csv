@@ -2,16 +2,15 @@ name,figure,value
 remosaic,bench_cycles,408800
 remosaic,bench_lag_cycles,61648
 remosaic,bench_pixels_per_kcycle,1000
-remosaic,cell_area_um2,5688.72
+remosaic,cell_area_um2,5457.06
 remosaic,core_area_um2,122591
 remosaic,die_area_um2,122591
 remosaic,excepted_endpoints,388
 remosaic,exceptions,10
-remosaic,hold_slack_ns,-0.017593
+remosaic,hold_slack_ns,0.009043
 remosaic,max_delays_ns,10.909
 remosaic,period_ns,0.909
-remosaic,power_mw,121.599
-remosaic,setup_slack_ns,0.047991
+remosaic,setup_slack_ns,0.052745
 remosaic,synth_cells,29339
 remosaic,timed_endpoints,29036
-remosaic,wire_length_um,305980
+remosaic,wire_length_um,307815

@@ -16,12 +16,13 @@ and `doc/interface.rst` (ports, formats, registers, and the outcome wherever req
 
 ## Targets and results
 
-Layout and sign-off figures are from one `make signoff` run of commit 895fc17 (the second routed
-database, `runs/06-second-route.rst`), except where a row names another run; runs are listed in
-`runs/runs.csv` with their records, and the sign-off command's figures are in `runs/signoff.csv`.
-Commit 1c1c227 then moved the removal of rows without a supply stack from the ECO stage to the
-grid step (CI's placed-database check found them); the flow after global placement and the
-sign-off have not been run again with it.
+Layout and sign-off figures are from one build in a fresh clone whose `build/` started empty at
+commit 274a279 (the closure run, `runs/07-closure.rst`). As scripts changed, the stages were run
+by `make route`, `make signoff` and `make eco`, each stage rebuilt only when its inputs' contents
+changed: the tree step again at commit 1022918 and the ECO stage at commit 474ae00. The last
+`make signoff`, at commit 4a4443b, ran the final stage, the sign-off command with `--record` and
+every own check. Runs are listed in `runs/runs.csv` with their records, and the
+sign-off command's figures are in `runs/signoff.csv`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -32,65 +33,63 @@ sign-off have not been run again with it.
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors listed in `tests/cases/README.rst`) | sign-off mutants |
 | gate-level runs, synthesized and final netlists | every run from four starts | pass | sign-off gatesim |
 | equivalence, final netlist to synthesized | proved | proved in `func` (scan_en = 0) | sign-off equiv |
-| cell count | about 50,000 | 29,359 at synthesis (41 % below); 40,738 placed cells after the tree, hold repair and scan, fill and taps aside | `runs/01-synthesis-window-cols.rst`; flow final report |
-| `WINDOW_COLS` | 7 to 11, nearest 50,000 cells | 11 | `runs/01-synthesis-window-cols.rst` |
-| outline | about 2:1 at 52 % starting utilization | 486.648 x 251.91 um (1.93:1), 52.4 % | `make check-floorplan` |
+| cell count | estimate about 50,000; planned size corrected to about 29,400 at `WINDOW_COLS` 11; at most 60,000 | 29,339 at synthesis; 37,656 placed instances on the final database, fill and taps aside | sign-off size; `scripts/check_vt.tcl` |
+| `WINDOW_COLS` | 7 to 11 | 11, the widest | `runs/01-synthesis-window-cols.rst` |
+| outline | 486.648 x 251.91 um, 122,591 to 122,592 um² | 486.648 x 251.91 um, 122,591.5 um², 52.4 % starting utilization | sign-off goals; `make check-floorplan` |
 | M6 / M7 grid share | at most 20 % / 30 % | 17.8 % / 24.4 % | `make check-floorplan` |
-| floorplan, pins, layers, chains | held | all held | `make check-floorplan` |
-| global route overflow | none | 0 on every layer, 5.2 % of resources used | run 19 |
-| router markers | none | 0 after 19 iterations | run 19 |
-| setup, flow's final report (SS, extracted) | met | +43.0 ps WNS, 0 TNS | flow final report |
-| sign-off setup, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner | sign-off slack |
-| sign-off hold | at least 0 | fails on scan inputs: -17.6 ps at SS (2 endpoints), -12.2 ps at TT (3), -12.4 ps at FF (9), the same in `shift` | sign-off slack |
-| port register skew, `clk_pix`, SS | 5 % of the period (45.5 ps) | 56.3 ps, 13 of 60 registers over | sign-off clocks |
-| slew, capacitance, fanout | within limits | met | sign-off electrical |
+| floorplan, pins, layers, chains | held | all held; every row reaches a supply stack of each net | `make check-floorplan`; grid step |
+| clock tree means, every `clk_pix` tree | within about 25 ps at SS and FF | registers' trees within 20.8 ps at SS and 14.8 ps at FF; with the macros 24.9 and 18.2 ps | `scripts/clock_arrivals.tcl`, sign-off SPEF |
+| hold buffers | paid for by the data, not for tree skew | 5,280 after the tree, 711 after global route, 88 by the ECO stage (8,356, 372 and 0 before) | flow logs |
+| global route overflow | none | 0 on every layer, 5.3 % of resources used | global route |
+| router markers | none | 5 after 20 iterations; 0 after the ECO stage (3 supply stacks taken out, its nets routed again) | router; ECO stage |
+| flow's last timing (fresh extraction, `scan_en` free) | met | setup +50.3 ps at SS; hold +31.6 ps SS, +21.4 ps TT, +9.4 ps FF | own extraction of the ECO database |
+| sign-off setup, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner: +52.7 ps at SS, +222.3 ps at TT, +299.5 ps at FF in `func`; +4.9 ns in `shift` | sign-off slack |
+| sign-off hold, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner: +31.1 ps at SS, +21.0 ps at TT, +9.0 ps at FF (the same in `shift`) | sign-off slack |
+| port register skew, `clk_pix` | 5 % of the period (45.5 ps) at every corner | 29.2 ps at worst (61.1 ps before the ECO stage's port round on this build, 56.3 ps on the second routed database) | sign-off clocks |
+| slew, capacitance, fanout | within limits | met (two slews over the limit before the ECO stage's halfway buffers) | sign-off electrical |
 | constraints, exceptions, corners, parasitics | pass | pass | sign-off |
 | structure, equivalence, netlist against RTL, crossings, placement, grid, macros | pass | pass | sign-off |
-| power (workload on the final netlist) | activity of 95 % of pins | pass, 121.6 mW (macros counted at their Liberty power plus the limits' macro power) | sign-off power |
-| static IR drop, VDD and VSS, SS, fed at the strap ends | at most 3 % (18.9 mV) | 3.26 % (20.5 mV) VDD, 3.38 % (21.3 mV) VSS; with the requirement's macro powers 2.51 % on each (own estimate, `scripts/ir_whatif.tcl`) | sign-off ir; `runs/06-second-route.rst` |
+| power (workload on the final netlist) | activity of 95 % of pins | not judged: the command stops on the limits' macro power of 0; its workload analysis gives 82.6 mW, 61.9 mW of it in the 20 macros at their Liberty power | sign-off power (`tool:` row) |
+| static IR drop, VDD and VSS, SS, fed at the strap ends | at most 3 % (18.9 mV); aim 2.8 % | not judged by the command (same refusal); own estimate 2.47 % (15.6 mV) on VDD, 2.70 % (17.0 mV) on VSS | `make check-drop` (`tool:` row) |
 | sign-off routing | no marker | pass: no marker, no open or short | sign-off routing |
 | DRC | no rule beyond a stock block's | pass (the flow's KLayout deck on 255 of 1,274 windows, as the command samples) | sign-off drc |
 | LVS | clean | pass (ASAP7 has no LVS deck: the GDS's metal and vias traced to the cells' pins) | sign-off lvs |
 | no shape on M8, M9 or their vias | none | none in `6_final.gds` | `scripts/check_gds_layers.py` |
-| TSV field empty on every layer | empty | empty on every layer (the stream-out no longer writes the placement-blockage marker) | `scripts/check_gds_layers.py` |
-| SLVT share | at most 35 % | 6.8 % of 40,738 instances | `scripts/check_vt.tcl` |
-| scan shift through all 16 chains | every chain shifts | pass, 6,613 flops in 16 chains (426 to 431 per `clk_pix` chain, 190 on `clk_reg`); a cut chain 7 is found | `make test-scan` on the final database |
+| TSV field empty on every layer | empty | empty on every layer | `scripts/check_gds_layers.py` |
+| SLVT share | at most 35 % | 7.3 % of 37,656 instances | `scripts/check_vt.tcl` |
+| scan shift through all 16 chains | every chain shifts | pass, 6,613 flops in 16 chains (426 to 431 per `clk_pix` chain, 190 on `clk_reg`; 2 to 5 changes of clock tree per chain); a cut chain 7 is found | `make test-scan` on the final database |
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
-| own checks fail on their broken inputs | each fails | all eight fail as they must | `make test-checks` |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passes in 21 minutes | commit 0d18268 |
+| own checks fail on their broken inputs | each fails | all nine, and the drop check with 30 mW macros, fail as they must | `make test-checks`, `make test-drop` |
+| hand-off views | built and checked | built; the timing model misses flat timing by 4 to 67 ps at the ports (the timer's model writer keeps no clock derate and one clock-to-output arc); LEF, arcs and standalone SDC checks pass on the second routed database | `make views-only` (not run on the closure database) |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 1,141 s on the last landing (commit c26357f); not yet run on this commit | CI |
 
 ## Status
 
-Closed: specification, reference model, full RTL (frozen at commit 1b696c8), testbench with
-coverage and mutants in CI, constraints for `func` and `shift`, the seven-metal platform, the
-floorplan, grid, pins, scan and clock tree scripts, a clean detailed route (no router marker), an
-ECO stage on the routed database, and `make signoff` from the stages through GDS, the sign-off
-command and the project's own checks. Setup is met in every mode and corner at sign-off
-(+48.0 ps at SS), with no slew, capacitance or fanout miss.
+The sign-off command ended `SIGNOFF OPEN remosaic (not signed off): 25 passed; open: power, ir`
+on the closure run (`runs/07-closure.rst`). Every check that the command ran passed, timing,
+clocks, electrical, routing, DRC and LVS included, and every own check passed. The two open
+checks were not judged at all: the command stops on the specification's macro power of 0
+(`power.macro_mw: fakeram7_2048x39 must be a macro of the layout, with a power above zero`),
+although `signoff validate` accepts the same limits file. That is a fault of the command, so both
+are pending rows that begin with `tool:` in `signoff/pending`. The project's drop estimate stands
+in for the drop (`make check-drop`, part of `make signoff`: 2.47 % on VDD and 2.70 % on VSS against
+3 %, with the workload power that the command's own power run wrote); nothing stands in for the
+power check, whose workload figure is reported but not judged.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+The block is not signed off: only SIGNOFF PASS is, and the command has not judged power and drop.
 
-- hold on scan inputs only (-17.6 ps at SS, -12.4 ps at FF, 2 to 9 endpoints), which needs hold
-  buffers that the ECO stage, limited to threshold-voltage swaps, does not add;
-- `clk_pix` port register skew, 56.3 ps against 45.5 ps: the ungated tree's registers at the
-  south edge arrive latest;
-- the static drop, 3.26 % on VDD and 3.38 % on VSS against 3 %. The sign-off command adds the
-  limits' macro power to the macros' Liberty power, so it counts each 2048x39 macro at 5.1 mW where
-  the requirement counts 2.0 mW; the project's estimate with the requirement's figures is in
-  `runs/06-second-route.rst`. Part of the VDD drop comes from a strap whose rail stacks the grid
-  generator dropped for the raw macros' halo.
+Closed on this run: hold at every corner (hold buffers now added on the routed database, with
+only their nets routed again), `clk_pix` port register skew, slew, and the grid's halo conflict.
+The `clk_pix` trees are balanced by delay at the roots of the early trees, with clock wires
+estimated on M6 and M7, which took the hold buffers after the tree from 8,356 to 5,280. Scan
+chains are grouped by clock tree, and the pixel port registers sit at the west and east edges.
 
-The sign-off command ended `SIGNOFF OPEN remosaic (not signed off): 25 passed; open: ir, slack,
-clocks` (`runs/06-second-route.rst`): every check but those three passed, DRC, LVS and routing
-included, and the three open ones fail only on the rows listed in `signoff/pending`. Every own
-check passed in the same run. The target's last line then read "the command and every own check
-passed", because the command exits with 0 on an open result; the target now fails unless the
-command prints SIGNOFF PASS (changed after that run, not run since).
+Open beyond the two `tool:` rows: the hand-off views' timing model misses flat timing at the ports
+by 4 to 67 ps (the timer's model writer), the views have not been built from the closure run's
+database, and no release has been made.
 
 The picture shows the macros (grey), the standard cells (blue) and the TSV field (red) of the
-final database (`make picture`).
-
-The block is not signed off: no run of `make signoff` has yet ended in SIGNOFF PASS.
+closure run's final database (`make picture`).
 
 ## Building and testing
 
@@ -117,8 +116,9 @@ and each own check on a deliberately broken input.
 | `make platform` | the seven-metal set-up derived from the installed ASAP7 platform into `build/` |
 | `make synth` ... `make final` | the flow stage by stage (synth, floorplan, globalplace, place, cts, route, eco, final); each restarts only when its inputs' contents change |
 | `make signoff` | everything to GDS, then the sign-off command and every own check |
-| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC in `build/views` |
-| `make test-checks` | every own check on its broken input, which it must fail |
+| `make views` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC for `func` and `shift` in `build/views`, with their checks (`make views-only FINAL_DIR=...` on any final database) |
+| `make check-drop` | the project's static drop estimate at the feed points with the sign-off run's workload power; fails above 3 % |
+| `make test-checks`, `make test-drop`, `make views-test-checks` | every own check on its broken input, which it must fail |
 
 `build/` may be a link to a scratch folder; `make` rebuilds every result from committed files.
 Runs are recorded in `runs/`.

@@ -61,7 +61,7 @@ sign-off command's figures are in `runs/signoff.csv`.
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all nine, and the drop check with 30 mW macros, fail as they must | `make test-checks`, `make test-drop` |
 | hand-off views | built and checked | built; the timing model misses flat timing by 4 to 67 ps at the ports (the timer's model writer keeps no clock derate and one clock-to-output arc); LEF, arcs and standalone SDC checks pass on the second routed database | `make views-only` (not run on the closure database) |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 1,141 s on the last landing (commit c26357f); not yet run on this commit | CI |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 18 minutes (`.ci/run` on a clone of commit 35c2ae1, HOME an empty folder) | own run of `.ci/run` |
 
 ## Status
 

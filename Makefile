@@ -120,7 +120,7 @@ check-drop:
 	@mkdir -p $(DROP)
 	@[ -s $(DROP_POWER) ] || { echo "check-drop: FAIL, no workload power $(DROP_POWER)"; exit 1; }
 	@failed=""; for net in VDD VSS; do \
-		DATABASE=$(FINAL) POWER=$(DROP_POWER) NET=$$net OUTPUT=$(DROP)/$$net.csv $(OPENROAD) scripts/ir_whatif.tcl \
+		DATABASE=$(FINAL) POWER=$(DROP_POWER) NET=$$net OUTPUT=$(DROP)/$$net.csv CURRENTS=$(DROP)/$$net.current.csv $(OPENROAD) scripts/ir_whatif.tcl \
 			> $(DROP)/$$net.log 2>&1 || { failed="$$failed $$net"; continue; }; \
 		drop=$$(awk '/^Percentage drop/ {print $$4}' $(DROP)/$$net.log); \
 		if [ -z "$$drop" ]; then failed="$$failed $$net"; echo "check-drop: $$net, no figure in $(DROP)/$$net.log"; \
@@ -205,7 +205,10 @@ clean:
 .PHONY: views-only views-test-checks
 VIEWS ?= build/views
 FINAL_DIR ?= $(RESULTS)
-IR_DIR ?= $(SIGNOFF_OUT)/ir
+# grid currents of the drop estimate, for the feed point table (make check-drop, run by make signoff)
+IR_DIR ?= $(DROP)
+SCAN_CHAINS ?= $(BUILD)/reports/asap7/remosaic/base/scan_chains.txt
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 VIEW_WORK = $(VIEWS)/work
 VIEW_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(FINAL_DIR)/6_final.odb openroad -threads 4 -no_init -exit
 VIEW_STA = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/remosaic_SS.spef \
@@ -216,13 +219,17 @@ $(2) > $(VIEW_WORK)/check_$(1).log 2>&1 && echo "views: $(1): $$(tail -n 1 $(VIE
 endef
 
 views: final
+	@[ -s $(IR_DIR)/VDD.current.csv ] && [ -s $(IR_DIR)/VSS.current.csv ] || $(MAKE) --no-print-directory check-drop
 	@$(MAKE) --no-print-directory views-only
 
 views-only:
 	mkdir -p $(VIEW_WORK)
 	cp $(FINAL_DIR)/6_final.gds $(FINAL_DIR)/6_final.v $(VIEWS)/
 	LEF=$(VIEWS)/remosaic.lef $(VIEW_OPENROAD) scripts/views_lef.tcl > $(VIEW_WORK)/lef.log 2>&1
-	SPEF=$(VIEWS)/remosaic_SS.spef $(VIEW_OPENROAD) scripts/views_extract.tcl > $(VIEW_WORK)/extract.log 2>&1
+	# The kit's extraction rules, as the sign-off extraction reads them; the flow's own reports use the
+	# seven-layer copy, with no level above M7, which reads setup about 2.5 ps lower at SS.
+	SPEF=$(VIEWS)/remosaic_SS.spef RCX_RULES=$(KIT)/rcx_patterns.rules $(VIEW_OPENROAD) scripts/views_extract.tcl \
+		> $(VIEW_WORK)/extract.log 2>&1
 	# the extraction rules hold one process corner, so every corner gets the same parasitics
 	cp $(VIEWS)/remosaic_SS.spef $(VIEWS)/remosaic_FF.spef
 	cp $(VIEWS)/remosaic_SS.spef $(VIEWS)/remosaic_TT.spef
@@ -230,26 +237,33 @@ views-only:
 		FIGURES=$(VIEW_WORK)/flat_func.txt $(VIEW_STA) scripts/views_sdc.tcl > $(VIEW_WORK)/sdc_func.log 2>&1
 	MODE=shift REMOSAIC_SDC=flow/remosaic.sdc OUTPUT=$(VIEWS)/remosaic_shift.sdc \
 		FIGURES=$(VIEW_WORK)/flat_shift.txt $(VIEW_STA) scripts/views_sdc.tcl > $(VIEW_WORK)/sdc_shift.log 2>&1
+	# each model: write_timing_model's raw model, then its arcs moved to the flat timing port by
+	# port, as a late model (setup) and an early model (hold)
 	for corner in SS FF TT; do \
 		CORNER=$$corner MODE=func SDC=$(VIEWS)/remosaic_model.sdc REPORT=$(VIEW_WORK)/model_$$corner.txt \
-			MODEL=$(VIEWS)/remosaic_$$corner.lib $(VIEW_STA) scripts/views_timing.tcl > $(VIEW_WORK)/model_$$corner.log 2>&1 || exit 1; \
+			MODEL=$(VIEW_WORK)/raw_$$corner.lib $(VIEW_STA) scripts/views_timing.tcl > $(VIEW_WORK)/model_$$corner.log 2>&1 || exit 1; \
+		CORNER=$$corner MODEL=$(VIEW_WORK)/raw_$$corner.lib SDC=$(VIEWS)/remosaic_model.sdc FLAT=$(VIEW_WORK)/model_$$corner.txt \
+			WORK=$(VIEW_WORK) DELTAS=$(VIEW_WORK)/deltas_$$corner.txt $(VIEW_STA) scripts/views_calibrate.tcl \
+			> $(VIEW_WORK)/calibrate_$$corner.log 2>&1 || { tail -n 3 $(VIEW_WORK)/calibrate_$$corner.log; exit 1; }; \
+		$(PYTHON_EXE) scripts/views_calibrate.py $(VIEW_WORK)/raw_$$corner.lib $(VIEW_WORK)/deltas_$$corner.txt \
+			$(VIEWS)/remosaic_$$corner.lib $(VIEWS)/remosaic_$${corner}_early.lib || exit 1; \
 	done
 	for run in func_SS func_FF shift_SS shift_FF; do \
 		CORNER=$${run#*_} MODE=$${run%_*} SDC=$(VIEWS)/remosaic_$${run%_*}.sdc REPORT=$(VIEW_WORK)/standalone_$$run.txt \
 			$(VIEW_STA) scripts/views_timing.tcl > $(VIEW_WORK)/standalone_$$run.log 2>&1 || exit 1; \
 	done
-	$(PYTHON_EXE) scripts/views_figures.py $(VIEWS)/remosaic.lef signoff/remosaic_sources.toml $(IR_DIR) $(VIEWS)/figures.rst \
+	cp $(SCAN_CHAINS) $(VIEWS)/scan_chains.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py $(VIEWS)/remosaic.lef signoff/remosaic_sources.toml $(IR_DIR) $(VIEWS)/scan_chains.txt $(VIEWS)/figures.rst \
 		$(VIEW_WORK)/model_SS.txt $(VIEW_WORK)/model_FF.txt
 	@failed=""; \
 	$(call view_check,gds,$(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS)/6_final.gds) \
 	$(call view_check,lef,$(PYTHON_EXE) scripts/views_check_lef.py $(VIEWS)/remosaic.lef $(VIEWS)/6_final.v) \
-	$(call view_check,liberty,$(PYTHON_EXE) scripts/views_check_liberty.py $(VIEWS)/6_final.v $(VIEWS)/remosaic_SS.lib \
-		$(VIEWS)/remosaic_FF.lib $(VIEWS)/remosaic_TT.lib) \
-	$(call view_check,model-SS,CORNER=SS MODEL=$(VIEWS)/remosaic_SS.lib SDC=$(VIEWS)/remosaic_model.sdc \
-		FLAT=$(VIEW_WORK)/model_SS.txt WORK=$(VIEW_WORK) $(VIEW_STA) scripts/views_check_model.tcl) \
-	$(call view_check,model-FF,CORNER=FF MODEL=$(VIEWS)/remosaic_FF.lib SDC=$(VIEWS)/remosaic_model.sdc \
-		FLAT=$(VIEW_WORK)/model_FF.txt WORK=$(VIEW_WORK) $(VIEW_STA) scripts/views_check_model.tcl) \
-	$(call view_check,sdc,$(PYTHON_EXE) scripts/views_check_sdc.py $(VIEW_WORK)/flat_func.txt $(VIEW_WORK)/flat_shift.txt \
+	$(call view_check,liberty,$(PYTHON_EXE) scripts/views_check_liberty.py $(VIEWS)/6_final.v \
+		$(foreach corner,SS FF TT,$(VIEWS)/remosaic_$(corner).lib $(VIEWS)/remosaic_$(corner)_early.lib)) \
+	$(foreach corner,SS FF TT,$(call view_check,model-$(corner),CORNER=$(corner) MODEL=$(VIEWS)/remosaic_$(corner).lib \
+		EARLY=$(VIEWS)/remosaic_$(corner)_early.lib SDC=$(VIEWS)/remosaic_model.sdc \
+		FLAT=$(VIEW_WORK)/model_$(corner).txt WORK=$(VIEW_WORK) $(VIEW_STA) scripts/views_check_model.tcl)) \
+	$(call view_check,sdc,$(PYTHON_EXE) scripts/views_check_sdc.py --signoff $(SIGNOFF_REPORT) $(VIEW_WORK)/flat_func.txt $(VIEW_WORK)/flat_shift.txt \
 		-- $(VIEW_WORK)/standalone_*.txt) \
 	if [ -n "$$failed" ]; then echo "views: checks failed:$$failed (logs in $(VIEW_WORK))"; exit 1; fi; \
 	echo "views: every check passed"
@@ -261,8 +275,13 @@ views-test-checks:
 	$(PYTHON_EXE) tests/cases/views_cases.py $(VIEWS) $(TESTS)
 	$(call fails_with,$(PYTHON_EXE) scripts/views_check_lef.py $(TESTS)/views_pin_moved.lef $(VIEWS)/6_final.v,views_pin_moved,FAIL: pin pix_in_valid on the north edge on M5)
 	$(call fails_with,$(PYTHON_EXE) scripts/views_check_liberty.py $(VIEWS)/6_final.v $(TESTS)/views_arc_missing.lib,views_arc_missing,port pix_in_valid: missing \[setup_rising to clk_pix\])
-	$(call fails_with,CORNER=FF MODEL=$(TESTS)/views_outputs_unclocked.lib SDC=$(VIEWS)/remosaic_model.sdc FLAT=$(VIEW_WORK)/model_FF.txt WORK=$(TESTS) $(VIEW_STA) scripts/views_check_model.tcl,views_outputs_unclocked,pix_out  *setup model  *none)
+	$(call fails_with,CORNER=FF MODEL=$(TESTS)/views_outputs_unclocked.lib EARLY=$(VIEWS)/remosaic_FF_early.lib SDC=$(VIEWS)/remosaic_model.sdc FLAT=$(VIEW_WORK)/model_FF.txt WORK=$(TESTS) $(VIEW_STA) scripts/views_check_model.tcl,views_outputs_unclocked,pix_out  *setup model  *none)
+	$(call fails_with,CORNER=SS MODEL=$(VIEW_WORK)/raw_SS.lib EARLY=$(VIEW_WORK)/raw_SS.lib SDC=$(VIEWS)/remosaic_model.sdc FLAT=$(VIEW_WORK)/model_SS.txt WORK=$(TESTS) $(VIEW_STA) scripts/views_check_model.tcl,views_model_raw,more than 3.0 ps apart)
 	CORNER=SS MODE=func SDC=$(TESTS)/views_no_hold_uncertainty.sdc REPORT=$(TESTS)/views_no_hold_uncertainty.txt \
 		$(VIEW_STA) scripts/views_timing.tcl > $(TESTS)/views_no_hold_uncertainty.build.log 2>&1
 	$(call fails_with,$(PYTHON_EXE) scripts/views_check_sdc.py $(VIEW_WORK)/flat_func.txt -- $(TESTS)/views_no_hold_uncertainty.txt,views_no_hold_uncertainty,func SS hold .*FAIL)
+	mkdir -p $(TESTS)/ir_half_power
+	for net in VDD VSS; do ln -sf $(abspath $(IR_DIR))/$$net.current.csv $(TESTS)/ir_half_power/; \
+		awk '/^ir_whatif: .* mW loaded/ {$$4 = $$4 / 2} {print}' $(IR_DIR)/$$net.log > $(TESTS)/ir_half_power/$$net.log; done
+	$(call fails_with,PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py $(VIEWS)/remosaic.lef signoff/remosaic_sources.toml $(TESTS)/ir_half_power $(VIEWS)/scan_chains.txt $(TESTS)/figures.rst $(VIEW_WORK)/model_SS.txt,views_feed_current,VDD feeds carry .* the loaded power draws)
 	@echo "views-test-checks: every views check failed on its broken input"

@@ -1,4 +1,4 @@
-# usage: DATABASE=db.odb POWER=instances.tsv NET=VDD|VSS OUTPUT=voltage.csv \
+# usage: DATABASE=db.odb POWER=instances.tsv NET=VDD|VSS OUTPUT=voltage.csv [CURRENTS=current.csv] \
 #        [MACRO_MW="fakeram7_2048x39 2.0 fakeram_256x128 1.5"] [PDN=flow/pdn.tcl] \
 #        openroad -exit scripts/ir_whatif.tcl
 #
@@ -102,4 +102,10 @@ set pin [odb::dbBPin_create $bterm]
 foreach box $boxes { odb::dbBox_create $pin [$tech findLayer M7] {*}$box }
 $pin setPlacementStatus FIRM
 
-analyze_power_grid -net $::env(NET) -voltage_file $::env(OUTPUT)
+# with CURRENTS set, the current in each resistor of the grid too (the integration notes take
+# the current through each edge from it)
+if {[info exists ::env(CURRENTS)]} {
+    analyze_power_grid -net $::env(NET) -voltage_file $::env(OUTPUT) -enable_em -em_outfile $::env(CURRENTS)
+} else {
+    analyze_power_grid -net $::env(NET) -voltage_file $::env(OUTPUT)
+}

@@ -1,85 +1,64 @@
+# usage: CORNER=SS MODEL=late.lib EARLY=early.lib SDC=remosaic_model.sdc FLAT=model_SS.txt WORK=dir \
+#        PLATFORM_DIR=... NETLIST=6_final.v sta -exit scripts/views_check_model.tcl
+#
+# Times the block from its models against the port budgets, the late model for setup and the
+# early one for hold, and fails where a data port's worst slack, or a port group's, lies more
+# than the tolerance from the flat timing of the block (FLAT, the report of the session that
+# wrote the model).
 source [file join [file dirname [info script]] views_common.tcl]
 set corner $::env(CORNER)
 set tolerance 3.0
 read_corner_libraries $corner
-read_liberty $::env(MODEL)
+read_liberty -max $::env(MODEL)
+read_liberty -min $::env(EARLY)
+link_model_wrapper $::env(NETLIST) $::env(WORK) $corner
+set flat [read_flat_report $::env(FLAT)]
+apply_model_constraints $::env(SDC) [dict get $flat arrival]
 
-# one instance of the model, with every port of the block straight to a port of the same name
-set channel [open $::env(NETLIST)]
-set declarations [regexp -all -inline -line {^\s*(?:input|output)\s[^;]*;} [read $channel]]
-close $channel
-set names {}
-foreach declaration $declarations { lappend names [lindex [string trimright $declaration ";"] end] }
-set wrapper [file join $::env(WORK) model_$corner.v]
-set channel [open $wrapper w]
-puts $channel "module remosaic_model ([join $names {, }]);"
-foreach declaration $declarations { puts $channel $declaration }
-puts $channel "remosaic block ([join [lmap name $names { format {.%s(%s)} $name $name }] {, }]);"
-puts $channel "endmodule"
-close $channel
-read_verilog $wrapper
-link_design remosaic_model
-
-# Clock arrival at the reference pins, from the flat run. The model's arcs count from the edge
-# at its clock pins, so each budget moves by the arrival at the pin that it was counted from.
-set flat {}
-set channel [open $::env(FLAT)]
-foreach line [split [read $channel] \n] {
-    switch [lindex $line 0] {
-        reference { dict set arrival [lindex $line 1] [list max [lindex $line 2] min [lindex $line 3]] }
-        port { dict set flat [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+proc compare {model block} {
+    if {$model eq "none" || $block eq "none"} {
+        return [list - [expr {$model ne $block ? "  FAIL: no path on one side" : ""}]]
     }
-}
-close $channel
-
-# The same port constraints. The derates are inside the model's arcs already, and the clocks
-# stay propagated: with ideal clocks OpenSTA takes the model's clock tree delay off every check.
-set channel [open $::env(SDC)]
-set text [string map [list "\\\n" " "] [read $channel]]
-close $channel
-foreach command [split $text \n] {
-    set command [string trim $command]
-    if {$command eq "" || [string match #* $command]} continue
-    switch [lindex [split $command] 0] {
-        current_design - set_timing_derate {}
-        create_clock - set_propagated_clock - set_clock_uncertainty - set_driving_cell - set_load - set_case_analysis -
-        set_max_delay - set_false_path { eval $command }
-        set_input_delay - set_output_delay {
-            if {![regexp {^(set_\w+_delay) (\S+) (-clock \[get_clocks \{\w+\}\])((?: -\w+)*)(?: -reference_pin \[get_pins \{([^\}]+)\}\])? (\[get_ports \{[^\}]+\}\])$} \
-                    $command -> name delay clock options pin ports]} {
-                error "views_check_model: unexpected constraint: $command"
-            }
-            if {$pin ne ""} {
-                set shift [dict get $arrival $pin [expr {"-min" in $options ? "min" : "max"}]]
-                set delay [expr {$name eq "set_input_delay" ? $delay + $shift : $delay - $shift}]
-            }
-            eval $name $delay $clock $options $ports
-        }
-        default { error "views_check_model: unexpected command: $command" }
-    }
+    set difference [format %.2f [expr {$model - $block}]]
+    return [list $difference [expr {abs($difference) > $::tolerance ? "  FAIL: more than $::tolerance ps apart" : ""}]]
 }
 
-# worst slack of each port group against the flat run
+# worst slack of each port group, then of each data port
 set faults 0
 foreach {group selection} $port_groups {
     lassign $selection option ports
     foreach {check side} {setup max hold min} {
         set model [worst_slack_of $side $option [get_ports $ports]]
-        set block [dict get $flat $group $check]
-        set difference -
-        set verdict ""
-        if {$model eq "none" || $block eq "none"} {
-            if {$model ne $block} { set verdict "  FAIL: no path on one side" }
-        } else {
-            set difference [format %.2f [expr {$model - $block}]]
-            if {abs($difference) > $tolerance} { set verdict "  FAIL: more than $tolerance ps apart" }
-        }
+        set block [dict get $flat group $group $check]
+        lassign [compare $model $block] difference verdict
         puts [format "%s %-8s %-5s model %9s  flat %9s  difference %6s%s" $corner $group $check $model $block $difference $verdict]
         if {$verdict ne ""} { incr faults }
     }
 }
+set ports 0
+set worst 0.0
+foreach entry [data_ports] {
+    lassign $entry name option
+    incr ports
+    if {![dict exists $flat port $name]} {
+        puts "$corner port $name: FAIL: no flat figure"
+        incr faults
+        continue
+    }
+    foreach {check side} {setup max hold min} {
+        set model [worst_slack_of $side $option [get_ports $name]]
+        set block [dict get $flat port $name $check]
+        lassign [compare $model $block] difference verdict
+        if {$difference ne "-" && abs($difference) > $worst} { set worst [expr {abs($difference)}] }
+        if {$verdict ne ""} {
+            puts [format "%s port %-20s %-5s model %9s  flat %9s  difference %6s%s" $corner $name $check $model $block $difference $verdict]
+            incr faults
+        }
+    }
+}
+puts [format "%s: %d data ports, largest difference %.2f ps" $corner $ports $worst]
 if {$faults} {
     puts "views_check_model: $corner: $faults of the port figures differ from the flat timing"
     exit 1
 }
-puts "views_check_model: $corner: every port group within $tolerance ps of the flat timing"
+puts "views_check_model: $corner: every port group and data port within $tolerance ps of the flat timing"

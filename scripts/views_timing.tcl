@@ -69,8 +69,15 @@ foreach clock {clk_pix clk_reg} {
             [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$earlies]]
     }
 }
+
+# in the session that writes the model, the worst slack of each data port, which the model's
+# arcs are then moved to (scripts/views_calibrate.tcl)
+if {[info exists ::env(MODEL)]} {
+    foreach line [port_slack_lines] { puts $channel $line }
+}
 close $channel
 
+# write_timing_model sets the derates aside while it measures: this is the raw model
 if {[info exists ::env(MODEL)]} {
     write_timing_model -library_name remosaic_$corner -cell_name remosaic $::env(MODEL)
 }

@@ -44,9 +44,9 @@ def drop_outputs(text):
 rewrite("remosaic_FF.lib", "views_outputs_unclocked.lib", drop_outputs)
 
 
-# the hand-off constraints without the hold uncertainty of clk_pix
+# the hand-off constraints without the hold uncertainty of either clock
 def drop_uncertainty(text):
-    return re.sub(r"set_clock_uncertainty -hold \S+ clk_pix\n", "", text)
+    return re.sub(r"set_clock_uncertainty -hold \S+ \w+\n", "", text)
 
 
 rewrite("remosaic_func.sdc", "views_no_hold_uncertainty.sdc", drop_uncertainty)

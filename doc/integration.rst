@@ -2,65 +2,135 @@ Remosaic engine integration notes
 =================================
 
 The remosaic engine is delivered as one hard block, ``remosaic``, on ASAP7 with the seven-layer
-metal stack (M1 to M7). Its pixel input is on the west edge, its pixel output on the east edge,
-and its register port, clocks, resets and scan on the south edge. The block routes signals on M2
-to M7 and carries its power grid up to M7, so no chip wiring crosses it. The behaviour at the
-ports is specified in the interface document (Remosaic engine interface), and the floorplan, power
-grid and clock structure in the specification (Remosaic engine specification, Floorplan).
+metal stack (M1 to M7). The logic die carries two copies side by side, one for each half of the
+pixel array's width. The behaviour at the ports is specified in the interface document (Remosaic
+engine interface), and the floorplan, power grid and clock structure in the specification
+(Remosaic engine specification, Floorplan, Power grid and Clock structure).
 
-Outline
--------
+Every figure below comes from the release run (runs/08-release.rst): its final database, its
+sign-off run, and its hand-off views built by ``make views``. The generated tables that the figures
+are taken from are in the hand-off figures (doc/handoff_figures.rst), which
+``scripts/views_figures.py`` writes into ``build/views/figures.rst``. Figures that rest on the
+SRAMs' Liberty views, which are typical only, are marked as estimates.
 
-The block is a rectangle of 486.648 x 251.91 um, and die and core are the same rectangle.
-Coordinates below are from its south-west corner.
+Hand-off views
+--------------
 
-The logic die's TSV field lies inside the block at the middle of its north edge, from x = 202.770
-to 283.878 um and from y = 226.719 um to the edge. The block has no cell, wire or via there on any
-layer, and no supply feed.
+``make views``, run after ``make signoff``, writes the views of the final database into
+``build/views``; it takes the workload power and the sign-off figures from the sign-off run, and
+runs the drop estimate for the supply currents if ``make signoff`` has not. ``make views-only
+FINAL_DIR=...`` writes them from a final database built elsewhere. Each view is checked by ``make views``, and ``make views-test-checks`` shows every
+one of those checks failing on a broken copy.
+
+========  ==============================================  ============================================================
+view      file                                            contents and check
+========  ==============================================  ============================================================
+GDS       ``6_final.gds``                                 the layout with the seven-layer layer map, the SRAMs as
+                                                          empty cells of their names; checked: no shape on M8, M9, V7
+                                                          to V9 or the pad layer, and none in the TSV field
+LEF       ``remosaic.lef``                                the abstract: outline, every signal pin on its edge and
+                                                          layer, the M7 supply straps as pins, obstructions on M1 to
+                                                          M7, the TSV field closed on every layer; checked against the
+                                                          netlist's ports
+Liberty   ``remosaic_SS.lib``, ``_FF``, ``_TT``           late models, one per corner, for setup
+Liberty   ``remosaic_SS_early.lib``, ``_FF``, ``_TT``     early models, one per corner, for hold
+netlist   ``6_final.v``                                   the routed netlist without physical-only cells
+SPEF      ``remosaic_SS.spef``, ``_FF``, ``_TT``          parasitics of the routed block
+SDC       ``remosaic_func.sdc``, ``remosaic_shift.sdc``   the constraints of each mode, standalone
+SDC       ``remosaic_model.sdc``                          the ``func`` constraints without driving cells, from which
+                                                          the models were written
+scan      ``scan_chains.txt``                             every chain's flops in shift order
+========  ==============================================  ============================================================
+
+Timing models. Each model is written by OpenSTA's ``write_timing_model`` in a session with its
+corner alone, from constraints without a driving cell on any input: with several corners loaded
+the fast model takes the slow clock-to-output, and a clock port's driving cell would be counted
+into every arc. ``write_timing_model`` sets the derates aside while it measures, keeps the late
+clock-to-output delay only, and cannot know the common clock path inside the block that a budget
+shares with its capture. Its raw model therefore read the port slacks 3 to 77 ps too well at SS (3 to 45 ps at FF).
+``scripts/views_calibrate.tcl`` times the raw model against the port budgets one data port at a
+time, and ``scripts/views_calibrate.py`` moves each port's arcs by the difference from the flat,
+derated timing of the same session: setup and hold constraints in both models, the
+clock-to-output delays by the setup difference in the late model and by the hold difference in
+the early one. Read the late model for maximum delays and the early one for minimum delays (in
+OpenSTA ``read_liberty -max`` and ``read_liberty -min``). The models carry the budgets' common
+clock path credit, so they hold for a chip whose path to or from the block launches or captures on
+a clock balanced to the block's port registers, as the budgets assume. The reset and scan-enable
+arcs are ``write_timing_model``'s own, without derates.
+
+``make views`` checks that the block timed from its models against the port budgets gives the
+flat timing's worst setup and hold slack of every data port and every port group within 3 ps, at
+SS, FF and TT; the raw model fails that check (``make views-test-checks``). It also checks that the
+standalone SDC, read into OpenSTA with the netlist and the SPEF and nothing else, gives the worst
+setup and hold slack of each mode and corner within 3 ps of the project's constraints and of the
+sign-off run.
+
+Parasitics. The SPEF is extracted with the kit's rules and the platform's via resistances, as the
+sign-off extraction does, and equals the sign-off run's SPEF. The rules hold one process corner,
+so the three SPEF files are the same extraction under three names, and the corners differ in their
+cell libraries only. The kit's rules assume levels above M7; the flow's own reports use a
+seven-layer copy of them, which reads setup 2.5 to 3.5 ps lower at SS on this block.
+
+Outline and TSV field
+---------------------
+
+The block is a rectangle of 486.648 x 251.91 um; die and core are the same rectangle. Coordinates
+are from its south-west corner. The logic die's TSV field lies inside the block at the middle of
+its north edge, from x = 202.770 to 283.878 um and from y = 226.719 um to the edge. The block has
+no cell, wire or via there on any layer and no supply feed, and the LEF closes it on every layer.
 
 Pins
 ----
 
-Signal pins lie on the die boundary. Within each range the pin placer chooses the place of each
-pin, and the routed database and the GDS hold the final places.
+Signal pins lie on the die boundary; the hand-off figures list each pin with its edge, layer and
+centre, taken from the LEF.
 
-=======================================================  ============  =====  ===========================
-ports                                                    edge          layer  range
-=======================================================  ============  =====  ===========================
-``pix_in_*``                                             west          M4     y = 5 to 80.28 um
-``pix_out_*``                                            east          M4     y = 5 to 80.28 um
-``clk_pix``                                              south         M5     x = 241.932 um
-``rst_pix_n``, ``scan_en``, chains 0 to 7                south         M5     x = 5 to 181.884 um
-``clk_reg``, ``rst_reg_n``, ``reg_*``, chains 8 to 15    south         M5     x = 304.764 to 481.648 um
-``VDD``, ``VSS``                                         north, south  M7     strap ends, see Supply
-=======================================================  ============  =====  ===========================
+=======================================================  =====  =====  ===================================
+ports                                                    edge   layer  centres (release run)
+=======================================================  =====  =====  ===================================
+``pix_in_*`` (15 pins)                                   west   M4     y = 78.924 to 80.268 um
+``pix_out_*`` (15 pins)                                  east   M4     y = 78.924 to 80.268 um
+``rst_pix_n``, ``scan_en``, chains 0 to 7                south  M5     x = 82.956 to 94.860 um
+``clk_pix``                                              south  M5     x = 241.932 um
+``clk_reg``, ``rst_reg_n``, ``reg_*``, chains 8 to 15    south  M5     x = 304.716 um and east of it
+``VDD``, ``VSS``                                         north  M7     strap ends, see Supply
+                                                         south
+=======================================================  =====  =====  ===================================
 
-The pixel pins stay below the raw macros, which start at y = 85.28 um. ``clk_pix`` sits in the
-14 um gap between the two pairs of guide macros, which occupy x = 186.884 to 299.764 um of the
-south edge.
+The pixel pins stay below the raw macros, and ``clk_pix`` sits in the gap between the two pairs of
+guide macros at the middle of the south edge.
 
 Supply
 ------
 
 The block's supply pins are its vertical M7 straps, 0.544 um wide, one of each net in every
-5.76 um. The die's grid feeds them only where they meet the north and south edges. Every strap has
-a feed on the south edge. On the north edge the straps under the TSV field end at its south side
-and take no feed.
+5.76 um: ``VSS`` at x = 1.44 + 5.76 n (n = 0 to 84) and ``VDD`` at x = 4.32 + 5.76 n (n = 0 to 83).
+The die's grid feeds them where they meet the north and south edges. Every strap has a feed on the
+south edge; on the north edge the straps under the TSV field end at its south side and take no feed
+(``VSS`` n = 35 to 49, ``VDD`` n = 35 to 48). The feed points are listed in
+``signoff/remosaic_sources.toml``, which ``make power-sources`` derives from the built grid.
 
-=====  ========  ==============================  =====================  ==================
-net    width     strap centres                   straps without a       feeds (south,
-                                                 north feed             north)
-=====  ========  ==============================  =====================  ==================
-VSS    0.544 um  x = 1.44 + 5.76 n, n = 0 to 84  n = 35 to 49 (15)      85, 70
-VDD    0.544 um  x = 4.32 + 5.76 n, n = 0 to 83  n = 35 to 48 (14)      84, 70
-=====  ========  ==============================  =====================  ==================
+Current through each edge, from the project's drop estimate on the release run's final database
+with the sign-off run's workload power (an estimate: the macros count at their typical-only
+Liberty power):
 
-The block's drop analysis is fed at these points, which ``scripts/power_sources.tcl`` lists in
-``signoff/remosaic_sources.toml`` from the built grid. The block's budget is 3 % of 0.63 V on
-each net, counted from the feed points, and the die grid's own drop up to them adds to it.
+=====  ============================  ============================  ========
+net    north edge                    south edge                    total
+=====  ============================  ============================  ========
+VDD    91.4 mA over 70 feeds         39.6 mA over 84 feeds         131.1 mA
+VSS    80.5 mA over 70 feeds         50.5 mA over 85 feeds         131.1 mA
+=====  ============================  ============================  ========
 
-Clocks and resets
------------------
+The north edge carries more: the sixteen raw macros, 49.5 mW of the 61.9 mW that the macros draw at
+their Liberty power in the sign-off run's workload, stand along it; the four guide macros at the
+south edge draw 12.4 mW.
+The block's budget is 3 % of 0.63 V on each net, counted from the feed points, and the die grid's own
+drop up to them comes on top. The estimate gives 2.47 % on ``VDD`` and 2.70 % on ``VSS`` (``make
+check-drop``); the sign-off command's own drop analysis does not run on this design (see the README,
+Sign-off status).
+
+Clocks and insertion delay
+--------------------------
 
 ===========  ===========  ============  ===================  ================
 clock        func period  shift period  setup uncertainty    hold uncertainty
@@ -71,24 +141,40 @@ clock        func period  shift period  setup uncertainty    hold uncertainty
 ===========  ===========  ============  ===================  ================
 
 The two clocks are asynchronous, and the chip needs no phase relation between them. Every
-crossing inside the block passes a ``sync_cell`` or is held still by a synchronized handshake, and
-is bounded by one period of the receiving clock. Timing uses 5 % on-chip variation on cells and
-nets, and 10 % on the macros, whose Liberty view is typical only.
+crossing inside the block passes a synchronizer or is held still by a synchronized handshake.
+Timing uses 5 % on-chip variation on cells and nets, and 10 % on the macros.
 
-``rst_pix_n`` and ``rst_reg_n`` are active low and asynchronous at the pins. Each passes a
-two-flop ``sync_cell`` in its own domain and acts inside as a synchronous reset. The pixel reset
-passes one more register for each unit, so it takes effect three ``clk_pix`` edges after the pin. The wire from
-each pin to its synchronizer is bounded by one period of its clock and has no hold check. The
-power-up sequence and the effect of each reset alone are given in the interface document
-(Remosaic engine interface, Resets).
+Clock insertion delay from an ideal edge at the clock pin to the registers on paths to and from the
+ports (the port registers), with the derates, from the hand-off figures. Balance the chip's launch
+and capture registers of each port to the mean:
 
-Timing budgets
---------------
+===========  ======  =====  =========  ================  ================
+clock        corner  flops  mean       late              early
+===========  ======  =====  =========  ================  ================
+``clk_pix``  SS      61     557.2 ps   560.9 to 614.5    489.8 to 537.7
+``clk_pix``  FF      61     330.1 ps   320.4 to 375.6    279.2 to 328.7
+``clk_reg``  SS      44     122.8 ps   128.2 to 141.9    109.1 to 120.5
+``clk_reg``  FF      44     78.1 ps    80.1 to 93.0      67.6 to 78.1
+===========  ======  =====  =========  ================  ================
 
-Each budget is the external part of the path, counted from the mean arrival of the port's clock
-at the block's registers. The block's clock insertion delay is therefore not part of the budget,
-and the chip's clock tree is balanced to that arrival. Every input is driven by
-``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF.
+The mean is that of the late and early arrivals together. Over all 6,423 ``clk_pix`` flops it is
+558.3 ps at SS and 325.9 ps at FF. The macros' clock
+pins hang on the register tree; their arrivals rest on the macros' typical-only view and are
+estimates.
+
+The pin loads are 18.5 fF on ``clk_pix`` and 7.1 fF on ``clk_reg`` at SS (the models' pin
+capacitance). The sign-off constraints drive every input, the clock pins included, with
+``BUFx2_ASAP7_75t_R``. The insertion delays above and the models start from an ideal edge at the
+pin, so the chip's own clock driver and the slew that it gives at the pin come on top.
+
+Port budgets
+------------
+
+Each budget is the external part of the path, counted from the clock's arrival at one register of
+the block for each clock, which the sign-off constraints choose near the mean arrival; the hand-off
+SDC names it with ``-reference_pin``. The block's clock insertion delay is therefore not part of
+the budget, and the chip's clock tree is balanced to that arrival (the insertion delays above). Every input is driven by ``BUFx2_ASAP7_75t_R`` and every
+output is loaded with 4 fF.
 
 =======================================================  ===========  ======================  ===
 ports                                                    clock        external delay (max)    min
@@ -103,37 +189,115 @@ ports                                                    clock        external d
 ``scan_in[15]``, ``scan_out[15]``                        ``clk_reg``  3 ns                    0
 =======================================================  ===========  ======================  ===
 
-Modes
------
+Worst slack of each port group within these budgets on the release run, in mode ``func``: with the
+sign-off constraints (``BUFx2_ASAP7_75t_R`` driving each input), and with an ideal edge at each
+input pin, as the models count (the chip's own driver delay then adds to the input paths):
 
-In mode ``func``, ``scan_en`` is low, ``clk_pix`` runs at 909 ps and ``clk_reg`` at 10 ns. In
-mode ``shift``, ``scan_en`` is high and both clocks run at 10 ns. Chains 0 to 14 shift on ``clk_pix``
-and chain 15 on ``clk_reg``, each from ``scan_in[i]`` to ``scan_out[i]``, and every chain inverts
-the data at each stage. The flow writes the order of each chain into ``scan_chains.txt`` among its
-reports. The placement of the second route gives 426 to 431 flops in each of chains 0 to 14 and
-190 in chain 15. Every chain starts and ends on a flop of the ungated ``clk_pix`` tree (chain 15
-on ``clk_reg``).
+===========  =====  ================  ================  ================  ================
+ports        check  SS, BUFx2 (ps)    FF, BUFx2 (ps)    SS, pin (ps)      FF, pin (ps)
+===========  =====  ================  ================  ================  ================
+pix_in       setup  64.8              310.3             77.2              314.6
+pix_in       hold   146.1             50.5              163.2             56.6
+pix_out      setup  181.8             299.9             192.9             304.7
+pix_out      hold   134.1             79.9              125.1             75.9
+reg inputs   setup  4,998.5           5,101.0           5,011.3           5,106.0
+reg inputs   hold   31.1              12.3              33.4              12.3
+reg outputs  setup  4,931.2           5,073.7           4,931.2           5,073.7
+reg outputs  hold   150.2             72.3              150.2             72.3
+scan_in      setup  249.8             430.0             259.9             432.8
+scan_in      hold   35.6              21.2              5.0               7.5
+scan_out     setup  299.6             443.8             310.7             448.6
+scan_out     hold   104.6             38.2              95.5              34.2
+===========  =====  ================  ================  ================  ================
 
-The constraints are in ``flow/remosaic.sdc``. With ``SIGNOFF_MODE`` set to ``func`` or ``shift``
-it gives that mode. Without it, it gives the flow's own set, in which ``scan_en`` is free and
-bounded by one shift period.
+(From ``build/views/work/standalone_func_SS.txt``, ``standalone_func_FF.txt`` and the model
+checks' logs of ``make views``.) ``scan_in`` has 5.0 ps of hold at SS and 7.5 ps at FF with an
+ideal edge at the pin: a chip path to ``scan_in`` needs some delay of its own, as the
+``BUFx2_ASAP7_75t_R`` of the budgets gives. The clock skew between the ``clk_pix`` port registers,
+which the budgets take as zero, is judged by sign-off (29.2 ps on the release run, limit
+45.5 ps).
 
-Hand-off views
---------------
+Resets and programming
+----------------------
 
-``make views`` builds the routed block and copies these views into ``build/views``. The timing
-models are written in one OpenROAD run for each corner, so that the fast model does not take the
-slow corner's clock-to-output. ``make final`` also checks that the GDS holds no shape on M8, M9
-or their vias, and none in the TSV field.
+``rst_pix_n`` and ``rst_reg_n`` are active low and asynchronous at the pins. Each passes a two-flop
+synchronizer in its own domain and acts inside as a synchronous reset; the wire from each pin to its
+synchronizer is bounded by one period of its clock and has no hold check.
 
-=======  ========================  ====================================================================
-view     file                      contents
-=======  ========================  ====================================================================
-GDS      ``6_final.gds``           the block's layout, streamed with the seven-layer layer map
-LEF      ``remosaic.lef``          the abstract: outline, pins on M4 and M5, obstructions
-Liberty  ``remosaic_slow.lib``     timing model at the slow corner
-Liberty  ``remosaic_fast.lib``     timing model at the fast corner
-netlist  ``6_final.v``             the routed netlist without physical-only cells
-SPEF     ``6_final.spef``          parasitics extracted with the seven-layer extraction rules
-SDC      ``6_final.sdc``           the flow's constraints as written after routing, with no mode set
-=======  ========================  ====================================================================
+1. Power-up: hold both resets low together for at least three ``clk_reg`` cycles, so that neither
+   domain leaves reset while the other holds unknown state. The resets act through synchronizers,
+   so both clocks run meanwhile.
+2. Release ``rst_reg_n`` and ``rst_pix_n`` in either order. The register port acknowledges a
+   request sampled at the second ``clk_reg`` edge after ``rst_reg_n`` is sampled high; input pins
+   are processed from the third ``clk_pix`` edge after ``rst_pix_n`` is sampled high.
+3. After a pixel reset the pixel side fetches the current settings from the register side (about
+   four ``clk_reg`` cycles); frames that start before the fetch ends are dropped whole and counted
+   (``CONFIG_WAIT``).
+4. Program ``CONTROL`` (``BINNED``, ``PHASE``), ``EDGE_FLAT`` and ``GUIDE_WEIGHT`` by four-phase
+   handshakes on ``clk_reg``, then write 1 to ``COMMIT``. ``STATUS`` bit 15 (``COMMIT_PENDING``)
+   reads 1 until the pixel side has loaded the set, at the first frame start it accepts after the
+   transfer; that frame and its output use it whole.
+5. Changes while frames run follow the same order: write the set, commit, and poll
+   ``COMMIT_PENDING``.
+
+Either reset alone leaves the other domain running; the interface document (Remosaic engine
+interface, Resets and Requests that meet) gives each case.
+
+Scan
+----
+
+Sixteen chains, each from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``clk_pix`` with 426
+to 431 flops, chain 15 on ``clk_reg`` with 190 flops (6,613 flops in all; the hand-off figures and
+``scan_chains.txt`` list each chain). Every chain inverts the data at each stage, since the scan
+flop has an inverted output.
+
+- Shift: ``scan_en`` high, both clocks at 10 ns or slower. ``scan_in`` and ``scan_out`` budgets are
+  3 ns before and after the edge at the port registers, minimum 0.
+- Sign-off holds ``scan_en`` constant in each mode (low in ``func``, high in ``shift``). The flow
+  bounds its wire from the pin to every flop and clock gate by one shift period (10 ns), with no
+  hold check: change it only while both clocks are stopped, or at least 10 ns before the next clock
+  edge, and hold it still around every capture edge.
+- Capture: ``scan_en`` low, mode ``func`` constraints.
+- The chains are stitched by location after placement and checked by a shift test on the final
+  netlist (``make test-scan``). Each chain's two end flops are on the ungated ``clk_pix`` tree
+  (chain 15 on ``clk_reg``).
+
+Two copies on the die
+---------------------
+
+Each copy covers an 8,192-column stripe of the array: 8,160 columns of its own plus 16 columns of
+overlap on each side, and it emits its 8,160 columns only. Counting array columns from 0 at the
+west edge of the output image (16,320 columns in all):
+
+===========  ===================  =================  ===========================
+copy         input columns        output columns     overlap shared with the other
+===========  ===================  =================  ===========================
+west         -16 to 8,175         0 to 8,159         8,144 to 8,175 (32 columns)
+east         8,144 to 16,335      8,160 to 16,319    8,144 to 8,175 (32 columns)
+===========  ===================  =================  ===========================
+
+The readout sends columns 8,144 to 8,175 to both copies, each in its own line. Columns -16 to -1
+and 16,320 to 16,335 lie outside the output image: the block needs 16 columns there as well and
+drops them from its output, so the readout supplies them (border pixels or a copy of the edge, as
+the chip chooses). Both stripes start on a multiple of 8 columns, so both copies take the same
+``PHASE``, and each line reaches each copy in increasing column order.
+
+Placement. Unmirrored (R0), the second copy keeps every layer on the kit's sites and tracks when its
+origin lies on a multiple of 1.728 um from the first's grid origin; its pixel input then faces the
+first copy's pixel output across the gap between them. Mirrored about a vertical axis (MY), its
+pixel input is on its east edge and its output on its west edge, so both outputs face the centre of
+the die and both inputs its outer edges; the south pins keep their edge in reverse order (a pin at
+x in the first copy lies at 486.648 - x in the second), and the supply straps lie at
+x = 1.368 + 5.76 n (``VSS``) and 4.248 + 5.76 n (``VDD``) from the mirrored copy's west edge. The
+hand-off figures (Second copy on the grid, from ``scripts/views_mirror.py``) show that a mirrored
+copy whose origin lies on a multiple of 0.432 um keeps its cells on the placement sites and its M5
+pins and all horizontal layers on track, while its M1 and M3 wiring lies 18 nm and its M7 wiring and
+straps 8 to 24 nm off the chip's tracks; no origin puts every layer on track. The block is routed
+and checked on its own, so off-track wiring inside it is legal, but the chip's M7 feeds must land on
+the mirrored straps where they are, and chip wiring on M1, M3 and M7 next to the block must respect
+spacing to its off-track shapes. In OpenROAD, ``place_macro`` with ``-orientation MY`` places such a
+copy. The pixel pins of both copies are on M4 at y = 78.924 to 80.268 um in either orientation.
+
+A mirrored copy is the same layout read in another orientation: its cells are the kit's cells
+flipped, which the cell library allows (``SYMMETRY X Y``). The release run checks the block in R0
+only; DRC and LVS of a mirrored copy were not run.

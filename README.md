@@ -10,19 +10,39 @@ GDS.
 
 ![Layout of remosaic: macros grey, standard cells blue, TSV field red](doc/layout.png)
 
+**Release 1.0 (commit 49d2311). Not signed off:** the sign-off command ends `SIGNOFF OPEN`
+with every check that it ran passed, and two checks, power and static drop, not judged, because the
+command refuses the specification's macro power of 0 (see Status). Everything else, timing in
+every mode and corner, clocks, electrical, routing, DRC and LVS, passed, and so did every own check
+and every check of the hand-off views. The release notes are `doc/release.rst`.
+
 The specification is `doc/plan.rst` (function, arithmetic, memories, clocking, floorplan, grid)
 and `doc/interface.rst` (ports, formats, registers, and the outcome wherever requests meet).
-`doc/integration.rst` holds the integration notes and `doc/design_review.rst` the review table.
+`doc/integration.rst` holds the integration notes, `doc/handoff_figures.rst` the generated figures
+that they draw on, and `doc/design_review.rst` the review table.
+
+## Deliverables
+
+| deliverable | where | make target |
+|---|---|---|
+| RTL (Verilog, top `remosaic`) | `rtl/` | (source; `make sim-verilator` runs the bench) |
+| reference model, bench, test runs | `model/`, `tb/`, `tests/cases/` | `make vectors`, `make sim-verilator`, `make sim-icarus` |
+| constraints by mode | `flow/remosaic.sdc` with `SIGNOFF_MODE` = `func` or `shift` (unset: the flow's own set); standalone copies `build/views/remosaic_func.sdc`, `remosaic_shift.sdc` | (source); `make views` |
+| seven-layer derivation of the kit's platform | `scripts/derive_platform.tcl` into `build/platform/asap7_7m`, checked by `scripts/check_platform.tcl` | `make platform` |
+| routed database | `build/flow/results/asap7/remosaic/base/6_final.odb` | `make final` |
+| GDS (seven-layer map) | `6_final.gds` beside it; `build/views/6_final.gds` | `make final`; `make views` |
+| netlist | `6_final.v` beside it; `build/views/6_final.v` | `make final`; `make views` |
+| sign-off results | `build/flow-signoff/report.json` and logs, the own checks' output; figures in `runs/signoff.csv` | `make signoff` |
+| hand-off views | `build/views`: LEF, Liberty late and early at SS, FF and TT, SPEF, SDC, scan chains, figures | `make views` (after `make signoff`) |
+| integration notes, release notes | `doc/integration.rst`, `doc/handoff_figures.rst`, `doc/release.rst` | (documents; the figures are written by `scripts/views_figures.py`) |
+| layout picture | `doc/layout.png` | `make picture` |
 
 ## Targets and results
 
-Layout and sign-off figures are from one build in a fresh clone whose `build/` started empty at
-commit 274a279 (the closure run, `runs/07-closure.rst`). As scripts changed, the stages were run
-by `make route`, `make signoff` and `make eco`, each stage rebuilt only when its inputs' contents
-changed: the tree step again at commit 1022918 and the ECO stage at commit 474ae00. The last
-`make signoff`, at commit 4a4443b, ran the final stage, the sign-off command with `--record` and
-every own check. Runs are listed in `runs/runs.csv` with their records, and the
-sign-off command's figures are in `runs/signoff.csv`.
+Every figure is from the release run (`runs/08-release.rst`): `make signoff` and then `make views`
+in a fresh clone whose `build/` started empty, at commit 49d2311, and `signoff run
+signoff/remosaic.toml --release` on the result. Runs are listed in `runs/runs.csv` with their
+records, and the sign-off command's figures are in `runs/signoff.csv`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -38,15 +58,15 @@ sign-off command's figures are in `runs/signoff.csv`.
 | outline | 486.648 x 251.91 um, 122,591 to 122,592 um² | 486.648 x 251.91 um, 122,591.5 um², 52.4 % starting utilization | sign-off goals; `make check-floorplan` |
 | M6 / M7 grid share | at most 20 % / 30 % | 17.8 % / 24.4 % | `make check-floorplan` |
 | floorplan, pins, layers, chains | held | all held; every row reaches a supply stack of each net | `make check-floorplan`; grid step |
-| clock tree means, every `clk_pix` tree | within about 25 ps at SS and FF | registers' trees within 20.8 ps at SS and 14.8 ps at FF; with the macros 24.9 and 18.2 ps | `scripts/clock_arrivals.tcl`, sign-off SPEF |
-| hold buffers | paid for by the data, not for tree skew | 5,280 after the tree, 711 after global route, 88 by the ECO stage (8,356, 372 and 0 before) | flow logs |
+| clock tree means, every `clk_pix` tree | within about 25 ps at SS and FF | registers' trees within 20.8 ps at SS and 14.8 ps at FF; with the macros 24.9 and 18.2 ps | `scripts/clock_arrivals.tcl` with the sign-off SPEF, on the closure run's database, which the release run reproduced |
+| hold buffers | paid for by the data, not for tree skew | 5,280 after the tree, 711 after global route, 88 by the ECO stage | flow logs (`runs/07-closure.rst` has the history) |
 | global route overflow | none | 0 on every layer, 5.3 % of resources used | global route |
-| router markers | none | 5 after 20 iterations; 0 after the ECO stage (3 supply stacks taken out, its nets routed again) | router; ECO stage |
-| flow's last timing (fresh extraction, `scan_en` free) | met | setup +50.3 ps at SS; hold +31.6 ps SS, +21.4 ps TT, +9.4 ps FF | own extraction of the ECO database |
+| router markers | none | 5 after 20 iterations; 0 after the ECO stage | router; ECO stage |
+| flow's last timing (fresh extraction, `scan_en` free) | met | setup +50.3 ps at SS; hold +31.6 ps SS, +21.4 ps TT, +9.4 ps FF | the ECO stage's own extraction (seven-layer rules) |
 | sign-off setup, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner: +52.7 ps at SS, +222.3 ps at TT, +299.5 ps at FF in `func`; +4.9 ns in `shift` | sign-off slack |
 | sign-off hold, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner: +31.1 ps at SS, +21.0 ps at TT, +9.0 ps at FF (the same in `shift`) | sign-off slack |
-| port register skew, `clk_pix` | 5 % of the period (45.5 ps) at every corner | 29.2 ps at worst (61.1 ps before the ECO stage's port round on this build, 56.3 ps on the second routed database) | sign-off clocks |
-| slew, capacitance, fanout | within limits | met (two slews over the limit before the ECO stage's halfway buffers) | sign-off electrical |
+| port register skew, `clk_pix` | 5 % of the period (45.5 ps) at every corner | 29.2 ps at worst | sign-off clocks |
+| slew, capacitance, fanout | within limits | met | sign-off electrical |
 | constraints, exceptions, corners, parasitics | pass | pass | sign-off |
 | structure, equivalence, netlist against RTL, crossings, placement, grid, macros | pass | pass | sign-off |
 | power (workload on the final netlist) | activity of 95 % of pins | not judged: the command stops on the limits' macro power of 0; its workload analysis gives 82.6 mW, 61.9 mW of it in the 20 macros at their Liberty power | sign-off power (`tool:` row) |
@@ -60,36 +80,35 @@ sign-off command's figures are in `runs/signoff.csv`.
 | scan shift through all 16 chains | every chain shifts | pass, 6,613 flops in 16 chains (426 to 431 per `clk_pix` chain, 190 on `clk_reg`; 2 to 5 changes of clock tree per chain); a cut chain 7 is found | `make test-scan` on the final database |
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all nine, and the drop check with 30 mW macros, fail as they must | `make test-checks`, `make test-drop` |
-| hand-off views | built and checked | built; the timing model misses flat timing by 4 to 67 ps at the ports (the timer's model writer keeps no clock derate and one clock-to-output arc); LEF, arcs and standalone SDC checks pass on the second routed database | `make views-only` (not run on the closure database) |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 18 minutes (`.ci/run` on a clone of commit 35c2ae1, HOME an empty folder) | own run of `.ci/run` |
+| hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 0.4 ps), GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 23 minutes on a clone of commit 49d2311 with HOME an empty folder | own run of `.ci/run` |
 
 ## Status
 
-The sign-off command ended `SIGNOFF OPEN remosaic (not signed off): 25 passed; open: power, ir`
-on the closure run (`runs/07-closure.rst`). Every check that the command ran passed, timing,
-clocks, electrical, routing, DRC and LVS included, and every own check passed. The two open
-checks were not judged at all: the command stops on the specification's macro power of 0
-(`power.macro_mw: fakeram7_2048x39 must be a macro of the layout, with a power above zero`),
-although `signoff validate` accepts the same limits file. That is a fault of the command, so both
-are pending rows that begin with `tool:` in `signoff/pending`. The project's drop estimate stands
-in for the drop (`make check-drop`, part of `make signoff`: 2.47 % on VDD and 2.70 % on VSS against
-3 %, with the workload power that the command's own power run wrote); nothing stands in for the
-power check, whose workload figure is reported but not judged.
+Release 1.0 is the design at commit 49d2311; the release run's records and these notes were
+committed after it and change no built file. The block is **not signed off**: only SIGNOFF PASS
+is, and the sign-off command ended `SIGNOFF OPEN remosaic (not signed off): 25 passed; open: power,
+ir` on the release run, and `signoff run --release` ended `SIGNOFF FAIL` on the same two items
+(a release may leave nothing open; every other check passed there too).
 
-The block is not signed off: only SIGNOFF PASS is, and the command has not judged power and drop.
+Every check that the command ran passed, timing, clocks, electrical, routing, DRC and LVS
+included, and every own check passed. The two open checks were not judged at all: the command
+stops on the specification's macro power of 0 (`power.macro_mw: fakeram7_2048x39 must be a macro
+of the layout, with a power above zero`), although `signoff validate` accepts the same limits file;
+signoff 1.6d does the same. That is a fault of the command, so both are pending rows that begin
+with `tool:` in `signoff/pending`. The project's drop estimate stands in for the drop (`make
+check-drop`, part of `make signoff`: 2.47 % on VDD and 2.70 % on VSS against 3 %, with the
+workload power that the command's own power run wrote); nothing stands in for the power check,
+whose workload figure (82.6 mW, 61.9 mW of it in the macros at their typical-only Liberty power)
+is reported but not judged.
 
-Closed on this run: hold at every corner (hold buffers now added on the routed database, with
-only their nets routed again), `clk_pix` port register skew, slew, and the grid's halo conflict.
-The `clk_pix` trees are balanced by delay at the roots of the early trees, with clock wires
-estimated on M6 and M7, which took the hold buffers after the tree from 8,356 to 5,280. Scan
-chains are grouped by clock tree, and the pixel port registers sit at the west and east edges.
-
-Open beyond the two `tool:` rows: the hand-off views' timing model misses flat timing at the ports
-by 4 to 67 ps (the timer's model writer), the views have not been built from the closure run's
-database, and no release has been made.
+Known limitations are listed in the release notes (`doc/release.rst`): typical-only SRAM views,
+DRC on a sample of windows, LVS traced without device extraction, one extraction corner, timing
+models whose port arcs are moved to the flat timing, the block checked in R0 only, four surviving
+mutants, and the ECO session's unexplained setup figure.
 
 The picture shows the macros (grey), the standard cells (blue) and the TSV field (red) of the
-closure run's final database (`make picture`).
+release run's final database (`make picture`).
 
 ## Building and testing
 
@@ -116,7 +135,7 @@ and each own check on a deliberately broken input.
 | `make platform` | the seven-metal set-up derived from the installed ASAP7 platform into `build/` |
 | `make synth` ... `make final` | the flow stage by stage (synth, floorplan, globalplace, place, cts, route, eco, final); each restarts only when its inputs' contents change |
 | `make signoff` | everything to GDS, then the sign-off command and every own check |
-| `make views` | GDS, LEF, Liberty at SS, FF and TT, netlist, SPEF and SDC for `func` and `shift` in `build/views`, with their checks (`make views-only FINAL_DIR=...` on any final database) |
+| `make views` | after `make signoff`: GDS, LEF, Liberty late and early at SS, FF and TT, netlist, SPEF, standalone SDC for `func` and `shift`, scan chains and the integration figures in `build/views`, with their checks (`make views-only FINAL_DIR=...` on any final database) |
 | `make check-drop` | the project's static drop estimate at the feed points with the sign-off run's workload power; fails above 3 % |
 | `make test-checks`, `make test-drop`, `make views-test-checks` | every own check on its broken input, which it must fail |
 

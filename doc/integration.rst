@@ -19,8 +19,8 @@ Hand-off views
 ``make views``, run after ``make signoff``, writes the views of the final database into
 ``build/views``; it takes the workload power and the sign-off figures from the sign-off run, and
 runs the drop estimate for the supply currents if ``make signoff`` has not. ``make views-only
-FINAL_DIR=...`` writes them from a final database built elsewhere. Each view is checked by ``make views``, and ``make views-test-checks`` shows every
-one of those checks failing on a broken copy.
+FINAL_DIR=...`` writes them from a final database built elsewhere. Each view is checked by ``make
+views``, and ``make views-test-checks`` shows every one of those checks failing on a broken copy.
 
 ========  ==============================================  ============================================================
 view      file                                            contents and check
@@ -43,20 +43,20 @@ scan      ``scan_chains.txt``                             every chain's flops in
 ========  ==============================================  ============================================================
 
 Timing models. Each model is written by OpenSTA's ``write_timing_model`` in a session with its
-corner alone, from constraints without a driving cell on any input: with several corners loaded
-the fast model takes the slow clock-to-output, and a clock port's driving cell would be counted
-into every arc. ``write_timing_model`` sets the derates aside while it measures, keeps the late
+corner alone, from constraints without a driving cell on any input: with several corners loaded the
+fast model takes the slow clock-to-output, and a clock port's driving cell would be counted into
+every arc. ``write_timing_model`` sets the derates aside while it measures, keeps the late
 clock-to-output delay only, and cannot know the common clock path inside the block that a budget
-shares with its capture. Its raw model therefore read the port slacks 3 to 77 ps too well at SS (3 to 45 ps at FF).
-``scripts/views_calibrate.tcl`` times the raw model against the port budgets one data port at a
-time, and ``scripts/views_calibrate.py`` moves each port's arcs by the difference from the flat,
-derated timing of the same session: setup and hold constraints in both models, the
-clock-to-output delays by the setup difference in the late model and by the hold difference in
-the early one. Read the late model for maximum delays and the early one for minimum delays (in
-OpenSTA ``read_liberty -max`` and ``read_liberty -min``). The models carry the budgets' common
-clock path credit, so they hold for a chip whose path to or from the block launches or captures on
-a clock balanced to the block's port registers, as the budgets assume. The reset and scan-enable
-arcs are ``write_timing_model``'s own, without derates.
+shares with its capture. Its raw model therefore read the port slacks 3 to 77 ps too well at SS (3
+to 45 ps at FF). ``scripts/views_calibrate.tcl`` times the raw model against the port budgets one
+data port at a time, and ``scripts/views_calibrate.py`` moves each port's arcs by the difference
+from the flat, derated timing of the same session: setup and hold constraints in both models, the
+clock-to-output delays by the setup difference in the late model and by the hold difference in the
+early one. Read the late model for maximum delays and the early one for minimum delays (in OpenSTA
+``read_liberty -max`` and ``read_liberty -min``). The models carry the budgets' common clock path
+credit, so they hold for a chip whose path to or from the block launches or captures on a clock
+balanced to the block's port registers, as the budgets assume. The reset and scan-enable arcs are
+``write_timing_model``'s own, without derates.
 
 ``make views`` checks that the block timed from its models against the port budgets gives the
 flat timing's worst setup and hold slack of every data port and every port group within 3 ps, at
@@ -123,11 +123,10 @@ VSS    80.5 mA over 70 feeds         50.5 mA over 85 feeds         131.1 mA
 
 The north edge carries more: the sixteen raw macros, 49.5 mW of the 61.9 mW that the macros draw at
 their Liberty power in the sign-off run's workload, stand along it; the four guide macros at the
-south edge draw 12.4 mW.
-The block's budget is 3 % of 0.63 V on each net, counted from the feed points, and the die grid's own
-drop up to them comes on top. The estimate gives 2.47 % on ``VDD`` and 2.70 % on ``VSS`` (``make
-check-drop``); the sign-off command's own drop analysis does not run on this design (see the README,
-Sign-off status).
+south edge draw 12.4 mW. The block's budget is 3 % of 0.63 V on each net, counted from the feed
+points, and the die grid's own drop up to them comes on top. The estimate gives 2.47 % on ``VDD``
+and 2.70 % on ``VSS`` (``make check-drop``); the sign-off command's own drop analysis does not run
+on this design (README, Status).
 
 Clocks and insertion delay
 --------------------------
@@ -173,8 +172,8 @@ Port budgets
 Each budget is the external part of the path, counted from the clock's arrival at one register of
 the block for each clock, which the sign-off constraints choose near the mean arrival; the hand-off
 SDC names it with ``-reference_pin``. The block's clock insertion delay is therefore not part of
-the budget, and the chip's clock tree is balanced to that arrival (the insertion delays above). Every input is driven by ``BUFx2_ASAP7_75t_R`` and every
-output is loaded with 4 fF.
+the budget, and the chip's clock tree is balanced to that arrival (the insertion delays above).
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF.
 
 =======================================================  ===========  ======================  ===
 ports                                                    clock        external delay (max)    min
@@ -282,21 +281,22 @@ drops them from its output, so the readout supplies them (border pixels or a cop
 the chip chooses). Both stripes start on a multiple of 8 columns, so both copies take the same
 ``PHASE``, and each line reaches each copy in increasing column order.
 
-Placement. Unmirrored (R0), the second copy keeps every layer on the kit's sites and tracks when its
-origin lies on a multiple of 1.728 um from the first's grid origin; its pixel input then faces the
-first copy's pixel output across the gap between them. Mirrored about a vertical axis (MY), its
+Placement. Unmirrored (R0), the second copy keeps every layer on the kit's sites and tracks when
+its origin lies on a multiple of 1.728 um from the first's grid origin; its pixel input then faces
+the first copy's pixel output across the gap between them. Mirrored about a vertical axis (MY), its
 pixel input is on its east edge and its output on its west edge, so both outputs face the centre of
 the die and both inputs its outer edges; the south pins keep their edge in reverse order (a pin at
-x in the first copy lies at 486.648 - x in the second), and the supply straps lie at
-x = 1.368 + 5.76 n (``VSS``) and 4.248 + 5.76 n (``VDD``) from the mirrored copy's west edge. The
-hand-off figures (Second copy on the grid, from ``scripts/views_mirror.py``) show that a mirrored
-copy whose origin lies on a multiple of 0.432 um keeps its cells on the placement sites and its M5
-pins and all horizontal layers on track, while its M1 and M3 wiring lies 18 nm and its M7 wiring and
-straps 8 to 24 nm off the chip's tracks; no origin puts every layer on track. The block is routed
-and checked on its own, so off-track wiring inside it is legal, but the chip's M7 feeds must land on
-the mirrored straps where they are, and chip wiring on M1, M3 and M7 next to the block must respect
-spacing to its off-track shapes. In OpenROAD, ``place_macro`` with ``-orientation MY`` places such a
-copy. The pixel pins of both copies are on M4 at y = 78.924 to 80.268 um in either orientation.
+x in the first copy lies at 486.648 - x in the second), and the supply straps lie at x = 1.368 +
+5.76 n (``VSS``) and 4.248 + 5.76 n (``VDD``) from the mirrored copy's west edge. The hand-off
+figures (Second copy on the grid, from ``scripts/views_mirror.py``) show that a mirrored copy whose
+origin lies on a multiple of 0.432 um keeps its cells on the placement sites and its M5 pins and
+all horizontal layers on track, while its M1 and M3 wiring lies 18 nm and its M7 wiring and straps
+8 to 24 nm off the chip's tracks; no origin puts every layer on track. Mirroring changes no spacing
+inside the block, and every coordinate stays on the 1 nm manufacturing grid, but the chip's M7
+feeds must land on the mirrored straps where they are, and chip wiring on M1, M3 and M7 next to the
+block must respect spacing to its off-track shapes. In OpenROAD, ``place_macro`` with
+``-orientation MY`` places such a copy. The pixel pins of both copies are on M4 at y = 78.924 to
+80.268 um in either orientation.
 
 A mirrored copy is the same layout read in another orientation: its cells are the kit's cells
 flipped, which the cell library allows (``SYMMETRY X Y``). The release run checks the block in R0

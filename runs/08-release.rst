@@ -196,4 +196,5 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of commit 49d2311, with HOME an empty folder and a bare ``PATH``,
-passed in 22 min 42 s (15:13:52 to 15:36:34 UTC, beside the release run's routing).
+passed in 22 min 42 s (15:13:52 to 15:36:34 UTC, beside the release run's routing). The same on commit 7df0796, which adds the release
+records and notes, passed in 21 min 45 s (17:44:28 to 18:06:13 UTC).

@@ -81,7 +81,7 @@ records, and the sign-off command's figures are in `runs/signoff.csv`.
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all nine, and the drop check with 30 mW macros, fail as they must | `make test-checks`, `make test-drop` |
 | hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 0.4 ps), GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 23 minutes on a clone of commit 49d2311 with HOME an empty folder | own run of `.ci/run` |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 23 minutes on a clone of commit 49d2311 and in 22 minutes on commit 7df0796 (the release notes), HOME an empty folder each time | own run of `.ci/run` |
 
 ## Status
 

@@ -11,13 +11,11 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M7"
 
-# Static drop is judged at the slow corner. The check adds macro_mw to each macro's Liberty power
-# in the workload, about 3.1 mW for either macro, which already exceeds the 2.0 mW (2048x39) and
-# 1.5 mW (256x128) that the specification counts, so nothing is added.
+# Static drop is judged at the slow corner. The workload counts each SRAM at its Liberty power,
+# about 3.1 mW for either macro, which already exceeds the 2.0 mW (2048x39) and 1.5 mW (256x128)
+# that the specification counts, so no macro power is added (the command takes no macro power of 0).
 [power]
 corner = "SS"
-macro_mw.fakeram7_2048x39 = 0.0
-macro_mw.fakeram_256x128 = 0.0
 
 # pixel clock, 1.1 GHz
 [[timing.clock]]

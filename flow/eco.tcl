@@ -151,7 +151,11 @@ proc swap {name step} {
 }
 set ::swapped {}
 
+# The figures come from a full timing update. After a replace_cell in the hold round, the
+# incremental worst_slack of this OpenSTA read -1,083.3 ps while every pin's slack_max and
+# report_checks read +50.5 ps; invalidating the arrivals first makes it agree (runs/09-release-1.1.rst).
 proc figures {tag} {
+    sta::arrivals_invalid
     set slews 0
     with_output_to_variable text { report_check_types -max_slew -violators }
     foreach line [split $text \n] { if {[string match *VIOLATED* $line]} { incr slews } }

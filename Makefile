@@ -20,7 +20,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) OR_SEED=$(SEED) DONT_USE_CELLS='$(DONT_USE)'
 STAGE := STAMP_DIR=$(STAMPS) scripts/stage.sh
 
-.PHONY: all platform synth floorplan globalplace place cts route eco final signoff check-drop test-drop \
+.PHONY: all platform synth floorplan globalplace place cts route eco final signoff ir-whatif \
 	check-platform check-floorplan check-placed check-gds early ci test-checks clean power-sources views picture gds-cases
 
 all: final
@@ -106,35 +106,24 @@ signoff: final
 	$(MAKE) --no-print-directory test-xprop || failed="$$failed test-xprop"; \
 	$(MAKE) --no-print-directory test-scan SCAN_DATABASE=$(FINAL) || failed="$$failed test-scan"; \
 	$(MAKE) --no-print-directory test-checks || failed="$$failed test-checks"; \
-	$(MAKE) --no-print-directory check-drop || failed="$$failed check-drop"; \
-	$(MAKE) --no-print-directory test-drop || failed="$$failed test-drop"; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: SIGNOFF PASS and every own check passed"
 
-# The project's drop estimate at the feed points with the sign-off run's workload power, which
-# stands in while the command refuses the limits' macro power of 0 (scripts/ir_whatif.tcl)
-DROP := $(BUILD)/drop
-DROP_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
-DROP_LIMIT := 3.0
-check-drop:
-	@mkdir -p $(DROP)
-	@[ -s $(DROP_POWER) ] || { echo "check-drop: FAIL, no workload power $(DROP_POWER)"; exit 1; }
-	@failed=""; for net in VDD VSS; do \
-		DATABASE=$(FINAL) POWER=$(DROP_POWER) NET=$$net OUTPUT=$(DROP)/$$net.csv CURRENTS=$(DROP)/$$net.current.csv $(OPENROAD) scripts/ir_whatif.tcl \
-			> $(DROP)/$$net.log 2>&1 || { failed="$$failed $$net"; continue; }; \
-		drop=$$(awk '/^Percentage drop/ {print $$4}' $(DROP)/$$net.log); \
-		if [ -z "$$drop" ]; then failed="$$failed $$net"; echo "check-drop: $$net, no figure in $(DROP)/$$net.log"; \
-		elif [ "$$(echo "$$drop > $(DROP_LIMIT)" | bc)" = 1 ]; then failed="$$failed $$net"; echo "check-drop: $$net $$drop % over $(DROP_LIMIT) %"; \
-		else echo "check-drop: $$net $$drop %"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "check-drop: FAIL on$$failed"; exit 1; fi
-
-# the drop check on macros counted at 30 mW each, which it must fail
-test-drop:
-	@mkdir -p $(BUILD); MACRO_MW="fakeram7_2048x39 30 fakeram_256x128 30" $(MAKE) --no-print-directory check-drop DROP=$(BUILD)/drop-bad \
-		> $(BUILD)/drop-bad.log 2>&1; status=$$?; \
-	if [ $$status -ne 0 ] && grep -q "over $(DROP_LIMIT) %" $(BUILD)/drop-bad.log; then echo "test-drop: fails as it must"; \
-	else echo "test-drop: the check did not fail with 30 mW macros, see $(BUILD)/drop-bad.log"; exit 1; fi
+# A what-if tool, not a check: the static drop of the final database (or of a grid rebuilt from
+# PDN=file) at the sign-off feed points with the sign-off run's workload power, optionally with
+# each macro counted at MACRO_MW (scripts/ir_whatif.tcl). The sign-off command judges the drop.
+WHATIF := $(BUILD)/ir-whatif
+WHATIF_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+ir-whatif:
+	@mkdir -p $(WHATIF)
+	@[ -s $(WHATIF_POWER) ] || { echo "ir-whatif: no workload power $(WHATIF_POWER): run make signoff first"; exit 1; }
+	@for net in VDD VSS; do \
+		DATABASE=$(FINAL) POWER=$(WHATIF_POWER) NET=$$net OUTPUT=$(WHATIF)/$$net.csv CURRENTS=$(WHATIF)/$$net.current.csv \
+			$(OPENROAD) scripts/ir_whatif.tcl > $(WHATIF)/$$net.log 2>&1 || { echo "ir-whatif: $$net failed, see $(WHATIF)/$$net.log"; exit 1; }; \
+		drop=$$(awk '/^Percentage drop/ {print $$4}' $(WHATIF)/$$net.log); \
+		[ -n "$$drop" ] || { echo "ir-whatif: $$net, no figure in $(WHATIF)/$$net.log"; exit 1; }; \
+		echo "ir-whatif: $$net $$drop % (an estimate, not the sign-off figure)"; \
+	done
 
 # layout picture for the README: macros, standard cells and the TSV field of the final database
 picture: final
@@ -202,11 +191,12 @@ clean:
 # Hand-off views of the final database. views-only builds them from FINAL_DIR without starting
 # the flow. Each timing model is written in a session with its corner alone: with several
 # corners loaded, the fast model takes the slow corner's clock-to-output.
-.PHONY: views-only views-test-checks
+.PHONY: views-only views-build views-test-checks
 VIEWS ?= build/views
 FINAL_DIR ?= $(RESULTS)
-# grid currents of the drop estimate, for the feed point table (make check-drop, run by make signoff)
-IR_DIR ?= $(DROP)
+# grid currents and workload power of the sign-off run's drop analysis, for the feed point table
+IR_DIR ?= $(SIGNOFF_OUT)/ir
+POWER_TSV ?= $(SIGNOFF_OUT)/power/instances.tsv
 SCAN_CHAINS ?= $(BUILD)/reports/asap7/remosaic/base/scan_chains.txt
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 VIEW_WORK = $(VIEWS)/work
@@ -219,10 +209,14 @@ $(2) > $(VIEW_WORK)/check_$(1).log 2>&1 && echo "views: $(1): $$(tail -n 1 $(VIE
 endef
 
 views: final
-	@[ -s $(IR_DIR)/VDD.current.csv ] && [ -s $(IR_DIR)/VSS.current.csv ] || $(MAKE) --no-print-directory check-drop
 	@$(MAKE) --no-print-directory views-only
 
 views-only:
+	@for file in $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv $(POWER_TSV) $(SIGNOFF_REPORT); do \
+		[ -s $$file ] || { echo "views: no $$file: the views take figures from a sign-off run (make signoff)"; exit 1; }; done
+	@$(MAKE) --no-print-directory views-build
+
+views-build:
 	mkdir -p $(VIEW_WORK)
 	cp $(FINAL_DIR)/6_final.gds $(FINAL_DIR)/6_final.v $(VIEWS)/
 	LEF=$(VIEWS)/remosaic.lef $(VIEW_OPENROAD) scripts/views_lef.tcl > $(VIEW_WORK)/lef.log 2>&1
@@ -253,8 +247,10 @@ views-only:
 			$(VIEW_STA) scripts/views_timing.tcl > $(VIEW_WORK)/standalone_$$run.log 2>&1 || exit 1; \
 	done
 	cp $(SCAN_CHAINS) $(VIEWS)/scan_chains.txt
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py $(VIEWS)/remosaic.lef signoff/remosaic_sources.toml $(IR_DIR) $(VIEWS)/scan_chains.txt $(VIEWS)/figures.rst \
-		$(VIEW_WORK)/model_SS.txt $(VIEW_WORK)/model_FF.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py --signoff $(SIGNOFF_REPORT) $(VIEWS)/remosaic.lef \
+		signoff/remosaic_sources.toml $(IR_DIR) $(POWER_TSV) $(VIEWS)/scan_chains.txt $(VIEWS)/figures.rst \
+		$(VIEW_WORK)/model_SS.txt $(VIEW_WORK)/model_FF.txt $(VIEW_WORK)/model_TT.txt -- \
+		$(VIEW_WORK)/standalone_func_SS.txt $(VIEW_WORK)/standalone_func_FF.txt
 	@failed=""; \
 	$(call view_check,gds,$(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS)/6_final.gds) \
 	$(call view_check,lef,$(PYTHON_EXE) scripts/views_check_lef.py $(VIEWS)/remosaic.lef $(VIEWS)/6_final.v) \
@@ -280,8 +276,9 @@ views-test-checks:
 	CORNER=SS MODE=func SDC=$(TESTS)/views_no_hold_uncertainty.sdc REPORT=$(TESTS)/views_no_hold_uncertainty.txt \
 		$(VIEW_STA) scripts/views_timing.tcl > $(TESTS)/views_no_hold_uncertainty.build.log 2>&1
 	$(call fails_with,$(PYTHON_EXE) scripts/views_check_sdc.py $(VIEW_WORK)/flat_func.txt -- $(TESTS)/views_no_hold_uncertainty.txt,views_no_hold_uncertainty,func SS hold .*FAIL)
-	mkdir -p $(TESTS)/ir_half_power
-	for net in VDD VSS; do ln -sf $(abspath $(IR_DIR))/$$net.current.csv $(TESTS)/ir_half_power/; \
-		awk '/^ir_whatif: .* mW loaded/ {$$4 = $$4 / 2} {print}' $(IR_DIR)/$$net.log > $(TESTS)/ir_half_power/$$net.log; done
-	$(call fails_with,PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py $(VIEWS)/remosaic.lef signoff/remosaic_sources.toml $(TESTS)/ir_half_power $(VIEWS)/scan_chains.txt $(TESTS)/figures.rst $(VIEW_WORK)/model_SS.txt,views_feed_current,VDD feeds carry .* the loaded power draws)
+	awk -F '\t' 'BEGIN {OFS = FS} NR > 1 {$$NF = $$NF / 2} {print}' $(POWER_TSV) > $(TESTS)/views_half_power.tsv
+	$(call fails_with,PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py $(VIEWS)/remosaic.lef signoff/remosaic_sources.toml $(IR_DIR) $(TESTS)/views_half_power.tsv $(VIEWS)/scan_chains.txt $(TESTS)/figures.rst $(VIEW_WORK)/model_SS.txt -- $(VIEW_WORK)/standalone_func_SS.txt,views_feed_current,VDD feeds carry .* the workload power draws)
+	$(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["clock_arrival_clk_pix_func_SS_ns"] += 0.010; json.dump(report, open(sys.argv[2], "w"))' \
+		$(SIGNOFF_REPORT) $(TESTS)/views_arrival_moved.json
+	$(call fails_with,PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py --signoff $(TESTS)/views_arrival_moved.json $(VIEWS)/remosaic.lef signoff/remosaic_sources.toml $(IR_DIR) $(POWER_TSV) $(VIEWS)/scan_chains.txt $(TESTS)/figures.rst $(VIEW_WORK)/model_SS.txt $(VIEW_WORK)/model_FF.txt -- $(VIEW_WORK)/standalone_func_SS.txt,views_arrival_moved,clk_pix SS insertion .* sign-off)
 	@echo "views-test-checks: every views check failed on its broken input"

@@ -128,7 +128,9 @@ raw macros                          16     727.8            403.9
 guide macros                        4      711.4 to 732.8   379.7 to 391.1
 ==================================  =====  ===============  ===============
 
-(``scripts/clock_arrivals.tcl`` on the tree database, one corner at a time, no derate.) The
+(``scripts/clock_arrivals.tcl`` on the tree database, one corner at a time; late arrivals with the
+constraints' 1.05 derate and ``BUFx2_ASAP7_75t_R`` at the clock pin. This record first said 'no
+derate', which was wrong: the script reads the constraints with their derates, runs/09-release-1.1.rst.) The
 register trees' means lie within 22 ps of one another at SS and 19 ps at FF, the macros within
 29 and 24 ps of them; before, they spread over 108 ps at SS and 51 ps at FF on the routed
 database. The spread inside the raw buffer's tree (708 to 805 ps at SS) is the builder's.
@@ -273,7 +275,9 @@ worst against 45.5 ps; no slew, capacitance or fanout miss; no router marker, op
 255 of 1,274 windows with no marker beyond the 16 rules that stock blocks break; LVS traced.
 
 The arrivals of the trees on the final database (``scripts/clock_arrivals.tcl`` with the sign-off
-SPEF, mode ``func``, one corner at a time, no derate), against the second routed database:
+SPEF, mode ``func``, one corner at a time, late arrivals with the 1.05 derate and ``BUFx2_ASAP7_75t_R``
+at the clock pin; first written as 'no derate', corrected in runs/09-release-1.1.rst), against the
+second routed database:
 
 ==================================  =====  ================  ================
 tree                                sinks  mean SS (ps)      mean FF (ps)

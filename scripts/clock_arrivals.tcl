@@ -2,7 +2,8 @@
 #        openroad -exit scripts/clock_arrivals.tcl
 # Mean, least and greatest clock arrival at the registers and macros of each clock tree (the
 # clock net that the tree builder buffered), after scripts/report_timing.tcl has loaded the
-# database; with SPEF the routed parasitics replace the placement estimate. A diagnosis report,
+# database; with SPEF the routed parasitics replace the placement estimate. Each arrival is the
+# late one, with the constraints' derate (1.05) and driving cell (BUFx2 at the clock pin). A diagnosis report,
 # not a check.
 set ::env(PATHS) 1
 source [file join [file dirname [file normalize [info script]]] report_timing.tcl]

@@ -1,17 +1,17 @@
 # usage: DATABASE=db.odb POWER=instances.tsv NET=VDD|VSS OUTPUT=voltage.csv [CURRENTS=current.csv] \
 #        [MACRO_MW="fakeram7_2048x39 2.0 fakeram_256x128 1.5"] [PDN=flow/pdn.tcl] \
-#        openroad -exit scripts/ir_whatif.tcl
+#        openroad -exit scripts/ir_whatif.tcl        (or: make ir-whatif after make signoff)
 #
-# An engineering estimate of the static drop, not the sign-off figure. It loads each instance's
-# power from a power report (the sign-off run's power/instances.tsv: instance, cell, internal,
-# switching, leakage, total in watts), optionally counts each macro at a given power in place of
-# its report figure, and feeds the net where its M7 straps meet the north and south edges, as
-# the die does. With PDN set it first rebuilds the grid from that file, so that a grid can be
-# judged before the flow is run again. Layer resistances are those of the sign-off run's drop
-# analysis of the first routed database (ohm per square, and per cut for the vias).
+# A grid what-if tool, not a check: the sign-off command judges the static drop. It loads each
+# instance's power from a power report (the sign-off run's power/instances.tsv: instance, cell,
+# internal, switching, leakage, total in watts), optionally counts each macro at a given power in
+# place of its report figure, and feeds the net where its M7 straps meet the north and south
+# edges, as the die does. With PDN set it first rebuilds the grid from that file, so that a grid
+# change can be judged in minutes before the flow is run again. Layer resistances are those of
+# the sign-off drop analysis (ohm per square, and per cut for the vias).
 #
-# It was written to separate the grid's part of the sign-off drop from the macros' power: the
-# sign-off adds the limits' macro power to each macro's Liberty power (runs/06-second-route.rst).
+# On the release 1.0 database it read 2.47 % on VDD and 2.70 % on VSS where the sign-off analysis
+# reads 2.4686 % and 2.6916 % (runs/09-release-1.1.rst).
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]

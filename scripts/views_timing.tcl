@@ -31,6 +31,12 @@ foreach reference $references {
     puts $channel [list reference $name [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 
+# the rising edge's transition at each clock pin: zero for an ideal edge, the driving cell's
+# output transition into the pin's net where the constraints set one
+foreach clock {clk_pix clk_reg} {
+    puts $channel [format "pin_slew %s %s %.1f" $clock $corner [get_property [get_ports $clock] slew_max_rise]]
+}
+
 # clock insertion delay at the registers of each tree and at those on port paths; macros and
 # clock gates are no registers here
 set port_cells {}
@@ -64,9 +70,11 @@ foreach clock {clk_pix clk_reg} {
         set lates [lmap {late early} $values { set late }]
         set earlies [lmap {late early} $values { set early }]
         set mean [expr {([tcl::mathop::+ {*}$lates] + [tcl::mathop::+ {*}$earlies]) / [llength $values]}]
-        puts $channel [format "insertion %s %s %s %d mean %.1f late %.1f to %.1f early %.1f to %.1f" $clock $corner $registers \
-            [llength $lates] $mean [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] \
-            [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$earlies]]
+        set late_mean [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+        set early_mean [expr {[tcl::mathop::+ {*}$earlies] / [llength $earlies]}]
+        puts $channel [format "insertion %s %s %s %d mean %.1f late %.1f to %.1f early %.1f to %.1f late_mean %.1f early_mean %.1f" \
+            $clock $corner $registers [llength $lates] $mean [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates] \
+            [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$earlies] $late_mean $early_mean]
     }
 }
 

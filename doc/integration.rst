@@ -7,18 +7,18 @@ pixel array's width. The behaviour at the ports is specified in the interface do
 engine interface), and the floorplan, power grid and clock structure in the specification
 (Remosaic engine specification, Floorplan, Power grid and Clock structure).
 
-Every figure below comes from the release run (runs/08-release.rst): its final database, its
-sign-off run, and its hand-off views built by ``make views``. The generated tables that the figures
-are taken from are in the hand-off figures (doc/handoff_figures.rst), which
-``scripts/views_figures.py`` writes into ``build/views/figures.rst``. Figures that rest on the
+Every figure below comes from the release run of release 1.1 (runs/09-release-1.1.rst): its
+final database, its sign-off run, and its hand-off views built by ``make views``. The generated
+tables that the figures are taken from are in the hand-off figures (doc/handoff_figures.rst),
+which ``scripts/views_figures.py`` writes into ``build/views/figures.rst``. Figures that rest on the
 SRAMs' Liberty views, which are typical only, are marked as estimates.
 
 Hand-off views
 --------------
 
 ``make views``, run after ``make signoff``, writes the views of the final database into
-``build/views``; it takes the workload power and the sign-off figures from the sign-off run, and
-runs the drop estimate for the supply currents if ``make signoff`` has not. ``make views-only
+``build/views``; it takes the workload power, the supply currents of the drop analysis and the
+sign-off figures from the sign-off run, and stops if there is none. ``make views-only
 FINAL_DIR=...`` writes them from a final database built elsewhere. Each view is checked by ``make
 views``, and ``make views-test-checks`` shows every one of those checks failing on a broken copy.
 
@@ -110,23 +110,23 @@ south edge; on the north edge the straps under the TSV field end at its south si
 (``VSS`` n = 35 to 49, ``VDD`` n = 35 to 48). The feed points are listed in
 ``signoff/remosaic_sources.toml``, which ``make power-sources`` derives from the built grid.
 
-Current through each edge, from the project's drop estimate on the release run's final database
-with the sign-off run's workload power (an estimate: the macros count at their typical-only
-Liberty power):
+Current through each edge, from the sign-off run's static drop analysis of the final database with
+the workload power at SS (``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the release run; an
+estimate, since the SRAMs count at their typical-only Liberty power):
 
 =====  ============================  ============================  ========
 net    north edge                    south edge                    total
 =====  ============================  ============================  ========
-VDD    91.4 mA over 70 feeds         39.6 mA over 84 feeds         131.1 mA
+VDD    91.5 mA over 70 feeds         39.6 mA over 84 feeds         131.1 mA
 VSS    80.5 mA over 70 feeds         50.5 mA over 85 feeds         131.1 mA
 =====  ============================  ============================  ========
 
 The north edge carries more: the sixteen raw macros, 49.5 mW of the 61.9 mW that the macros draw at
-their Liberty power in the sign-off run's workload, stand along it; the four guide macros at the
-south edge draw 12.4 mW. The block's budget is 3 % of 0.63 V on each net, counted from the feed
-points, and the die grid's own drop up to them comes on top. The estimate gives 2.47 % on ``VDD``
-and 2.70 % on ``VSS`` (``make check-drop``); the sign-off command's own drop analysis does not run
-on this design (README, Status).
+their Liberty power in the workload, stand along it; the four guide macros at the south edge draw
+12.4 mW. The block's budget is 3 % of 0.63 V on each net, counted from the feed points, and the die
+grid's own drop up to them comes on top. The sign-off analysis gives 2.47 % (15.6 mV) on ``VDD``,
+worst at ``clkload86`` (242.9, 140.1 um), and 2.69 % (17.0 mV) on ``VSS``, worst at
+``clkbuf_2_3__f_u_window.gated_clk`` (262.2, 157.7 um), both near the middle of the block's height.
 
 Clocks and insertion delay
 --------------------------
@@ -143,28 +143,39 @@ The two clocks are asynchronous, and the chip needs no phase relation between th
 crossing inside the block passes a synchronizer or is held still by a synchronized handshake.
 Timing uses 5 % on-chip variation on cells and nets, and 10 % on the macros.
 
-Clock insertion delay from an ideal edge at the clock pin to the registers on paths to and from the
-ports (the port registers), with the derates, from the hand-off figures. Balance the chip's launch
-and capture registers of each port to the mean:
+Clock insertion delay. The figure of each clock and corner is the mean, over the clock's
+flip-flops, of the midpoint between a flip-flop's early and late arrival, with the derates and
+the views' SPEF, counted from an ideal edge at the clock pin (zero transition, no driving cell), as
+the timing models count it; the SRAMs and the clock gates are not counted. This is also how the
+sign-off command counts its ``clock_arrival`` figure and the port budgets' reference, with the
+driving cell of the constraints at the pin. From the hand-off figures:
 
-===========  ======  =====  =========  ================  ================
-clock        corner  flops  mean       late              early
-===========  ======  =====  =========  ================  ================
-``clk_pix``  SS      61     557.2 ps   560.9 to 614.5    489.8 to 537.7
-``clk_pix``  FF      61     330.1 ps   320.4 to 375.6    279.2 to 328.7
-``clk_reg``  SS      44     122.8 ps   128.2 to 141.9    109.1 to 120.5
-``clk_reg``  FF      44     78.1 ps    80.1 to 93.0      67.6 to 78.1
-===========  ======  =====  =========  ================  ================
+===========  ======  =====  ==============  ==============  ===============
+clock        corner  flops  insertion       late mean       early mean
+===========  ======  =====  ==============  ==============  ===============
+``clk_pix``  SS      6,423  558.3 ps        598.2 ps        518.5 ps
+``clk_pix``  TT      6,423  412.2 ps        441.6 ps        382.8 ps
+``clk_pix``  FF      6,423  325.9 ps        349.2 ps        302.6 ps
+``clk_reg``  SS      190    122.4 ps        132.6 ps        112.3 ps
+``clk_reg``  TT      190    94.1 ps         102.2 ps        86.0 ps
+``clk_reg``  FF      190    77.8 ps         84.6 ps         70.9 ps
+===========  ======  =====  ==============  ==============  ===============
 
-The mean is that of the late and early arrivals together. Over all 6,423 ``clk_pix`` flops it is
-558.3 ps at SS and 325.9 ps at FF. The macros' clock
-pins hang on the register tree; their arrivals rest on the macros' typical-only view and are
-estimates.
+The late mean averages the late arrivals alone (for the chip's setup budgets), the early mean the
+early ones (for hold). The 61 ``clk_pix`` and 44 ``clk_reg`` port registers lie within 4.2 ps of
+these figures (557.2 and 122.8 ps at SS). Balance the chip's launch and capture registers of each
+port to the insertion delay. The SRAMs' clock pins hang on the register tree; their arrivals rest
+on the SRAMs' typical-only view and are estimates.
 
-The pin loads are 18.5 fF on ``clk_pix`` and 7.1 fF on ``clk_reg`` at SS (the models' pin
-capacitance). The sign-off constraints drive every input, the clock pins included, with
-``BUFx2_ASAP7_75t_R``. The insertion delays above and the models start from an ideal edge at the
-pin, so the chip's own clock driver and the slew that it gives at the pin come on top.
+The chip's own clock driver and the transition that it gives at the pin come on top. With
+``BUFx2_ASAP7_75t_R`` at the pin, as in the sign-off constraints, the pin sees a 152.8 ps
+transition at SS and the ``clk_pix`` insertion delay is 643.3 ps (85.0 ps more), equal to the
+sign-off command's ``clock_arrival_clk_pix_func_SS_ns``; at FF 353.6 ps (67.7 ps transition). For
+``clk_reg`` the same driver gives 162.9 ps at SS and 92.5 ps at FF. The pin loads are 18.5 fF on
+``clk_pix`` and 7.1 fF on ``clk_reg`` at SS (the models' pin capacitance). The flow's diagnosis
+report ``scripts/clock_arrivals.tcl`` gives late arrivals with that driver averaged per tree (679
+to 704 ps at SS); over all flip-flops their mean is the 689.7 ps late mean with the driver. The
+hand-off figures hold every one of these with its conditions.
 
 Port budgets
 ------------

@@ -334,8 +334,9 @@ The target fails, as it must while the command's verdict is not SIGNOFF PASS.
 
 Weaknesses. The ECO port round speeds clock buffers shared with other registers, and the
 session's own setup figure after its swaps reads about -1,100 ps though ``report_checks`` in the
-same session and every later session show no path under +30 ps; the cause was not found. The
-guide macros hang on their own delay buffers, balanced one buffer at a time, so their arrivals
+same session and every later session show no path under +30 ps; the cause was not found here
+(it was found for release 1.1: OpenSTA's incremental worst slack left stale by the hold round's
+swap, runs/09-release-1.1.rst). The guide macros hang on their own delay buffers, balanced one buffer at a time, so their arrivals
 step by about 20 ps. The timing model of the hand-off views misses flat timing at the ports
 (``make views``, listed in the README). The drop is judged by the project's estimate, not by the
 command.

@@ -26,4 +26,5 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 25,hold-buffer ECO on run 21's database (development),"ECO (stopped, DRT-0206 on clk_reg)",,,,,186 markers in the first pass,,eco stage report,07-closure.rst,70 ECO,,
 26,"same, with the rule and port nets routed afresh",ECO,43.0 (extracted SS),0,10.6 (extracted FF; 19.5 SS),,0,,own extraction,07-closure.rst,63 ECO,,
 27,ECO port round (faster clock buffers above late port registers) and halfway slew buffers (474ae00); make signoff at 4a4443b,"sign-off (OPEN: power and drop, tool rows)",52.7 (sign-off SS),0,"9.0 (sign-off FF; 31.1 SS, 21.0 TT)",0,0 after ECO; DRC pass,5457 (sign-off cell area),sign-off run with --record,07-closure.rst,5280 tree + 711 global route + 88 ECO,"37656 (check_vt count, fill and taps aside)",683.2 to 704.0 (sign-off SPEF; with macros 679.1 to 704.0)
-28,"release 1.0: make signoff from an empty build/ at 74f2549, make views and signoff --release at 49d2311","sign-off (OPEN: power and drop, tool rows); views built and checked",52.7 (sign-off SS),0,"9.0 (sign-off FF; 31.1 SS, 21.0 TT)",0,0 after ECO; DRC pass,5457 (sign-off cell area),sign-off run with --record,08-release.rst,5280 tree + 711 global route + 88 ECO,"37656 (check_vt count, fill and taps aside)",same database as run 27
+28,"release 1.0: make signoff from an empty build/ at 74f2549, make views and signoff --release at 49d2311","sign-off (OPEN: power and drop, tool rows); views built and checked",52.7 (sign-off SS),0,"9.0 (sign-off FF; 31.1 SS, 21.0 TT)",0,0 after ECO; DRC pass,5457 (sign-off cell area),sign-off run with --record,08-release.rst,5280 tree + 711 global route + 88 ECO,"37656 (check_vt count, fill and taps aside)","same sign-off figures, swaps and ECO buffers as run 27"
+29,"release 1.1: make signoff from an empty build/ at 04eb248 with the lock beside, signoff --release and make views on the same build","sign-off (PASS, lock compared); views built and checked",52.7 (sign-off SS),0,"9.0 (sign-off FF; 31.1 SS, 21.0 TT)",0,0 after ECO; DRC pass,5457 (sign-off cell area),sign-off run with --record,09-release-1.1.rst,5280 tree + 711 global route + 88 ECO,"37656 (check_vt count, fill and taps aside)","same sign-off figures, swaps and ECO buffers as run 27"

@@ -10,6 +10,7 @@ remosaic,exceptions,10
 remosaic,hold_slack_ns,0.009043
 remosaic,max_delays_ns,10.909
 remosaic,period_ns,0.909
+remosaic,power_mw,82.5625
 remosaic,setup_slack_ns,0.052745
 remosaic,synth_cells,29339
 remosaic,timed_endpoints,29036

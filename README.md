@@ -10,11 +10,12 @@ GDS.
 
 ![Layout of remosaic: macros grey, standard cells blue, TSV field red](doc/layout.png)
 
-**Release 1.0 (commit 49d2311). Not signed off:** the sign-off command ends `SIGNOFF OPEN`
-with every check that it ran passed, and two checks, power and static drop, not judged, because the
-command refuses the specification's macro power of 0 (see Status). Everything else, timing in
-every mode and corner, clocks, electrical, routing, DRC and LVS, passed, and so did every own check
-and every check of the hand-off views. The release notes are `doc/release.rst`.
+**Release 1.1 (commit 04eb248, tag `release-1.1`). Signed off:** on the release run, `make
+signoff` from an empty `build/` ended `SIGNOFF PASS remosaic` with the customer's lock compared and
+every own check passing, and `signoff run --release` passed on the same build. Release 1.0
+(commit 49d2311), with the same design and the same sign-off figures, stayed open on power and
+static drop, because the limits then set each SRAM's added power to 0, which the command refuses;
+the limits now name no SRAM power and count each SRAM at its Liberty power. The release notes are `doc/release.rst`.
 
 The specification is `doc/plan.rst` (function, arithmetic, memories, clocking, floorplan, grid)
 and `doc/interface.rst` (ports, formats, registers, and the outcome wherever requests meet).
@@ -39,10 +40,10 @@ that they draw on, and `doc/design_review.rst` the review table.
 
 ## Targets and results
 
-Every figure is from the release run (`runs/08-release.rst`): `make signoff` and then `make views`
-in a fresh clone whose `build/` started empty, at commit 49d2311, and `signoff run
-signoff/remosaic.toml --release` on the result. Runs are listed in `runs/runs.csv` with their
-records, and the sign-off command's figures are in `runs/signoff.csv`.
+Every figure is from the release run (`runs/09-release-1.1.rst`): `make signoff` and then `make
+views` in a fresh clone of commit 04eb248 whose `build/` started empty, with the customer's lock
+beside it, and `signoff run signoff/remosaic.toml --release` on the result. Runs are listed in
+`runs/runs.csv` with their records, and the sign-off command's figures are in `runs/signoff.csv`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -58,7 +59,7 @@ records, and the sign-off command's figures are in `runs/signoff.csv`.
 | outline | 486.648 x 251.91 um, 122,591 to 122,592 um² | 486.648 x 251.91 um, 122,591.5 um², 52.4 % starting utilization | sign-off goals; `make check-floorplan` |
 | M6 / M7 grid share | at most 20 % / 30 % | 17.8 % / 24.4 % | `make check-floorplan` |
 | floorplan, pins, layers, chains | held | all held; every row reaches a supply stack of each net | `make check-floorplan`; grid step |
-| clock tree means, every `clk_pix` tree | within about 25 ps at SS and FF | registers' trees within 20.8 ps at SS and 14.8 ps at FF; with the macros 24.9 and 18.2 ps | `scripts/clock_arrivals.tcl` with the sign-off SPEF, on the closure run's database, which the release run reproduced |
+| clock tree means, every `clk_pix` tree | within about 25 ps at SS and FF | registers' trees within 20.8 ps at SS and 14.8 ps at FF; with the macros 24.9 and 18.2 ps (late arrivals, 1.05 derate, `BUFx2_ASAP7_75t_R` at the clock pin) | `scripts/clock_arrivals.tcl` with the sign-off SPEF on the release run's final database |
 | hold buffers | paid for by the data, not for tree skew | 5,280 after the tree, 711 after global route, 88 by the ECO stage | flow logs (`runs/07-closure.rst` has the history) |
 | global route overflow | none | 0 on every layer, 5.3 % of resources used | global route |
 | router markers | none | 5 after 20 iterations; 0 after the ECO stage | router; ECO stage |
@@ -68,9 +69,10 @@ records, and the sign-off command's figures are in `runs/signoff.csv`.
 | port register skew, `clk_pix` | 5 % of the period (45.5 ps) at every corner | 29.2 ps at worst | sign-off clocks |
 | slew, capacitance, fanout | within limits | met | sign-off electrical |
 | constraints, exceptions, corners, parasitics | pass | pass | sign-off |
+| lock: the limits file equals the customer's copy | equal | equal, compared on the release run | sign-off lock |
 | structure, equivalence, netlist against RTL, crossings, placement, grid, macros | pass | pass | sign-off |
-| power (workload on the final netlist) | activity of 95 % of pins | not judged: the command stops on the limits' macro power of 0; its workload analysis gives 82.6 mW, 61.9 mW of it in the 20 macros at their Liberty power | sign-off power (`tool:` row) |
-| static IR drop, VDD and VSS, SS, fed at the strap ends | at most 3 % (18.9 mV); aim 2.8 % | not judged by the command (same refusal); own estimate 2.47 % (15.6 mV) on VDD, 2.70 % (17.0 mV) on VSS | `make check-drop` (`tool:` row) |
+| power (workload on the final netlist) | activity of 95 % of pins | 82.56 mW on the workload run at SS in `func` (clock 8.24, sequential 8.11, combinational 4.32, SRAMs 61.89 mW at their typical-only Liberty power); 100 % of 125,130 pins annotated | sign-off power |
+| static IR drop, VDD and VSS, SS, fed at the strap ends | at most 3 % (18.9 mV); aim 2.8 % | 2.47 % (15.6 mV) on VDD, 2.69 % (17.0 mV) on VSS, each SRAM at its Liberty power (about 3.1 mW, above the 2.0 and 1.5 mW that the requirement counts) | sign-off ir |
 | sign-off routing | no marker | pass: no marker, no open or short | sign-off routing |
 | DRC | no rule beyond a stock block's | pass (the flow's KLayout deck on 255 of 1,274 windows, as the command samples) | sign-off drc |
 | LVS | clean | pass (ASAP7 has no LVS deck: the GDS's metal and vias traced to the cells' pins) | sign-off lvs |
@@ -79,33 +81,30 @@ records, and the sign-off command's figures are in `runs/signoff.csv`.
 | SLVT share | at most 35 % | 7.3 % of 37,656 instances | `scripts/check_vt.tcl` |
 | scan shift through all 16 chains | every chain shifts | pass, 6,613 flops in 16 chains (426 to 431 per `clk_pix` chain, 190 on `clk_reg`; 2 to 5 changes of clock tree per chain); a cut chain 7 is found | `make test-scan` on the final database |
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
-| own checks fail on their broken inputs | each fails | all nine, and the drop check with 30 mW macros, fail as they must | `make test-checks`, `make test-drop` |
-| hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 0.4 ps), GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 23 minutes on a clone of commit 49d2311 and in 22 minutes on commit 7df0796 (the release notes), HOME an empty folder each time | own run of `.ci/run` |
+| own checks fail on their broken inputs | each fails | all nine fail as they must | `make test-checks` |
+| hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 0.4 ps), clock insertion with the driving cell against the command's `clock_arrival` (equal to 0.1 ps), feed currents against the workload power, GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 17 min 48 s on a clone of commit 04eb248 (the release commit), beside the release run, with HOME an empty folder and a bare `PATH` | own run of `.ci/run` (runs/09-release-1.1.rst, CI) |
 
 ## Status
 
-Release 1.0 is the design at commit 49d2311; the release run's records and these notes were
-committed after it and change no built file. The block is **not signed off**: only SIGNOFF PASS
-is, and the sign-off command ended `SIGNOFF OPEN remosaic (not signed off): 25 passed; open: power,
-ir` on the release run, and `signoff run --release` ended `SIGNOFF FAIL` on the same two items
-(a release may leave nothing open; every other check passed there too).
+Release 1.1 is the design at commit 04eb248; the release run's records and these notes were
+committed after it and change no built file. The block is **signed off**: on the release run the
+sign-off command ended `SIGNOFF PASS remosaic: 28 passed`, with the customer's lock compared, no
+pending row and every own check passing, and `signoff run --release` ended `SIGNOFF PASS remosaic: 29
+passed` on the same build (`runs/09-release-1.1.rst`).
 
-Every check that the command ran passed, timing, clocks, electrical, routing, DRC and LVS
-included, and every own check passed. The two open checks were not judged at all: the command
-stops on the specification's macro power of 0 (`power.macro_mw: fakeram7_2048x39 must be a macro
-of the layout, with a power above zero`), although `signoff validate` accepts the same limits file;
-signoff 1.6d does the same. That is a fault of the command, so both are pending rows that begin
-with `tool:` in `signoff/pending`. The project's drop estimate stands in for the drop (`make
-check-drop`, part of `make signoff`: 2.47 % on VDD and 2.70 % on VSS against 3 %, with the
-workload power that the command's own power run wrote); nothing stands in for the power check,
-whose workload figure (82.6 mW, 61.9 mW of it in the macros at their typical-only Liberty power)
-is reported but not judged.
+Release 1.0 (commit 49d2311), built from the same RTL, constraints and flow settings with the
+same sign-off figures, ended `SIGNOFF OPEN` on power and static drop: the limits then set each
+SRAM's added power to 0, and the command, which requires a power above zero for every macro that
+the limits name, stopped there. That was an error in the limits, not in the
+command. The corrected limits name no SRAM power, so the workload counts each SRAM at its Liberty
+power. The project's own drop estimate, which stood in while the drop was not judged, is no longer
+part of `make signoff`; `scripts/ir_whatif.tcl` stays as a grid what-if tool (`make ir-whatif`).
 
 Known limitations are listed in the release notes (`doc/release.rst`): typical-only SRAM views,
 DRC on a sample of windows, LVS traced without device extraction, one extraction corner, timing
-models whose port arcs are moved to the flat timing, the block checked in R0 only, four surviving
-mutants, and the ECO session's unexplained setup figure.
+models whose port arcs are moved to the flat timing, the block checked in R0 only, and four
+surviving mutants.
 
 The picture shows the macros (grey), the standard cells (blue) and the TSV field (red) of the
 release run's final database (`make picture`).
@@ -136,8 +135,8 @@ and each own check on a deliberately broken input.
 | `make synth` ... `make final` | the flow stage by stage (synth, floorplan, globalplace, place, cts, route, eco, final); each restarts only when its inputs' contents change |
 | `make signoff` | everything to GDS, then the sign-off command and every own check |
 | `make views` | after `make signoff`: GDS, LEF, Liberty late and early at SS, FF and TT, netlist, SPEF, standalone SDC for `func` and `shift`, scan chains and the integration figures in `build/views`, with their checks (`make views-only FINAL_DIR=...` on any final database) |
-| `make check-drop` | the project's static drop estimate at the feed points with the sign-off run's workload power; fails above 3 % |
-| `make test-checks`, `make test-drop`, `make views-test-checks` | every own check on its broken input, which it must fail |
+| `make ir-whatif` | a grid what-if tool, not a check: the drop of the final database, or of a grid rebuilt from `PDN=file`, with the sign-off run's workload power and optional SRAM power (`MACRO_MW`) |
+| `make test-checks`, `make views-test-checks` | every own check on its broken input, which it must fail |
 
 `build/` may be a link to a scratch folder; `make` rebuilds every result from committed files.
 Runs are recorded in `runs/`.

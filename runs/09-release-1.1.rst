@@ -334,4 +334,9 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of commit 04eb248, with HOME an empty folder and a bare ``PATH``,
-passed in 17 min 48 s (00:41:45 to 00:59:33 UTC, beside the release run's first stages).
+passed in 17 min 48 s (00:41:45 to 00:59:33 UTC, beside the release run's first stages). The same
+on commit a6f0e5b, which adds this record and the release 1.1 documents, passed in 19 min 3 s
+(03:47:59 to 04:07:02 UTC).
+
+``make ir-whatif`` (four threads) on the release run's final database, after the release run, gave
+2.47 % on ``VDD`` and 2.70 % on ``VSS``, against the sign-off command's 2.47 % and 2.69 %.

@@ -83,7 +83,7 @@ beside it, and `signoff run signoff/remosaic.toml --release` on the result. Runs
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all nine fail as they must | `make test-checks` |
 | hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 0.4 ps), clock insertion with the driving cell against the command's `clock_arrival` (equal to 0.1 ps), feed currents against the workload power, GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 17 min 48 s on a clone of commit 04eb248 (the release commit), beside the release run, with HOME an empty folder and a bare `PATH` | own run of `.ci/run` (runs/09-release-1.1.rst, CI) |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 17 min 48 s on a clone of commit 04eb248 (the release commit), beside the release run, and in 19 min 3 s on commit a6f0e5b (the release records), with HOME an empty folder and a bare `PATH` each time | own run of `.ci/run` (runs/09-release-1.1.rst, CI) |
 
 ## Status
 

@@ -116,7 +116,8 @@ signoff: final
 # reports on the sign-off run's workload power: each SRAM's clocked share of cycles against its
 # access rate in the RTL's workload run, and the power by unit and kind
 sram-activity: test-sram-clock
-	python3 scripts/sram_activity.py $(SIGNOFF_OUT)/power/instances.tsv $(PLATFORM_DIR)/lib/NLDM 0.909 \
+	python3 scripts/sram_activity.py $(SIGNOFF_OUT)/power/instances.tsv $(PLATFORM_DIR)/lib/NLDM \
+		$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
 		build/sram-clock/design/workload.log
 
 power-by-unit:

@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk_pix",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "clk_reg",

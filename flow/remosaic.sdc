@@ -11,8 +11,9 @@ if {$mode ni {flow func shift}} {
 }
 
 # clocks
-set pix_period 909
-set pix_uncertainty 27.3
+# 1.2 GHz grade; setup uncertainty 3 % of the period (24.99 ps, taken as 25 ps)
+set pix_period 833
+set pix_uncertainty 25
 set reg_period 10000
 if {$mode eq "shift"} {
     set pix_period 10000

@@ -20,12 +20,13 @@ corner = "SS"
 macro_mw.fakeram7_2048x39 = 2.0
 macro_mw.fakeram_256x128 = 1.5
 
-# pixel clock, 1.1 GHz
+# pixel clock, 1.2 GHz grade (the specified 1.1 GHz is 0.909 ns); setup uncertainty 3 % of the
+# period (24.99 ps, taken as 25 ps), hold uncertainty 8 ps
 [[timing.clock]]
 name = "clk_pix"
 modes = ["func"]
-period_ns = 0.909
-uncertainty_ns = [0.008, 0.02727]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
 
 # register clock, 100 MHz
 [[timing.clock]]
@@ -41,7 +42,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
-# readout front end, adjacent
+# readout front end, adjacent (the external delays are wire and clock-to-output times, the same
+# at either grade)
 [[timing.port]]
 name = "pix_in_*"
 modes = ["func"]

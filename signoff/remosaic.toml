@@ -22,12 +22,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# scan ports in func mode, where scan_en holds them off every path: 30 % of the chain's period
+# scan ports in func mode, where scan_en holds them off every path: 30 % of the chain's period,
+# stated as a share so that it follows the clock
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.2727]
-output_ns = [0.0, 0.2727]
+input_pct = [0, 30]
+output_pct = [0, 30]
 
 # shift mode keeps the functional budgets at the pins
 [[timing.port]]

@@ -95,7 +95,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "cts: $relocated tree buffers moved to the centre of their loads"
 
-# port budgets follow the built tree, so the constraints are read again before repair
+# Port budgets follow the built tree, so the constraints are read again before repair, on the
+# estimated wires, from which their reference register is chosen.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(REMOSAIC_SDC)
 set_propagated_clock [all_clocks]
@@ -250,6 +253,81 @@ detailed_placement
 estimate_parasitics -placement
 report_trees after [tree_means $sinks]
 puts "cts: $inserted delay buffers in front of clock gates and macros, toward [format %.1f $target] ps at the slow corner"
+
+# Pixel capture registers. They stand beside their logic, where the first 1.2 GHz placement
+# clocked them up to 34 ps before the mean at SS after global route, and sign-off allows 41.65 ps
+# at every corner. A later capture clock is also setup gained on the input path, whose hold at FF
+# had 97 ps to spare, so each group of capture registers on one leaf gets BUFx2 delay buffers in
+# front of it until its mean is within 15 ps of the clock's mean at the slow corner.
+proc capture_pins {} {
+    set pins {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match pix_in_* [$bterm getName]]} continue
+        set nets [list [$bterm getNet]]
+        for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach term [$net getITerms] {
+                    if {[$term isOutputSignal]} continue
+                    set inst [$term getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[regexp {^(SDF|DFF)} $master] && [[$term getMTerm] getName] eq "D"} {
+                        lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"]
+                    } elseif {[regexp {^(BUF|INV)} $master]} {
+                        lappend next [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    if {![llength $pins]} { error "cts: no pixel capture register found" }
+    return $pins
+}
+
+proc register_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk_pix -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+set leaves [dict create]
+foreach pin [capture_pins] {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set mean [register_mean]
+set delayed 0
+dict for {net pins} $leaves {
+    for {set step 0} {$step < 4} {incr step} {
+        set offset [expr {[lindex [tree_mean $pins] 1] - $mean}]
+        if {$offset >= -15} break
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        set count [llength $pins]
+        set driver_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        insert_buffer -buffer_cell $balance_buffer -net [$driver_net getName] -load_pins $pins \
+            -location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]] \
+            -buffer_name capture_delay_$delayed -net_name capture_delay_net_$delayed
+        incr delayed
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %d pixel capture registers on %s, %+.1f ps from the mean at the slow corner" \
+        [llength $pins] $net [expr {[lindex [tree_mean $pins] 1] - $mean}]]
+}
+puts "cts: $delayed delay buffers in front of pixel capture registers"
+detailed_placement
+estimate_parasitics -placement
 
 repair_timing_helper
 detailed_placement

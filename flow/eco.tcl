@@ -152,15 +152,21 @@ note "router markers: $removed supply via stacks taken out, $rerouted signal net
 # GDS check then missed). The swaps found below are applied to this file by flow/eco_apply.tcl.
 write_db $::env(OUTPUT)
 
-# the constraints as the flow reads them once the tree is built, with scan_en free, so that
-# functional and shift paths are repaired together
-set ::clock_tree_built 1
-read_sdc $::env(REMOSAIC_SDC)
-set_propagated_clock [all_clocks]
-
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(SPEF)
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+
+# The constraints as the flow reads them once the tree is built, with scan_en free, so that
+# functional and shift paths are repaired together. They are read on the extracted parasitics,
+# as sign-off reads them, because the port budgets count from the register nearest the mean
+# arrival. Read before extraction, the reference was chosen on unloaded wires, and the pixel
+# inputs read 30 ps better here than in the next session (release 1.2's ECO stage). The
+# parasitics are read again after the SDC's port loads.
+set ::clock_tree_built 1
+read_sdc $::env(REMOSAIC_SDC)
+set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 
@@ -219,32 +225,46 @@ proc figures {tag} {
     foreach line [split $text \n] { if {[string match *VIOLATED* $line]} { incr slews } }
     note [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew misses" \
         $tag [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $slews]
+    note [format "%s: pixel pins, setup %+.1f ps in, %+.1f ps out, hold %+.1f ps in, %+.1f ps out" $tag \
+        [pin_slack -from pix_in_* max] [pin_slack -to pix_out_* max] [pin_slack -from pix_in_* min] [pin_slack -to pix_out_* min]]
+}
+
+proc pin_slack {side ports delay} {
+    set ends [find_timing_paths $side [get_ports $ports] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { return nan }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 
 figures "before"
 
-# Port registers of clk_pix. Sign-off holds each one within 5 % of the period (45.5 ps) of the
+# Port registers of clk_pix. Sign-off holds each one within 5 % of the period (41.65 ps) of the
 # mean arrival over all the clock's registers at every corner. The launch registers beside the
 # east edge hang on the tree's last leaves there and arrived 61 ps after that mean at SS, so the
-# clock buffers above a port register more than 30 ps late (its leaf buffer and two above it)
-# are made one flavour faster, in up to two rounds. Their outlines and pins are those of the
-# cells that they replace, so no wire changes.
-proc port_registers {} {
+# clock buffers above a launch register more than 30 ps late (its leaf buffer and two above it)
+# are made one flavour faster, in up to two rounds. A capture register's earlier clock is setup
+# lost on its input path, whose hold buffers were sized for the later clock, so capture registers
+# are left up to 36 ps late. The new cells have the outlines and pins of the old ones, so no wire
+# changes.
+proc port_registers {direction} {
     set names {}
-    foreach port [all_inputs] {
-        if {[get_full_name $port] in {clk_pix clk_reg scan_en rst_pix_n rst_reg_n}} continue
-        foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
-            set cell [get_cells -quiet -of_objects [$end pin]]
-            if {$cell ne ""} { lappend names [get_full_name $cell] }
+    if {$direction eq "input"} {
+        foreach port [all_inputs] {
+            if {[get_full_name $port] in {clk_pix clk_reg scan_en rst_pix_n rst_reg_n}} continue
+            foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+                set cell [get_cells -quiet -of_objects [$end pin]]
+                if {$cell ne ""} { lappend names [get_full_name $cell] }
+            }
         }
     }
-    foreach port [all_outputs] {
-        foreach end [find_timing_paths -to $port -path_delay max -group_path_count 10 -endpoint_path_count 1] {
-            foreach pin [[$end path] pins] {
-                set cell [get_cells -quiet -of_objects $pin]
-                if {$cell ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-                    lappend names [get_full_name $cell]
-                    break
+    if {$direction eq "output"} {
+        foreach port [all_outputs] {
+            foreach end [find_timing_paths -to $port -path_delay max -group_path_count 10 -endpoint_path_count 1] {
+                foreach pin [[$end path] pins] {
+                    set cell [get_cells -quiet -of_objects $pin]
+                    if {$cell ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+                        lappend names [get_full_name $cell]
+                        break
+                    }
                 }
             }
         }
@@ -269,24 +289,27 @@ proc clock_mean {} {
     return [expr {$sum / $count}]
 }
 
-proc port_spread {pins mean} {
+proc port_spread {pins mean limit} {
     set worst 0.0
     set late {}
     foreach pin $pins {
         set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
         if {abs($offset) > abs($worst)} { set worst $offset }
-        if {$offset > 30} { lappend late $pin }
+        if {$offset > $limit} { lappend late $pin }
     }
     return [list $worst $late]
 }
 
-set port_pins [port_registers]
+set capture_pins [port_registers input]
+set launch_pins [port_registers output]
 set swaps_clock 0
 for {set round 1} {$round <= 2} {incr round} {
     set mean [clock_mean]
-    lassign [port_spread $port_pins $mean] worst late
-    note [format "port registers round %d: %d of clk_pix, mean arrival %.1f ps at the slow corner, worst %+.1f ps, %d over 30 ps late" \
-        $round [llength $port_pins] $mean $worst [llength $late]]
+    lassign [port_spread $capture_pins $mean 36] capture_worst capture_late
+    lassign [port_spread $launch_pins $mean 30] launch_worst launch_late
+    set late [concat $capture_late $launch_late]
+    note [format "port registers round %d, mean arrival %.1f ps at the slow corner: %d capture registers, worst %+.1f ps, %d over 36 ps late; %d launch registers, worst %+.1f ps, %d over 30 ps late" \
+        $round $mean [llength $capture_pins] $capture_worst [llength $capture_late] [llength $launch_pins] $launch_worst [llength $launch_late]]
     if {![llength $late]} break
     set buffers {}
     foreach pin $late {
@@ -306,9 +329,12 @@ for {set round 1} {$round <= 2} {incr round} {
     incr swaps_clock $changed
     if {!$changed} break
 }
-lassign [port_spread $port_pins [clock_mean]] worst late
-note [format "port registers after: worst %+.1f ps from the mean, %d over 30 ps late, %d clock buffers one flavour faster" \
-    $worst [llength $late] $swaps_clock]
+set mean [clock_mean]
+lassign [port_spread $capture_pins $mean 36] capture_worst capture_late
+lassign [port_spread $launch_pins $mean 30] launch_worst launch_late
+note [format "port registers after: capture worst %+.1f ps, launch worst %+.1f ps from the mean, %d clock buffers one flavour faster" \
+    $capture_worst $launch_worst $swaps_clock]
+figures "after the port round"
 set swaps_faster 0
 set swaps_slower 0
 
@@ -330,6 +356,8 @@ for {set round 1} {$round <= 6} {incr round} {
     incr swaps_faster $changed
     if {!$changed} break
 }
+
+figures "after the setup round"
 
 # slew: the driver of each pin over its limit one flavour faster
 for {set round 1} {$round <= 3} {incr round} {

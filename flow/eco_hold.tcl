@@ -24,13 +24,15 @@ foreach {corner tag} {slow SS fast FF} {
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
+# The parasitics are those that flow/eco.tcl extracted before its swaps, which change no wire.
+# Nothing is extracted in this session, since extraction drops the router's patches from the
+# wires in memory and the database is written at the end. The constraints follow them, as in
+# flow/eco.tcl, so that the port budgets' reference is chosen on the same arrivals.
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(REMOSAIC_SDC)
 set_propagated_clock [all_clocks]
-
-# The parasitics are those that flow/eco.tcl extracted before its swaps, which change no wire.
-# Nothing is extracted in this session, since extraction drops the router's patches from the
-# wires in memory and the database is written at the end.
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 
@@ -40,9 +42,18 @@ set setup_margin 5
 set buffer_setup 45
 set buffer_cell BUFx2_ASAP7_75t_R
 
+proc pin_slack {side ports delay corner} {
+    set ends [find_timing_paths $side [get_ports $ports] -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { return nan }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
 proc figures {tag} {
     note [format "%s: setup WNS %.1f ps, hold WNS %.1f ps at the slow corner, %.1f ps at the fast one" $tag \
         [worst_slack -max] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+    note [format "%s: pixel pins, setup %+.1f ps in, %+.1f ps out, hold at the fast corner %+.1f ps in, %+.1f ps out" $tag \
+        [pin_slack -from pix_in_* max slow] [pin_slack -to pix_out_* max slow] \
+        [pin_slack -from pix_in_* min fast] [pin_slack -to pix_out_* min fast]]
 }
 figures "hold step, before"
 

@@ -1,7 +1,10 @@
-# Port registers beside their pins: the pixel capture registers at the west edge, the pixel
-# launch registers at the east edge, each at its pin's height, so that the pin-to-register wires
-# stay short and the clock tree gives those registers leaves of their own at the edges. The
-# global placer had put them about 270 um inside, beside the logic that they feed.
+# Pixel launch registers beside their pins at the east edge, each at its pin's height, so that
+# the register-to-pin wires stay short and the clock tree gives those registers leaves of their
+# own at the edge. The capture registers of the pixel inputs stay where the placer puts them,
+# beside the logic that they feed. At the west edge their leaf hung 206 um of wire from its branch
+# (release 1.2's tree), which made them late by as much at FF as at SS, and the hold buffers that
+# the input paths then needed at FF cost about twice their delay at SS (eleven BUFx2 on
+# pix_in_data[7], 363 ps). A wire from the pin costs the same at both corners.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,30 +31,6 @@ proc launch_cells {net} {
     return ""
 }
 
-# the registers that an input feeds and the buffers or inverters between them
-proc capture_cells {net} {
-    set cells {}
-    set nets [list $net]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-        set next {}
-        foreach net $nets {
-            foreach term [$net getITerms] {
-                if {[$term isOutputSignal]} continue
-                set inst [$term getInst]
-                if {[is_register $inst]} {
-                    if {[[$term getMTerm] getName] eq "D"} { lappend cells $inst }
-                } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                    lappend cells $inst
-                    lappend next [[$inst findITerm Y] getNet]
-                }
-            }
-        }
-        set nets $next
-    }
-    if {![llength [lmap inst $cells { expr {[is_register $inst] ? $inst : [continue]} }]]} { return "" }
-    return $cells
-}
-
 proc move_beside {inst x y} {
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
@@ -61,20 +40,15 @@ proc move_beside {inst x y} {
 set moved 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![string match pix_in_* $name] && ![string match pix_out_* $name]} continue
+    if {![string match pix_out_* $name]} continue
     set box [$bterm getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[string match pix_in_* $name]} {
-        set registers [capture_cells [$bterm getNet]]
-        set x [expr {[$die xMin] + $edge_gap}]
-    } else {
-        set registers [launch_cells [$bterm getNet]]
-        set x [expr {[$die xMax] - $edge_gap}]
-    }
+    set registers [launch_cells [$bterm getNet]]
+    set x [expr {[$die xMax] - $edge_gap}]
     if {![llength $registers]} { error "port_registers: no register at $name" }
     foreach inst $registers {
         move_beside $inst $x $y
         incr moved
     }
 }
-puts "port_registers: $moved pixel port registers and the buffers between them and their pins moved beside the pins"
+puts "port_registers: $moved pixel launch registers and the buffers between them and their pins moved beside the pins"

@@ -12,7 +12,7 @@ Ports
 =======================  ====  =====  ========================================================
 port                     dir   width  function
 =======================  ====  =====  ========================================================
-``clk_pix``              in    1      pixel clock, 1.1 GHz
+``clk_pix``              in    1      pixel clock, 1.2 GHz
 ``rst_pix_n``            in    1      pixel-domain reset, active low, asynchronous
 ``pix_in_valid``         in    1      pixel present, high for a whole line
 ``pix_in_data``          in    10     raw pixel

@@ -2,7 +2,7 @@ Remosaic engine specification
 =============================
 
 The remosaic engine converts the Hexadeca-Bayer output of one half of a stacked 200-megapixel
-sensor into standard Bayer. It takes one 10-bit pixel per cycle of ``clk_pix`` (1.1 GHz, 909 ps)
+sensor into standard Bayer. It takes one 10-bit pixel per cycle of ``clk_pix`` (1.2 GHz, 833 ps)
 from the readout front end and sends one pixel per cycle to the output packer. Neither side can
 stall. One engine serves an 8,192-column stripe, which is 8,160 columns plus 16 columns of overlap
 at each end. A second mode bins each 4 x 4 cluster into one pixel for 12.5-megapixel output.
@@ -35,7 +35,8 @@ Frame and line structure
 A frame is a sequence of lines. The first line fixes the line length ``L`` of the frame, which
 must be a multiple of 8 from 64 to 8,192. Every accepted line ``j`` starts at a cycle ``t(j)``,
 and its pixel ``x`` is at the input pins in cycle ``t(j) + x``. ``R`` is the number of accepted
-lines of the frame. The full-resolution frame has 8,192-pixel lines in 8,800-cycle rows.
+lines of the frame. The full-resolution frame has 8,192-pixel lines in 8,800-cycle rows, which
+take 7.33 us at 1.2 GHz (10.9 frames/s).
 
 The engine always writes exactly ``L`` pixels for every accepted line, so the buffers never hold
 a short or long row. The rules that make this so, and the status bit that each sets, are listed
@@ -280,7 +281,7 @@ two registers.
 Clocks, resets and modes
 ------------------------
 
-``clk_pix`` (909 ps) and ``clk_reg`` (10 ns) are asynchronous. Each reset pin passes a two-flop
+``clk_pix`` (833 ps) and ``clk_reg`` (10 ns) are asynchronous. Each reset pin passes a two-flop
 ``sync_cell`` in its own domain and is used as a synchronous reset. In the pixel domain the
 synchronized reset then passes a ``reset_stage`` register for each unit and one for each raw bank
 group, sixteen in all, because one net from the synchronizer to every register of the block took
@@ -327,7 +328,7 @@ harmless, because no scan pattern observes a macro (its read data reach only the
 loaded after a read), the block is reset after test, and only rows of the current frame are read
 (Raw row buffer, Guide row buffer).
 
-Mode ``func`` times ``clk_pix`` at 909 ps and ``clk_reg`` at 10 ns with ``scan_en`` low. Mode
+Mode ``func`` times ``clk_pix`` at 833 ps and ``clk_reg`` at 10 ns with ``scan_en`` low. Mode
 ``shift`` times both clocks at 10 ns with ``scan_en`` high. Sixteen chains are stitched by location
 after global placement: chains 0 to 14 on ``clk_pix`` and chain 15 on ``clk_reg``, so no chain
 crosses a domain and none ends on a synchronizer's first stage.

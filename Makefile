@@ -29,6 +29,7 @@ all: final
 -include tb/bench.mk
 -include model/model.mk
 -include tests/sram_clock/sram_clock.mk
+-include tests/scan_sram/scan_sram.mk
 
 # seven-metal platform
 PLATFORM_INPUTS := scripts/derive_platform.tcl scripts/check_platform.tcl \
@@ -95,11 +96,16 @@ final: eco
 		$(ORFS) do-finish do-gds
 
 # the sign-off command, then the project's own checks of what it does not measure; every one
-# runs, and the target fails if any of them failed
+# runs, and the target fails if any of them failed. The full-frame scan run takes about 35
+# minutes on one core, so it runs beside the sign-off command.
 FINAL := $(RESULTS)/6_final.odb
 signoff: final
 	@failed=""; \
 	mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory $(SCAN_SRAM)/cells/models.f $(SCAN_SRAM)/vectors/full.hex $(SCAN_SRAM)/vectors/short.hex \
+		|| failed="$$failed test-scan-sram-inputs"; \
+	$(MAKE) --no-print-directory test-scan-sram-full SCAN_DATABASE=$(FINAL) > $(BUILD)/scan-sram-full.log 2>&1 & \
+	scan_sram=$$!; \
 	signoff run signoff/remosaic.toml -j 14 --record --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || failed="$$failed signoff($$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/signoff.log))"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
@@ -110,6 +116,9 @@ signoff: final
 	$(MAKE) --no-print-directory test-checks || failed="$$failed test-checks"; \
 	$(MAKE) --no-print-directory test-sram-clock || failed="$$failed test-sram-clock"; \
 	$(MAKE) --no-print-directory test-sram-clock-bad || failed="$$failed test-sram-clock-bad"; \
+	$(MAKE) --no-print-directory test-scan-sram-bad SCAN_DATABASE=$(FINAL) || failed="$$failed test-scan-sram-bad"; \
+	wait $$scan_sram || failed="$$failed test-scan-sram-full"; \
+	tail -n 1 $(BUILD)/scan-sram-full.log; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: SIGNOFF PASS and every own check passed"
 
@@ -197,6 +206,8 @@ ci:
 	$(MAKE) test-sram-clock
 	$(MAKE) test-sram-clock-bad
 	$(MAKE) check-placed
+	$(MAKE) test-scan-sram
+	$(MAKE) test-scan-sram-bad
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) test-checks

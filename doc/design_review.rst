@@ -74,9 +74,10 @@ P2      A macro's read data change or go unknown      serious   Read data regist
         while its clock is stopped, and a reader                after a read, and a stopped macro holds its   run on RTL, synthesized and final
         uses them.                                              last word.                                    netlists (sign-off ``bench``,
                                                                                                               ``gatesim``)
-P3      In ``shift`` the open SRAM gates let shifted  minor     Accepted: no pattern observes a macro, the    not tested; the reasoning stands in
-        enables write the macros.                               block is reset after test, and stale rows     the specification, Clocks, resets and
-                                                                are never read.                               modes
+P3      In ``shift`` the open SRAM gates let shifted  minor     Accepted: no pattern observes a macro, the    ``make test-scan-sram`` (CI, short
+        enables write the macros.                               block is reset after test, and stale rows     frame), ``make test-scan-sram-full``
+                                                                are never read.                               (``make signoff``, full-width frame),
+                                                                                                              ``make test-scan-sram-bad``
 P4      A gate held open or enabled a cycle late      minor     A watch compares each macro's clock pulses    ``make test-sram-clock-bad`` (both
         leaves every output correct, so the                     with its ce_in in every bench run.            faults)
         testbench misses it.

@@ -7,7 +7,9 @@ plans, and the design's own hazards. Each fault below was shown by a failing cas
 was fixed. A second reading of the plan and the requirements added cases S1 to S5. The last column
 names the bench run (``+test=NAME``) or the flow run that covers each case, and says where that
 coverage is still open. Cases P1 to P5 are the risks of the SRAM clock gates added after release
-1.1, listed before the change was built.
+1.1, listed before the change was built. Cases G1 to G5 are the risks of the 1.2 GHz grade
+(release 1.3). No clock gate was split or moved for it, since after repair at 833 ps no internal
+path failed (Runs, release 1.3), so no case covers paths between split gates.
 
 ======  ============================================  ========  ============================================  ======================================
 case    failing case                                  severity  fix                                           covered by
@@ -83,6 +85,21 @@ P4      A gate held open or enabled a cycle late      minor     A watch compares
         testbench misses it.
 P5      The added gates break equivalence between     minor     The gates are kit cells instantiated in the   sign-off ``equiv`` and ``gatesim``,
         the RTL and the netlists.                               RTL, so synthesis keeps them.                 release 1.2 run
+G1      At 833 ps the hold buffers on the pixel       serious   The capture registers stand beside their      sign-off ``slack`` (setup at SS, hold
+        inputs take the setup time that the input               logic with delayed leaf clocks, so the wire   at FF) and ``clocks`` (port register
+        budget leaves.                                          from each pin gives their hold delay.         skew), release 1.3 run
+G2      The changed tree (capture delays, a lower     serious   Hold repair after the tree and after global   sign-off ``slack``, hold in ``func``
+        balance target) leaves hold misses at FF              route, hold buffers in the ECO stage.         and ``shift`` at SS, TT and FF,
+        or in ``shift``.                                                                                      release 1.3 run
+G3      The flow and sign-off count the port budgets  serious   Every flow session reads the constraints      the ECO stage's pixel pin figures
+        from different reference registers, so the              after its parasitics, as sign-off does.       against sign-off's, release 1.3 run
+        flow repairs against the wrong arrival.
+G4      The chip's clock reaches the port registers   minor     Budgets count from the mean arrival, and the  sign-off ``clocks``; the integration
+        apart from the arrival that the budgets                 port registers stay within 41.65 ps of it.    notes' port slack table
+        assume.
+G5      The faster grade changes the cycle            minor     No RTL change: the period moves in the        sign-off ``bench`` and ``gatesim``
+        behaviour or the lag.                                   constraints only.                             with the locked vectors, cycle by
+                                                                                                              cycle, release 1.3 run
 ======  ============================================  ========  ============================================  ======================================
 
 Moving the binned output from line ``4m + 3`` to line ``4m + 7`` (case S4) is the one change that

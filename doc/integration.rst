@@ -7,7 +7,8 @@ pixel array's width. The behaviour at the ports is specified in the interface do
 engine interface), and the floorplan, power grid and clock structure in the specification
 (Remosaic engine specification, Floorplan, Power grid and Clock structure).
 
-Every figure below comes from the release run of release 1.2 (runs/10-release-1.2.rst): its
+Every figure below comes from the release run of release 1.3, the 1.2 GHz grade
+(runs/11-release-1.3.rst): its
 final database, its sign-off run, and its hand-off views built by ``make views``. The generated
 tables that the figures are taken from are in the hand-off figures (doc/handoff_figures.rst),
 which ``scripts/views_figures.py`` writes into ``build/views/figures.rst``. Figures that rest on the
@@ -118,16 +119,17 @@ added to each):
 =====  ============================  ============================  ========
 net    north edge                    south edge                    total
 =====  ============================  ============================  ========
-VDD    76.1 mA over 70 feeds         31.1 mA over 84 feeds         107.2 mA
-VSS    67.2 mA over 70 feeds         40.0 mA over 85 feeds         107.2 mA
+VDD    78.5 mA over 70 feeds         32.4 mA over 84 feeds         110.9 mA
+VSS    69.3 mA over 70 feeds         41.6 mA over 85 feeds         110.9 mA
 =====  ============================  ============================  ========
 
-The north edge carries more: the sixteen raw macros, 40.0 mW of the 47.0 mW that the macros count
-in the workload (8.0 mW of Liberty power and 32 mW added), stand along it; the four guide macros at
-the south edge count 6.9 mW (0.9 mW and 6 mW). The block's budget is 3 % of 0.63 V on each net, counted from the feed points, and the die
-grid's own drop up to them comes on top. The sign-off analysis gives 2.24 % (14.1 mV) on ``VDD``,
-worst at ``clkbuf_leaf_41_u_refine.gated_clk`` (259.7, 143.9 um), and 2.48 % (15.6 mV) on ``VSS``,
-worst at ``clkload159`` (263.3, 133.9 um), both near the middle of the block's height.
+The north edge carries more: the sixteen raw macros, 40.6 mW of the 47.5 mW that the macros count
+in the workload (8.6 mW of Liberty power and 32 mW added), stand along it; the four guide macros at
+the south edge count 7.0 mW (1.0 mW and 6 mW). The block's budget is 3 % of 0.63 V on each net, counted from the feed points, and the die
+grid's own drop up to them comes on top. The sign-off analysis gives 2.39 % (15.1 mV) on ``VDD``,
+worst at ``clkbuf_leaf_36_u_refine.gated_clk`` (260.9, 132.0 um), and 2.73 % (17.2 mV) on ``VSS``,
+worst at ``clkbuf_2_3__f_u_window.gated_clk`` (263.1, 158.8 um), both near the middle of the
+block's height.
 
 Clocks and insertion delay
 --------------------------
@@ -135,7 +137,7 @@ Clocks and insertion delay
 ===========  ===========  ============  ===================  ================
 clock        func period  shift period  setup uncertainty    hold uncertainty
 ===========  ===========  ============  ===================  ================
-``clk_pix``  909 ps       10 ns         27.3 ps (300 ps in   8 ps
+``clk_pix``  833 ps       10 ns         25 ps (300 ps in     8 ps
                                         shift)
 ``clk_reg``  10 ns        10 ns         300 ps               8 ps
 ===========  ===========  ============  ===================  ================
@@ -154,29 +156,30 @@ driving cell of the constraints at the pin. From the hand-off figures:
 ===========  ======  =====  ==============  ==============  ===============
 clock        corner  flops  insertion       late mean       early mean
 ===========  ======  =====  ==============  ==============  ===============
-``clk_pix``  SS      6,423  565.3 ps        605.5 ps        525.1 ps
-``clk_pix``  TT      6,423  418.7 ps        448.4 ps        389.0 ps
-``clk_pix``  FF      6,423  331.9 ps        355.5 ps        308.3 ps
-``clk_reg``  SS      190    122.5 ps        132.3 ps        112.7 ps
-``clk_reg``  TT      190    94.1 ps         101.7 ps        86.6 ps
-``clk_reg``  FF      190    77.3 ps         83.5 ps         71.1 ps
+``clk_pix``  SS      6,423  605.3 ps        648.2 ps        562.3 ps
+``clk_pix``  TT      6,423  443.9 ps        475.3 ps        412.4 ps
+``clk_pix``  FF      6,423  349.9 ps        374.8 ps        325.0 ps
+``clk_reg``  SS      190    121.1 ps        130.8 ps        111.5 ps
+``clk_reg``  TT      190    92.8 ps         100.2 ps        85.4 ps
+``clk_reg``  FF      190    76.0 ps         82.1 ps         69.9 ps
 ===========  ======  =====  ==============  ==============  ===============
 
 The late mean averages the late arrivals alone (for the chip's setup budgets), the early mean the
-early ones (for hold). The 61 ``clk_pix`` and 42 ``clk_reg`` port registers lie within 3.9 ps of
-these figures (561.4 and 123.8 ps at SS). Balance the chip's launch and capture registers of each
+early ones (for hold). The 61 ``clk_pix`` and 42 ``clk_reg`` port registers lie 12.2 ps and 0.8 ps
+after these figures on average (617.5 and 121.9 ps at SS). Balance the chip's launch and capture registers of each
 port to the insertion delay. Each SRAM's clock pin hangs behind its own clock gate on the tree of
 the registers that drive it; their arrivals rest on the SRAMs' typical-only view and are
 estimates.
 
 The chip's own clock driver and the transition that it gives at the pin come on top. With
-``BUFx2_ASAP7_75t_R`` at the pin, as in the sign-off constraints, the pin sees a 161.1 ps
-transition at SS and the ``clk_pix`` insertion delay is 650.4 ps (85.1 ps more), equal to the
-sign-off command's ``clock_arrival_clk_pix_func_SS_ns``; at FF 358.9 ps (70.2 ps transition). For
-``clk_reg`` the same driver gives 173.2 ps at SS and 94.3 ps at FF. The pin loads are the models'
-pin capacitance. With that driver the late arrivals average 697.1 ps over all ``clk_pix``
-flip-flops at SS, the figure that the flow's diagnosis report ``scripts/clock_arrivals.tcl``
-averages per tree. The hand-off figures hold every one of these with its conditions.
+``BUFx2_ASAP7_75t_R`` at the pin, as in the sign-off constraints, the pin sees a 25.3 ps
+transition at SS and the ``clk_pix`` insertion delay is 619.2 ps (13.9 ps more), equal to the
+sign-off command's ``clock_arrival_clk_pix_func_SS_ns``; at FF 356.1 ps (12.1 ps transition). The
+pin's net is short, since the tree's first buffer stands beside the pin. For ``clk_reg`` the same
+driver gives 171.6 ps at SS and 93.0 ps at FF. The pin loads are the models' pin capacitance. With
+that driver the late arrivals average 663.5 ps over all ``clk_pix`` flip-flops at SS, the figure
+that the flow's diagnosis report ``scripts/clock_arrivals.tcl`` averages per tree. The hand-off
+figures hold every one of these with its conditions.
 
 Port budgets
 ------------
@@ -195,7 +198,7 @@ ports                                                    clock        external d
 ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``  ``clk_reg``  4.5 ns                  0
 ``reg_ack``, ``reg_rdata``                               ``clk_reg``  4.5 ns                  0
 ``scan_in[14:0]``, ``scan_out[14:0]``                    ``clk_pix``  30 % of the period      0
-                                                                      (272.7 ps in func,
+                                                                      (249.9 ps in func,
                                                                       3 ns in shift)
 ``scan_in[15]``, ``scan_out[15]``                        ``clk_reg``  3 ns                    0
 =======================================================  ===========  ======================  ===
@@ -207,26 +210,27 @@ input pin, as the models count (the chip's own driver delay then adds to the inp
 ===========  =====  ================  ================  ================  ================
 ports        check  SS, BUFx2 (ps)    FF, BUFx2 (ps)    SS, pin (ps)      FF, pin (ps)
 ===========  =====  ================  ================  ================  ================
-pix_in       setup  64.8              310.3             77.2              314.6
-pix_in       hold   146.1             50.5              163.2             56.6
-pix_out      setup  181.8             299.9             192.9             304.7
-pix_out      hold   134.1             79.9              125.1             75.9
-reg inputs   setup  4,998.5           5,101.0           5,011.3           5,106.0
-reg inputs   hold   31.1              12.3              33.4              12.3
-reg outputs  setup  4,931.2           5,073.7           4,931.2           5,073.7
-reg outputs  hold   150.2             72.3              150.2             72.3
-scan_in      setup  249.8             430.0             259.9             432.8
-scan_in      hold   35.6              21.2              5.0               7.5
-scan_out     setup  299.6             443.8             310.7             448.6
-scan_out     hold   104.6             38.2              95.5              34.2
+pix_in       setup  59.4              183.1             92.0              197.4
+pix_in       hold   68.8              28.0              41.6              15.9
+pix_out      setup  112.1             233.1             112.1             233.1
+pix_out      hold   134.9             74.5              134.9             74.5
+reg inputs   setup  4,992.3           5,098.6           5,005.4           5,103.6
+reg inputs   hold   30.1              10.3              25.6              7.4
+reg outputs  setup  4,934.9           5,075.0           4,934.9           5,075.0
+reg outputs  hold   149.9             74.4              149.9             74.4
+scan_in      setup  180.4             352.2             197.4             361.3
+scan_in      hold   56.5              20.9              54.7              13.8
+scan_out     setup  264.2             390.9             264.2             390.9
+scan_out     hold   113.9             52.7              113.9             52.7
 ===========  =====  ================  ================  ================  ================
 
-(From ``build/views/work/standalone_func_SS.txt``, ``standalone_func_FF.txt`` and the model
-checks' logs of ``make views``.) ``scan_in`` has 5.0 ps of hold at SS and 7.5 ps at FF with an
-ideal edge at the pin: a chip path to ``scan_in`` needs some delay of its own, as the
+(From ``build/views/work/standalone_func_SS.txt``, ``standalone_func_FF.txt``, ``model_SS.txt`` and
+``model_FF.txt`` of ``make views`` on the release run; 833 ps in ``func``.) The pixel inputs now have
+59.4 ps of setup at SS against the 360 ps budget, and the register inputs 7.4 ps of hold at FF
+with an ideal edge at the pin: a chip path to them needs some delay of its own, as the
 ``BUFx2_ASAP7_75t_R`` of the budgets gives. The clock skew between the ``clk_pix`` port registers,
-which the budgets take as zero, is judged by sign-off (29.2 ps on the release run, limit
-45.5 ps).
+which the budgets take as zero, is judged by sign-off (27.6 ps on the release run, limit
+41.65 ps).
 
 Resets and programming
 ----------------------

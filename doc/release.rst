@@ -1,28 +1,27 @@
-Remosaic engine release 1.2
+Remosaic engine release 1.3
 ===========================
 
-Version 1.2 of the ``remosaic`` hard block: one Hexadeca-Bayer remosaic engine for one
-8,192-column stripe of the sensor, on ASAP7 with the seven-layer metal stack, at 1.1 GHz. Each of
-its 20 SRAMs is now clocked only for its accesses, which brings the workload power from 120.56 mW
-(release 1.1 under this release's limits) to 67.53 mW. Function, outline, pins and every other
-target are those of release 1.1.
+Version 1.3 of the ``remosaic`` hard block: one Hexadeca-Bayer remosaic engine for one
+8,192-column stripe of the sensor, on ASAP7 with the seven-layer metal stack, at 1.2 GHz. It is
+the faster speed grade of release 1.2: function, cycle behaviour, outline, pins and every other
+target are those of release 1.2, and ``clk_pix`` is closed at 833 ps. Release 1.2 stays the
+1.1 GHz grade, buildable from its tag.
 
 Release run
 -----------
 
 The release was built by ``make signoff`` in a fresh clone with an empty ``build/`` folder and the
 customer's lock beside it, and the sign-off command was then run with ``--release`` on the result;
-the run and its figures are recorded in runs/10-release-1.2.rst.
+the run and its figures are recorded in runs/11-release-1.3.rst.
 
 Release
-    1.2 (git tag ``release-1.2``)
+    1.3 (git tag ``release-1.3``)
 Design commit
-    e7b8cb5. ``make signoff`` and ``--release`` ran at 279e15f, whose flow and sign-off inputs are
-    the same; ``make views`` ran on that build at e7b8cb5, which changes only the hand-off figures
-    script.
+    475bb6d. ``make signoff``, ``--release``, ``make views`` and ``make views-test-checks`` ran
+    at this commit on one build.
 Build
-    ``make signoff`` (8 threads for the flow) in 1 h 13 min, ``--release`` in 13 min, ``make
-    views`` (four threads) in 5 min.
+    ``make signoff`` (8 threads for the flow) in 1 h 26 min, of which the full-frame scan run
+    beside the sign-off command took 38 min; ``--release`` in 11 min.
 Sign-off verdict
     ``SIGNOFF PASS remosaic: 28 passed``, the lock compared, no pending row, the power goal met.
 ``--release``
@@ -30,37 +29,44 @@ Sign-off verdict
     tolerances.
 Own checks
     All passed: floorplan, Vt share, GDS layers and TSV field, four-state, scan shift, SRAM clock
-    pulses, and every check on its broken input.
+    pulses, scan shift into the SRAMs with a full-width frame after it, and every check on its
+    broken input.
 Hand-off views
-    Every check passed, and each fails on its broken copy.
+    Every check passed (models within 3 ps of the flat timing at SS, FF and TT, standalone
+    constraints within 0.32 ps of the project's and the sign-off run's slacks), and each fails on
+    its broken copy.
 
-Changes since release 1.1
+Changes since release 1.2
 -------------------------
 
-- Limits. Each ``fakeram7_2048x39`` counts 2.0 mW and each ``fakeram_256x128`` 1.5 mW on top of
-  its Liberty power, 38 mW in all. Release 1.1's database under these limits draws 120.56 mW and
-  its static drop reaches 3.21 % on ``VSS`` (2.89 % on ``VDD``), over the 3 % limit. The project's
-  own configuration adds a goal of at most 78 mW on the workload power.
-- SRAM clock gates. Each SRAM wrapper holds a kit clock gate between the clock of the SRAM's
-  registers and its clock pin, enabled by the SRAM's chip enable register and opened by
-  ``scan_en`` (specification, Clocks, resets and modes). The raw SRAMs are clocked in 10.0 to
-  15.0 % of the workload's cycles and the guide SRAMs in 3.4 %; the SRAMs' Liberty power fell from
-  61.89 to 8.96 mW. ``make test-sram-clock`` checks every pulse against the enable in every
-  bench run, and fails on a gate held open and on a late enable.
-- Figures. Workload power 67.53 mW (82.56 mW in release 1.1 without the added SRAM power). Drop
-  2.24 % on ``VDD`` and 2.48 % on ``VSS`` (2.47 and 2.69 %). Setup +15.2 ps at SS (+52.7), hold
-  +8.3 ps at FF (+9.0), port register skew 28.8 ps (29.2), clock insertion 650.4 ps at SS with the
-  driving cell (643.3). The worst setup path is now a pixel input pin into its register.
-- Clock tree. The tree builder pads every branch of ``clk_pix`` with delay buffers toward the
-  raw buffer's gated tree, the slowest; with its balancing switched off the trees came 400 ps
-  apart, so it stays (29 delay buffers against 36). A sink that the builder left over 40 um from
-  its leaf buffer now joins the nearest leaf buffer of its tree, which cleared a clock slew of
-  89 ps at TT on two reset registers. Hold repair inserts 3,855 buffers after the tree (5,280).
-- ECO stage. A supply via stack that a router marker touches is taken out only where its rail
-  keeps another stack; otherwise the signal net is routed again. The first build of this release
-  had lost the only stack of a short row piece.
-- Hand-off figures. The feed currents are compared with the workload power including the SRAM
-  power that the limits add.
+- Limits. ``clk_pix`` has a period of 0.833 ns in ``func`` and a setup uncertainty of 25 ps (3 %
+  of the period). The port budgets, ``clk_reg``, ``shift``, the goals, the cell ceiling, the drop,
+  the routing layers and the SRAM power are unchanged. The period's copies in the constraints,
+  ``design.json`` and synthesis follow it, and the scan ports' ``func`` budget is now a share of
+  the period (30 %).
+- Pixel inputs. At 833 ps the pixel inputs were the only failing paths of the release 1.2
+  database (-58.5 ps at SS). Their capture registers had stood beside their pins at the west edge,
+  on a leaf 206 um of wire away from its branch, so they were clocked late at FF by about as much
+  as at SS and their input paths carried eleven or twelve hold buffers. The capture registers now
+  stand beside the logic that they feed, and the tree step delays each leaf's group of them to
+  within 15 ps of the clock's mean at SS. The launch registers of the pixel outputs stay beside
+  their pins at the east edge.
+- Port budgets' reference. Every session of the flow reads the constraints after its parasitics,
+  as the sign-off command does, so that the register from which the port budgets count is chosen
+  on the same arrivals. The ECO stage's two sessions had read the pixel inputs 30 ps apart.
+- Port round. The ECO stage speeds the clock of a launch register more than 30 ps after the mean,
+  and of a capture register only beyond 36 ps, because an earlier capture clock is setup lost on
+  an input path whose hold was already repaired.
+- Scan. The SRAM gates' behaviour in ``shift`` (review case P3) is now tested: shifted patterns
+  write the macros through the open gates, and after ``scan_en`` falls and both resets, a frame
+  must match the model (``make test-scan-sram`` in CI, the full-width frame in ``make signoff``).
+- Figures at 833 ps. Setup +59.8 ps at SS, +135.7 ps at TT, +183.4 ps at FF (release 1.2 at
+  909 ps: +15.2, +192.2, +287.7); hold +29.9, +18.8 and +8.5 ps (+24.4, +16.6, +8.3). The worst
+  setup paths at SS are a pixel input (``pix_in_line_end``), the guide buffer's record into the
+  guide builder and the reset fanout into the raw slots, within 12 ps of each other. Workload
+  power 69.85 mW (67.53 mW at 1.1 GHz). Drop 2.39 % on ``VDD`` and 2.73 % on ``VSS`` (2.24 and
+  2.48 %). Port register skew 27.6 ps against 41.65 ps, clock pin slew 27.0 ps at TT, clock
+  insertion 619.2 ps at SS with the driving cell (650.4), SLVT 7.5 % of 36,546 instances.
 
 Contents
 --------
@@ -130,3 +136,11 @@ Pending rows
 ------------
 
 None: the sign-off command's pending list is empty, and a release allows none.
+- Scan. The shift into the SRAMs is run with one seed in CI and one in ``make signoff``, with one
+  capture length (166 cycles) and no binned frame after it; the fall of ``scan_en`` with the gates
+  open is judged by static timing, not by the simulation, which has no cell delays beyond a 20 ps
+  flop output delay.
+- Clock structure. The raw buffer's registers stay behind one gate across the block's width, so
+  the tree builder's delay buffers still part the ungated and gated trees at the ``clk_pix`` port,
+  and paths between them share no clock path (the synchronous reset fanout, +71.6 ps at SS). No
+  gate was split, since no internal path failed at 833 ps after repair.

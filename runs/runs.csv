@@ -30,3 +30,7 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 29,"release 1.1: make signoff from an empty build/ at 04eb248 with the lock beside, signoff --release and make views on the same build","sign-off (PASS, lock compared); views built and checked",52.7 (sign-off SS),0,"9.0 (sign-off FF; 31.1 SS, 21.0 TT)",0,0 after ECO; DRC pass,5457 (sign-off cell area),sign-off run with --record,09-release-1.1.rst,5280 tree + 711 global route + 88 ECO,"37656 (check_vt count, fill and taps aside)","same sign-off figures, swaps and ECO buffers as run 27"
 30,"release 1.2 first build: SRAM clock gates (e3094f6), make signoff from an empty build/","final stage (stopped: VSS row piece unconnected after the ECO took its only via stack out); sign-off on the repaired ECO: FAIL clocks (89.5 ps clock slew at TT), record",11.9 (sign-off SS),0,8.5 (sign-off FF),0,0 after ECO,5482 (sign-off cell area),sign-off run without --record,10-release-1.2.rst,4064 tree + 326 global route + 104 ECO,,724.5 target at SS (tree step)
 31,"release 1.2: leaf regrouping in the tree step (279e15f), make signoff from an empty build/ with the lock beside, signoff --release; views at e7b8cb5","sign-off (PASS, lock compared, power goal met); views built and checked",15.2 (sign-off SS),0,"8.3 (sign-off FF; 24.4 SS, 16.6 TT)",0,0 after ECO; DRC pass,5461 (sign-off cell area),sign-off run with --record,10-release-1.2.rst,3855 tree + 309 global route + 73 ECO,"37495 (check_vt count, fill and taps aside)",724.5 target at SS (tree step); clk_pix insertion 650.4 with the driving cell
+32,"release 1.2 database built again (scratch clone of b994f1a, 8 threads), timed at 833 ps with the 1.2 GHz constraints","final; sign-off timing at 833 ps: FAIL slack (15 pixel inputs)",-58.5 (sign-off SS at 833 ps),-586.1,8.3 (sign-off FF),0,0 after ECO,,signoff run --only timing,11-release-1.3.rst,3855 tree + 309 global route + 73 ECO,,724.5 target at SS (tree step)
+33,"attempt 0: the period alone at 833 ps (5f88bb0), 8 threads; hold step run a second time by hand","final; sign-off timing PASS, power and drop PASS",14.7 (sign-off SS),0,"8.6 (sign-off FF; 24.5 SS, 17.4 TT)",0,0 after ECO,,"signoff run --only timing; --only power,ir",11-release-1.3.rst,3857 tree + 554 global route + 71 ECO,,724.5 target at SS (tree step); insertion 652.1
+34,"attempt 1: capture registers beside their logic with delayed leaves, constraints after parasitics, port round by direction (e78c447), 8 threads; ECO and final started by hand","final; sign-off timing PASS",59.8 (sign-off SS),0,"8.5 (sign-off FF; 29.9 SS, 18.8 TT)",0,0 after ECO,,signoff run --only timing,11-release-1.3.rst,3579 tree + 16 global route + 117 ECO,,677.7 target at SS (tree step); insertion 619.2
+35,"release 1.3 (1.2 GHz grade): make signoff from an empty build/ at 475bb6d with the lock beside, signoff --release, make views and views-test-checks on the same build","sign-off (PASS, lock compared, power goal met); views built and checked",59.8 (sign-off SS),0,"8.5 (sign-off FF; 29.9 SS, 18.8 TT)",0,1 after route; 0 after ECO; DRC pass,5384 (sign-off cell area),sign-off run with --record,11-release-1.3.rst,3579 tree + 16 global route + 117 ECO,"36546 (check_vt count, fill and taps aside)",677.7 target at SS (tree step); clk_pix insertion 619.2 with the driving cell

@@ -366,6 +366,14 @@ equal to the command's ``clock_arrival`` (619.2 ps at SS, 356.1 ps at FF), and t
 every views check on its broken copy, and ``make picture`` drew ``doc/layout.png``. The port slack
 table of the integration notes, which had still held release 1.0's figures, now holds this run's.
 
+CI
+--
+
+``.ci/run`` in a clean clone, with ``HOME`` an empty folder and a bare ``PATH``, passed on the
+release commit 475bb6d in 13 min 7 s (22:50:58 to 23:04:05, beside the release run's flow) and on
+the records commit 8dea9d8 in 10 min 14 s (23:48:39 to 23:58:53). The short SRAM shift run and
+its broken input take about 4 minutes of it.
+
 Not done
 --------
 

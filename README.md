@@ -87,7 +87,7 @@ same commit. Runs are listed in
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all nine fail as they must | `make test-checks` |
 | hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 0.4 ps), clock insertion with the driving cell against the command's `clock_arrival` (equal to 0.1 ps), feed currents against the workload power, GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 10 min 29 s on a clone of commit e7b8cb5 (the release commit), with HOME an empty folder and a bare `PATH` | own run of `.ci/run` (runs/10-release-1.2.rst, CI) |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 13 min 7 s on a clone of commit 475bb6d (the release commit) and in 10 min 14 s on the records commit 8dea9d8, each with HOME an empty folder and a bare `PATH` | own run of `.ci/run` (runs/11-release-1.3.rst, CI) |
 
 ## Status
 
@@ -125,8 +125,9 @@ The test command is
 which `.ci/run` calls after installing the Debian packages it uses. It runs the sign-off
 command on the bench, coverage and mutants, the four-state check, the flow through global
 placement with its own checks (unconstrained endpoints, constraints that match nothing, macro
-legality, supplies, floorplan and scan targets), `signoff run --early` on the placed database,
-and each own check on a deliberately broken input.
+legality, supplies, floorplan and scan targets), the SRAM clock watch, a scan shift into the
+SRAMs followed by a short frame, `signoff run --early` on the placed database, and each own check
+on a deliberately broken input.
 
 | target | what it does |
 |---|---|
@@ -137,6 +138,7 @@ and each own check on a deliberately broken input.
 | `make signoff` | everything to GDS, then the sign-off command and every own check |
 | `make views` | after `make signoff`: GDS, LEF, Liberty late and early at SS, FF and TT, netlist, SPEF, standalone SDC for `func` and `shift`, scan chains and the integration figures in `build/views`, with their checks (`make views-only FINAL_DIR=...` on any final database) |
 | `make ir-whatif` | a grid what-if tool, not a check: the drop of the final database, or of a grid rebuilt from `PDN=file`, with the sign-off run's workload power and optional SRAM power (`MACRO_MW`) |
+| `make test-scan-sram`, `make test-scan-sram-full` | random patterns shifted through every chain with the SRAM gates open, then both resets and a short or a full-width frame against the model (`make test-scan-sram-bad`: must fail on a netlist with a register left out of reset) |
 | `make test-checks`, `make views-test-checks` | every own check on its broken input, which it must fail |
 
 `build/` may be a link to a scratch folder; `make` rebuilds every result from committed files.

@@ -9,18 +9,8 @@ proc note {text} {
     close $channel
 }
 
-# liberty at both corners
-set libraries [file join $::env(PLATFORM_DIR) lib NLDM]
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-    foreach flavour {RVT LVT SLVT} {
-        foreach {part issue} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-            read_liberty -corner $corner [file join $libraries asap7sc7p5t_${part}_${flavour}_${tag}_nldm_$issue]
-        }
-    }
-    read_liberty -corner $corner [file join $libraries fakeram7_2048x39.lib]
-    read_liberty -corner $corner [file join $libraries fakeram_256x128.lib]
-}
+# Liberty at both corners
+source [file join [file dirname [info script]] eco_corners.tcl]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 

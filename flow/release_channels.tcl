@@ -12,3 +12,6 @@ puts "release_channels: $released channel blockages removed"
 
 # port registers
 source [file join $::env(FLOW_DIR) port_registers.tcl]
+
+# spare cell groups, fixed before resizing and detailed placement and spliced into the chains
+source [file join $::env(FLOW_DIR) spares.tcl]

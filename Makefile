@@ -58,7 +58,8 @@ floorplan: synth
 
 globalplace: floorplan
 	@$(STAGE) globalplace $(RESULTS)/3_3_place_gp.odb $(STAMPS)/floorplan flow/config.mk flow/place.mk \
-		flow/scan_stitch.tcl flow/pins.tcl flow/release_channels.tcl flow/port_registers.tcl -- \
+		flow/scan_stitch.tcl flow/clock_trace.tcl flow/pins.tcl flow/release_channels.tcl flow/port_registers.tcl \
+		flow/spares.tcl flow/spare_sites.py flow/spare_kinds.tcl -- \
 		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: globalplace
@@ -81,7 +82,7 @@ ECO_ENV := INPUT=$(RESULTS)/5_3_fillcell.odb OUTPUT=$(RESULTS)/5_4_eco.odb REPOR
 	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REMOSAIC_SDC=flow/remosaic.sdc \
 	DONT_USE_CELLS="$(DONT_USE)"
 eco: route
-	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl \
+	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_corners.tcl flow/eco_markers.tcl \
 		flow/remosaic.sdc -- \
 		sh -c 'rm -f $(RESULTS)/5_4_eco.odb && mkdir -p $(BUILD)/reports && \
 		$(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 && \
@@ -95,9 +96,10 @@ final: eco
 	@$(STAGE) final $(RESULTS)/6_final.gds $(STAMPS)/eco -- \
 		$(ORFS) do-finish do-gds
 
-# the sign-off command, then the project's own checks of what it does not measure; every one
-# runs, and the target fails if any of them failed. The full-frame scan run takes about 35
-# minutes on one core, so it runs beside the sign-off command.
+# the sign-off command, then the project's own checks of what it does not measure, then the
+# sign-off of every metal-only change in eco/; every one runs, and the target fails if any of
+# them failed. The full-frame scan run takes about 35 minutes on one core, so it runs beside the
+# sign-off command.
 FINAL := $(RESULTS)/6_final.odb
 signoff: final
 	@failed=""; \
@@ -117,10 +119,102 @@ signoff: final
 	$(MAKE) --no-print-directory test-sram-clock || failed="$$failed test-sram-clock"; \
 	$(MAKE) --no-print-directory test-sram-clock-bad || failed="$$failed test-sram-clock-bad"; \
 	$(MAKE) --no-print-directory test-scan-sram-bad SCAN_DATABASE=$(FINAL) || failed="$$failed test-scan-sram-bad"; \
+	$(MAKE) --no-print-directory spare-reach || failed="$$failed spare-reach"; \
+	$(MAKE) --no-print-directory test-spare-reach-bad || failed="$$failed test-spare-reach-bad"; \
+	$(MAKE) --no-print-directory spare-map || failed="$$failed spare-map"; \
+	$(MAKE) --no-print-directory base-digest || failed="$$failed base-digest"; \
+	$(MAKE) --no-print-directory test-base-digest-bad || failed="$$failed test-base-digest-bad"; \
+	for change in $(CHANGES); do \
+		$(MAKE) --no-print-directory change-signoff CHANGE=$$change || failed="$$failed change-signoff($$change)"; \
+	done; \
 	wait $$scan_sram || failed="$$failed test-scan-sram-full"; \
 	tail -n 1 $(BUILD)/scan-sram-full.log; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: SIGNOFF PASS and every own check passed"
+
+# ---- spare cells and metal-only changes
+# The spare groups' reach on the final database: every register within 40 um of a group with a
+# free flop, delay cell and NAND2, and the check seen to fail without the groups up the raw channels.
+SPARE_REACH := $(BUILD)/reports/spare_reach.txt
+spare-reach: final
+	DATABASE=$(FINAL) REPORT=$(SPARE_REACH) $(OPENROAD) scripts/spare_reach.tcl
+
+test-spare-reach-bad: final
+	@mkdir -p $(TESTS)
+	DATABASE=$(FINAL) OUTPUT=$(TESTS)/spares_removed.odb $(OPENROAD) tests/cases/spares_removed.tcl > $(TESTS)/spares_removed.build.log 2>&1
+	$(call fails_with,DATABASE=$(TESTS)/spares_removed.odb $(OPENROAD) scripts/spare_reach.tcl,spares_removed,beyond 40 um: u_raw_buffer)
+
+# The spare map: every spare with its master and place, every spare flop clocked and chained, none
+# in use in the base.
+spare-map: final
+	DATABASE=$(FINAL) OUTPUT=$(BUILD)/reports/spares.txt REQUIRE_FREE=1 $(OPENROAD) scripts/spare_map.tcl
+
+# The digest of the base layers (every cell's master, place and orientation, fill included) that
+# each change's rebuilt base is compared with: base-digest writes it from the final database, and a
+# release commits it as eco/base_layers.digest.
+DIGEST := eco/base_layers.digest
+base-digest: final
+	DATABASE=$(FINAL) OUTPUT=$(BUILD)/base_layers.digest $(OPENROAD) scripts/base_digest.tcl
+
+check-base-digest: final
+	DATABASE=$(FINAL) DIGEST=$(DIGEST) $(OPENROAD) scripts/base_digest.tcl
+
+# the comparison on a copy of the final database with one filler moved by one site, which must fail
+test-base-digest-bad: final
+	@mkdir -p $(TESTS)
+	DATABASE=$(FINAL) OUTPUT=$(TESTS)/filler_moved.odb $(OPENROAD) tests/cases/digest_filler_moved.tcl > $(TESTS)/filler_moved.build.log 2>&1
+	$(call fails_with,DATABASE=$(TESTS)/filler_moved.odb DIGEST=$(BUILD)/base_layers.digest $(OPENROAD) scripts/base_digest.tcl,digest_filler_moved,lines of the base-layer digest differ)
+
+# A change in eco/NAME/ (eco/README.rst): its patches applied to copies of the sources, the
+# patched RTL synthesized as the reference for equivalence, the rebuilt base compared with the
+# committed digest, the edits applied, timed and routed (flow/change.tcl), and the result finished
+# and streamed as the flow variant NAME. make change CHANGE=NAME; make signoff does every change.
+CHANGES := $(patsubst eco/%/edits.tcl,%,$(wildcard eco/*/edits.tcl))
+CHANGE ?=
+CHANGE_DIR = build/eco/$(CHANGE)
+CHANGE_SRC = $(CHANGE_DIR)/src
+CHANGE_RESULTS = $(BUILD)/results/asap7/remosaic/$(CHANGE)
+CHANGE_PATCHES = $(wildcard eco/$(CHANGE)/rtl.patch eco/$(CHANGE)/tb.patch)
+.PHONY: change change-sources change-synth change-signoff spare-reach spare-map base-digest check-base-digest \
+	test-base-digest-bad test-spare-reach-bad
+change-sources:
+	@[ -n "$(CHANGE)" ] && [ -f eco/$(CHANGE)/edits.tcl ] || { echo "change: no eco/$(CHANGE)/edits.tcl (set CHANGE=NAME)"; exit 1; }
+	rm -rf $(CHANGE_SRC) && mkdir -p $(CHANGE_SRC)/tests
+	cp -r rtl tb model design.json $(CHANGE_SRC)/ && cp -r tests/cases $(CHANGE_SRC)/tests/
+	for patch in $(CHANGE_PATCHES); do patch -p1 -d $(CHANGE_SRC) < $$patch || exit 1; done
+	# the bench's vectors, from the patched model and run descriptions, and the copy of the bench
+	# reading them (the bench runs from the project's root)
+	cd $(CHANGE_SRC) && $(MAKE) --no-print-directory -f model/model.mk vectors
+	sed -i 's|folder = "tests/cases/vectors";|folder = "$(CHANGE_SRC)/tests/cases/vectors";|' $(CHANGE_SRC)/tb/remosaic_tb.sv
+	grep -q 'folder = "$(CHANGE_SRC)/tests/cases/vectors";' $(CHANGE_SRC)/tb/remosaic_tb.sv \
+		|| { echo "change: the bench's vector folder was not found in $(CHANGE_SRC)/tb/remosaic_tb.sv"; exit 1; }
+	python3 scripts/change_design.py $(CHANGE_SRC)/design.json $(CHANGE_SRC) $(CHANGE_DIR)/design.json
+
+change-synth: change-sources platform
+	@$(STAGE) change-synth-$(CHANGE) $(CHANGE_DIR)/synth/results/asap7/remosaic/base/1_2_yosys.v build/stamps/platform \
+		$(sort $(wildcard $(CHANGE_SRC)/rtl/*.v)) flow/config.mk flow/synth.mk flow/remosaic.sdc -- \
+		$(ORFS) WORK_HOME=$(CURDIR)/$(CHANGE_DIR)/synth VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(CHANGE_SRC)/rtl/*.v))" \
+			do-yosys-canonicalize do-yosys
+
+CHANGE_ENV = BASE=$(FINAL) EDITS=eco/$(CHANGE)/edits.tcl OUTPUT=$(CHANGE_RESULTS)/5_route.odb \
+	REPORT=$(CHANGE_DIR)/change.txt ROUTE_DRC=$(CHANGE_DIR)/change_route_drc.rpt SPEF=$(CHANGE_DIR)/change.spef \
+	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REMOSAIC_SDC=flow/remosaic.sdc
+change: change-synth final
+	DATABASE=$(FINAL) DIGEST=$(DIGEST) $(OPENROAD) scripts/base_digest.tcl > $(CHANGE_DIR)/base_digest.log 2>&1 \
+		|| { tail -n 5 $(CHANGE_DIR)/base_digest.log; echo "change: the rebuilt base is not the release's"; exit 1; }
+	tail -n 1 $(CHANGE_DIR)/base_digest.log
+	@$(STAGE) change-$(CHANGE) $(CHANGE_RESULTS)/5_route.odb $(STAMPS)/final eco/$(CHANGE)/edits.tcl flow/change.tcl \
+		flow/change_edits.tcl flow/eco_corners.tcl flow/eco_markers.tcl flow/remosaic.sdc -- \
+		sh -c 'mkdir -p $(CHANGE_RESULTS) && rm -f $(CHANGE_RESULTS)/5_route.odb && \
+		$(CHANGE_ENV) $(OPENROAD) flow/change.tcl > $(CHANGE_DIR)/change.log 2>&1 && \
+		cp $(RESULTS)/5_route.sdc $(CHANGE_RESULTS)/5_route.sdc'
+	@$(STAGE) change-finish-$(CHANGE) $(CHANGE_RESULTS)/6_final.gds $(STAMPS)/change-$(CHANGE) -- \
+		$(ORFS) FLOW_VARIANT=$(CHANGE) do-finish do-gds
+	DATABASE=$(CHANGE_RESULTS)/6_final.odb OUTPUT=$(CHANGE_DIR)/spares.txt $(OPENROAD) scripts/spare_map.tcl
+
+change-signoff: change
+	signoff run signoff/change.toml -D change=$(CHANGE) -j 14 --out $(CHANGE_DIR)/signoff | tee $(CHANGE_DIR)/signoff.log
+	grep -q '^SIGNOFF PASS' $(CHANGE_DIR)/signoff.log
 
 # reports on the sign-off run's workload power: each SRAM's clocked share of cycles against its
 # access rate in the RTL's workload run, and the power by unit and kind
@@ -274,6 +368,9 @@ views-build:
 			$(VIEW_STA) scripts/views_timing.tcl > $(VIEW_WORK)/standalone_$$run.log 2>&1 || exit 1; \
 	done
 	cp $(SCAN_CHAINS) $(VIEWS)/scan_chains.txt
+	# the spare map: each group's place and cells, each spare flop's clock, none in use
+	REQUIRE_FREE=1 OUTPUT=$(VIEWS)/spares.txt $(VIEW_OPENROAD) scripts/spare_map.tcl > $(VIEW_WORK)/spares.log 2>&1 \
+		|| { tail -n 3 $(VIEW_WORK)/spares.log; exit 1; }
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py --signoff $(SIGNOFF_REPORT) $(VIEWS)/remosaic.lef \
 		signoff/remosaic_sources.toml $(IR_DIR) $(POWER_TSV) $(VIEWS)/scan_chains.txt $(VIEWS)/figures.rst \
 		$(VIEW_WORK)/model_SS.txt $(VIEW_WORK)/model_FF.txt $(VIEW_WORK)/model_TT.txt -- \

@@ -102,6 +102,42 @@ G5      The faster grade changes the cycle            minor     No RTL change: t
                                                                                                               cycle, release 1.3 run
 ======  ============================================  ========  ============================================  ======================================
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.4 adds spare cell groups to the base layers and a flow for metal-only changes
+(Remosaic engine specification, Spare cells and metal-only changes). A third reading, made
+before that work, found the five cases below. They are named S1 to S5 in this table only, apart
+from the cases S1 to S5 of the second reading above.
+
+======  ============================================  ========  ============================================  ======================================
+case    failing case                                  severity  fix                                           covered by
+======  ============================================  ========  ============================================  ======================================
+S1      The chains are stitched after the first       serious   Each spare flop is spliced into a chain of    the floorplan check's chain count;
+        global placement, and spare groups placed               its clock domain, between a register and its  ``make test-scan`` through the spares
+        after it would leave some 100 spare scan                successor near it, when the groups are        (release 1.4 run)
+        flops with an open scan input, in no chain.             placed; the chain report is written again.
+S2      A new path from the ungated tree into a       serious   One flop of each group behind the local       the trial change's sign-off at FF
+        gated flop (or back) shares no clock path               unit's gate, two delay cells in each group,   (Runs, release 1.4)
+        and needs about 45 ps of data delay for                 new paths timed at SS and FF before routing,
+        hold at FF, and a metal-only change can add             and no swap, port round or hold buffer in
+        no hold buffer.                                         the change flow.
+S3      Routing only the changed nets repeats a       serious   The change routes as the hold step does: the  the trial change's routing log and
+        recorded router fault: an untouched                     changed nets, and the nets with a rule or a   sign-off ``routing`` (Runs, release
+        ``clk_reg`` root net left open, and access              port, afresh; an access fault reruns the      1.4)
+        faults on untouched nets.                               route without the named nets' wires; the
+                                                                supply stack guard; a stop on any marker.
+S4      The raw read registers stand up the 9 um      serious   Small groups among the read registers up the  ``make spare-reach`` on the release
+        raw channels, 80 to 165 um from groups at               channels, and a reach script that names       database; ``make test-spare-reach-bad``
+        the channel mouths.                                     every register beyond 40 um of a usable       (the channel groups removed)
+                                                                group.
+S5      A trial change kept in ``eco/`` would be      serious   The trial is kept as a run record. Each real  the digest comparison in the trial's
+        built by ``make signoff`` as if released,               change is built by ``make signoff``, and its  build; ``make test-base-digest-bad``
+        and a ``[frozen]`` start rebuilt from                   rebuilt base is compared with the committed   (one filler moved by one site)
+        current scripts need not be the released                digest of the release's base layers before
+        base.                                                   its edits.
+======  ============================================  ========  ============================================  ======================================
+
 Moving the binned output from line ``4m + 3`` to line ``4m + 7`` (case S4) is the one change that
 the second reading made. It keeps the binned lines on the full-resolution timing, so
 one set of output tags serves both modes. The binned lag grows by four row times, which the

@@ -663,3 +663,87 @@ stops if any router marker is left. The GDS is streamed from the result.
 
 Sign-off times the block with one set of parasitics for every corner, since the extraction rules
 of the kit hold one process corner, and the flow's last figures come from the same extraction.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers hold spare cells, so that a functional fix found after the masks are made can be
+made on the metal and via masks alone. Spares serve the block's maintenance, not its function:
+they are counted apart from the synthesized cells and listed in the hand-off views (the spare
+map).
+
+Groups. A full group holds sixteen cells: two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, one
+``AOI22x1``, one ``OAI22x1``, one ``XOR2x1``, one ``BUFx4``, two ``HB4xp67`` hold delay cells, two
+``SDFHx1`` scan flops, one ``TIELOx1`` and one ``TIEHIx1``. A small group, among the read registers
+up a raw channel, holds two flops, two inverters, a ``NAND2``, a ``NOR2``, a delay cell and a
+``TIELO`` for its inputs. The flavours follow the slack that a fix would meet. The gates and the
+buffer are LVT: a fix joins a path whose slack is what the block leaves (at the slow corner the
+worst is the pixel inputs', near 60 ps, and most paths have far more), and up to 40 um of wire to
+the spare and back, so a gate that is about a fifth faster than RVT is worth its leakage, a few
+nanowatts a cell. The delay cells are RVT, the slowest flavour, because they exist to add hold
+delay. The flops are ``SDFHx1_ASAP7_75t_R``, the design's own scan flop, and the tie cells RVT.
+Every combinational input is tied by the group's own tie cells: the ``NAND2`` inputs high, every
+other input low, so that no input floats and every output is static.
+
+Places. After the last global placement, ``flow/spares.tcl`` and ``flow/spare_sites.py`` put a
+full group on every 40 um square of the grid that holds at least 100 logic cells, at the logic
+cell nearest their centroid, unless that cell stands up a raw channel more than 30 um past its
+south end. There small groups stand instead, along each channel from its south end, until every
+register up the channel is within 34 um of one. Then a full group goes wherever a register is
+still beyond 34 um of every group. The group's cells take free sites in the rows nearest its
+place, at most 4.2 um of each row. Rows are cut under the TSV field and in the macro halos, so no
+spare stands there. The reach is measured on the final database (``scripts/spare_reach.tcl``): each
+register's distance (Manhattan, to the group's centre) to the nearest group that still has a free
+flop, delay cell and ``NAND2``, with every register beyond 40 um named; any such register fails
+the check. The distance used in placing the groups is 34 um, which leaves room for the group's
+extent and for detailed placement's moves.
+
+Clocks and scan. One flop of each group is clocked behind the clock gate of the unit around it
+(the gate of the nearest gated register), the other on the ungated tree of the nearest ungated
+register, or on ``clk_reg`` where a ``clk_reg`` register stands within 40 um, so that a new path
+shares its clock path as the unit's own paths do. Paths between the ungated and the gated trees
+share none, and hold at FF on them needs about 45 ps of data delay, which is what the two delay
+cells are for. Each spare flop has ``D`` on its group's tie-low net, so it captures 0 in every
+cycle of ``func``, and ``SE`` on the scan enable net. The chains are stitched before the groups are
+placed (after the first global placement), so each spare flop is spliced into a chain of its
+clock domain between a register and that register's successor, where its two wires are shortest
+(a register on another clock net counting 20 um more). The chain report is written again from
+the netlist, and the floorplan check and the scan shift test then cover the spares.
+
+Kept as placed. The groups are placed FIRM before resizing and detailed placement, so no stage
+moves them. The combinational spares, the tie cells and their nets are ``dont_touch``, which keeps
+them out of every repair step; the ECO stage's flavour swaps leave every spare out by name. The
+flops are left free, because the tree builder must connect their clock pins and the resizer
+buffers the scan enable net that reaches them (a ``dont_touch`` flop stopped both). Their scan
+wires are kept short so that no repair widens them; the spare map checks every spare's master
+and place on the final database. Fill goes in around the groups after routing.
+
+Metal-only changes. A change keeps every cell, fill included, with its master, place and
+orientation, and keeps the pins and the outline; every metal and via layer may change. No cell is
+added, resized or swapped, so the base's ECO rounds do not run on it. A change lives in
+``eco/NAME/``: a patch to the RTL, a patch to the bench (bench, reference model or run
+descriptions) where the change is visible to it, and an edit script that connects named spares and
+existing nets. ``make change CHANGE=NAME``:
+
+1. copies the sources to ``build/eco/NAME/src``, applies the patches, and generates the bench's
+   vectors from the patched model;
+2. synthesizes the patched RTL, the reference netlist for equivalence;
+3. rebuilds the base and compares its base layers with ``eco/base_layers.digest``, the digest of
+   the release's final database (each row's cells, their masters, places and orientations, fill
+   included), and stops on any difference;
+4. applies the edit script (``flow/change.tcl``), checks that no cell was added, removed, resized
+   or moved, and times every path through a changed net at SS (setup) and FF (hold) with wires
+   estimated from the placement; a change that misses either is not a metal-only change, and the
+   flow stops;
+5. routes as the ECO stage's hold step routes, without its fill commands: the changed nets, and
+   the nets with a non-default rule or a port, are taken off and routed again; a route stopped by
+   an access fault (``DRT-1231``) is run once more with the named nets' wires taken off; a router
+   marker against a supply via stack gets the ECO stage's guard and one more route, and any marker
+   left stops the flow before the block is timed;
+6. times the new paths again on the extracted wires, then finishes and streams the result as the
+   flow variant ``NAME``.
+
+Each change is signed off with ``signoff/change.toml``: the block's limits and shared configuration,
+the patched RTL and bench, and a ``[frozen]`` table whose start is the base's final database, kept
+to ``base_layers``, ``pins`` and ``outline``. ``make signoff`` builds and signs off every change in
+``eco/``. The block's RTL and scripts stay as they are.

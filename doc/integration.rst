@@ -277,6 +277,41 @@ flop has an inverted output.
   netlist (``make test-scan``). Each chain's two end flops are on the ungated ``clk_pix`` tree
   (chain 15 on ``clk_reg``).
 
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers hold 49 spare groups, 656 cells (release 1.4 run; the spare map,
+``build/views/spares.txt``, written by ``make views``, lists each group's place and cells and each
+spare flop's clock):
+
+- 33 full groups of sixteen cells (two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, ``AOI22x1``,
+  ``OAI22x1``, ``XOR2x1``, ``BUFx4``, all LVT; two ``HB4xp67`` delay cells, ``TIELOx1``, ``TIEHIx1``,
+  RVT; two ``SDFHx1_ASAP7_75t_R``) over the centre column, the south band, the guide builder and
+  the raw channels' mouths, and 16 small groups of eight cells (two flops, two inverters, a
+  ``NAND2``, a ``NOR2``, a delay cell and a ``TIELO``) among the read registers up the raw
+  channels;
+- 98 spare flops: 49 behind a unit's clock gate (29 the raw buffer's, 14 the refine unit's, 5 row
+  select's, 1 the window's), 44 on the ungated ``clk_pix`` tree and 5 on ``clk_reg`` by the
+  register port. Each captures 0 in every cycle of ``func`` and sits in a scan chain, so the
+  chains hold 6,711 flops, 98 more than the logic's 6,613;
+- every register is within 40 um of a group with a free flop, delay cell and ``NAND2``: at most
+  34.1 um, 13.9 um on average (``make spare-reach``);
+- their share of the workload power and of the cell count is given in the release record
+  (runs/12-release-1.4.rst); they are counted apart from the synthesized cells.
+
+A functional fix after the masks are made is delivered as a metal-only change: a folder
+``eco/NAME/`` with the RTL patch, the bench patch and an edit script that connects named spares and
+existing nets (eco/README.rst). ``make change CHANGE=NAME`` rebuilds the base, checks it against
+the committed digest of the release's base layers, applies the edits, and stops if a new path
+misses setup at SS or hold at FF, since no cell may be added; ``make change-signoff`` signs the
+change off with every cell, fill included, kept in master, place and orientation, and the pins and
+outline kept. The change's GDS differs from the release's only in metal and via layers, so only
+those masks are made again. The pins and outline are the release's, so its LEF is too, but its
+timing models must be written again: ``make views-only
+FINAL_DIR=build/flow/results/asap7/remosaic/NAME SIGNOFF_OUT=build/eco/NAME/signoff`` is meant for
+that, and was not run on the trial change. The release's trial
+change, recorded and not released, shows the flow (runs/12-release-1.4.rst).
+
 Two copies on the die
 ---------------------
 

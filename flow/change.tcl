@@ -35,7 +35,10 @@ proc base_layers {} {
 }
 set before [base_layers]
 
-# ---- the edits
+# ---- the edits, inside the global router's incremental session, which must see every net that
+# they make or change: nets made before it opens get no route guides, and the detailed router then
+# leaves them unrouted without a marker (two open nets on the trial change's first build)
+global_route -start_incremental
 source [file join [file dirname [info script]] change_edits.tcl]
 note "edit script $::env(EDITS)"
 source $::env(EDITS)
@@ -92,7 +95,6 @@ if {$failed} {
 }
 
 # ---- routing, as the hold step routes (flow/eco_hold.tcl), without its fill commands
-global_route -start_incremental
 foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -143,6 +145,16 @@ if {$count} {
     if {$count} { error "change: $count router markers left; the block is not timed" }
 }
 check_placement
+
+# every changed net with two pins or more has wires
+set unrouted {}
+foreach net $nets {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted]} { error "change: changed nets left without wires: $unrouted" }
+note "every changed net is routed"
 
 # The database is written before extraction, which drops the router's patches from the wires in
 # memory (flow/eco.tcl).

@@ -221,6 +221,14 @@ foreach line [split [string trim [read $channel]] \n] {
     set x [expr {round($x * $dbu)}]
     set y [expr {round($y * $dbu)}]
     set list [expr {$kind eq "full" ? $::spare_full : $::spare_channel}]
+    # A group with no gated register within 40 um has no gated unit around it (the pixel output's
+    # launch registers at the east edge): its second flop is ungated too, as dff_free_1. Clocked
+    # behind the raw buffer's gate 70 um away, such a flop's leaf hung 88 um of wire from its buffer
+    # and its clock pin saw 61.0 ps of slew at TT against 60 ps (the first build of release 1.4).
+    set gated [nearest_register $x $y gated_register]
+    if {[distance_to $gated $x $y] > 40 * $dbu} {
+        set list [string map {dff_gated dff_free_1} $list]
+    }
     incr [expr {$kind eq "full" ? "full" : "small"}]
     set made {}
     foreach {cell master} $list {
@@ -255,11 +263,12 @@ foreach line [split [string trim [read $channel]] \n] {
     }
     puts $map $text
     # the flops
-    foreach {cell test} {dff_gated gated_register dff_free free_register} {
+    foreach {cell test} {dff_gated gated_register dff_free_1 free_register dff_free free_register} {
         set inst [$block findInst "spare_${group}_$cell"]
+        if {$inst eq "NULL"} continue
         set neighbour [nearest_register [centre_x $inst] [centre_y $inst] $test]
         # by the register port, the ungated flop goes on clk_reg
-        if {$cell eq "dff_free"} {
+        if {[string match dff_free* $cell]} {
             set register_port [nearest_register [centre_x $inst] [centre_y $inst] free_reg_register]
             if {[distance_to $register_port [centre_x $inst] [centre_y $inst]] <= 40 * $dbu} { set neighbour $register_port }
         }

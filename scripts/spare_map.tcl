@@ -28,6 +28,8 @@ set used 0
 dict for {group cells} [lsort -stride 2 -index 0 [dict get $groups]] {
     set kind [expr {[string match g* $group] ? "full" : "channel"}]
     set expected [expr {$kind eq "full" ? $::spare_full : $::spare_channel}]
+    # a group with no gated unit around it has two ungated flops (flow/spares.tcl)
+    if {[dict exists $cells dff_free_1]} { set expected [string map {dff_gated dff_free_1} $expected] }
     if {[lsort [dict keys $cells]] ne [lsort [dict keys $expected]]} {
         lappend faults "$group holds [lsort [dict keys $cells]], not [lsort [dict keys $expected]]"
         continue
@@ -61,7 +63,7 @@ dict for {group cells} [lsort -stride 2 -index 0 [dict get $groups]] {
             set gate [clock_gate [$inst findITerm CLK]]
             if {$port ni {clk_pix clk_reg}} { lappend faults "[$inst getName] is clocked by no clock port" }
             if {$cell eq "dff_gated" && $gate eq ""} { lappend faults "[$inst getName] is behind no clock gate" }
-            if {$cell eq "dff_free" && $gate ne ""} { lappend faults "[$inst getName] is behind $gate" }
+            if {[string match dff_free* $cell] && $gate ne ""} { lappend faults "[$inst getName] is behind $gate" }
             foreach pin {SI QN SE} {
                 if {[[$inst findITerm $pin] getNet] eq "NULL"} { lappend faults "[$inst getName] has no net on $pin" }
             }

@@ -212,8 +212,10 @@ change: change-synth final
 		$(ORFS) FLOW_VARIANT=$(CHANGE) do-finish do-gds
 	DATABASE=$(CHANGE_RESULTS)/6_final.odb OUTPUT=$(CHANGE_DIR)/spares.txt $(OPENROAD) scripts/spare_map.tcl
 
+# --record: the record check wants the change's own rows in runs/signoff.csv (the trial change's
+# sign-off without them failed only that check), so each sign-off writes them, to be committed
 change-signoff: change
-	signoff run signoff/change.toml -D change=$(CHANGE) -j 14 --out $(CHANGE_DIR)/signoff | tee $(CHANGE_DIR)/signoff.log
+	signoff run signoff/change.toml -D change=$(CHANGE) -j 14 --record --out $(CHANGE_DIR)/signoff | tee $(CHANGE_DIR)/signoff.log
 	grep -q '^SIGNOFF PASS' $(CHANGE_DIR)/signoff.log
 
 # reports on the sign-off run's workload power: each SRAM's clocked share of cycles against its

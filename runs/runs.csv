@@ -34,3 +34,7 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 33,"attempt 0: the period alone at 833 ps (5f88bb0), 8 threads; hold step run a second time by hand","final; sign-off timing PASS, power and drop PASS",14.7 (sign-off SS),0,"8.6 (sign-off FF; 24.5 SS, 17.4 TT)",0,0 after ECO,,"signoff run --only timing; --only power,ir",11-release-1.3.rst,3857 tree + 554 global route + 71 ECO,,724.5 target at SS (tree step); insertion 652.1
 34,"attempt 1: capture registers beside their logic with delayed leaves, constraints after parasitics, port round by direction (e78c447), 8 threads; ECO and final started by hand","final; sign-off timing PASS",59.8 (sign-off SS),0,"8.5 (sign-off FF; 29.9 SS, 18.8 TT)",0,0 after ECO,,signoff run --only timing,11-release-1.3.rst,3579 tree + 16 global route + 117 ECO,,677.7 target at SS (tree step); insertion 619.2
 35,"release 1.3 (1.2 GHz grade): make signoff from an empty build/ at 475bb6d with the lock beside, signoff --release, make views and views-test-checks on the same build","sign-off (PASS, lock compared, power goal met); views built and checked",59.8 (sign-off SS),0,"8.5 (sign-off FF; 29.9 SS, 18.8 TT)",0,1 after route; 0 after ECO; DRC pass,5384 (sign-off cell area),sign-off run with --record,11-release-1.3.rst,3579 tree + 16 global route + 117 ECO,"36546 (check_vt count, fill and taps aside)",677.7 target at SS (tree step); clk_pix insertion 619.2 with the driving cell
+36,"spare groups, first builds (working checkout, 8 threads): scan splice beside same-net registers, then dont_touch flops","placement stopped (DPL-0033 on two resized spare flops; then RSZ-3006 on a dont_touch flop)",,,,,,,flow log,12-release-1.4.rst,,,
+37,"spare groups with the shortest-wire scan splice (eb47dcb content), built to GDS and rebuilt unchanged","final; sign-off FAIL clocks (spare_g26_dff_gated clock pin slew 60.976 ps at TT), every other check passed",58.0 (sign-off SS),0,7.4 (sign-off FF),0,0 after ECO,5541.7 (sign-off cell area),"signoff run, no --record",12-release-1.4.rst,4003 tree + 1294 global route + 101 ECO,,
+38,"the same with PLACE_DENSITY 0.62 (6 threads), for the digest comparison on a changed placement","ECO hold step stopped: DRT-1231 on spare_g17_xor2/A; no final database",,,,0,,,flow log,12-release-1.4.rst,,,
+39,"trial change T1 on run 37's database, first build (router session opened after the edits)","sign-off FAIL routing, parasitics, lvs (2 new nets unrouted, no router marker) and clocks (as run 37)",,,,,2 open nets,,signoff run,12-release-1.4.rst,,,

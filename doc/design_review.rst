@@ -134,8 +134,9 @@ S4      The raw read registers stand up the 9 um      serious   Small groups amo
 S5      A trial change kept in ``eco/`` would be      serious   The trial is kept as a run record. Each real  the digest comparison in the trial's
         built by ``make signoff`` as if released,               change is built by ``make signoff``, and its  build; ``make test-base-digest-bad``
         and a ``[frozen]`` start rebuilt from                   rebuilt base is compared with the committed   (one filler moved by one site)
-        current scripts need not be the released                digest of the release's base layers before
-        base.                                                   its edits.
+        current scripts need not be the released                digest of the release's base layers before    open: the base built with a changed
+        base.                                                   its edits.                                    placement setting stopped in the hold
+                                                                                                              step (``DRT-1231``), not compared
 ======  ============================================  ========  ============================================  ======================================
 
 Moving the binned output from line ``4m + 3`` to line ``4m + 7`` (case S4) is the one change that

@@ -7,11 +7,15 @@ pixel array's width. The behaviour at the ports is specified in the interface do
 engine interface), and the floorplan, power grid and clock structure in the specification
 (Remosaic engine specification, Floorplan, Power grid and Clock structure).
 
-Every figure below comes from the release run of release 1.3, the 1.2 GHz grade
-(runs/11-release-1.3.rst): its
-final database, its sign-off run, and its hand-off views built by ``make views``. The generated
-tables that the figures are taken from are in the hand-off figures (doc/handoff_figures.rst),
-which ``scripts/views_figures.py`` writes into ``build/views/figures.rst``. Figures that rest on the
+The sections "Spare cells and metal-only changes" and "Scan" give the figures of the release 1.4
+run (runs/12-release-1.4.rst), and the generated hand-off figures (doc/handoff_figures.rst) are
+that run's. The other figures below, in the text and its tables, were written for release 1.3 and
+not yet taken again from release 1.4: they come from the release run of release 1.3, the
+1.2 GHz grade without spares (runs/11-release-1.3.rst); release 1.4's sign-off figures (timing,
+power, drop, port skew, clock slew and insertion) are in its record. Release 1.3's figures come
+from its final database, its sign-off run, and its hand-off views built by ``make views``; the
+generated tables of that run are the hand-off figures as committed at 8dea9d8.
+``scripts/views_figures.py`` writes the hand-off figures into ``build/views/figures.rst``. Figures that rest on the
 SRAMs' Liberty views, which are typical only, are marked as estimates.
 
 Hand-off views
@@ -261,9 +265,9 @@ interface, Resets and Requests that meet) gives each case.
 Scan
 ----
 
-Sixteen chains, each from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``clk_pix`` with 426
-to 431 flops, chain 15 on ``clk_reg`` with 190 flops (6,613 flops in all; the hand-off figures and
-``scan_chains.txt`` list each chain). Every chain inverts the data at each stage, since the scan
+Sixteen chains, each from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``clk_pix`` with 430
+to 449 flops, chain 15 on ``clk_reg`` with 196 flops (6,711 flops in all, 98 of them spares; the
+hand-off figures and ``scan_chains.txt`` list each chain). Every chain inverts the data at each stage, since the scan
 flop has an inverted output.
 
 - Shift: ``scan_en`` high, both clocks at 10 ns or slower. ``scan_in`` and ``scan_out`` budgets are
@@ -290,14 +294,15 @@ spare flop's clock):
   the raw channels' mouths, and 16 small groups of eight cells (two flops, two inverters, a
   ``NAND2``, a ``NOR2``, a delay cell and a ``TIELO``) among the read registers up the raw
   channels;
-- 98 spare flops: 49 behind a unit's clock gate (29 the raw buffer's, 14 the refine unit's, 5 row
-  select's, 1 the window's), 44 on the ungated ``clk_pix`` tree and 5 on ``clk_reg`` by the
-  register port. Each captures 0 in every cycle of ``func`` and sits in a scan chain, so the
+- 98 spare flops: 42 behind a unit's clock gate (28 the raw buffer's, 10 the refine unit's, 3 row
+  select's, 1 the window's), 50 on the ungated ``clk_pix`` tree and 6 on ``clk_reg`` by the
+  register port; the seven groups with no gated register within 40 um (the south band, the east
+  edge, the register port) have two ungated flops. Each captures 0 in every cycle of ``func`` and sits in a scan chain, so the
   chains hold 6,711 flops, 98 more than the logic's 6,613;
 - every register is within 40 um of a group with a free flop, delay cell and ``NAND2``: at most
   34.1 um, 13.9 um on average (``make spare-reach``);
-- their share of the workload power and of the cell count is given in the release record
-  (runs/12-release-1.4.rst); they are counted apart from the synthesized cells.
+- they draw 0.11 mW of the 70.75 mW workload power, and are counted apart from the synthesized
+  cells (656 of 37,792 placed instances).
 
 A functional fix after the masks are made is delivered as a metal-only change: a folder
 ``eco/NAME/`` with the RTL patch, the bench patch and an edit script that connects named spares and

@@ -1,72 +1,67 @@
-Remosaic engine release 1.3
+Remosaic engine release 1.4
 ===========================
 
-Version 1.3 of the ``remosaic`` hard block: one Hexadeca-Bayer remosaic engine for one
+Version 1.4 of the ``remosaic`` hard block: one Hexadeca-Bayer remosaic engine for one
 8,192-column stripe of the sensor, on ASAP7 with the seven-layer metal stack, at 1.2 GHz. It is
-the faster speed grade of release 1.2: function, cycle behaviour, outline, pins and every other
-target are those of release 1.2, and ``clk_pix`` is closed at 833 ps. Release 1.2 stays the
-1.1 GHz grade, buildable from its tag.
+release 1.3 with spare cells in the base layers and a flow for metal-only changes: function,
+cycle behaviour, outline, pins and every target of release 1.3 are held at 833 ps. Releases are
+identified by commit (README, Releases).
 
 Release run
 -----------
 
 The release was built by ``make signoff`` in a fresh clone with an empty ``build/`` folder and the
 customer's lock beside it, and the sign-off command was then run with ``--release`` on the result;
-the run and its figures are recorded in runs/11-release-1.3.rst.
+the run and its figures are recorded in runs/12-release-1.4.rst.
 
 Release
-    1.3 (git tag ``release-1.3``)
+    1.4
 Design commit
-    475bb6d. ``make signoff``, ``--release``, ``make views`` and ``make views-test-checks`` ran
-    at this commit on one build.
+    50328c7. ``make signoff``, ``--release``, ``make views`` and ``make views-test-checks`` ran
+    at this commit on one build. The base-layer digest of that build's final database is
+    committed with the record as ``eco/base_layers.digest``.
 Build
-    ``make signoff`` (8 threads for the flow) in 1 h 26 min, of which the full-frame scan run
-    beside the sign-off command took 38 min; ``--release`` in 11 min.
+    The flow from an empty ``build/`` at 7ac60ee (8 threads, 50 min to GDS), whose flow inputs are
+    50328c7's; at 50328c7 ``make signoff`` found every stage up to date. The first ``make signoff``
+    at 7ac60ee failed one own check, ``test-checks``, whose all-SLVT broken input could not be
+    built around the ``dont_touch`` spares; 50328c7 fixed that builder.
 Sign-off verdict
     ``SIGNOFF PASS remosaic: 28 passed``, the lock compared, no pending row, the power goal met.
 ``--release``
-    ``SIGNOFF PASS remosaic: 29 passed``, the recorded figures measured again within their
-    tolerances.
+    @RELVERDICT@
 Own checks
-    All passed: floorplan, Vt share, GDS layers and TSV field, four-state, scan shift, SRAM clock
-    pulses, scan shift into the SRAMs with a full-width frame after it, and every check on its
-    broken input.
-Hand-off views
-    Every check passed (models within 3 ps of the flat timing at SS, FF and TT, standalone
-    constraints within 0.32 ps of the project's and the sign-off run's slacks), and each fails on
-    its broken copy.
+    All passed: floorplan (every scan flop, spares included, in a chain), Vt share, GDS layers and
+    TSV field, four-state, scan shift, SRAM clock pulses, scan shift into the SRAMs with a
+    full-width frame, spare reach and spare map, base-layer digest, and every check on its broken
+    input.
 
-Changes since release 1.2
+Changes since release 1.3
 -------------------------
 
-- Limits. ``clk_pix`` has a period of 0.833 ns in ``func`` and a setup uncertainty of 25 ps (3 %
-  of the period). The port budgets, ``clk_reg``, ``shift``, the goals, the cell ceiling, the drop,
-  the routing layers and the SRAM power are unchanged. The period's copies in the constraints,
-  ``design.json`` and synthesis follow it, and the scan ports' ``func`` budget is now a share of
-  the period (30 %).
-- Pixel inputs. At 833 ps the pixel inputs were the only failing paths of the release 1.2
-  database (-58.5 ps at SS). Their capture registers had stood beside their pins at the west edge,
-  on a leaf 206 um of wire away from its branch, so they were clocked late at FF by about as much
-  as at SS and their input paths carried eleven or twelve hold buffers. The capture registers now
-  stand beside the logic that they feed, and the tree step delays each leaf's group of them to
-  within 15 ps of the clock's mean at SS. The launch registers of the pixel outputs stay beside
-  their pins at the east edge.
-- Port budgets' reference. Every session of the flow reads the constraints after its parasitics,
-  as the sign-off command does, so that the register from which the port budgets count is chosen
-  on the same arrivals. The ECO stage's two sessions had read the pixel inputs 30 ps apart.
-- Port round. The ECO stage speeds the clock of a launch register more than 30 ps after the mean,
-  and of a capture register only beyond 36 ps, because an earlier capture clock is setup lost on
-  an input path whose hold was already repaired.
-- Scan. The SRAM gates' behaviour in ``shift`` (review case P3) is now tested: shifted patterns
-  write the macros through the open gates, and after ``scan_en`` falls and both resets, a frame
-  must match the model (``make test-scan-sram`` in CI, the full-width frame in ``make signoff``).
-- Figures at 833 ps. Setup +59.8 ps at SS, +135.7 ps at TT, +183.4 ps at FF (release 1.2 at
-  909 ps: +15.2, +192.2, +287.7); hold +29.9, +18.8 and +8.5 ps (+24.4, +16.6, +8.3). The worst
-  setup paths at SS are a pixel input (``pix_in_line_end``), the guide buffer's record into the
-  guide builder and the reset fanout into the raw slots, within 12 ps of each other. Workload
-  power 69.85 mW (67.53 mW at 1.1 GHz). Drop 2.39 % on ``VDD`` and 2.73 % on ``VSS`` (2.24 and
-  2.48 %). Port register skew 27.6 ps against 41.65 ps, clock pin slew 27.0 ps at TT, clock
-  insertion 619.2 ps at SS with the driving cell (650.4), SLVT 7.5 % of 36,546 instances.
+- Spare cells. 49 groups, 656 cells (2.4 % of the logic's 27,292 cells), stand in the base
+  layers: 33 full groups of sixteen cells on a 40 um grid over the logic and 16 small groups among
+  the raw channels' read registers. Each group's combinational inputs are tied; one flop is behind
+  the clock gate of the unit around it where a gated register stands within 40 um, the other on
+  the ungated tree (``clk_reg`` by the register port); every spare flop is in a scan chain. Every
+  register is within 40 um of a usable group (``make spare-reach``). The spares are placed FIRM
+  before resizing and detailed placement and kept out of every repair step.
+- Metal-only changes. A change in ``eco/NAME/`` (RTL patch, bench patch, edit script) is built by
+  ``make change CHANGE=NAME`` on the rebuilt base, which must match the committed digest of the
+  release's base layers, and signed off with ``signoff/change.toml`` (``[frozen]``: base layers,
+  pins and outline kept). ``make signoff`` builds and signs off every change in ``eco/``; there is
+  none in this release. A trial change was built and signed off on the release database and is
+  recorded, not released (runs/12-release-1.4.rst).
+- Own checks added to ``make signoff``: the spare reach and its failure without the channel groups,
+  the spare map, the base-layer digest and its failure with one filler moved by one site.
+- Shared configuration. The sign-off configuration's platform, budgets, modes and allowances moved
+  to ``signoff/remosaic_common.toml``, which the block's and each change's configuration include.
+- Figures at 833 ps (release 1.3 in brackets). Setup +55.3 ps at SS, +165.9 ps at TT, +208.2 ps
+  at FF (+59.8, +135.7, +183.4); hold +27.2, +18.4 and +8.4 ps (+29.9, +18.8, +8.5). Workload power
+  70.75 mW (69.85), of which the spares 0.11 mW. Drop 2.44 % on ``VDD`` and 2.78 % on ``VSS`` (2.39
+  and 2.73 %). Port register skew 22.7 ps against 41.65 ps, clock pin slew 27.6 ps at TT, clock
+  insertion 652.3 ps at SS with the driving cell (619.2), SLVT 7.3 % of 37,792 instances. Hold
+  buffers 4,099 after the tree, 1,111 after global route and 114 in the ECO stage (3,579, 16,
+  117): the growth is on scan shift paths through the spare flops.
 
 Contents
 --------
@@ -93,6 +88,11 @@ hand-off views                           ``build/views``: LEF, Liberty late and 
                                          chains, figures
 integration notes                        doc/integration.rst, with the generated hand-off figures     (document)
                                          in doc/handoff_figures.rst
+spare map                                ``build/views/spares.txt``: each spare group's place and     ``make views``
+                                         cells, each spare flop's clock
+base-layer digest                        ``eco/base_layers.digest``, of the release's final database  ``make base-digest``
+metal-only change flow                   ``eco/README.rst``, ``flow/change.tcl``,                     ``make change``,
+                                         ``signoff/change.toml``                                      ``make change-signoff``
 layout picture                           doc/layout.png                                               ``make picture``
 =======================================  ===========================================================  ====================
 
@@ -125,22 +125,31 @@ Known limitations
 - Function. Four mutants of the RTL survive the bench (tests/cases/README.rst lists each with the
   reason no run reaches it).
 - Size. The specification's estimate is about 50,000 cells; the block synthesizes to 29,465 cells
-  (27,292 logic cells) at ``WINDOW_COLS`` 11, the widest allowed, and places 37,495 instances with
-  the tree and repair buffers (fill and taps aside). Nothing was padded or cut.
-- SRAM clocks in ``shift``. The SRAM gates are open in ``shift``, so shifted patterns can write the
-  SRAMs. This is harmless by the specification's reasoning and is not tested (review case P3).
-- Clock insertion. ``clk_pix`` arrives 7.1 ps later than in release 1.1 at SS; the cause was not
-  isolated.
-
-Pending rows
-------------
-
-None: the sign-off command's pending list is empty, and a release allows none.
+  (27,292 logic cells) at ``WINDOW_COLS`` 11, the widest allowed. The 656 spare cells are counted
+  apart. Nothing was padded or cut.
 - Scan. The shift into the SRAMs is run with one seed in CI and one in ``make signoff``, with one
   capture length (166 cycles) and no binned frame after it; the fall of ``scan_en`` with the gates
   open is judged by static timing, not by the simulation, which has no cell delays beyond a 20 ps
   flop output delay.
 - Clock structure. The raw buffer's registers stay behind one gate across the block's width, so
   the tree builder's delay buffers still part the ungated and gated trees at the ``clk_pix`` port,
-  and paths between them share no clock path (the synchronous reset fanout, +71.6 ps at SS). No
-  gate was split, since no internal path failed at 833 ps after repair.
+  and paths between them share no clock path. No gate was split.
+- Clock insertion. ``clk_pix`` arrives 7.1 ps later than in release 1.1 at SS; the cause was not
+  isolated.
+- Spare flops. Seven groups (the guide builder's south band, the pixel outputs at the east edge
+  and the register port) have no gated register within 40 um, so both their flops are ungated; a
+  fix there that needs a gated flop takes one from a group farther away.
+- Spare pin access. A base built with a changed placement setting (``PLACE_DENSITY`` 0.62, run to
+  test the digest comparison) stopped in the ECO stage's hold step on ``DRT-1231``, a spare
+  ``XOR2``'s input without an access point. The release base routed clean, but the groups are not
+  checked for router access when they are placed, and the hold step has no second route for that
+  fault (the change flow has). That build's digest comparison was not reached; the comparison is
+  seen to fail on a copy of the release database with one filler moved by one site.
+- Changes. A change's hand-off views (``make views-only`` on its variant) were not built for the
+  trial change. The change flow refuses a change that adds a cell, so a fix that needs more hold
+  delay than the spares within reach give is not a metal-only change.
+
+Pending rows
+------------
+
+None: the sign-off command's pending list is empty, and a release allows none.

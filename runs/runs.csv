@@ -38,3 +38,4 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 37,"spare groups with the shortest-wire scan splice (eb47dcb content), built to GDS and rebuilt unchanged","final; sign-off FAIL clocks (spare_g26_dff_gated clock pin slew 60.976 ps at TT), every other check passed",58.0 (sign-off SS),0,7.4 (sign-off FF),0,0 after ECO,5541.7 (sign-off cell area),"signoff run, no --record",12-release-1.4.rst,4003 tree + 1294 global route + 101 ECO,,
 38,"the same with PLACE_DENSITY 0.62 (6 threads), for the digest comparison on a changed placement","ECO hold step stopped: DRT-1231 on spare_g17_xor2/A; no final database",,,,0,,,flow log,12-release-1.4.rst,,,
 39,"trial change T1 on run 37's database, first build (router session opened after the edits)","sign-off FAIL routing, parasitics, lvs (2 new nets unrouted, no router marker) and clocks (as run 37)",,,,,2 open nets,,signoff run,12-release-1.4.rst,,,
+41,"trial change T1 (one gated spare flop, a delay cell, an inverter) on the release 1.4 database, in the release run's clone; sign-off once without and once with --record","sign-off FAIL record only (no row yet: 29 passed, frozen among them); then SIGNOFF PASS remosaic-trial: 29 passed",55.3 (sign-off SS),0,8.4 (sign-off FF),,0 after the change's route; DRC pass,,signoff run signoff/change.toml,12-release-1.4.rst,none added,,

@@ -113,16 +113,19 @@ def loaded_power(path, limits="signoff/remosaic.limits.toml"):
 
 
 def scan_chains(path):
+    # each chain's flops as a Tcl list: a name with a bracket or a dollar sign is braced, a plain
+    # one (a spare flop) is not
     rows = []
     for line in open(path):
-        chain = re.match(r"chain (\d+) (\w+) (\d+): \{([^}]*)\}.*\{([^}]*)\}\s*$", line)
+        chain = re.match(r"chain (\d+) (\w+) (\d+): (.*\S)\s*$", line)
         if not chain:
             raise SystemExit(f"views_figures: unparsed line in {path}: {line[:80]}")
-        number, clock, length, first, last = chain.groups()
-        if int(length) != line.count("{"):
-            raise SystemExit(f"views_figures: chain {number} lists {line.count('{')} flops for a length of {length}")
+        number, clock, length, listed = chain.groups()
+        flops = [name[1:-1] if name.startswith("{") else name for name in re.findall(r"\{[^}]*\}|[^\s{}]+", listed)]
+        if int(length) != len(flops):
+            raise SystemExit(f"views_figures: chain {number} lists {len(flops)} flops for a length of {length}")
         rows.append((int(number), f"scan_in[{number}]", f"scan_out[{number}]", clock, int(length),
-                     first.replace("\\", ""), last.replace("\\", "")))
+                     flops[0].replace("\\", ""), flops[-1].replace("\\", "")))
     if [row[0] for row in rows] != list(range(16)):
         raise SystemExit(f"views_figures: {path} does not list chains 0 to 15 in order")
     return rows

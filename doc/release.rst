@@ -28,7 +28,8 @@ Build
 Sign-off verdict
     ``SIGNOFF PASS remosaic: 28 passed``, the lock compared, no pending row, the power goal met.
 ``--release``
-    @RELVERDICT@
+    ``SIGNOFF PASS remosaic: 29 passed``. ``make views`` passed at baa34cb, which fixed the figures
+    script's chain parser, on the same build.
 Own checks
     All passed: floorplan (every scan flop, spares included, in a chain), Vt share, GDS layers and
     TSV field, four-state, scan shift, SRAM clock pulses, scan shift into the SRAMs with a

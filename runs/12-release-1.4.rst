@@ -93,12 +93,46 @@ global route, detailed route, fill    04:45:06  26.0
 ECO (swaps, port round, hold)         04:54:56  9.8
 final stage and GDS                   04:59:47  4.9
 sign-off command (first run)          05:12     12.5
-make signoff again (50328c7)          @SO2END@  @SO2MIN@
+make signoff again (50328c7)          06:21:54  57.6
 ====================================  ========  ==========
 
 The verdict block of the second ``make signoff`` (notes left out)::
 
-@VERDICT@
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 36 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  placement    4 of 4 items passed, 44 s
+    PASS  design       14 of 14 items passed, 55 s
+    PASS  equiv        6 of 6 items passed, 83 s
+    PASS  crossings    6 of 6 items passed, 87 s
+    PASS  electrical   13 of 13 items passed, 114 s
+    PASS  parasitics   3 of 3 items passed, 116 s
+    PASS  corners      11 of 11 items passed, 116 s
+    PASS  bench        14 of 14 items passed, 117 s
+    PASS  slack        36 of 36 items passed, 117 s
+    PASS  coverage     3 of 3 items passed, 121 s
+    PASS  grid         7 of 7 items passed, 183 s
+    PASS  macros       11 of 11 items passed, 284 s
+    PASS  constrained  19 of 19 items passed, 293 s
+    PASS  exceptions   3 of 3 items passed, 293 s
+    PASS  clocks       16 of 16 items passed, 293 s
+    PASS  sdc          21 of 21 items passed, 293 s
+    PASS  power        4 of 4 items passed, 326 s
+    PASS  gatesim      20 of 20 items passed, 326 s
+    PASS  lvs          7 of 7 items passed, 330 s
+    PASS  routing      7 of 7 items passed, 690 s
+    PASS  ir           2 of 2 items passed, 740 s
+    PASS  mutants      2 of 2 items passed, 805 s
+    PASS  rtl          6 of 6 items passed, 900 s
+    PASS  drc          3 of 3 items passed, 927 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS remosaic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Flow figures. The spare step placed 49 groups, 656 cells, and spliced 98 flops into the chains.
 Global route had no overflow (5.29 % of the resources used). Hold repair inserted 4,099 buffers
@@ -155,7 +189,22 @@ Spares on the final database (``make spare-map``, ``make spare-reach``):
   build's final database by ``make base-digest``); with one filler moved by one site the
   comparison fails on that row.
 
-@RELEND@
+The second ``make signoff`` ended ``signoff: SIGNOFF PASS and every own check passed``. Its
+sign-off command took about 16 min; the full-frame scan run beside it took 57 min (3,447 s),
+slowed by the trial change and CI running beside it::
+
+    test-scan-sram-full: PASS in 3447 s, seed 1: 16 chains shifted for 2500 clk_pix edges, 9318 raw and 2476 guide macro writes in the shift, 3 and 0 in 100 capture cycles, then reset at cycle 2700 (from build/flow/results/asap7/remosaic/base/6_final.odb)
+
+``signoff run signoff/remosaic.toml --release`` at 50328c7 on the same build, started while the
+scan run was still going, ended ``SIGNOFF PASS remosaic: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`` at 06:24:19. ``make views`` at 50328c7 stopped in
+``scripts/views_figures.py`` (``chain 0 lists 430 flops for a length of 448``: it counted braced
+names, and the spare flops' names are not braced); at baa34cb, which changes only that script, on
+the same build, ``make views`` passed every check (06:22:47) and ``make views-test-checks`` saw
+every views check fail on its broken copy (06:23:14). ``make picture`` drew doc/layout.png.
+
+CI. ``.ci/run`` on a clean clone with HOME an empty folder and a bare ``PATH`` passed on 50328c7
+(1,197 s, beside the release run) and on bc447df (855 s); it was not run on the records commits.
 
 Trial change
 ------------

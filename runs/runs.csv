@@ -39,3 +39,4 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 38,"the same with PLACE_DENSITY 0.62 (6 threads), for the digest comparison on a changed placement","ECO hold step stopped: DRT-1231 on spare_g17_xor2/A; no final database",,,,0,,,flow log,12-release-1.4.rst,,,
 39,"trial change T1 on run 37's database, first build (router session opened after the edits)","sign-off FAIL routing, parasitics, lvs (2 new nets unrouted, no router marker) and clocks (as run 37)",,,,,2 open nets,,signoff run,12-release-1.4.rst,,,
 41,"trial change T1 (one gated spare flop, a delay cell, an inverter) on the release 1.4 database, in the release run's clone; sign-off once without and once with --record","sign-off FAIL record only (no row yet: 29 passed, frozen among them); then SIGNOFF PASS remosaic-trial: 29 passed",55.3 (sign-off SS),0,8.4 (sign-off FF),,0 after the change's route; DRC pass,,signoff run signoff/change.toml,12-release-1.4.rst,none added,,
+40,"release 1.4: flow from an empty build/ at 7ac60ee with the lock beside (make signoff there failed test-checks only); make signoff, --release at 50328c7 on that build; views at baa34cb","sign-off (PASS, lock compared, power goal met); --release PASS; views built and checked",55.3 (sign-off SS),0,"8.4 (sign-off FF; 27.2 SS, 18.4 TT)",0,1 after route; 0 after ECO; DRC pass,5531.8 (sign-off cell area),sign-off run with --record,12-release-1.4.rst,4099 tree + 1111 global route + 114 ECO,"37792 (check_vt count, fill and taps aside; 656 spares)",733.6 target at SS (tree step); clk_pix insertion 652.3 with the driving cell

@@ -75,7 +75,7 @@ sign-off command's figures are in `runs/signoff.csv`.
 | line coverage, all runs | at least 90 % | 100 % (1,074 lines) | sign-off coverage (also in CI) |
 | branch coverage, all runs | at least 90 % | 100 % (436 branches) | sign-off coverage (also in CI) |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors listed in `tests/cases/README.rst`) | sign-off mutants |
-| scan shift into the SRAMs, then reset and a frame (review case P3) | the frame matches the model | pass: full-width frame after a shift through all 16 chains with the SRAM gates open (9,154 raw and 2,363 guide writes in the shift, 2,261 s); a short frame in CI; fails when `GUIDE_WEIGHT`'s flops keep their value through reset | `make test-scan-sram-full` (make signoff), `make test-scan-sram`, `make test-scan-sram-bad` (also in CI) |
+| scan shift into the SRAMs, then reset and a frame (review case P3) | the frame matches the model | pass: full-width frame after a shift through all 16 chains with the SRAM gates open (9,318 raw and 2,476 guide writes in the shift, 3,447 s); a short frame in CI; fails when `GUIDE_WEIGHT`'s flops keep their value through reset | `make test-scan-sram-full` (make signoff), `make test-scan-sram`, `make test-scan-sram-bad` (also in CI) |
 | SRAM clock pulses only in cycles with `ce_in` high | every macro, every bench run | all 20 macros in all ten runs (raw 12.43 %, guide 3.38 % of `workload` cycles); fails on a gate held open and on a late enable | `make test-sram-clock`, `make test-sram-clock-bad` (also in CI) |
 | gate-level runs, synthesized and final netlists | every run from four starts | pass | sign-off gatesim |
 | equivalence, final netlist to synthesized | proved | proved in `func` (scan_en = 0) | sign-off equiv |
@@ -110,14 +110,14 @@ sign-off command's figures are in `runs/signoff.csv`.
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all fail as they must, the spare reach without the channel groups and the digest with one filler moved by one site included | `make test-checks` |
 | hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 0.4 ps), clock insertion with the driving cell against the command's `clock_arrival` (equal to 0.1 ps), feed currents against the workload power, GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 19 min 57 s on a clone of commit 50328c7 (the release commit), with HOME an empty folder and a bare `PATH`, while the release run and the trial change ran beside it; @CI2@ | own run of `.ci/run` (runs/12-release-1.4.rst, CI) |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 19 min 57 s on a clone of commit 50328c7 (the release commit), with HOME an empty folder and a bare `PATH`, while the release run and the trial change ran beside it; and in 14 min 15 s on bc447df; not run on the records commits | own run of `.ci/run` (runs/12-release-1.4.rst, CI) |
 
 ## Status
 
 Release 1.4 is the design at commit 50328c7. `make signoff`, `signoff run --release` and the
-views ran from an empty `build/` at that commit. The block is **signed off** at 833 ps: the sign-off command ended `SIGNOFF PASS remosaic: 28 passed`, with the customer's
+views ran on the release build (views at baa34cb, which fixed the figures script's chain parser). The block is **signed off** at 833 ps: the sign-off command ended `SIGNOFF PASS remosaic: 28 passed`, with the customer's
 lock compared, no pending row, the power goal met and every own check passing (the spare reach,
-spare map and base-layer digest checks included), and `signoff run --release` @RELVERDICT@ on the same
+spare map and base-layer digest checks included), and `signoff run --release` passed (`SIGNOFF PASS remosaic: 29 passed`) on the same
 build (`runs/12-release-1.4.rst`). The flow's stages were built from an empty `build/` at 7ac60ee,
 whose flow inputs are the release commit's; a first `make signoff` there failed one own check
 (a broken-input builder stopped by a `dont_touch` spare), which 50328c7 fixed.

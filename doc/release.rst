@@ -17,8 +17,9 @@ the run and its figures are recorded in runs/12-release-1.4.rst.
 Release
     1.4
 Design commit
-    50328c7. ``make signoff``, ``--release``, ``make views`` and ``make views-test-checks`` ran
-    at this commit on one build. The base-layer digest of that build's final database is
+    50328c7. ``make signoff`` and ``--release`` ran at this commit on one build; ``make views``
+    and ``make views-test-checks`` on the same build at baa34cb, which changes only the figures
+    script's chain parser. The base-layer digest of that build's final database is
     committed with the record as ``eco/base_layers.digest``.
 Build
     The flow from an empty ``build/`` at 7ac60ee (8 threads, 50 min to GDS), whose flow inputs are

@@ -83,12 +83,12 @@ ECO_ENV := INPUT=$(RESULTS)/5_3_fillcell.odb OUTPUT=$(RESULTS)/5_4_eco.odb REPOR
 	DONT_USE_CELLS="$(DONT_USE)"
 eco: route
 	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_corners.tcl flow/eco_markers.tcl \
-		flow/remosaic.sdc -- \
+		flow/access_rip.tcl flow/access_retry.sh flow/remosaic.sdc -- \
 		sh -c 'rm -f $(RESULTS)/5_4_eco.odb && mkdir -p $(BUILD)/reports && \
 		$(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 && \
 		DATABASE=$(RESULTS)/5_4_eco.odb SWAPS=$(BUILD)/reports/eco_swaps.txt $(OPENROAD) flow/eco_apply.tcl \
 			>> $(BUILD)/reports/eco.log 2>&1 && \
-		$(ECO_ENV) DATABASE=$(RESULTS)/5_4_eco.odb $(OPENROAD) flow/eco_hold.tcl >> $(BUILD)/reports/eco.log 2>&1 && \
+		$(ECO_ENV) DATABASE=$(RESULTS)/5_4_eco.odb flow/access_retry.sh $(BUILD)/reports/eco.log $(OPENROAD) flow/eco_hold.tcl && \
 		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 
 # the GDS's layers and the TSV field are checked by the signoff target, with the other own checks
@@ -204,9 +204,9 @@ change: change-synth final
 		|| { tail -n 5 $(CHANGE_DIR)/base_digest.log; echo "change: the rebuilt base is not the release's"; exit 1; }
 	tail -n 1 $(CHANGE_DIR)/base_digest.log
 	@$(STAGE) change-$(CHANGE) $(CHANGE_RESULTS)/5_route.odb $(STAMPS)/final eco/$(CHANGE)/edits.tcl flow/change.tcl \
-		flow/change_edits.tcl flow/eco_corners.tcl flow/eco_markers.tcl flow/remosaic.sdc -- \
-		sh -c 'mkdir -p $(CHANGE_RESULTS) && rm -f $(CHANGE_RESULTS)/5_route.odb && \
-		$(CHANGE_ENV) $(OPENROAD) flow/change.tcl > $(CHANGE_DIR)/change.log 2>&1 && \
+		flow/change_edits.tcl flow/eco_corners.tcl flow/eco_markers.tcl flow/access_rip.tcl flow/access_retry.sh flow/remosaic.sdc -- \
+		sh -c 'mkdir -p $(CHANGE_RESULTS) && rm -f $(CHANGE_RESULTS)/5_route.odb $(CHANGE_DIR)/change.log && \
+		$(CHANGE_ENV) flow/access_retry.sh $(CHANGE_DIR)/change.log $(OPENROAD) flow/change.tcl && \
 		cp $(RESULTS)/5_route.sdc $(CHANGE_RESULTS)/5_route.sdc'
 	@$(STAGE) change-finish-$(CHANGE) $(CHANGE_RESULTS)/6_final.gds $(STAMPS)/change-$(CHANGE) -- \
 		$(ORFS) FLOW_VARIANT=$(CHANGE) do-finish do-gds
@@ -294,6 +294,9 @@ test-checks: globalplace
 	$(call fails_with,DATABASE=$(TESTS)/all_slvt.odb $(OPENROAD) scripts/check_vt.tcl,all_slvt,over 35 %)
 	$(call fails_with,DATABASE=$(PLACED) $(OPENROAD) tests/cases/row_without_stack.tcl,row_without_stack,rows have no supply stack)
 	$(call fails_with,SDC=tests/cases/unmatched_port.sdc REPORT=$(TESTS)/unmatched_port.check_setup.txt DATABASE=$(PLACED) $(OPENROAD) scripts/check_placed.tcl,unmatched_port,matches nothing)
+	flow/access_retry.sh $(TESTS)/access_once.log sh tests/cases/access_fault.sh > $(TESTS)/access_once.out 2>&1
+	grep -q 'try 2 with the nets of u_fault/A' $(TESTS)/access_once.log
+	$(call fails_with,ALWAYS=1 flow/access_retry.sh $(TESTS)/access_again.out sh tests/cases/access_fault.sh,access_fault_again,u_fault/A named again)
 	@echo "test-checks: every own check failed on its broken input"
 
 ci:

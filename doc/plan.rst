@@ -737,7 +737,9 @@ existing nets. ``make change CHANGE=NAME``:
    flow stops;
 5. routes as the ECO stage's hold step routes, without its fill commands: the changed nets, and
    the nets with a non-default rule or a port, are taken off and routed again; a route stopped by
-   an access fault (``DRT-1231``) is run once more with the named nets' wires taken off; a router
+   an access fault (``DRT-1231``) is run again from its input database with the named pin's net
+   taken off as well (``flow/access_retry.sh``, at most three tries; the ECO stage's hold step
+   runs under the same wrapper); a router
    marker against a supply via stack gets the ECO stage's guard and one more route, and any marker
    left stops the flow before the block is timed;
 6. times the new paths again on the extracted wires, then finishes and streams the result as the

@@ -99,6 +99,12 @@ foreach net $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 note "nets rerouted for the change: [llength $nets]"
+source [file join [file dirname [info script]] access_rip.tcl]
+set ripped [access_rip_nets $block]
+foreach net $ripped {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+if {[llength $ripped]} { note "nets ripped up for access faults of an earlier try: [llength $ripped]" }
 # the root net clk_reg, ripped up beside a new wire, was left open (DRT-0206) in an earlier ECO
 # round, so the nets with a non-default rule and the nets of the ports are routed afresh too
 set fresh 0
@@ -112,20 +118,9 @@ foreach net [$block getNets] {
 note "nets with a rule or a port routed afresh: $fresh"
 global_route -end_incremental
 
-# A pin without an access point (DRT-1231) can stop the router on nets that were not touched;
-# their wires are taken off and the route is run once more.
-proc route {round} {
-    if {![catch {detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter 20 -verbose 1} message]} { return }
-    if {$round > 1 || ![string match *DRT-1231* $message]} { error "change: detailed route stopped: $message" }
-    set names [regexp -all -inline {net\s+(\S+)} $message]
-    note "detailed route stopped on an access fault, round $round: $message"
-    foreach {all name} $names {
-        set net [[ord::get_db_block] findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    route [expr {$round + 1}]
-}
-route 1
+# a pin without an access point (DRT-1231) stops the router: flow/access_retry.sh then runs the
+# session again with that pin's net ripped up too (flow/access_rip.tcl, above)
+detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter 20 -verbose 1
 
 # markers: the ECO stage's supply stack guard, one more route, and a stop on any left
 proc markers {} {

@@ -140,7 +140,10 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 
 # The router keeps every net that still has its wires and routes only the others in its first
 # passes, so the wires of the nets whose pins changed are taken off.
-set touched [lsort -unique $touched]
+source [file join [file dirname [info script]] access_rip.tcl]
+set ripped [access_rip_nets $block]
+if {[llength $ripped]} { note "nets ripped up for access faults of an earlier try: [llength $ripped]" }
+set touched [lsort -unique [concat $touched $ripped]]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }

@@ -149,6 +149,19 @@ test-spare-reach-bad: final
 spare-map: final
 	DATABASE=$(FINAL) OUTPUT=$(BUILD)/reports/spares.txt REQUIRE_FREE=1 $(OPENROAD) scripts/spare_map.tcl
 
+# Router access to the spares: each free spare pin on a probe net, the router's pin access over the
+# block, and every spare signal pin with an access point. A probe, not one of the own checks of
+# make signoff: its broken input (one spare moved onto another) does not make it fail, since the
+# router computes access points for each kind of placed cell, and test-spare-access-bad is a listed
+# miss. It does not foresee an access fault in a route (flow/access_retry.sh handles those).
+spare-access: final
+	DATABASE=$(FINAL) $(OPENROAD) scripts/spare_access.tcl
+
+test-spare-access-bad: final
+	@mkdir -p $(TESTS)
+	DATABASE=$(FINAL) OUTPUT=$(TESTS)/spare_access_blocked.odb $(OPENROAD) tests/cases/spare_access_blocked.tcl > $(TESTS)/spare_access_blocked.build.log 2>&1
+	$(call fails_with,DATABASE=$(TESTS)/spare_access_blocked.odb $(OPENROAD) scripts/spare_access.tcl,spare_access_blocked,spare pins have no access point)
+
 # The digest of the base layers (every cell's master, place and orientation, fill included) that
 # each change's rebuilt base is compared with: base-digest writes it from the final database, and a
 # release commits it as eco/base_layers.digest.
@@ -175,7 +188,7 @@ CHANGE_DIR = build/eco/$(CHANGE)
 CHANGE_SRC = $(CHANGE_DIR)/src
 CHANGE_RESULTS = $(BUILD)/results/asap7/remosaic/$(CHANGE)
 CHANGE_PATCHES = $(wildcard eco/$(CHANGE)/rtl.patch eco/$(CHANGE)/tb.patch)
-.PHONY: change change-sources change-synth change-signoff spare-reach spare-map base-digest check-base-digest \
+.PHONY: change change-sources change-synth change-signoff spare-reach spare-map base-digest check-base-digest spare-access test-spare-access-bad \
 	test-base-digest-bad test-spare-reach-bad
 change-sources:
 	@[ -n "$(CHANGE)" ] && [ -f eco/$(CHANGE)/edits.tcl ] || { echo "change: no eco/$(CHANGE)/edits.tcl (set CHANGE=NAME)"; exit 1; }

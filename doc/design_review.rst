@@ -89,7 +89,7 @@ G1      At 833 ps the hold buffers on the pixel       serious   The capture regi
         inputs take the setup time that the input               logic with delayed leaf clocks, so the wire   at FF) and ``clocks`` (port register
         budget leaves.                                          from each pin gives their hold delay.         skew), release 1.3 run
 G2      The changed tree (capture delays, a lower     serious   Hold repair after the tree and after global   sign-off ``slack``, hold in ``func``
-        balance target) leaves hold misses at FF              route, hold buffers in the ECO stage.         and ``shift`` at SS, TT and FF,
+        balance target) leaves hold misses at FF                route, hold buffers in the ECO stage.         and ``shift`` at SS, TT and FF,
         or in ``shift``.                                                                                      release 1.3 run
 G3      The flow and sign-off count the port budgets  serious   Every flow session reads the constraints      the ECO stage's pixel pin figures
         from different reference registers, so the              after its parasitics, as sign-off does.       against sign-off's, release 1.3 run
@@ -124,19 +124,23 @@ S2      A new path from the ungated tree into a       serious   One flop of each
         no hold buffer.                                         the change flow.
 S3      Routing only the changed nets repeats a       serious   The change routes as the hold step does: the  the trial change's routing log and
         recorded router fault: an untouched                     changed nets, and the nets with a rule or a   sign-off ``routing`` (Runs, release
-        ``clk_reg`` root net left open, and access              port, afresh; an access fault reruns the      1.4)
-        faults on untouched nets.                               route without the named nets' wires; the
-                                                                supply stack guard; a stop on any marker.
+        ``clk_reg`` root net left open, and access              port, afresh; an access fault reruns the      1.4); ``flow/access_retry.sh`` on the
+        faults on untouched nets.                               step from its input database with the named   hold step of a base built with
+                                                                pin's net ripped up too (the hold step        ``PLACE_DENSITY`` 0.62, which stopped
+                                                                likewise); the supply stack guard; a stop on  on ``DRT-1231`` and routed clean on
+                                                                any marker.                                   its second try; ``make test-checks``
 S4      The raw read registers stand up the 9 um      serious   Small groups among the read registers up the  ``make spare-reach`` on the release
         raw channels, 80 to 165 um from groups at               channels, and a reach script that names       database; ``make test-spare-reach-bad``
         the channel mouths.                                     every register beyond 40 um of a usable       (the channel groups removed)
                                                                 group.
 S5      A trial change kept in ``eco/`` would be      serious   The trial is kept as a run record. Each real  the digest comparison in the trial's
-        built by ``make signoff`` as if released,               change is built by ``make signoff``, and its  build; ``make test-base-digest-bad``
-        and a ``[frozen]`` start rebuilt from                   rebuilt base is compared with the committed   (one filler moved by one site)
-        current scripts need not be the released                digest of the release's base layers before    open: the base built with a changed
-        base.                                                   its edits.                                    placement setting stopped in the hold
-                                                                                                              step (``DRT-1231``), not compared
+        built by ``make signoff`` as if released,               change is built by ``make signoff``, and its  build (passes); ``make
+        and a ``[frozen]`` start rebuilt from                   rebuilt base is compared with the committed   test-base-digest-bad`` (one filler
+        current scripts need not be the released                digest of the release's base layers before    moved by one site); a base built at
+        base.                                                   its edits.                                    the release commit with
+                                                                                                              ``PLACE_DENSITY`` 0.62 against 0.60
+                                                                                                              fails the comparison (904 lines
+                                                                                                              differ; Runs, release 1.4)
 ======  ============================================  ========  ============================================  ======================================
 
 Moving the binned output from line ``4m + 3`` to line ``4m + 7`` (case S4) is the one change that

@@ -7,16 +7,12 @@ pixel array's width. The behaviour at the ports is specified in the interface do
 engine interface), and the floorplan, power grid and clock structure in the specification
 (Remosaic engine specification, Floorplan, Power grid and Clock structure).
 
-The sections "Spare cells and metal-only changes" and "Scan" give the figures of the release 1.4
-run (runs/12-release-1.4.rst), and the generated hand-off figures (doc/handoff_figures.rst) are
-that run's. The other figures below, in the text and its tables, were written for release 1.3 and
-not yet taken again from release 1.4: they come from the release run of release 1.3, the
-1.2 GHz grade without spares (runs/11-release-1.3.rst); release 1.4's sign-off figures (timing,
-power, drop, port skew, clock slew and insertion) are in its record. Release 1.3's figures come
-from its final database, its sign-off run, and its hand-off views built by ``make views``; the
-generated tables of that run are the hand-off figures as committed at 8dea9d8.
-``scripts/views_figures.py`` writes the hand-off figures into ``build/views/figures.rst``. Figures that rest on the
-SRAMs' Liberty views, which are typical only, are marked as estimates.
+The figures below, in the text and its tables, are those of the release 1.4 run
+(runs/12-release-1.4.rst). They are taken from its final database, its sign-off run and its
+hand-off views built by ``make views``. The generated tables of that run are the hand-off figures
+(doc/handoff_figures.rst), which ``scripts/views_figures.py`` writes into
+``build/views/figures.rst``. Figures that rest on the SRAMs' Liberty views, which are typical
+only, are marked as estimates.
 
 Hand-off views
 --------------
@@ -52,8 +48,9 @@ corner alone, from constraints without a driving cell on any input: with several
 fast model takes the slow clock-to-output, and a clock port's driving cell would be counted into
 every arc. ``write_timing_model`` sets the derates aside while it measures, keeps the late
 clock-to-output delay only, and cannot know the common clock path inside the block that a budget
-shares with its capture. Its raw model therefore read the port slacks 3 to 77 ps too well at SS (3
-to 45 ps at FF). ``scripts/views_calibrate.tcl`` times the raw model against the port budgets one
+shares with its capture. Its raw model therefore reads the data ports' slacks 3.6 to 79.9 ps too
+well at SS and 2.2 to 46.9 ps too well at FF (``build/views/work/deltas_SS.txt`` and
+``deltas_FF.txt``). ``scripts/views_calibrate.tcl`` times the raw model against the port budgets one
 data port at a time, and ``scripts/views_calibrate.py`` moves each port's arcs by the difference
 from the flat, derated timing of the same session: setup and hold constraints in both models, the
 clock-to-output delays by the setup difference in the late model and by the hold difference in the
@@ -73,8 +70,9 @@ sign-off run.
 Parasitics. The SPEF is extracted with the kit's rules and the platform's via resistances, as the
 sign-off extraction does, and equals the sign-off run's SPEF. The rules hold one process corner,
 so the three SPEF files are the same extraction under three names, and the corners differ in their
-cell libraries only. The kit's rules assume levels above M7; the flow's own reports use a
-seven-layer copy of them, which reads setup 2.5 to 3.5 ps lower at SS on this block.
+cell libraries only. The kit's rules assume levels above M7. The flow's own reports use a
+seven-layer copy of them, and on this block the flow's final report gives setup +48.7 ps at SS
+against the sign-off run's +55.3 ps.
 
 Outline and TSV field
 ---------------------
@@ -123,17 +121,17 @@ added to each):
 =====  ============================  ============================  ========
 net    north edge                    south edge                    total
 =====  ============================  ============================  ========
-VDD    78.5 mA over 70 feeds         32.4 mA over 84 feeds         110.9 mA
-VSS    69.3 mA over 70 feeds         41.6 mA over 85 feeds         110.9 mA
+VDD    79.6 mA over 70 feeds         32.7 mA over 84 feeds         112.3 mA
+VSS    70.3 mA over 70 feeds         42.0 mA over 85 feeds         112.3 mA
 =====  ============================  ============================  ========
 
-The north edge carries more: the sixteen raw macros, 40.6 mW of the 47.5 mW that the macros count
-in the workload (8.6 mW of Liberty power and 32 mW added), stand along it; the four guide macros at
-the south edge count 7.0 mW (1.0 mW and 6 mW). The block's budget is 3 % of 0.63 V on each net, counted from the feed points, and the die
-grid's own drop up to them comes on top. The sign-off analysis gives 2.39 % (15.1 mV) on ``VDD``,
-worst at ``clkbuf_leaf_36_u_refine.gated_clk`` (260.9, 132.0 um), and 2.73 % (17.2 mV) on ``VSS``,
-worst at ``clkbuf_2_3__f_u_window.gated_clk`` (263.1, 158.8 um), both near the middle of the
-block's height.
+The north edge carries more because the sixteen raw macros stand along it. They count 40.6 mW of
+the 47.5 mW that the macros count in the workload (8.6 mW of Liberty power and 32 mW added), and
+the four guide macros at the south edge count 7.0 mW (1.0 mW and 6 mW). The block's budget is 3 %
+of 0.63 V on each net, counted from the feed points, and the die grid's own drop up to them comes
+on top. The sign-off analysis gives 2.44 % (15.3 mV) on ``VDD``, worst at
+``clkbuf_0_u_window.gated_clk`` (255.6, 147.7 um), and 2.78 % (17.5 mV) on ``VSS``, worst at
+``clkload147`` (264.1, 145.8 um), both near the middle of the block's height.
 
 Clocks and insertion delay
 --------------------------
@@ -160,28 +158,31 @@ driving cell of the constraints at the pin. From the hand-off figures:
 ===========  ======  =====  ==============  ==============  ===============
 clock        corner  flops  insertion       late mean       early mean
 ===========  ======  =====  ==============  ==============  ===============
-``clk_pix``  SS      6,423  605.3 ps        648.2 ps        562.3 ps
-``clk_pix``  TT      6,423  443.9 ps        475.3 ps        412.4 ps
-``clk_pix``  FF      6,423  349.9 ps        374.8 ps        325.0 ps
-``clk_reg``  SS      190    121.1 ps        130.8 ps        111.5 ps
-``clk_reg``  TT      190    92.8 ps         100.2 ps        85.4 ps
-``clk_reg``  FF      190    76.0 ps         82.1 ps         69.9 ps
+``clk_pix``  SS      6,515  568.5 ps        609.7 ps        527.4 ps
+``clk_pix``  TT      6,515  421.9 ps        452.3 ps        391.4 ps
+``clk_pix``  FF      6,515  335.1 ps        359.3 ps        310.8 ps
+``clk_reg``  SS      196    134.3 ps        145.6 ps        123.0 ps
+``clk_reg``  TT      196    105.7 ps        114.8 ps        96.5 ps
+``clk_reg``  FF      196    88.6 ps         96.4 ps         80.9 ps
 ===========  ======  =====  ==============  ==============  ===============
 
 The late mean averages the late arrivals alone (for the chip's setup budgets), the early mean the
-early ones (for hold). The 61 ``clk_pix`` and 42 ``clk_reg`` port registers lie 12.2 ps and 0.8 ps
-after these figures on average (617.5 and 121.9 ps at SS). Balance the chip's launch and capture registers of each
-port to the insertion delay. Each SRAM's clock pin hangs behind its own clock gate on the tree of
+early ones (for hold). The 61 ``clk_pix`` and 42 ``clk_reg`` port registers average 568.2 and
+131.5 ps at SS, 0.3 ps and 2.8 ps before these figures, and 341.4 and 85.7 ps at FF, 6.3 ps after
+and 2.9 ps before them. Balance the chip's launch and capture registers of each port to the
+insertion delay. Each SRAM's clock pin hangs behind its own clock gate on the tree of
 the registers that drive it; their arrivals rest on the SRAMs' typical-only view and are
 estimates.
 
 The chip's own clock driver and the transition that it gives at the pin come on top. With
-``BUFx2_ASAP7_75t_R`` at the pin, as in the sign-off constraints, the pin sees a 25.3 ps
-transition at SS and the ``clk_pix`` insertion delay is 619.2 ps (13.9 ps more), equal to the
-sign-off command's ``clock_arrival_clk_pix_func_SS_ns``; at FF 356.1 ps (12.1 ps transition). The
-pin's net is short, since the tree's first buffer stands beside the pin. For ``clk_reg`` the same
-driver gives 171.6 ps at SS and 93.0 ps at FF. The pin loads are the models' pin capacitance. With
-that driver the late arrivals average 663.5 ps over all ``clk_pix`` flip-flops at SS, the figure
+``BUFx2_ASAP7_75t_R`` at the pin, as in the sign-off constraints, the pin sees a 155.0 ps transition
+at SS and the ``clk_pix`` insertion delay is 652.3 ps (83.8 ps more), equal to the sign-off
+command's ``clock_arrival_clk_pix_func_SS_ns``. At FF it is 361.2 ps (69.1 ps transition, 26.1 ps
+more). The transition is slow because the pin's net is long. It runs about 137 um north to the
+tree's root buffer (``clkbuf_0_clk_pix``, at 254.0, 124.7 um), past a delay buffer of the tree about
+21 um north of the pin, and carries 14.3 fF of wire in the views' SPEF. For ``clk_reg`` the same
+driver gives 180.9 ps at SS and 104.8 ps at FF. The pin loads are the models' pin capacitance. With
+that driver the late arrivals average 699.8 ps over all ``clk_pix`` flip-flops at SS, the figure
 that the flow's diagnosis report ``scripts/clock_arrivals.tcl`` averages per tree. The hand-off
 figures hold every one of these with its conditions.
 
@@ -207,34 +208,36 @@ ports                                                    clock        external d
 ``scan_in[15]``, ``scan_out[15]``                        ``clk_reg``  3 ns                    0
 =======================================================  ===========  ======================  ===
 
-Worst slack of each port group within these budgets on the release run, in mode ``func``: with the
-sign-off constraints (``BUFx2_ASAP7_75t_R`` driving each input), and with an ideal edge at each
-input pin, as the models count (the chip's own driver delay then adds to the input paths):
+Worst slack of each port group within these budgets on the release run, in mode ``func``, is given
+below with the sign-off constraints (``BUFx2_ASAP7_75t_R`` driving each input, the clock pins
+included) and with an ideal edge at each input pin, as the models count (the chip's own driver
+delay then adds to the input paths):
 
 ===========  =====  ================  ================  ================  ================
 ports        check  SS, BUFx2 (ps)    FF, BUFx2 (ps)    SS, pin (ps)      FF, pin (ps)
 ===========  =====  ================  ================  ================  ================
-pix_in       setup  59.4              183.1             92.0              197.4
-pix_in       hold   68.8              28.0              41.6              15.9
-pix_out      setup  112.1             233.1             112.1             233.1
-pix_out      hold   134.9             74.5              134.9             74.5
-reg inputs   setup  4,992.3           5,098.6           5,005.4           5,103.6
-reg inputs   hold   30.1              10.3              25.6              7.4
-reg outputs  setup  4,934.9           5,075.0           4,934.9           5,075.0
-reg outputs  hold   149.9             74.4              149.9             74.4
-scan_in      setup  180.4             352.2             197.4             361.3
-scan_in      hold   56.5              20.9              54.7              13.8
-scan_out     setup  264.2             390.9             264.2             390.9
-scan_out     hold   113.9             52.7              113.9             52.7
+pix_in       setup  76.9              208.2             121.7             223.3
+pix_in       hold   69.2              44.9              62.3              39.3
+pix_out      setup  142.0             247.9             150.8             250.0
+pix_out      hold   116.0             66.1              109.2             64.3
+reg inputs   setup  4,992.8           5,090.2           5,009.3           5,096.9
+reg inputs   hold   27.1              10.1              22.8              3.4
+reg outputs  setup  4,933.0           5,071.8           4,932.9           5,071.8
+reg outputs  hold   147.8             65.8              147.7             65.7
+scan_in      setup  183.7             352.6             194.6             363.1
+scan_in      hold   60.5              15.6              48.5              10.0
+scan_out     setup  230.2             342.4             238.9             344.5
+scan_out     hold   104.7             43.8              104.5             43.6
 ===========  =====  ================  ================  ================  ================
 
 (From ``build/views/work/standalone_func_SS.txt``, ``standalone_func_FF.txt``, ``model_SS.txt`` and
-``model_FF.txt`` of ``make views`` on the release run; 833 ps in ``func``.) The pixel inputs now have
-59.4 ps of setup at SS against the 360 ps budget, and the register inputs 7.4 ps of hold at FF
-with an ideal edge at the pin: a chip path to them needs some delay of its own, as the
+``model_FF.txt`` of ``make views`` on the release run, at 833 ps in ``func``.) The output rows
+differ between the two sets of columns as well, by up to 8.8 ps at SS, because the driver at the
+clock pin moves the port registers' clocks against the budgets' reference register. The pixel inputs
+have 76.9 ps of setup at SS against the 360 ps budget. The register inputs have 3.4 ps of hold at FF
+with an ideal edge at the pin, so a chip path to them needs some delay of its own, as the
 ``BUFx2_ASAP7_75t_R`` of the budgets gives. The clock skew between the ``clk_pix`` port registers,
-which the budgets take as zero, is judged by sign-off (27.6 ps on the release run, limit
-41.65 ps).
+which the budgets take as zero, is judged by sign-off (22.7 ps on the release run, limit 41.65 ps).
 
 Resets and programming
 ----------------------

@@ -17,20 +17,17 @@ the run and its figures are recorded in runs/12-release-1.4.rst.
 Release
     1.4
 Design commit
-    50328c7. ``make signoff`` and ``--release`` ran at this commit on one build; ``make views``
-    and ``make views-test-checks`` on the same build at baa34cb, which changes only the figures
-    script's chain parser. The base-layer digest of that build's final database is
-    committed with the record as ``eco/base_layers.digest``.
+    8798dac. ``make signoff``, ``--release``, ``make views`` and ``make views-test-checks`` ran at
+    this commit on one build from an empty ``build/``. The base-layer digest that this build's
+    ``make base-digest`` wrote equals the committed ``eco/base_layers.digest`` byte for byte.
 Build
-    The flow from an empty ``build/`` at 7ac60ee (8 threads, 50 min to GDS), whose flow inputs are
-    50328c7's; at 50328c7 ``make signoff`` found every stage up to date. The first ``make signoff``
-    at 7ac60ee failed one own check, ``test-checks``, whose all-SLVT broken input could not be
-    built around the ``dont_touch`` spares; 50328c7 fixed that builder.
+    8 threads, 49 min to GDS. It repeated the first release build at 7ac60ee exactly (the same
+    digest, sign-off rows, hand-off figures and picture). That first run's steps had run at three
+    commits, which is why the release was run again.
 Sign-off verdict
     ``SIGNOFF PASS remosaic: 28 passed``, the lock compared, no pending row, the power goal met.
 ``--release``
-    ``SIGNOFF PASS remosaic: 29 passed``. ``make views`` passed at baa34cb, which fixed the figures
-    script's chain parser, on the same build.
+    ``SIGNOFF PASS remosaic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` on the same build.
 Own checks
     All passed: floorplan (every scan flop, spares included, in a chain), Vt share, GDS layers and
     TSV field, four-state, scan shift, SRAM clock pulses, scan shift into the SRAMs with a
@@ -55,6 +52,10 @@ Changes since release 1.3
   recorded, not released (runs/12-release-1.4.rst).
 - Own checks added to ``make signoff``: the spare reach and its failure without the channel groups,
   the spare map, the base-layer digest and its failure with one filler moved by one site.
+- Access faults. The ECO stage's hold step and the change flow run again from their input
+  database when detailed routing stops on a pin without an access point (``DRT-1231``), with that
+  pin's net ripped up as well (``flow/access_retry.sh``, at most three tries). This changes no
+  result of a build that meets no such fault.
 - Shared configuration. The sign-off configuration's platform, budgets, modes and allowances moved
   to ``signoff/remosaic_common.toml``, which the block's and each change's configuration include.
 - Figures at 833 ps (release 1.3 in brackets). Setup +55.3 ps at SS, +165.9 ps at TT, +208.2 ps
@@ -107,7 +108,7 @@ Known limitations
   drop, the supply currents) are estimates; the sign-off command says so in its power notes.
 - DRC. The sign-off command runs the flow's KLayout deck on a sample of windows (255 of 1,274 on
   the release run), not on the whole layout, and does not judge the 16 rules that stock blocks
-  break too (418,617 such markers on the sampled windows).
+  break too (416,978 such markers on the sampled windows).
 - The SRAMs have no layout of their own in the kit: DRC and LVS take them as black boxes with
   their LEF pins, and the GDS holds an empty cell of each SRAM's name where the chip merges the
   SRAM layouts.
@@ -116,8 +117,8 @@ Known limitations
 - Power. The workload's activity comes from a simulation without cell delays, so glitch power is
   left out (a note of the sign-off command).
 - Extraction has one process corner, so the SPEF is the same at SS, FF and TT. The kit's rules
-  assume levels above M7; the flow's own reports use a seven-layer copy, which reads 2.5 to 3.5 ps
-  less setup slack at SS.
+  assume levels above M7, and the flow's own reports use a seven-layer copy. The flow's final
+  report reads setup +48.7 ps at SS against sign-off's +55.3 ps.
 - Timing models. The arcs of the data ports are moved to the flat timing of the block against the
   port budgets, with the budgets' common clock path credit; they hold for chip paths clocked as
   the budgets assume. The reset and scan-enable arcs are the timer's raw ones, without derates.
@@ -141,12 +142,16 @@ Known limitations
 - Spare flops. Seven groups (the guide builder's south band, the pixel outputs at the east edge
   and the register port) have no gated register within 40 um, so both their flops are ungated; a
   fix there that needs a gated flop takes one from a group farther away.
-- Spare pin access. A base built with a changed placement setting (``PLACE_DENSITY`` 0.62, run to
-  test the digest comparison) stopped in the ECO stage's hold step on ``DRT-1231``, a spare
-  ``XOR2``'s input without an access point. The release base routed clean, but the groups are not
-  checked for router access when they are placed, and the hold step has no second route for that
-  fault (the change flow has). That build's digest comparison was not reached; the comparison is
-  seen to fail on a copy of the release database with one filler moved by one site.
+- Spare pin access. ``make spare-access`` finds a router access point for every spare signal pin
+  of the release database, but it is a probe and not an own check: its broken input (one spare
+  moved onto another) still passes, since the router computes access points for each kind of
+  placed cell. An access fault inside an ECO's route is met by the retry above, which was seen
+  to work on one case only.
+- Clock pin. The ``clk_pix`` pin drives about 137 um of wire (14.3 fF) to the tree's root buffer,
+  with a balancing delay buffer on the same net, where release 1.3 had one buffer beside the pin.
+  Behind a ``BUFx2_ASAP7_75t_R`` the pin sees 155 ps of transition at SS, and the insertion delay
+  with that driver is 652.3 ps (619.2 ps in release 1.3). Every sign-off check passes. The chip's
+  clock driver must be sized for this load (doc/integration.rst, Clocks and insertion delay).
 - Changes. A change's hand-off views (``make views-only`` on its variant) were not built for the
   trial change. The change flow refuses a change that adds a cell, so a fix that needs more hold
   delay than the spares within reach give is not a metal-only change.

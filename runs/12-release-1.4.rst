@@ -65,76 +65,107 @@ inputs unchanged), with ``flow/spares.tcl`` being written:
 Release run
 -----------
 
-A fresh clone of commit 7ac60ee with an empty ``build/`` and a copy of the customer's lock beside
-it; ``make signoff`` at 8 threads for the flow and 14 jobs for the sign-off command, with
-``--record``. Its sign-off command ended ``SIGNOFF PASS remosaic: 28 passed``, but one own check
-failed: ``test-checks`` could not build its all-SLVT broken input, since
-``tests/cases/all_slvt.tcl`` tried to change the master of a ``dont_touch`` spare (``ODB-0368``).
-That builder now leaves the spares as they are (commit 50328c7, which changes no flow input, and
-the check still fails on its input: SLVT 98.2 %). ``make signoff`` was stopped during the
-full-frame scan run, the clone was moved to 50328c7, and ``make signoff`` ran again on the same
-build: every flow stage was up to date (their inputs' contents and command lines are those of
-7ac60ee), so it ran the sign-off command and every own check again. Then, at 50328c7 on the same
-build, ``signoff run signoff/remosaic.toml --release``, ``make views``, ``make views-test-checks``
-and ``make picture``. The release commit is 50328c7; its flow results were made from an empty
-``build/`` at 7ac60ee.
+A fresh clone of commit 8798dac with an empty ``build/`` and a copy of the customer's lock beside
+it (06:49:31). At that one commit, on that one build: ``make signoff`` (8 threads for the flow, 14
+jobs for the sign-off command, with ``--record``), then ``signoff run signoff/remosaic.toml
+--release``, ``make views``, ``make views-test-checks`` and ``make picture``. Once the final
+database stood, the trial change was copied into ``eco/trial/`` of that clone (untracked) and
+``make change-signoff CHANGE=trial`` ran beside the own checks (Trial change, below).
 
 ====================================  ========  ==========
 stage                                 ended     minutes
 ====================================  ========  ==========
-start (7ac60ee)                       04:09:38  0
-synthesis                             04:10:14  0.6
-floorplan, grid, scan flops           04:11:07  0.9
-global placement, scan stitching,     04:14:29  3.4
+start (8798dac)                       06:49:31  0
+synthesis                             06:50:07  0.6
+floorplan, grid, scan flops           06:50:58  0.9
+global placement, scan stitching,     06:54:09  3.2
 spare groups
-resizing, detailed placement          04:16:40  2.2
-clock tree, balance, repair           04:19:09  2.5
-global route, detailed route, fill    04:45:06  26.0
-ECO (swaps, port round, hold)         04:54:56  9.8
-final stage and GDS                   04:59:47  4.9
-sign-off command (first run)          05:12     12.5
-make signoff again (50328c7)          06:21:54  57.6
+resizing, detailed placement          06:56:16  2.1
+clock tree, balance, repair           06:58:43  2.5
+global route, detailed route, fill    07:24:00  25.3
+ECO (swaps, port round, hold)         07:34:15  10.3
+final stage and GDS                   07:38:43  4.5
+sign-off command                      07:51     12
+own checks, full-frame scan run       08:22:16  31 (scan run 2,608 s)
+``make views``                        08:25:47  3.5
+``make views-test-checks``            08:26:12  0.4
+``--release``, beside the views       08:32:23  10.1
 ====================================  ========  ==========
 
-The verdict block of the second ``make signoff`` (notes left out)::
+The build repeated the first release build (below) exactly. ``make base-digest`` wrote a digest
+equal byte for byte to the committed ``eco/base_layers.digest`` (written from the first build), the
+sign-off command's ``--record`` wrote the same 16 rows into ``runs/signoff.csv`` for ``remosaic``
+and the trial change the same 16 for ``remosaic-trial`` (``git diff`` empty), and ``make views``
+wrote the same hand-off figures and ``make picture`` the same picture. The figures below are
+therefore those of both builds.
 
-    PASS  lock         3 of 3 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
+The verdict block of ``make signoff`` (notes left out)::
+
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 36 s
-    PASS  structure    7 of 7 items passed, 40 s
-    PASS  placement    4 of 4 items passed, 44 s
-    PASS  design       14 of 14 items passed, 55 s
-    PASS  equiv        6 of 6 items passed, 83 s
-    PASS  crossings    6 of 6 items passed, 87 s
-    PASS  electrical   13 of 13 items passed, 114 s
-    PASS  parasitics   3 of 3 items passed, 116 s
-    PASS  corners      11 of 11 items passed, 116 s
-    PASS  bench        14 of 14 items passed, 117 s
-    PASS  slack        36 of 36 items passed, 117 s
-    PASS  coverage     3 of 3 items passed, 121 s
-    PASS  grid         7 of 7 items passed, 183 s
-    PASS  macros       11 of 11 items passed, 284 s
-    PASS  constrained  19 of 19 items passed, 293 s
-    PASS  exceptions   3 of 3 items passed, 293 s
-    PASS  clocks       16 of 16 items passed, 293 s
-    PASS  sdc          21 of 21 items passed, 293 s
-    PASS  power        4 of 4 items passed, 326 s
-    PASS  gatesim      20 of 20 items passed, 326 s
-    PASS  lvs          7 of 7 items passed, 330 s
-    PASS  routing      7 of 7 items passed, 690 s
-    PASS  ir           2 of 2 items passed, 740 s
-    PASS  mutants      2 of 2 items passed, 805 s
-    PASS  rtl          6 of 6 items passed, 900 s
-    PASS  drc          3 of 3 items passed, 927 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  placement    4 of 4 items passed, 25 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  design       14 of 14 items passed, 35 s
+    PASS  bench        14 of 14 items passed, 42 s
+    PASS  equiv        6 of 6 items passed, 47 s
+    PASS  crossings    6 of 6 items passed, 50 s
+    PASS  coverage     3 of 3 items passed, 52 s
+    PASS  parasitics   3 of 3 items passed, 59 s
+    PASS  electrical   13 of 13 items passed, 60 s
+    PASS  corners      11 of 11 items passed, 61 s
+    PASS  slack        36 of 36 items passed, 61 s
+    PASS  grid         7 of 7 items passed, 80 s
+    PASS  macros       11 of 11 items passed, 117 s
+    PASS  exceptions   3 of 3 items passed, 128 s
+    PASS  constrained  19 of 19 items passed, 128 s
+    PASS  clocks       16 of 16 items passed, 128 s
+    PASS  sdc          21 of 21 items passed, 128 s
+    PASS  gatesim      20 of 20 items passed, 153 s
+    PASS  power        4 of 4 items passed, 163 s
+    PASS  lvs          7 of 7 items passed, 196 s
+    PASS  mutants      2 of 2 items passed, 299 s
+    PASS  routing      7 of 7 items passed, 425 s
+    PASS  ir           2 of 2 items passed, 460 s
+    PASS  rtl          6 of 6 items passed, 652 s
+    PASS  drc          3 of 3 items passed, 714 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        5 of 5 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS remosaic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Flow figures. The spare step placed 49 groups, 656 cells, and spliced 98 flops into the chains.
+``make signoff`` then ended ``signoff: SIGNOFF PASS and every own check passed``: floorplan (16
+chains over 6,711 scan flops), Vt (SLVT 7.3 % of 37,792), GDS layers and TSV field, four-state
+(6,989 ``clk_pix`` and 636 ``clk_reg`` edges), scan shift (and the cut chain 7 found), every own
+check on its broken input (``test-checks``, the access-fault wrapper's two cases included), SRAM
+clock pulses and their broken copies, the scan shift into the SRAMs with a register left out of
+reset, spare reach (largest 34.1 um) and its failure without the channel groups, spare map, base
+digest and its failure with one filler moved, and the full-frame scan run::
+
+    test-scan-sram-full: PASS in 2608 s, seed 1: 16 chains shifted for 2500 clk_pix edges, 9318 raw and 2476 guide macro writes in the shift, 3 and 0 in 100 capture cycles, then reset at cycle 2700 (from build/flow/results/asap7/remosaic/base/6_final.odb)
+
+``--release`` on the same build ended ``SIGNOFF PASS remosaic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. ``make views`` passed every check
+and ``make views-test-checks`` saw every views check fail on its broken copy.
+
+First release run
+-----------------
+
+The first release run was a fresh clone of commit 7ac60ee. Its ``make signoff`` ended ``SIGNOFF
+PASS remosaic: 28 passed``, but one own check failed: ``test-checks`` could not build its all-SLVT
+broken input, since ``tests/cases/all_slvt.tcl`` tried to change the master of a ``dont_touch``
+spare (``ODB-0368``). 50328c7 fixed that builder (the check still fails on its input: SLVT
+98.2 %). ``make signoff`` and ``--release`` then passed at 50328c7 on that build, whose flow
+stages were up to date, and ``make views`` passed only at baa34cb, which fixed the figures
+script's chain parser (``chain 0 lists 430 flops for a length of 448``: it counted braced names,
+and the spare flops' names are not braced). Since those steps ran at three commits, the release
+was run again at one commit (above). The first run's flow took 50 min (04:09:38 to 04:59:47) and
+its full-frame scan run 3,447 s beside the trial change and CI. Its digest is the committed
+``eco/base_layers.digest``.
+
+Flow figures, the same in both builds. The spare step placed 49 groups, 656 cells, and spliced 98 flops into the chains.
 Global route had no overflow (5.29 % of the resources used). Hold repair inserted 4,099 buffers
 after the tree and 1,111 after global route (release 1.3: 3,579 and 16); the router left 1 marker,
 against the only ``VSS`` stack of a short row, whose signal net the hold step routed again. The
@@ -185,23 +216,68 @@ Spares on the final database (``make spare-map``, ``make spare-reach``):
   431, 430, 430, 434, 430, 431, 431, 430, 435, 430, 434 and 449 flops, chain 15 on ``clk_reg``
   with 196; the floorplan check finds every scan flop in a chain, and ``make test-scan`` shifts
   through all 16;
-- base-layer digest: 258,258 instances in 932 rows (``eco/base_layers.digest``, written from this
-  build's final database by ``make base-digest``); with one filler moved by one site the
+- base-layer digest: 258,258 instances in 932 rows (``eco/base_layers.digest``, written by ``make
+  base-digest`` from the first release build's final database, and equal to the release run's); with one filler moved by one site the
   comparison fails on that row.
 
-The second ``make signoff`` ended ``signoff: SIGNOFF PASS and every own check passed``. Its
-sign-off command took about 16 min; the full-frame scan run beside it took 57 min (3,447 s),
-slowed by the trial change and CI running beside it::
+Access faults and review case S5
+--------------------------------
 
-    test-scan-sram-full: PASS in 3447 s, seed 1: 16 chains shifted for 2500 clk_pix edges, 9318 raw and 2476 guide macro writes in the shift, 3 and 0 in 100 capture cycles, then reset at cycle 2700 (from build/flow/results/asap7/remosaic/base/6_final.odb)
+Before the release run, a build at ``PLACE_DENSITY`` 0.62 (run 38) had stopped in the ECO stage's
+hold step::
 
-``signoff run signoff/remosaic.toml --release`` at 50328c7 on the same build, started while the
-scan run was still going, ended ``SIGNOFF PASS remosaic: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`` at 06:24:19. ``make views`` at 50328c7 stopped in
-``scripts/views_figures.py`` (``chain 0 lists 430 flops for a length of 448``: it counted braced
-names, and the spare flops' names are not braced); at baa34cb, which changes only that script, on
-the same build, ``make views`` passed every check (06:22:47) and ``make views-test-checks`` saw
-every views check fail on its broken copy (06:23:14). ``make picture`` drew doc/layout.png.
+    [ERROR DRT-1231] Pin spare_g17_xor2/A does not have access point
+    Error: eco_hold.tcl, 164 DRT-1231
+
+The pin is a spare's tied input, on a net that no edit touched, next to a new hold buffer.
+``flow/access_retry.sh`` now runs the hold step (and the change flow's session) again from its
+input database with that pin's net ripped up as well (``RIP_PINS``, read by
+``flow/access_rip.tcl``), at most three tries, and gives up on a pin named twice. On a copy of run
+38's database after the swaps (run 42), the first try stopped on the same pin 2 min 51 s into
+detailed routing, and the second routed with no marker::
+
+    access_retry: DRT-1231 on spare_g17_xor2/A; try 2 with the nets of spare_g17_xor2/A ripped up
+    eco_hold: nets ripped up for access faults of an earlier try: 1
+    eco_hold: router markers after the hold buffers: 0
+
+The change flow's earlier second route ran in the same session and looked for net names in the
+error's text, which holds only ``DRT-1231``, so it could not have ripped anything up. It was
+replaced. ``make test-checks`` runs the wrapper on a stand-in step that stops on one pin until that
+pin's net is ripped up (it must pass on the second try) and on one that always stops (it must give
+up).
+
+Review case S5 (run 43). The flow at 8798dac from an empty ``build/`` with ``PLACE_DENSITY`` 0.62
+(the release sets 0.60) reached its final database with no access fault and no router marker
+(setup +27.4 ps at SS in the flow, 4,268, 792 and 32 hold buffers). ``make check-base-digest``
+against the committed digest then failed as it must::
+
+    differs: instances 257340 is not in the digest
+    differs: instances 258258 in the digest is not here
+    FAIL: 904 lines of the base-layer digest differ from eco/base_layers.digest
+
+Spare pin access
+----------------
+
+``make spare-access`` puts each free spare pin on a probe net and runs the router's pin access
+over the block. On the release run's final database every one of the 1,919 signal pins of the 656
+spares has an access point (476 free pins probed, 151 s at 4 threads). It is a probe, not an own
+check: its broken input, a copy with ``spare_g01_inv_1`` moved onto ``spare_g01_inv_0``, still
+passes, since the router computes access points for each kind of placed cell and not for each
+instance. ``make test-spare-access-bad`` therefore fails and is listed as a miss. The probe does not
+foresee an access fault inside a route such as run 38's.
+
+Clock pin net
+-------------
+
+Re-taking the integration figures from the views showed that the ``clk_pix`` pin drives a net of
+about 137 um with 14.3 fF of wire, to the tree's root buffer ``clkbuf_0_clk_pix`` at (254.0,
+124.7) um, with a balancing delay buffer about 21 um north of the pin on the same net. Release 1.3
+had a BUFx6f (``wire1294``) beside the pin as the net's only load. With the constraints'
+``BUFx2_ASAP7_75t_R`` at the pin, the pin's transition at SS is 155.0 ps (25.3 ps in release
+1.3), and this accounts for most of the rise of the ``clk_pix`` insertion delay with the driving
+cell, from 619.2 to 652.3 ps, while the insertion from an ideal edge fell from 605.3 to 568.5 ps.
+Every sign-off check passes with it. It was found after the release run and is not changed in
+release 1.4. The chip's clock driver must be sized for this load.
 
 CI. ``.ci/run`` on a clean clone with HOME an empty folder and a bare ``PATH`` passed on 50328c7
 (1,197 s, beside the release run) and on bc447df (855 s); it was not run on the records commits.
@@ -454,6 +530,17 @@ bc447df), and the sign-off was run again so:
 ``routing`` 7 of 7, ``drc`` 3 of 3, ``slack`` 36 of 36; the 16 rows it wrote for ``remosaic-trial``
 are committed in ``runs/signoff.csv``).
 
+On the release run at 8798dac (run 45), the same change was built again with ``make change-signoff
+CHANGE=trial`` on that clone's final database, in one sign-off with ``--record``. The rebuilt base
+matched the committed digest (``PASS: the base layers of build/flow/results/asap7/remosaic/base/
+6_final.odb match eco/base_layers.digest (258258 instances)``), the edits, routed nets and new
+paths' slacks were those above, the router needed no second try, and the sign-off ended::
+
+    SIGNOFF PASS remosaic-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+(``frozen`` 3 of 3, ``equiv`` 6 of 6, ``rtl`` 6 of 6, ``routing`` 7 of 7, ``drc`` 3 of 3, ``slack``
+36 of 36; 07:40 to 08:07). Its rows in ``runs/signoff.csv`` are those already committed.
+
 Earlier, on run 37's database (before the release), the trial's first build had left its two new
 nets unrouted with no router marker, because the edits made them before the router's incremental
 session opened; the sign-off found them (``routing``, ``parasitics``, ``lvs``). The flow now opens
@@ -463,20 +550,16 @@ the session first and stops on a changed net without wires.
 Not done
 --------
 
-- The release run's ``make signoff`` at 7ac60ee failed one own check (``test-checks``, a broken-input
-  builder stopped by a ``dont_touch`` spare). The release's ``make signoff``, ``--release`` and
-  views ran at 50328c7 on the build made at 7ac60ee; no fresh flow run was made at 50328c7, whose
-  flow inputs are 7ac60ee's.
-- Review case S5's second run, the digest comparison on a base built with a changed placement
-  setting, was not reached: that build stopped in the ECO hold step (``DRT-1231`` at a spare's
-  pin). The comparison is seen to fail on one filler moved by one site.
-- The spare groups are not checked for router access when placed, and the ECO stage's hold step
-  has no second route for ``DRT-1231``.
+- The spare access probe is not an own check: its broken input does not make it fail
+  (``make test-spare-access-bad`` is a listed miss), and it cannot foresee an access fault inside
+  a route. Such faults are handled by the retry, seen on one case (run 42).
+- The ``clk_pix`` pin's long net (Clock pin net) was found after the release run and is not
+  changed.
 - The growth of hold buffers on the scan paths through spare flops (about 500) was accepted, not
-  reduced; splicing spares only beside registers of their own tree would cut it, at the cost of
+  reduced. Splicing spares only beside registers of their own tree would cut it, at the cost of
   longer scan wires.
-- The trial change's hand-off views were not built. The trial ran once in the release run's
-  clone, built by hand with ``make change-signoff``, then its sign-off alone again with
-  ``--record``; it is not in ``eco/``, so ``make signoff`` at the release commit built no change.
-- The integration notes' figures outside the spare and scan sections are still release 1.3's.
-
+- The trial change's hand-off views were not built. The trial is not in ``eco/``, so ``make
+  signoff`` at the release commit built no change; it was built in the release run's clone by
+  ``make change-signoff``.
+- The DRC check samples 255 of 1,274 windows; 416,978 markers in the 16 rules that stock blocks
+  break too were not judged on this run (418,617 on the first release run's sample).

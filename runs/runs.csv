@@ -40,3 +40,7 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 39,"trial change T1 on run 37's database, first build (router session opened after the edits)","sign-off FAIL routing, parasitics, lvs (2 new nets unrouted, no router marker) and clocks (as run 37)",,,,,2 open nets,,signoff run,12-release-1.4.rst,,,
 41,"trial change T1 (one gated spare flop, a delay cell, an inverter) on the release 1.4 database, in the release run's clone; sign-off once without and once with --record","sign-off FAIL record only (no row yet: 29 passed, frozen among them); then SIGNOFF PASS remosaic-trial: 29 passed",55.3 (sign-off SS),0,8.4 (sign-off FF),,0 after the change's route; DRC pass,,signoff run signoff/change.toml,12-release-1.4.rst,none added,,
 40,"release 1.4: flow from an empty build/ at 7ac60ee with the lock beside (make signoff there failed test-checks only); make signoff, --release at 50328c7 on that build; views at baa34cb","sign-off (PASS, lock compared, power goal met); --release PASS; views built and checked",55.3 (sign-off SS),0,"8.4 (sign-off FF; 27.2 SS, 18.4 TT)",0,1 after route; 0 after ECO; DRC pass,5531.8 (sign-off cell area),sign-off run with --record,12-release-1.4.rst,4099 tree + 1111 global route + 114 ECO,"37792 (check_vt count, fill and taps aside; 656 spares)",733.6 target at SS (tree step); clk_pix insertion 652.3 with the driving cell
+42,"access-fault retry (flow/access_retry.sh, 8798dac) on the ECO hold step of run 38's database (a copy, 8 threads)","hold step: DRT-1231 on spare_g17_xor2/A in the first try, as in run 38; second try with that pin's net ripped up routed with 0 markers",,,10.1 (flow FF before extraction),,0 after the second try,,flow log,12-release-1.4.rst,24 ECO,,
+43,"review case S5: flow at 8798dac from an empty build/ with PLACE_DENSITY 0.62 (release 0.60), 8 threads, then make check-base-digest","final; digest comparison FAIL as required (904 lines differ; 257340 instances against 258258)",27.4 (flow SS after ECO),0,10.2 (flow FF before extraction),0,0 after ECO,,flow log,12-release-1.4.rst,4268 tree + 792 global route + 32 ECO,,
+44,"release 1.4 at one commit: fresh clone of 8798dac, empty build/, lock beside; make signoff, --release, views, views-test-checks and picture on that build","sign-off PASS (lock compared, power goal met, every own check passed); --release PASS; views built and checked; digest, runs/signoff.csv rows, hand-off figures and picture equal to run 40's",55.3 (sign-off SS),0,"8.4 (sign-off FF; 27.2 SS, 18.4 TT)",0,1 after route; 0 after ECO; DRC pass,5531.8 (sign-off cell area),sign-off run with --record,12-release-1.4.rst,4099 tree + 1111 global route + 114 ECO,"37792 (check_vt count, fill and taps aside; 656 spares)",733.6 target at SS (tree step); clk_pix insertion 652.3 with the driving cell
+45,"trial change T1 on run 44's database, in its clone at 8798dac (make change-signoff CHANGE=trial, eco/trial copied in, untracked)","SIGNOFF PASS remosaic-trial: 29 passed (frozen, equiv, rtl, routing, drc among them); rows equal to run 41's",55.3 (sign-off SS),0,8.4 (sign-off FF),,0 after the change's route; DRC pass,,signoff run signoff/change.toml --record,12-release-1.4.rst,none added,,

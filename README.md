@@ -10,10 +10,11 @@ GDS.
 
 ![Layout of remosaic: macros grey, standard cells blue, TSV field red](doc/layout.png)
 
-**Release 1.4 (commit 50328c7), the 1.2 GHz grade with spare cells. Signed off:** on the
-release run, `make signoff` from an empty `build/` ended `SIGNOFF PASS remosaic` with `clk_pix` at
+**Release 1.4 (commit 8798dac), the 1.2 GHz grade with spare cells. Signed off:** on the
+release run, a fresh clone of that commit, `make signoff` from an empty `build/` ended `SIGNOFF PASS remosaic` with `clk_pix` at
 833 ps, the customer's lock compared, the power goal met (70.75 mW against at most 78 mW) and
-every own check passing, and `signoff run --release` passed on the same build. The base layers
+every own check passing, and `signoff run --release`, `make views` and `make views-test-checks`
+passed on the same build at the same commit. The base layers
 now hold 49 spare groups (656 cells: inverters, NAND2, NOR2, AOI22, OAI22, XOR2, buffers, hold
 delay cells, scan flops and tie cells), so that a functional fix found after tape-out can be made
 on the metal and via masks alone: every register is within 40 um of a group with a free flop,
@@ -29,7 +30,7 @@ A clean clone holds no tags; each release is identified by its commit.
 
 | version | grade | commit | verdict | record |
 |---|---|---|---|---|
-| 1.4 | 1.2 GHz (833 ps), spare cells, metal-only change flow | 50328c7 | SIGNOFF PASS, `--release` PASS | `runs/12-release-1.4.rst` |
+| 1.4 | 1.2 GHz (833 ps), spare cells, metal-only change flow | 8798dac | SIGNOFF PASS, `--release` PASS | `runs/12-release-1.4.rst` |
 | 1.3 | 1.2 GHz (833 ps) | 475bb6d | SIGNOFF PASS, `--release` PASS | `runs/11-release-1.3.rst` |
 | 1.2 | 1.1 GHz (909 ps) | e7b8cb5 | SIGNOFF PASS, `--release` PASS | `runs/10-release-1.2.rst` |
 | 1.1 | 1.1 GHz (909 ps) | 04eb248 | SIGNOFF PASS, `--release` PASS | `runs/09-release-1.1.rst` |
@@ -61,11 +62,11 @@ that they draw on, and `doc/design_review.rst` the review table.
 
 ## Targets and results
 
-Every figure is from the release run (`runs/12-release-1.4.rst`): a fresh clone whose `build/` started
-empty, with the customer's lock beside it, built at commit 7ac60ee; `make signoff`, `signoff run
-signoff/remosaic.toml --release`, `make views` and `make views-test-checks` then ran at commit
-50328c7 on that build, whose flow stages were all up to date there (the one change fixed an own
-check's broken-input builder). Runs are listed in `runs/runs.csv` with their records, and the
+Every figure is from the release run (`runs/12-release-1.4.rst`): a fresh clone of commit 8798dac
+whose `build/` started empty, with the customer's lock beside it, where `make signoff`, `signoff run
+signoff/remosaic.toml --release`, `make views` and `make views-test-checks` ran on one build. It
+repeated the first release build (7ac60ee) exactly: the same base-layer digest, sign-off rows,
+hand-off figures and picture. Runs are listed in `runs/runs.csv` with their records, and the
 sign-off command's figures are in `runs/signoff.csv`.
 
 | target | required | measured | run |
@@ -85,7 +86,7 @@ sign-off command's figures are in `runs/signoff.csv`.
 | M6 / M7 grid share | at most 20 % / 30 % | 17.8 % / 24.4 % | `make check-floorplan` |
 | floorplan, pins, layers, chains | held | all held; every row reaches a supply stack of each net; every scan flop, spares included, in a chain | `make check-floorplan`; grid step |
 | spare cells (review cases S1 to S5) | about 40 groups, some 2 % of the logic, every register within 40 um of a usable group | 49 groups (33 full of 16 cells, 16 small in the raw channels), 656 cells (2.4 % of 27,292); 98 spare flops, 42 behind a unit's gate, 50 on ungated `clk_pix`, 6 on `clk_reg`; reach at most 34.1 um (mean 13.9 um); 0.11 mW of the workload power; fails without the channel groups | `make spare-reach`, `make spare-map`, `make test-spare-reach-bad` |
-| metal-only change flow | a trial change signed off with base layers, pins and outline frozen | trial T1 (one gated spare flop, a delay cell, an inverter): `SIGNOFF PASS remosaic-trial` with `frozen` passing, 29 checks passing on its first full run, only `record` failing for want of its own rows, then run again with `--record` (runs/12-release-1.4.rst); setup +55.3 ps at SS and hold +8.4 ps at FF as in the release; new paths +68.0 ps of hold at FF into the gated spare flop; the rebuilt base matched the digest, which fails with one filler moved by one site | `make change`, `make change-signoff`, `make test-base-digest-bad` (runs/12-release-1.4.rst) |
+| metal-only change flow | a trial change signed off with base layers, pins and outline frozen | trial T1 (one gated spare flop, a delay cell, an inverter): `SIGNOFF PASS remosaic-trial: 29 passed` with `frozen` passing, on the release run's database at 8798dac (the first build's first full run failed only `record`, for want of its own rows); setup +55.3 ps at SS and hold +8.4 ps at FF as in the release; new paths +68.0 ps of hold at FF into the gated spare flop; the rebuilt base matched the digest, which fails with one filler moved by one site and on a base built with `PLACE_DENSITY` 0.62 (904 lines differ) | `make change`, `make change-signoff`, `make test-base-digest-bad` (runs/12-release-1.4.rst) |
 | clock tree balance, every `clk_pix` register tree | within 10 ps of the latest at SS after the tree | all within 10 ps of 733.6 ps (release 1.3: 677.7 ps); insertion delay 652.3 ps at SS with the driving cell (619.2 ps) | tree step log; sign-off clocks |
 | hold buffers | paid for by the data, not for tree skew | 4,099 after the tree, 1,111 after global route, 114 by the ECO stage (release 1.3: 3,579, 16, 117); the growth is on scan shift paths through the spare flops (1,607 buffers end at an `SI` pin, 1,102 in release 1.3) | flow logs; `runs/12-release-1.4.rst` |
 | global route overflow | none | 0 on every layer, 5.29 % of resources used | global route |
@@ -108,24 +109,25 @@ sign-off command's figures are in `runs/signoff.csv`.
 | SLVT share | at most 35 % | 7.3 % of 37,792 instances | `scripts/check_vt.tcl` |
 | scan shift through all 16 chains | every chain shifts | pass, 6,711 flops (98 of them spares) in 16 chains (430 to 449 per `clk_pix` chain, 196 on `clk_reg`); a cut chain 7 is found | `make test-scan` on the final database |
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
-| own checks fail on their broken inputs | each fails | all fail as they must, the spare reach without the channel groups and the digest with one filler moved by one site included | `make test-checks` |
+| own checks fail on their broken inputs | each fails | all fail as they must, the spare reach without the channel groups, the digest with one filler moved by one site and the access-fault wrapper on a pin that never gets access included | `make test-checks` |
 | hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 0.4 ps), clock insertion with the driving cell against the command's `clock_arrival` (equal to 0.1 ps), feed currents against the workload power, GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
 | CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 19 min 57 s on a clone of commit 50328c7 (the release commit), with HOME an empty folder and a bare `PATH`, while the release run and the trial change ran beside it; and in 14 min 15 s on bc447df; not run on the records commits | own run of `.ci/run` (runs/12-release-1.4.rst, CI) |
 
 ## Status
 
-Release 1.4 is the design at commit 50328c7. `make signoff`, `signoff run --release` and the
-views ran on the release build (views at baa34cb, which fixed the figures script's chain parser). The block is **signed off** at 833 ps: the sign-off command ended `SIGNOFF PASS remosaic: 28 passed`, with the customer's
-lock compared, no pending row, the power goal met and every own check passing (the spare reach,
-spare map and base-layer digest checks included), and `signoff run --release` passed (`SIGNOFF PASS remosaic: 29 passed`) on the same
-build (`runs/12-release-1.4.rst`). The flow's stages were built from an empty `build/` at 7ac60ee,
-whose flow inputs are the release commit's; a first `make signoff` there failed one own check
-(a broken-input builder stopped by a `dont_touch` spare), which 50328c7 fixed.
+Release 1.4 is the design at commit 8798dac. On a fresh clone of that commit with an empty
+`build/`, `make signoff` ended `SIGNOFF PASS remosaic: 28 passed`, with the customer's lock
+compared, no pending row, the power goal met and every own check passing (the spare reach, spare
+map, base-layer digest and access-fault wrapper checks included), and then `signoff run --release`
+(`SIGNOFF PASS remosaic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`), `make views` and `make views-test-checks` passed on the same build
+(`runs/12-release-1.4.rst`). The block is **signed off** at 833 ps. The trial change, built and
+signed off on that build, is recorded and not released.
 
 Known limitations are listed in the release notes (`doc/release.rst`): typical-only SRAM views,
 DRC on a sample of windows, LVS traced without device extraction, one extraction corner, timing
 models whose port arcs are moved to the flat timing, the block checked in R0 only, four surviving
-mutants, seven spare groups without a gated flop, and no check of the spares' router access.
+mutants, seven spare groups without a gated flop, a spare access probe that its broken input does
+not make fail, and a long net at the `clk_pix` pin (155 ps of transition at SS behind a BUFx2).
 
 The picture shows the macros (grey), the standard cells (blue) and the TSV field (red) of the
 release run's final database (`make picture`).
@@ -162,6 +164,7 @@ on a deliberately broken input.
 | `make spare-reach`, `make spare-map` | each register's distance to the nearest usable spare group, every register beyond 40 um named; every spare's master, place, clock and chain |
 | `make base-digest`, `make check-base-digest` | the digest of the final database's base layers, and its comparison with `eco/base_layers.digest` |
 | `make change CHANGE=NAME`, `make change-signoff CHANGE=NAME` | a metal-only change from `eco/NAME/` on the rebuilt base, and its sign-off (`eco/README.rst`) |
+| `make spare-access` | a probe: every spare signal pin has a router access point (`make test-spare-access-bad` is a listed miss: its broken input passes) |
 | `make test-checks`, `make views-test-checks`, `make test-spare-reach-bad`, `make test-base-digest-bad` | every own check on its broken input, which it must fail |
 
 `build/` may be a link to a scratch folder; `make` rebuilds every result from committed files.

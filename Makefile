@@ -386,8 +386,9 @@ views-build:
 			$(VIEW_STA) scripts/views_timing.tcl > $(VIEW_WORK)/standalone_$$run.log 2>&1 || exit 1; \
 	done
 	cp $(SCAN_CHAINS) $(VIEWS)/scan_chains.txt
-	# the spare map: each group's place and cells, each spare flop's clock, none in use
-	REQUIRE_FREE=1 OUTPUT=$(VIEWS)/spares.txt $(VIEW_OPENROAD) scripts/spare_map.tcl > $(VIEW_WORK)/spares.log 2>&1 \
+	# the spare map: each group's place and cells, each spare flop's clock; none in use on the base,
+	# while a change's views list the spares that it took
+	REQUIRE_FREE=$(if $(filter $(RESULTS),$(FINAL_DIR)),1,0) OUTPUT=$(VIEWS)/spares.txt $(VIEW_OPENROAD) scripts/spare_map.tcl > $(VIEW_WORK)/spares.log 2>&1 \
 		|| { tail -n 3 $(VIEW_WORK)/spares.log; exit 1; }
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py --signoff $(SIGNOFF_REPORT) $(VIEWS)/remosaic.lef \
 		signoff/remosaic_sources.toml $(IR_DIR) $(POWER_TSV) $(VIEWS)/scan_chains.txt $(VIEWS)/figures.rst \

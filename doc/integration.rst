@@ -315,10 +315,11 @@ misses setup at SS or hold at FF, since no cell may be added; ``make change-sign
 change off with every cell, fill included, kept in master, place and orientation, and the pins and
 outline kept. The change's GDS differs from the release's only in metal and via layers, so only
 those masks are made again. The pins and outline are the release's, so its LEF is too, but its
-timing models must be written again: ``make views-only
-FINAL_DIR=build/flow/results/asap7/remosaic/NAME SIGNOFF_OUT=build/eco/NAME/signoff`` is meant for
-that, and was not run on the trial change. The release's trial
-change, recorded and not released, shows the flow (runs/12-release-1.4.rst).
+timing models must be written again with ``make views-only VIEWS=build/views-NAME
+FINAL_DIR=build/flow/results/asap7/remosaic/NAME SIGNOFF_OUT=build/eco/NAME/signoff``, whose spare
+map then lists the spares that the change took. On the release's trial change, recorded and not
+released (runs/12-release-1.4.rst), every views check passed, the LEF equalled the release's, and
+the hand-off figures were the release's.
 
 Two copies on the die
 ---------------------

@@ -152,8 +152,7 @@ Known limitations
   Behind a ``BUFx2_ASAP7_75t_R`` the pin sees 155 ps of transition at SS, and the insertion delay
   with that driver is 652.3 ps (619.2 ps in release 1.3). Every sign-off check passes. The chip's
   clock driver must be sized for this load (doc/integration.rst, Clocks and insertion delay).
-- Changes. A change's hand-off views (``make views-only`` on its variant) were not built for the
-  trial change. The change flow refuses a change that adds a cell, so a fix that needs more hold
+- Changes. The change flow refuses a change that adds a cell, so a fix that needs more hold
   delay than the spares within reach give is not a metal-only change.
 
 Pending rows

@@ -541,6 +541,14 @@ paths' slacks were those above, the router needed no second try, and the sign-of
 (``frozen`` 3 of 3, ``equiv`` 6 of 6, ``rtl`` 6 of 6, ``routing`` 7 of 7, ``drc`` 3 of 3, ``slack``
 36 of 36; 07:40 to 08:07). Its rows in ``runs/signoff.csv`` are those already committed.
 
+The trial's hand-off views. ``make views-only VIEWS=build/views-trial
+FINAL_DIR=build/flow/results/asap7/remosaic/trial SIGNOFF_OUT=build/eco/trial/signoff`` in the same
+clone first stopped at the spare map, which required every spare to be free (``fault:
+spare_g10_dff_gated is in use``, 3 faults). The views now require that on the base only. With
+that Makefile copied into the clone for the run (3 min 7 s), every views check passed, the spare
+map listed ``656 cells, 3 in use``, the LEF was equal to the release's, and the hand-off figures
+were the release's but for the names of their source files.
+
 Earlier, on run 37's database (before the release), the trial's first build had left its two new
 nets unrouted with no router marker, because the edits made them before the router's incremental
 session opened; the sign-off found them (``routing``, ``parasitics``, ``lvs``). The flow now opens
@@ -558,8 +566,8 @@ Not done
 - The growth of hold buffers on the scan paths through spare flops (about 500) was accepted, not
   reduced. Splicing spares only beside registers of their own tree would cut it, at the cost of
   longer scan wires.
-- The trial change's hand-off views were not built. The trial is not in ``eco/``, so ``make
-  signoff`` at the release commit built no change; it was built in the release run's clone by
-  ``make change-signoff``.
+- The trial is not in ``eco/``, so ``make signoff`` at the release commit built no change. It was
+  built in the release run's clone by ``make change-signoff``, and its views with a later
+  Makefile (below).
 - The DRC check samples 255 of 1,274 windows; 416,978 markers in the 16 rules that stock blocks
   break too were not judged on this run (418,617 on the first release run's sample).

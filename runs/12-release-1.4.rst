@@ -272,7 +272,9 @@ Clock pin net
 Re-taking the integration figures from the views showed that the ``clk_pix`` pin drives a net of
 about 137 um with 14.3 fF of wire, to the tree's root buffer ``clkbuf_0_clk_pix`` at (254.0,
 124.7) um, with a balancing delay buffer about 21 um north of the pin on the same net. Release 1.3
-had a BUFx6f (``wire1294``) beside the pin as the net's only load. With the constraints'
+had a BUFx6f (``wire1294``) beside the pin as the net's only load, inserted in the tree step (it
+stands in release 1.3's tree database). Release 1.4's tree step left the root net with the two
+buffers and no repair buffer; why its repair did not buffer the net was not found. With the constraints'
 ``BUFx2_ASAP7_75t_R`` at the pin, the pin's transition at SS is 155.0 ps (25.3 ps in release
 1.3), and this accounts for most of the rise of the ``clk_pix`` insertion delay with the driving
 cell, from 619.2 to 652.3 ps, while the insertion from an ideal edge fell from 605.3 to 568.5 ps.

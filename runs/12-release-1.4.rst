@@ -281,8 +281,9 @@ cell, from 619.2 to 652.3 ps, while the insertion from an ideal edge fell from 6
 Every sign-off check passes with it. It was found after the release run and is not changed in
 release 1.4. The chip's clock driver must be sized for this load.
 
-CI. ``.ci/run`` on a clean clone with HOME an empty folder and a bare ``PATH`` passed on 50328c7
-(1,197 s, beside the release run) and on bc447df (855 s); it was not run on the records commits.
+CI. ``.ci/run`` on a clean clone with HOME an empty folder and a bare ``PATH`` passed on 860ef76
+(800 s), the records after the release commit, with the access-fault wrapper's cases in
+``test-checks``. In the first release run it passed on 50328c7 (1,197 s) and on bc447df (855 s).
 
 Trial change
 ------------

@@ -111,7 +111,7 @@ sign-off command's figures are in `runs/signoff.csv`.
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all fail as they must, the spare reach without the channel groups, the digest with one filler moved by one site and the access-fault wrapper on a pin that never gets access included | `make test-checks` |
 | hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 0.4 ps), clock insertion with the driving cell against the command's `clock_arrival` (equal to 0.1 ps), feed currents against the workload power, GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 19 min 57 s on a clone of commit 50328c7 (the release commit), with HOME an empty folder and a bare `PATH`, while the release run and the trial change ran beside it; and in 14 min 15 s on bc447df; not run on the records commits | own run of `.ci/run` (runs/12-release-1.4.rst, CI) |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 13 min 20 s on a clone of commit 860ef76 (the release records, after the release commit 8798dac), with HOME an empty folder and a bare `PATH`; not run on the commit that adds this line | own run of `.ci/run` (runs/12-release-1.4.rst, CI) |
 
 ## Status
 

@@ -262,6 +262,32 @@ picture: final
 	DATABASE=$(RESULTS)/6_final.odb OUTPUT=$(BUILD)/floorplan_boxes.txt $(OPENROAD) scripts/floorplan_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/floorplan_boxes.txt doc/layout.png 900
 
+# Hold buffers by the stage that added them and by the pins that each buffer's chain ends on,
+# against release 1.5's limit; HOLD_RESULTS=DIR reads another build's results.
+.PHONY: hold-buffers test-hold-buffers-bad
+HOLD_RESULTS ?= $(RESULTS)
+HOLD_LIST := $(BUILD)/reports/hold_buffers.list
+hold-buffers: LIMIT ?= 2700
+hold-buffers: $(if $(filter $(RESULTS),$(HOLD_RESULTS)),final)
+	@mkdir -p $(BUILD)/reports
+	TREE=$(HOLD_RESULTS)/4_cts.odb ROUTE=$(HOLD_RESULTS)/5_1_grt.odb DATABASE=$(HOLD_RESULTS)/6_final.odb \
+		OUTPUT=$(HOLD_LIST) $(OPENROAD) scripts/hold_buffers.tcl
+	python3 scripts/hold_buffers.py $(HOLD_LIST) $(BUILD)/reports/hold_buffers.txt $(LIMIT)
+
+# the count on copies of the three databases with every hold buffer renamed, which must fail
+# rather than find none, and the limit on release 1.4's counts
+HOLD_RENAMED = TREE=$(TESTS)/hold_renamed_4_cts.odb ROUTE=$(TESTS)/hold_renamed_5_1_grt.odb \
+	DATABASE=$(TESTS)/hold_renamed_6_final.odb OUTPUT=$(TESTS)/hold_renamed.list
+test-hold-buffers-bad: $(if $(filter $(RESULTS),$(HOLD_RESULTS)),final)
+	@mkdir -p $(TESTS)
+	for stage in 4_cts 5_1_grt 6_final; do \
+		DATABASE=$(HOLD_RESULTS)/$$stage.odb OUTPUT=$(TESTS)/hold_renamed_$$stage.odb $(OPENROAD) \
+			tests/cases/hold_buffers_renamed.tcl > $(TESTS)/hold_renamed_$$stage.build.log 2>&1 || exit 1; \
+	done
+	$(call fails_with,$(HOLD_RENAMED) $(OPENROAD) scripts/hold_buffers.tcl,hold_buffers_renamed,FAIL: no hold buffer)
+	python3 tests/cases/hold_buffers_release_1_4.py $(TESTS)/hold_release_1_4.list
+	$(call fails_with,python3 scripts/hold_buffers.py $(TESTS)/hold_release_1_4.list $(TESTS)/hold_release_1_4.txt 2700,hold_buffers_release_1_4,FAIL: 5324 hold buffers against at most 2700)
+
 # broken layouts for the GDS check
 gds-cases:
 	$(PYTHON_EXE) tests/cases/gds_cases.py

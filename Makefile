@@ -178,6 +178,29 @@ test-base-digest-bad: final
 	DATABASE=$(FINAL) OUTPUT=$(TESTS)/filler_moved.odb $(OPENROAD) tests/cases/digest_filler_moved.tcl > $(TESTS)/filler_moved.build.log 2>&1
 	$(call fails_with,DATABASE=$(TESTS)/filler_moved.odb DIGEST=$(BUILD)/base_layers.digest $(OPENROAD) scripts/base_digest.tcl,digest_filler_moved,lines of the base-layer digest differ)
 
+# ---- clk_pix distribution
+# Probes of the trunk and its taps on the final database with its SPEF, or on CLOCK_DB (the tree
+# database, wires estimated). They read the database as it stands and build nothing, since a
+# CLOCK_DB of another build must not rebuild this one. Not yet among the own checks of make signoff.
+CLOCK_DB ?= $(FINAL)
+CLOCK_SPEF = $(wildcard $(basename $(CLOCK_DB)).spef)
+CLOCK_READ = DATABASE=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF))
+CLOCK_REPORTS = $(BUILD)/reports/clock_$(notdir $(basename $(CLOCK_DB)))
+.PHONY: clock-taps test-clock-taps-bad
+
+# each tap's and gate copy's arrivals at SS and FF, the trunk cells, the pin net and the SRAM lead
+clock-taps: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_REPORTS)
+	rm -f $(CLOCK_REPORTS)/taps_SS.tsv
+	$(CLOCK_READ) CORNER=SS OUTPUT=$(CLOCK_REPORTS)/taps_SS.tsv $(OPENROAD) scripts/clock_taps.tcl
+	$(CLOCK_READ) CORNER=FF OUTPUT=$(CLOCK_REPORTS)/taps_FF.tsv OTHER=$(CLOCK_REPORTS)/taps_SS.tsv $(OPENROAD) scripts/clock_taps.tcl
+
+# a BUFx2 between a trunk cell and a tap
+test-clock-taps-bad: $(CLOCK_DB)
+	@mkdir -p $(TESTS)
+	DATABASE=$(CLOCK_DB) OUTPUT=$(TESTS)/clock_tap_delayed.odb $(OPENROAD) tests/cases/clock_tap_delayed.tcl > $(TESTS)/clock_tap_delayed.build.log 2>&1
+	$(call fails_with,DATABASE=$(TESTS)/clock_tap_delayed.odb $(OPENROAD) scripts/clock_taps.tcl,clock_tap_delayed,FAIL: cells other than trunk buffers between clk_pix_root and the taps)
+
 # A change in eco/NAME/ (eco/README.rst): its patches applied to copies of the sources, the
 # patched RTL synthesized as the reference for equivalence, the rebuilt base compared with the
 # committed digest, the edits applied, timed and routed (flow/change.tcl), and the result finished

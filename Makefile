@@ -186,7 +186,8 @@ CLOCK_DB ?= $(FINAL)
 CLOCK_SPEF = $(wildcard $(basename $(CLOCK_DB)).spef)
 CLOCK_READ = DATABASE=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF))
 CLOCK_REPORTS = $(BUILD)/reports/clock_$(notdir $(basename $(CLOCK_DB)))
-.PHONY: clock-taps test-clock-taps-bad
+CLOCK_LIMIT ?= 150
+.PHONY: clock-taps clock-parting test-clock-taps-bad test-clock-parting-bad
 
 # each tap's and gate copy's arrivals at SS and FF, the trunk cells, the pin net and the SRAM lead
 clock-taps: $(CLOCK_DB)
@@ -195,11 +196,26 @@ clock-taps: $(CLOCK_DB)
 	$(CLOCK_READ) CORNER=SS OUTPUT=$(CLOCK_REPORTS)/taps_SS.tsv $(OPENROAD) scripts/clock_taps.tcl
 	$(CLOCK_READ) CORNER=FF OUTPUT=$(CLOCK_REPORTS)/taps_FF.tsv OTHER=$(CLOCK_REPORTS)/taps_SS.tsv $(OPENROAD) scripts/clock_taps.tcl
 
+# parting under one tap and sibling taps at SS, then hold at FF of near pairs across higher branches
+clock-parting: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_REPORTS)
+	rm -f $(CLOCK_REPORTS)/pairs.tsv
+	@status=0; \
+	$(CLOCK_READ) CORNER=SS LIMIT=$(CLOCK_LIMIT) PAIRS=$(CLOCK_REPORTS)/pairs.tsv $(OPENROAD) scripts/clock_parting.tcl || status=1; \
+	$(CLOCK_READ) CORNER=FF PAIRS=$(CLOCK_REPORTS)/pairs.tsv $(OPENROAD) scripts/clock_parting.tcl || status=1; \
+	exit $$status
+
 # a BUFx2 between a trunk cell and a tap
 test-clock-taps-bad: $(CLOCK_DB)
 	@mkdir -p $(TESTS)
 	DATABASE=$(CLOCK_DB) OUTPUT=$(TESTS)/clock_tap_delayed.odb $(OPENROAD) tests/cases/clock_tap_delayed.tcl > $(TESTS)/clock_tap_delayed.build.log 2>&1
 	$(call fails_with,DATABASE=$(TESTS)/clock_tap_delayed.odb $(OPENROAD) scripts/clock_taps.tcl,clock_tap_delayed,FAIL: cells other than trunk buffers between clk_pix_root and the taps)
+
+# a register moved onto the net of the tap farthest from it, which must be named
+test-clock-parting-bad: $(CLOCK_DB)
+	@mkdir -p $(TESTS)
+	DATABASE=$(CLOCK_DB) OUTPUT=$(TESTS)/clock_register_moved.odb $(OPENROAD) tests/cases/clock_register_moved.tcl > $(TESTS)/clock_register_moved.build.log 2>&1
+	$(call fails_with,DATABASE=$(TESTS)/clock_register_moved.odb LIMIT=$(CLOCK_LIMIT) $(OPENROAD) scripts/clock_parting.tcl,clock_register_moved,clock_moved_register .partner)
 
 # A change in eco/NAME/ (eco/README.rst): its patches applied to copies of the sources, the
 # patched RTL synthesized as the reference for equivalence, the rebuilt base compared with the

@@ -301,6 +301,15 @@ picture: final
 	DATABASE=$(RESULTS)/6_final.odb OUTPUT=$(BUILD)/floorplan_boxes.txt $(OPENROAD) scripts/floorplan_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/floorplan_boxes.txt doc/layout.png 900
 
+# picture of the clk_pix distribution: root, trunk and taps, clock gates, delay cells and local tree
+# buffers of the final database, or of CLOCK_DB
+.PHONY: clock-picture
+CLOCK_DB ?= $(FINAL)
+CLOCK_PICTURE ?= doc/clock.png
+clock-picture: $(if $(filter $(FINAL),$(CLOCK_DB)),final)
+	DATABASE=$(CLOCK_DB) OUTPUT=$(BUILD)/clock_boxes.txt $(OPENROAD) scripts/clock_boxes.tcl
+	$(PYTHON_EXE) scripts/clock_picture.py $(BUILD)/clock_boxes.txt $(CLOCK_PICTURE) 1400
+
 # Hold buffers by the stage that added them and by the pins that each buffer's chain ends on,
 # against release 1.5's limit; HOLD_RESULTS=DIR reads another build's results.
 .PHONY: hold-buffers test-hold-buffers-bad

@@ -109,23 +109,12 @@ for name, (kind, place, driver) in cells.items():
     elif not has_trunk:
         shapes("leaf").insert(db.DPath([start, place], 0.4 * unit))
 
-# cells, gates over buffers and the trunk over both
+# cells; a gate copy stands at its tap, so the gates are drawn over the taps (layer order below)
+sizes = {"local": 0.8, "other": 0.8, "delay": 1.6, "gate": 2.2, "trunk": 1.4, "tap": 3.0, "root": 3.0}
 for name, (kind, place, driver) in cells.items():
-    if kind in ("local", "other"):
-        marker("local", place, 0.8 * unit)
-for name, (kind, place, driver) in cells.items():
-    if kind == "delay":
-        marker("delay", place, 1.6 * unit)
-    elif kind == "gate":
-        marker("gate", place, 2.2 * unit)
-for name, (kind, place, driver) in cells.items():
-    if kind == "trunk":
-        marker("trunk", place, 1.4 * unit)
-    elif kind == "tap":
-        marker("tap", place, 3.0 * unit)
+    marker("local" if kind == "other" else kind, place, sizes[kind] * unit)
+    if kind == "tap":
         label(name.removeprefix("clk_tap_"), db.DPoint(place.x + 3.5 * unit, place.y + 3.5 * unit), 4 * unit)
-    elif kind == "root":
-        marker("root", place, 3.0 * unit)
 marker("root", port, 2.0 * unit)
 
 # the unit gates are named where there are no taps; the SRAMs' own gates are too many
@@ -163,7 +152,7 @@ index = view.show_layout(picture, False)
 view.active_cellview_index = index
 view.cellview(index).cell = canvas
 view.clear_layers()
-for key in ("outline", "field", "macro", "leaf", "tree", "local", "delay", "gate", "trunk", "tap", "root", "text"):
+for key in ("outline", "field", "macro", "leaf", "tree", "local", "delay", "trunk", "tap", "gate", "root", "text"):
     number, fill, frame, pattern = styles[key]
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0@1"

@@ -593,6 +593,58 @@ a hold margin of 20 ps before the cells are legalized again.
 The ``clk_reg`` tree serves the register port, the register side of the configuration and status
 transfers, and scan chain 15. Both clocks are timed at 10 ns in mode ``shift``.
 
+Clock gate copies (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes the RTL after freeze, for a reason taken from the records of release 1.4
+(Runs, release 1.4). Each clock gate stood at the root of its register tree, so every tree parted
+from the others at the ``clk_pix`` port, and the builder padded every tree toward the slowest one,
+the raw buffer's, whose single gate clocked registers from the centre column to all eight channel
+mouths. Release 1.4 has 652.3 ps of ``clk_pix`` insertion at SS and 5,324 hold buffers (4,099
+after the tree, 1,111 after global route and 114 in the ECO stage), and its tree step added 43
+delay buffers and 365 dummy loads to balance the trees. A unit whose registers stand at several
+taps of the trunk therefore gets a copy of its gate for each of them, split by function, so that
+registers near each other share the trunk down to their tap whatever gate they sit behind.
+
+A copy has its unit gate's enable, so no cycle changes. Each raw bank pair (banks 0 and 1 of a
+group face each other across one channel, banks 2 and 3 across the next) has its own copy, which
+clocks the pair's input, read tag and read data registers and the two macros' own gates. Its
+enable takes the group's reset stage, which loads the same synchronized reset on the same
+ungated clock as the raw buffer's, so it equals the raw gate's enable in every cycle. A group's
+read tags and slot streams serve both pairs and go behind the copy of the pair nearer the centre
+column, where release 1.4 placed most of them. The writer and the slot readers keep the raw
+buffer's own gate in the centre column. In ``refine`` the valid tags, divide stages 5 to 0, the
+clip, the result delay and ``refine_pixel`` have a copy of their own, since release 1.4 placed
+321 of these 361 registers in the south band east of the centre column or at the foot of the
+fifth and sixth channels, on the way to the pixel output. ``row_select`` and ``window`` keep one
+gate each, because their registers all stand in the centre column or within a few microns of it.
+
+Taps are named m0 to m7 for the channel mouths from west to east (x 24.8, 74.5, 124.2, 173.8,
+312.7, 362.3, 412.0 and 461.7 um), c for the centre column and se for the south band east of the
+guide macros. Register counts are those of synthesis, and ``reset`` is the unit's own reset stage.
+
+==============================================  ==================  =================================  =====  =================================  ===
+gate                                            unit                registers                          count  enable                             tap
+==============================================  ==================  =================================  =====  =================================  ===
+``u_raw_buffer.u_clock_gate``                   ``raw_buffer``      writer and slot readers            259    ``!cfg_binned || reset``           c
+``u_raw_buffer.u_group0.u_clock_gate_pair0``    ``raw_bank_group``  banks 0 and 1                      148    ``!cfg_binned || group_reset[0]``  m0
+``u_raw_buffer.u_group0.u_clock_gate_pair1``    ``raw_bank_group``  banks 2 and 3, tags and streams    198    ``!cfg_binned || group_reset[0]``  m1
+``u_raw_buffer.u_group1.u_clock_gate_pair0``    ``raw_bank_group``  banks 0 and 1                      148    ``!cfg_binned || group_reset[1]``  m2
+``u_raw_buffer.u_group1.u_clock_gate_pair1``    ``raw_bank_group``  banks 2 and 3, tags and streams    198    ``!cfg_binned || group_reset[1]``  m3
+``u_raw_buffer.u_group2.u_clock_gate_pair0``    ``raw_bank_group``  banks 0 and 1, tags and streams    198    ``!cfg_binned || group_reset[2]``  m4
+``u_raw_buffer.u_group2.u_clock_gate_pair1``    ``raw_bank_group``  banks 2 and 3                      148    ``!cfg_binned || group_reset[2]``  m5
+``u_raw_buffer.u_group3.u_clock_gate_pair0``    ``raw_bank_group``  banks 0 and 1, tags and streams    198    ``!cfg_binned || group_reset[3]``  m6
+``u_raw_buffer.u_group3.u_clock_gate_pair1``    ``raw_bank_group``  banks 2 and 3                      148    ``!cfg_binned || group_reset[3]``  m7
+``u_refine.u_clock_gate``                       ``refine``          class delay to divide stage 6      1,260  ``!cfg_binned || reset``           c
+``u_refine.u_clock_gate_output``                ``refine``          valid tags, divide stage 5 onward  361    ``!cfg_binned || reset``           se
+``u_row_select.u_clock_gate``                   ``row_select``      all                                395    ``!cfg_binned || reset``           c
+``u_window.u_clock_gate``                       ``window``          all                                780    ``!cfg_binned || reset``           c
+==============================================  ==================  =================================  =====  =================================  ===
+
+Each pair's count holds its banks' input, read tag and read data registers, and each pair also
+clocks its two macros' gates. The SRAM clock test must count the same macro clock pulses as in
+release 1.4 (raw 12.43 %, guide 3.38 % of the ``workload`` run's cycles).
+
 Scan
 ----
 

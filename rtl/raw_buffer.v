@@ -47,7 +47,7 @@ module raw_buffer #(
         end
     endfunction
 
-    // clock gate
+    // writer and reader clock gate
     wire gate_enable = !cfg_binned || reset;
     wire gated_clk;
 
@@ -245,10 +245,13 @@ module raw_buffer #(
     end
 
     // bank groups
-    raw_bank_group u_group0 (
-        .gated_clk(gated_clk),
+    raw_bank_group #(
+        .STREAM_PAIR(1)
+    ) u_group0 (
+        .clk(clk),
         .reset(group_reset[0]),
         .scan_en(scan_en),
+        .cfg_binned(cfg_binned),
         .write_banks(write_banks[3:0]),
         .write_slot(write_slot),
         .write_address(write_address),
@@ -259,10 +262,13 @@ module raw_buffer #(
         .slot_pixels(slot_pixels[29:0])
     );
 
-    raw_bank_group u_group1 (
-        .gated_clk(gated_clk),
+    raw_bank_group #(
+        .STREAM_PAIR(1)
+    ) u_group1 (
+        .clk(clk),
         .reset(group_reset[1]),
         .scan_en(scan_en),
+        .cfg_binned(cfg_binned),
         .write_banks(write_banks[7:4]),
         .write_slot(write_slot),
         .write_address(write_address),
@@ -273,10 +279,13 @@ module raw_buffer #(
         .slot_pixels(slot_pixels[59:30])
     );
 
-    raw_bank_group u_group2 (
-        .gated_clk(gated_clk),
+    raw_bank_group #(
+        .STREAM_PAIR(0)
+    ) u_group2 (
+        .clk(clk),
         .reset(group_reset[2]),
         .scan_en(scan_en),
+        .cfg_binned(cfg_binned),
         .write_banks(write_banks[11:8]),
         .write_slot(write_slot),
         .write_address(write_address),
@@ -287,10 +296,13 @@ module raw_buffer #(
         .slot_pixels(slot_pixels[89:60])
     );
 
-    raw_bank_group u_group3 (
-        .gated_clk(gated_clk),
+    raw_bank_group #(
+        .STREAM_PAIR(0)
+    ) u_group3 (
+        .clk(clk),
         .reset(group_reset[3]),
         .scan_en(scan_en),
+        .cfg_binned(cfg_binned),
         .write_banks(write_banks[15:12]),
         .write_slot(write_slot),
         .write_address(write_address),

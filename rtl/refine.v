@@ -88,14 +88,24 @@ module refine #(
         end
     endfunction
 
-    // clock gate
+    // clock gates
     wire gated_clk;
+    wire output_clk;
 
     clock_gate u_clock_gate (
         .clk(clk),
         .enable(!cfg_binned || reset),
         .test_enable(scan_en),
         .gated_clk(gated_clk)
+    );
+
+    // The valid tags, the last six divide stages, the clip and the result delay are placed in the
+    // south band by the output path, so they have a copy of the gate with the same enable.
+    clock_gate u_clock_gate_output (
+        .clk(clk),
+        .enable(!cfg_binned || reset),
+        .test_enable(scan_en),
+        .gated_clk(output_clk)
     );
 
     // position class: native row and column mod 8 with the phase in bit 2, and the target parity
@@ -109,7 +119,7 @@ module refine #(
     reg [13:0] column_limit;
     reg [42:2] valid;
 
-    always @(posedge gated_clk) begin
+    always @(posedge output_clk) begin
         if (reset) begin
             valid1 <= 1'b0;
             valid <= 41'd0;
@@ -119,7 +129,7 @@ module refine #(
         end
     end
 
-    always @(posedge gated_clk) begin
+    always @(posedge output_clk) begin
         column1 <= stream_column;
         column_limit <= frame_length - 14'd16;
     end
@@ -456,12 +466,19 @@ module refine #(
             wire [gi + 11:0] remainder_in;
             wire [10:0]      divisor_in;
             wire [12:0]      difference;
+            wire             stage_clk;
+
+            if (gi > 5) begin : main_gate
+                assign stage_clk = gated_clk;
+            end else begin : output_gate
+                assign stage_clk = output_clk;
+            end
 
             if (gi == 9) begin : first
                 assign remainder_in = numerator[21:1];
                 assign divisor_in = divisor22;
 
-                always @(posedge gated_clk) begin
+                always @(posedge stage_clk) begin
                     quotient <= !difference[12];
                     negative <= numerator[22];
                     overflow <= numerator[21:11] >= divisor22;
@@ -470,7 +487,7 @@ module refine #(
                 assign remainder_in = divide_stage[gi + 1].carry.remainder;
                 assign divisor_in = divide_stage[gi + 1].carry.divisor;
 
-                always @(posedge gated_clk) begin
+                always @(posedge stage_clk) begin
                     quotient <= {divide_stage[gi + 1].quotient, !difference[12]};
                     negative <= divide_stage[gi + 1].negative;
                     overflow <= divide_stage[gi + 1].overflow;
@@ -483,7 +500,7 @@ module refine #(
                 reg [gi + 10:0] remainder;
                 reg [10:0]      divisor;
 
-                always @(posedge gated_clk) begin
+                always @(posedge stage_clk) begin
                     remainder <= difference[12] ? remainder_in[gi + 10:0] : {difference[10:0], remainder_in[gi - 1:0]};
                     divisor <= divisor_in;
                 end
@@ -494,7 +511,7 @@ module refine #(
     // clip, 0 for a negative numerator and 1023 past ten bits
     reg [9:0] result;
 
-    always @(posedge gated_clk) begin
+    always @(posedge output_clk) begin
         if (divide_stage[0].negative) begin
             result <= 10'd0;
         end else if (divide_stage[0].overflow) begin
@@ -507,7 +524,7 @@ module refine #(
     // delay to stream offset 43
     reg [9:0] result_delay [34:42];
 
-    always @(posedge gated_clk) begin : result_shift
+    always @(posedge output_clk) begin : result_shift
         integer n;
 
         result_delay[34] <= result;
@@ -516,7 +533,7 @@ module refine #(
         end
     end
 
-    always @(posedge gated_clk) begin
+    always @(posedge output_clk) begin
         if (reset) begin
             refine_pixel <= 10'd0;
         end else begin

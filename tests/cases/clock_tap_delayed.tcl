@@ -16,6 +16,9 @@ foreach term [$tap getITerms] {
     if {[$term isInputSignal]} { set input $term }
 }
 set trunk_net [$input getNet]
+# the flow keeps the trunk out of every repair step, and odb refuses to rewire it until released
+$trunk_net setDoNotTouch 0
+$tap setDoNotTouch 0
 set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] clock_balance_tap]
 $delay setLocation {*}[$tap getLocation]
 $delay setPlacementStatus PLACED

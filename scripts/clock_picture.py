@@ -109,7 +109,7 @@ for name, (kind, place, driver) in cells.items():
     elif not has_trunk:
         shapes("leaf").insert(db.DPath([start, place], 0.4 * unit))
 
-# cells; a gate copy stands at its tap, so the gates are drawn over the taps (layer order below)
+# cells; gate copies and a tap's delay cells stand at the tap, so they are drawn over it (layer order below)
 sizes = {"local": 0.8, "other": 0.8, "delay": 1.6, "gate": 2.2, "trunk": 1.4, "tap": 3.0, "root": 3.0}
 for name, (kind, place, driver) in cells.items():
     marker("local" if kind == "other" else kind, place, sizes[kind] * unit)
@@ -152,7 +152,7 @@ index = view.show_layout(picture, False)
 view.active_cellview_index = index
 view.cellview(index).cell = canvas
 view.clear_layers()
-for key in ("outline", "field", "macro", "leaf", "tree", "local", "delay", "trunk", "tap", "gate", "root", "text"):
+for key in ("outline", "field", "macro", "leaf", "tree", "local", "trunk", "tap", "delay", "gate", "root", "text"):
     number, fill, frame, pattern = styles[key]
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0@1"

@@ -63,11 +63,11 @@ globalplace: floorplan
 		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: globalplace
-	@$(STAGE) place $(RESULTS)/3_place.odb $(STAMPS)/globalplace -- \
+	@$(STAGE) place $(RESULTS)/3_place.odb $(STAMPS)/globalplace flow/resize_post.tcl -- \
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: place
-	@$(STAGE) cts $(RESULTS)/4_cts.odb $(STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/cts.tcl flow/remosaic.sdc -- \
+	@$(STAGE) cts $(RESULTS)/4_cts.odb $(STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/trunk.tcl flow/cts.tcl flow/remosaic.sdc -- \
 		$(ORFS) do-cts
 
 route: cts

@@ -1,17 +1,12 @@
 set block [ord::get_db_block]
 
-# trunk: double spacing from the clk_pix pin through the first three buffer levels. Double width
-# is not in the width tables of M5 to M7 (0.024 um on M5 is followed by 0.12 um), and the router
-# marked the doubled M5 wires "rect only" (first routed database), so the rule widens the space
-# only.
+# trunk: double spacing from the clk_pix pin to every tap. Double width is not in the width tables
+# of M5 to M7 (0.024 um on M5 is followed by 0.12 um), and the router marked the doubled M5 wires
+# "rect only" (first routed database), so the rule widens the space only.
 create_ndr -name clock_trunk -spacing {M5:M7 *2}
-set trunk [list [[$block findBTerm clk_pix] getNet]]
-foreach inst [$block getInsts] {
-    if {[regexp {^clkbuf_[0-2]_.*clk_pix} [$inst getName]]} {
-        foreach term [$inst getITerms] {
-            if {[$term isOutputSignal]} { lappend trunk [$term getNet] }
-        }
-    }
+set trunk {}
+foreach net [$block getNets] {
+    if {[regexp {^clk_(pix|pix_root|trunk_.*|tap_[a-z0-9]+)$} [$net getName]]} { lappend trunk $net }
 }
 foreach net $trunk { assign_ndr -ndr clock_trunk -net [$net getName] }
 puts "cts: [llength $trunk] clk_pix trunk nets on the double-spacing rule"
@@ -104,75 +99,38 @@ read_sdc $::env(REMOSAIC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Tree balance. The builder balances the gated trees against the ungated one only coarsely (the
-# raw buffer's registers and macros came 95 ps before the ungated registers at SS on the second
-# routed database), and hold repair then pays for the difference on every path between trees.
-# The latest register tree sets the target: every other register tree (a clock gate's, or the
-# ungated one at the root of its registers) and every guide macro that arrives earlier gets delay
-# buffers in front of its root until its mean is within 10 ps of it at the slow corner. Arrivals
-# are read as the latest (slow) and earliest (fast) over both corners.
-proc clock_gate_of {inst} {
-    set term [$inst findITerm CLK]
-    if {$term eq "NULL"} { set term [$inst findITerm clk] }
-    for {set depth 0} {$depth < 64 && $term ne "NULL"} {incr depth} {
-        set net [$term getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]]} { return "" }
-        set driver ""
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} { set driver [$other getInst] }
-        }
-        if {$driver eq ""} { return "" }
-        if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
-        set term [$driver findITerm A]
-    }
-    return ""
-}
-
-# the clock pins of the registers and macros of clk_pix, by clock gate ("" for none); a macro
-# behind no gate is a tree of its own
-proc clock_sinks {} {
-    set sinks [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} continue
-        set term ""
-        foreach name {CLK clk} {
-            if {[$inst findITerm $name] ne "NULL"} { set term [$inst findITerm $name] }
-        }
-        if {$term eq "" || [$term getNet] eq "NULL"} continue
-        set gate [clock_gate_of $inst]
-        if {$gate eq "" && [regexp {(^|_)clk_reg$} [[$term getNet] getName]]} continue
-        if {$gate eq "" && [string match fakeram* $master]} { set gate [$inst getName] }
-        set pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "name==[[$term getMTerm] getName]"]
-        if {$pin ne ""} { dict lappend sinks $gate $pin }
-    }
-    return $sinks
-}
-
-# the buffer nearest the ungated registers that drives all of them
-proc ungated_root {pins} {
-    set counts [dict create]
-    set first {}
-    foreach pin $pins {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set chain {}
-        set term [$inst findITerm CLK]
-        while {$term ne "NULL" && [$term getNet] ne "NULL" && ![llength [[$term getNet] getBTerms]]} {
-            set driver ""
-            foreach other [[$term getNet] getITerms] {
-                if {[$other isOutputSignal]} { set driver [$other getInst] }
+# Tap balance. Each tap's registers are read at both corners (latest slow, earliest fast). Within
+# a tap, the ungated branch is delayed until it meets the latest gate copy there; then every tap's
+# shared branch, between its tap buffer and all that it feeds, is delayed toward the latest tap.
+# The root, the trunk and one gate's tree alone are never delayed, and the SRAM gates stay out.
+proc tap_registers {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach current $nets {
+            foreach term [$current getITerms] {
+                if {[$term isOutputSignal]} continue
+                set inst [$term getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+                    set output [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+                    set below [$output getNet]
+                    if {$below eq "NULL"} continue
+                    set macro 0
+                    foreach load [$below getITerms] {
+                        if {[[[$load getInst] getMaster] isBlock]} { set macro 1 }
+                    }
+                    if {!$macro} { lappend next $below }
+                } else {
+                    lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name==[[$term getMTerm] getName]"]
+                }
             }
-            if {$driver eq ""} break
-            lappend chain $driver
-            set term [$driver findITerm A]
         }
-        foreach driver $chain { dict incr counts [$driver getName] }
-        if {![llength $first]} { set first $chain }
+        set nets $next
     }
-    foreach driver $first {
-        if {[dict get $counts [$driver getName]] == [llength $pins]} { return $driver }
-    }
-    error "cts: the ungated registers share no buffer"
+    return $pins
 }
 
 proc tree_mean {pins} {
@@ -185,74 +143,168 @@ proc tree_mean {pins} {
     return [list [llength $pins] [expr {$late_sum / [llength $pins]}] [expr {$early_sum / [llength $pins]}]]
 }
 
-proc tree_means {sinks} {
-    set means [dict create]
-    dict for {gate pins} $sinks { dict set means $gate [tree_mean $pins] }
-    return $means
-}
-
-proc report_trees {label means} {
-    dict for {gate mean} $means {
-        lassign $mean count late early
-        puts [format "cts: %-8s %-36s %5d sinks, mean %.1f ps slow, %.1f ps fast" $label \
-            [expr {$gate eq "" ? "ungated clk_pix" : $gate}] $count $late $early]
+proc delay_branch {net name} {
+    set db_net [[ord::get_db_block] findNet $net]
+    set loads {}
+    foreach term [$db_net getITerms] {
+        if {[$term isOutputSignal]} {
+            set box [[$term getInst] getBBox]
+            continue
+        }
+        lappend loads [get_pins -of_objects [get_cells [[$term getInst] getName]] -filter "name==[[$term getMTerm] getName]"]
     }
+    insert_buffer -buffer_cell $::balance_buffer -net $net -load_pins $loads \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name $name -net_name ${name}_net
+    estimate_parasitics -placement
 }
 
-# a BUFx2 in front of a macro's 25 fF clock pin added 85 ps at the slow corner
-set balance_buffer BUFx2_ASAP7_75t_R
-set macro_buffer BUFx12f_ASAP7_75t_R
-set sinks [clock_sinks]
-set means [tree_means $sinks]
-report_trees before $means
-if {![dict exists $sinks ""]} { error "cts: no ungated clk_pix registers found" }
-# the macros' own gates, each with one macro behind it, follow the register trees
-proc register_tree {gate pins} {
-    if {$gate eq ""} { return 1 }
-    foreach pin $pins {
-        if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { return 1 }
+# SRAM gates. Each joins its registers' local tree on the branch to the leaf buffer nearest to it,
+# one level above the leaves or higher, whichever first gives its macro's clock a lead of 45 ps
+# at the fast corner over the tree's registers, which the macros' 50 ps hold requirement needs.
+# One level above gave leads of -18 to -46 ps at FF (first trunk database): the gate and the
+# macro's 25 fF clock pin take longer than the leaf buffer.
+proc leaf_buffers {net} {
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach current $nets {
+            set registers 0
+            foreach term [$current getITerms] {
+                if {[$term isOutputSignal]} continue
+                set inst [$term getInst]
+                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    set below [[$inst findITerm Y] getNet]
+                    if {$below ne "NULL"} { lappend next $below }
+                } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+                    set registers 1
+                }
+            }
+            if {$registers} {
+                foreach term [$current getITerms] {
+                    if {[$term isOutputSignal]} { lappend leaves [$term getInst] }
+                }
+            }
+        }
+        set nets $next
     }
-    return 0
+    return $leaves
 }
 
-set target 0
-dict for {gate mean} $means {
-    if {![register_tree $gate [dict get $sinks $gate]]} continue
-    set target [expr {max($target, [lindex $mean 1])}]
-}
-set inserted 0
-dict for {gate pins} $sinks {
-    if {$gate eq ""} {
-        set root [ungated_root $pins]
-        set pin_name A
-        set buffer $balance_buffer
-    } else {
-        set root [[ord::get_db_block] findInst $gate]
-        set pin_name CLK
-        set buffer $balance_buffer
-        if {![string match ICG* [[$root getMaster] getName]]} {
-            set pin_name clk
-            set buffer $macro_buffer
+proc macro_clock_pin {gate} {
+    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return [get_pins -of_objects [get_cells [$inst getName]] -filter "name==[[$term getMTerm] getName]"]
         }
     }
-    for {set step 0} {$step < 12} {incr step} {
-        if {$target - [lindex [tree_mean $pins] 1] <= 10} break
-        set clock_pin [$root findITerm $pin_name]
-        set box [$clock_pin getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        insert_buffer -buffer_cell $buffer -net [[$clock_pin getNet] getName] \
-            -load_pins [get_pins -of_objects [get_cells [$root getName]] -filter "name==$pin_name"] \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name clock_balance_$inserted -net_name clock_balance_net_$inserted
-        incr inserted
-        estimate_parasitics -placement
+    error "cts: SRAM gate [$gate getName] drives no macro"
+}
+
+set joined 0
+foreach entry $::sram_gates {
+    lassign $entry name tree
+    set gate [$block findInst $name]
+    set tree_net $tree
+    if {$gate eq "NULL"} { error "cts: SRAM gate $name not found" }
+    set box [$gate getBBox]
+    set gate_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set gate_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf [leaf_buffers $tree_net] {
+        set leaf_box [$leaf getBBox]
+        set distance [expr {abs([$leaf_box xMin] - $gate_x) + abs([$leaf_box yMin] - $gate_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
     }
+    # the nets above that leaf, lowest first
+    set path {}
+    if {$best ne "" && [string match clkbuf_* [$best getName]]} {
+        set net [[$best findITerm A] getNet]
+        while {1} {
+            lappend path $net
+            if {$net eq $tree_net} break
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { set driver [$term getInst] }
+            }
+            if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} break
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    if {![llength $path]} { set path [list $tree_net] }
+    set register_mean [lindex [tree_mean [tap_registers $tree_net]] 2]
+    set macro_pin [macro_clock_pin $gate]
+    set level 0
+    foreach net $path {
+        incr level
+        [$gate findITerm CLK] connect $net
+        estimate_parasitics -placement
+        set lead [expr {$register_mean - [get_property $macro_pin arrival_min_rise]}]
+        if {$lead >= 45} break
+    }
+    incr joined
+    puts [format "cts: SRAM gate %s on %s, %d levels above the leaves, %.1f ps ahead of its tree's registers at FF" \
+        $name [$net getName] $level $lead]
+}
+puts "cts: $joined SRAM gates joined to their registers' trees"
+
+set ::balance_buffer BUFx4f_ASAP7_75t_R
+set taps {}
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_tap_([a-z0-9]+)$} [$inst getName] -> tap]} { lappend taps $tap }
+}
+set taps [lsort $taps]
+foreach tap $taps {
+    set free_pins [tap_registers [$block findNet clk_tap_${tap}_free]]
+    set latest ""
+    foreach term [[$block findNet clk_tap_$tap] getITerms] {
+        set inst [$term getInst]
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set mean [tree_mean [tap_registers [[$inst findITerm GCLK] getNet]]]
+        puts [format "cts: tap %-3s gate %-40s %5d registers, mean %.1f ps slow, %.1f ps fast" $tap [$inst getName] {*}$mean]
+        if {$latest eq "" || [lindex $mean 1] > [lindex $latest 1]} { set latest $mean }
+    }
+    if {$latest eq "" || ![llength $free_pins]} continue
+    for {set step 0} {$step < 6} {incr step} {
+        lassign [tree_mean $free_pins] count late early
+        if {[lindex $latest 1] - $late <= 10 || [lindex $latest 2] - $early <= 5} break
+        delay_branch clk_tap_${tap}_free clk_tap_${tap}_free_delay_$step
+    }
+    puts [format "cts: tap %-3s ungated %5d registers, mean %.1f ps slow, %.1f ps fast" $tap {*}[tree_mean $free_pins]]
+}
+
+set means [dict create]
+foreach tap $taps {
+    set pins [tap_registers [$block findNet clk_tap_$tap]]
+    dict set pins_of $tap $pins
+    dict set means $tap [tree_mean $pins]
+}
+set target_late 0
+set target_early 0
+dict for {tap mean} $means {
+    set target_late [expr {max($target_late, [lindex $mean 1])}]
+    set target_early [expr {max($target_early, [lindex $mean 2])}]
+}
+set inserted 0
+foreach tap $taps {
+    for {set step 0} {$step < 8} {incr step} {
+        lassign [tree_mean [dict get $pins_of $tap]] count late early
+        if {$target_late - $late <= 10 || $target_early - $early <= 5} break
+        delay_branch clk_tap_$tap clk_tap_${tap}_delay_$step
+        incr inserted
+    }
+    puts [format "cts: tap %-3s %5d registers, mean %.1f ps slow, %.1f ps fast" $tap {*}[tree_mean [dict get $pins_of $tap]]]
 }
 detailed_placement
 estimate_parasitics -placement
-report_trees after [tree_means $sinks]
-puts "cts: $inserted delay buffers in front of clock gates and macros, toward [format %.1f $target] ps at the slow corner"
+puts [format "cts: %d delay buffers on the taps' shared branches, toward %.1f ps slow and %.1f ps fast" \
+    $inserted $target_late $target_early]
+set balance_buffer BUFx2_ASAP7_75t_R
 
 # Pixel capture registers. They stand beside their logic, where the first 1.2 GHz placement
 # clocked them up to 34 ps before the mean at SS after global route, and sign-off allows 41.65 ps

@@ -93,6 +93,7 @@ proc cell_named {name} {
 proc swap {name step} {
     # the spare cells keep their masters: a metal-only change counts on them as placed
     if {[string match spare_* $name]} { return 0 }
+    if {[regexp {^clk_(pix_root$|trunk_|tap_)} $name]} { return 0 }
     set cell [cell_named $name]
     set target [variant [get_property $cell ref_name] $step]
     if {$target eq ""} { return 0 }
@@ -207,6 +208,8 @@ for {set round 1} {$round <= 2} {incr round} {
                 if {[$term isOutputSignal]} { set driver [$term getInst] }
             }
             if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            # the round stops at the tap: the trunk and each tap's own buffers stay as built
+            if {[regexp {^clk_(pix_root$|trunk_|tap_)} [$driver getName]]} break
             if {[$driver getName] ni $buffers} { lappend buffers [$driver getName] }
             set net [[$driver findITerm A] getNet]
         }

@@ -80,3 +80,35 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 place_south $west_ports [expr {$guide_west - $margin - 100}] [expr {$guide_west - $margin}]
 place_south $east_ports [expr {$guide_east + $margin}] [expr {$guide_east + $margin + 100}]
+
+# Clock root. One buffer beside the clk_pix pin is the pin net's only load, fixed before
+# placement, so that the chip's driver sees a few microns of wire and one input.
+set clock_port [$block findBTerm clk_pix]
+set port_net [$clock_port getNet]
+set root_net [odb::dbNet_create $block clk_pix_root]
+$root_net setSigType CLOCK
+foreach term [$port_net getITerms] {
+    $term disconnect
+    $term connect $root_net
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] clk_pix_root]
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $root_net
+set root_row ""
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $centre_gap * $dbu || [$box xMax] < $centre_gap * $dbu} continue
+    if {$root_row eq "" || [$box yMin] < [[$root_row getBBox] yMin]} { set root_row $row }
+}
+set site_width [[$root_row getSite] getWidth]
+set row_x [[$root_row getBBox] xMin]
+set root_width [[$root getMaster] getWidth]
+set root_x [expr {$row_x + round(($centre_gap * $dbu - $root_width / 2.0 - $row_x) / $site_width) * $site_width}]
+$root setOrient [$root_row getOrient]
+$root setLocation $root_x [[$root_row getBBox] yMin]
+$root setPlacementStatus FIRM
+global_connect
+$root setDoNotTouch 1
+puts [format "pins: clock root %s at (%.3f, %.3f) um, %d loads moved to %s" [$root getName] \
+    [expr {$root_x / double($dbu)}] [expr {[[$root_row getBBox] yMin] / double($dbu)}] \
+    [llength [$root_net getITerms]] [$root_net getName]]

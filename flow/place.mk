@@ -11,3 +11,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/release_channels.tcl
 # and after the clock tree instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
+
+# spare flops keep their master through the placement's resizing
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl

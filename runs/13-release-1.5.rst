@@ -1,0 +1,131 @@
+Release 1.5 (in progress): the pixel clock on a shared trunk
+============================================================
+
+Release 1.4 stays the released design (commit 8798dac). This record holds the work toward
+release 1.5 so far: the RTL gate copies, the first version of the trunk in the flow, and the
+first tree-step database built with both. No release 1.5 database has been routed or signed off.
+
+Cause
+-----
+
+In release 1.4 every register tree parts from the others at the ``clk_pix`` port, because the
+clock gates stand at the roots of their trees and the tree builder pads every other branch toward
+the slowest one, the raw buffer's gated tree across the whole block width (Runs, release 1.4).
+Insertion was 652.3 ps at SS with the driving cell, the pin drove 137 um of wire with no buffer
+beside it, and hold repair added 5,324 buffers (4,099 after the tree, 1,111 after global route,
+114 in the ECO stage), since two neighbouring registers behind different gates shared no clock
+path and the derate fell on their whole insertion.
+
+Structure built
+---------------
+
+- RTL (commits 94e9161, 9c902d9; Remosaic engine specification, Clock gate copies): each raw bank
+  pair has its own copy of the raw gate, enabled from its group's reset stage; the raw writer and
+  readers keep the raw gate; refine's output stages have a second copy. Thirteen register gates
+  and the twenty SRAM gates, with the unit gates' enables, so no cycle changes. The bench (ten
+  runs), coverage (100 %) and the SRAM clock test (raw 12.43 %, guide 3.38 % of ``workload``
+  cycles, as release 1.4) pass on the new RTL. The mutant draw gives 28 of 30 killed and 17 of
+  20 control mutants, against 18 of 20 before. The new survivors are ``refine.v:106`` (the output
+  gate's enable term stuck at 1) and ``raw_bank_group.v:135`` (a read tag bit stuck at 1). They
+  are listed misses, since the bench is locked.
+- Root (``flow/pins.tcl``): a ``BUFx16f`` beside the ``clk_pix`` pin, FIRM before global
+  placement, the pin net's only load.
+- Trunk (``flow/trunk.tcl``, sourced before the tree builder): an H-tree of ``BUFx16f`` cells
+  along the row 4 um below the raw macros' south edge, with hops of 81.0, 142.0, 49.7 and 24.8 um
+  from the root to the eight channel taps ``clk_tap_m0`` to ``m7``. The centre column, guide area
+  and south band east taps (``c``, ``s``, ``se``) are fed by matched branches, four hops of the
+  same lengths found on a 2 um grid of free sites, within 0.3 um. No tap was made in the south
+  band west, which holds 8 registers. All trunk cells are FIRM and ``dont_touch``, and the ECO
+  stage's port round and swaps stop at names of the trunk and the taps.
+- Each gate copy is placed at the tap that holds most of its registers. The ungated registers go
+  to their region's tap, behind a ``BUFx4f`` branch buffer.
+- Local trees are built by ``clock_tree_synthesis -clk_nets`` on the ungated branches and the
+  gated nets, so the builder balances none against another.
+- The SRAM gates are taken off before the tree. Each then joins its registers' tree on the
+  branch to its nearest leaf buffer, starting one level above the leaves and going higher until
+  the macro clock leads the tree's registers by 45 ps at FF. One level above gave leads of
+  -18 to -46 ps at FF on the first trunk database (run 46).
+- The balance step (``flow/cts.tcl``) first delays a tap's ungated branch toward its latest gate
+  copy. It then delays each tap's shared branch, below the tap buffer, toward the latest tap,
+  reading SS and FF.
+- Spare flops keep their master through placement resizing (``flow/resize_post.tcl``). On the
+  new RTL's placement the resizer widened ``spare_g35_dff_free_1`` over its FIRM neighbour, and
+  detailed placement stopped with DPL-0033.
+
+Attempts
+--------
+
+Run 46 built the trunk on the release 1.4 RTL (``build/flow-trunk``, 8 threads) to the tree step.
+There all four unit gates stood at tap ``c``. The raw tree, across the block, set the balance
+target, and every channel tap carried five to eight delay buffers for two to four registers.
+The tree step held 6,801 hold buffers.
+
+Run 47 built commit 5734071's flow on the release 1.5 RTL (``build/flow-t2``, 8 threads) to the
+tree step. The figures below come from ``make clock-taps`` and ``make clock-parting`` with
+``CLOCK_DB`` on its ``4_cts.odb``, with estimated parasitics and an ideal edge at the pin.
+
+==============  ===========  ==========================  ==========================
+tap             registers    tap buffer out, SS / FF     register mean, SS / FF
+==============  ===========  ==========================  ==========================
+``c``           2,965        223.3 / 135.4 ps            see gates below
+``m0`` to m7    153 to 210   261.2 to 267.4 / 153.5 to   600.8 to 617.2 / 324.7 to
+                             156.1 ps                    335.0 ps
+``s``           1,152        224.6 / 136.1 ps            614.7 / 336.2 ps
+``se``          973          225.0 / 136.3 ps            599.8 / 337.0 ps
+==============  ===========  ==========================  ==========================
+
+Under ``c`` the gate means at SS are 585.0 ps (window), 594.6 (row_select), 639.8 (refine) and
+647.5 (ungated). The tap means span 599.8 to 617.2 ps at SS (17.4 ps) and 324.7 to 340.2 ps at
+FF (15.5 ps).
+
+- The tap check passes. No cell other than trunk buffers stands between the root and a tap, and
+  the pin net has one load.
+- The parting probe fails, with 5,381 registers beyond 150 ps. The worst within a tap is 374.1
+  ps, at ``m6``, whose pair-0 registers spread into the centre column and ``m7``; the others are
+  250 to 280 ps. The worst between sibling taps is 383 to 410 ps.
+- 431,948 register pairs within 40 um straddle a higher branch, nearly all at ``clk_pix_root``.
+  516 of them have a path between them, and the least hold slack among those is +20.2 ps at FF.
+- The SRAM lead at FF is 49.7 to 50.9 ps on the guide macros and 17.6 to 33.3 ps on the raw
+  macros. The lead loop stopped on the raw gates' tree roots, three levels up, so the raw macros
+  cannot reach 45 ps from their own local trees.
+- The step inserted 3,744 hold buffers (release 1.4: 4,099), 82 delay buffers on the taps'
+  branches and 376 dummy loads, with 647 clock buffers in all.
+
+The trunk itself costs 223 to 267 ps at SS before any local tree. The local trees then add 340
+to 420 ps, and the balance step raises every tap to the latest. Insertion therefore stays near
+610 ps from an ideal edge, against the 500 ps target with the driving cell. The next attempt
+must shorten the local trees and the trunk. The builder's ``BUFx24``-only trees with sink
+clustering went 3 to 4 levels deep. A second tap for the centre column (2,965 registers) and
+gate copies placed at their registers' centroid, as ``m6`` shows, are also needed.
+
+Hold buffers by stage and kind on release 1.4 (``make hold-buffers HOLD_RESULTS=`` on the
+release build), by what each chain of hold buffers ends on:
+
+=============================  ==============  ===================  =========  =======
+chain ends on                  after the tree  after global route   ECO stage  total
+=============================  ==============  ===================  =========  =======
+SRAM data pins only            605             32                   43         680
+SRAM data pins and logic       255             0                    0          255
+scan inputs only               1,213           322                  12         1,547
+scan inputs and logic          206             65                   0          271
+flop data pins                 64              10                   59         133
+logic cells only               1,756           682                  0          2,438
+total                          4,099           1,111                114        5,324
+=============================  ==============  ===================  =========  =======
+
+The stage totals equal the release 1.4 record. By this count, 1,806 of the 5,210 tree and
+global-route buffers reach a scan input (315 at spare flops). The release 1.4 record gives 1,607
+(309), and the script behind that figure was not kept, so the two counts are not comparable.
+
+Not done
+--------
+
+- No release 1.5 database was routed, extracted or signed off. There is no release run, no
+  release 1.5 base-layer digest, and no ``doc/clock.png``.
+- The trial change was not carried forward (review case C5). The README, the plan's Clock
+  structure, the release notes and the integration notes still describe release 1.4.
+- The gate-level runs, equivalence and the scan tests were not run on the new RTL. The
+  writer-to-bank hold at FF (review case C3) was not read.
+- None of the first six targets of release 1.5 has been met: pin transition, insertion, delay
+  cells above a tap, parting, hold buffers and clock power. Only the "no delay cell between the
+  root and a tap" row holds, at the tree step.

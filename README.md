@@ -132,6 +132,18 @@ not make fail, and a long net at the `clk_pix` pin (155 ps of transition at SS b
 The picture shows the macros (grey), the standard cells (blue) and the TSV field (red) of the
 release run's final database (`make picture`).
 
+Release 1.5, which moves `clk_pix` onto a shared trunk with the clock gates at its taps, is in
+progress and not released (`runs/13-release-1.5.rst`). The RTL now holds the gate copies (one
+for each raw bank pair, one for refine's output stages), and the flow at this commit builds the
+root buffer, the H-tree, the matched branches and the per-tap local trees. Its first tree-step
+database meets none of the release 1.5 clock targets (tap means near 610 ps at SS, 5,381
+registers parting beyond 150 ps), and nothing on the new structure has been routed or signed
+off. A `make signoff` at this commit therefore builds the unfinished release 1.5 structure;
+release 1.4 is rebuilt from its own commit. The own probes of the new structure are `make
+clock-taps`, `make clock-parting`, `make hold-buffers` (each with a broken-input test,
+`test-clock-taps-bad`, `test-clock-parting-bad`, `test-hold-buffers-bad`) and `make
+clock-picture`, all outside `make signoff` so far.
+
 ## Building and testing
 
 Tools the project needs, all used where they are installed: the sign-off command `signoff`,

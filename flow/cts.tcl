@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 create_ndr -name clock_trunk -spacing {M5:M7 *2}
 set trunk {}
 foreach net [$block getNets] {
-    if {[regexp {^clk_(pix|pix_root|trunk_.*|tap_[a-z0-9]+)$} [$net getName]]} { lappend trunk $net }
+    if {[regexp {^clk_(pix|pix_root_net|trunk_.*_net|tap_[a-z0-9]+_net)$} [$net getName]]} { lappend trunk $net }
 }
 foreach net $trunk { assign_ndr -ndr clock_trunk -net [$net getName] }
 puts "cts: [llength $trunk] clk_pix trunk nets on the double-spacing rule"
@@ -260,9 +260,9 @@ foreach inst [$block getInsts] {
 }
 set taps [lsort $taps]
 foreach tap $taps {
-    set free_pins [tap_registers [$block findNet clk_tap_${tap}_free]]
+    set free_pins [tap_registers [$block findNet clk_tap_${tap}_free_net]]
     set latest ""
-    foreach term [[$block findNet clk_tap_$tap] getITerms] {
+    foreach term [[$block findNet clk_tap_${tap}_net] getITerms] {
         set inst [$term getInst]
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set mean [tree_mean [tap_registers [[$inst findITerm GCLK] getNet]]]
@@ -273,14 +273,14 @@ foreach tap $taps {
     for {set step 0} {$step < 6} {incr step} {
         lassign [tree_mean $free_pins] count late early
         if {[lindex $latest 1] - $late <= 10 || [lindex $latest 2] - $early <= 5} break
-        delay_branch clk_tap_${tap}_free clk_tap_${tap}_free_delay_$step
+        delay_branch clk_tap_${tap}_free_net clk_tap_${tap}_free_delay_$step
     }
     puts [format "cts: tap %-3s ungated %5d registers, mean %.1f ps slow, %.1f ps fast" $tap {*}[tree_mean $free_pins]]
 }
 
 set means [dict create]
 foreach tap $taps {
-    set pins [tap_registers [$block findNet clk_tap_$tap]]
+    set pins [tap_registers [$block findNet clk_tap_${tap}_net]]
     dict set pins_of $tap $pins
     dict set means $tap [tree_mean $pins]
 }
@@ -295,7 +295,7 @@ foreach tap $taps {
     for {set step 0} {$step < 8} {incr step} {
         lassign [tree_mean [dict get $pins_of $tap]] count late early
         if {$target_late - $late <= 10 || $target_early - $early <= 5} break
-        delay_branch clk_tap_$tap clk_tap_${tap}_delay_$step
+        delay_branch clk_tap_${tap}_net clk_tap_${tap}_delay_$step
         incr inserted
     }
     puts [format "cts: tap %-3s %5d registers, mean %.1f ps slow, %.1f ps fast" $tap {*}[tree_mean [dict get $pins_of $tap]]]

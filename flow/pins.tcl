@@ -85,7 +85,7 @@ place_south $east_ports [expr {$guide_east + $margin}] [expr {$guide_east + $mar
 # placement, so that the chip's driver sees a few microns of wire and one input.
 set clock_port [$block findBTerm clk_pix]
 set port_net [$clock_port getNet]
-set root_net [odb::dbNet_create $block clk_pix_root]
+set root_net [odb::dbNet_create $block clk_pix_root_net]
 $root_net setSigType CLOCK
 foreach term [$port_net getITerms] {
     $term disconnect

@@ -108,7 +108,8 @@ proc place_cell {inst point} {
 proc add_buffer {name driver_net point cell} {
     global block
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    set net [odb::dbNet_create $block $name]
+    # a net may not share its name with a cell in the netlist
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $driver_net
     [$inst findITerm Y] connect $net
@@ -321,7 +322,7 @@ proc nearest_tap {point} {
 dict for {gate tap} $gate_taps {
     if {![dict exists $taps $tap]} { set tap [nearest_tap [centre_of [$block findInst $gate]]] }
     set inst [$block findInst $gate]
-    [$inst findITerm CLK] connect [$block findNet clk_tap_$tap]
+    [$inst findITerm CLK] connect [$block findNet clk_tap_${tap}_net]
     place_cell $inst [dict get $taps $tap]
     $inst setPlacementStatus PLACED
 }
@@ -334,7 +335,7 @@ dict for {region terms} $free {
 }
 set clock_nets {}
 dict for {tap place} $taps {
-    set tap_net [$block findNet clk_tap_$tap]
+    set tap_net [$block findNet clk_tap_${tap}_net]
     set free_net [add_buffer clk_tap_${tap}_free $tap_net $place $free_cell]
     [$block findInst clk_tap_${tap}_free] setPlacementStatus PLACED
     set count 0
@@ -368,7 +369,7 @@ foreach entry $::sram_gates {
         }
         set tap [region {*}$macro_point]
         if {![dict exists $taps $tap]} { set tap [nearest_tap $macro_point] }
-        set net [$block findNet clk_tap_${tap}_free]
+        set net [$block findNet clk_tap_${tap}_free_net]
         [$inst findITerm CLK] disconnect
     }
     lappend placed_gates [list $name $net]
@@ -378,7 +379,7 @@ set ::sram_gates $placed_gates
 # the trunk's nets and cells are kept out of the tree builder and every repair step
 global_connect
 foreach net [$block getNets] {
-    if {[regexp {^clk_(pix_root$|trunk_)} [$net getName]]} { $net setDoNotTouch 1 }
+    if {[regexp {^clk_(pix_root|trunk_.*)_net$} [$net getName]]} { $net setDoNotTouch 1 }
 }
 foreach inst [$block getInsts] {
     if {[regexp {^clk_(pix_root$|trunk_|tap_[a-z0-9]+$)} [$inst getName]]} { $inst setDoNotTouch 1 }

@@ -98,6 +98,13 @@ must shorten the local trees and the trunk. The builder's ``BUFx24``-only trees 
 clustering went 3 to 4 levels deep. A second tap for the centre column (2,965 registers) and
 gate copies placed at their registers' centroid, as ``m6`` shows, are also needed.
 
+Run 47 continued to global route (``do-5_1_grt``, 525 s). The route had no overflow and used
+4.86 % of the resources (M7 0.09 %). Setup repair at a 50 ps margin went from -111.3 ps to
++51.9 ps, and hold repair at a 20 ps margin inserted 616 buffers and ended at +20.0 ps. That
+makes 4,360 hold buffers through global route, against 5,210 for release 1.4 at the same point.
+The database was built with the trunk nets named as their cells. Commit 2b15587 renamed them
+``<cell>_net``, since a net and a cell of one name stop the scan netlist from building.
+
 Hold buffers by stage and kind on release 1.4 (``make hold-buffers HOLD_RESULTS=`` on the
 release build), by what each chain of hold buffers ends on:
 

@@ -105,6 +105,9 @@ makes 4,360 hold buffers through global route, against 5,210 for release 1.4 at 
 The database was built with the trunk nets named as their cells. Commit 2b15587 renamed them
 ``<cell>_net``, since a net and a cell of one name stop the scan netlist from building.
 
+CI (``.ci/run`` on a clean clone with an empty HOME) passed at 2b15587 in 811 s. It failed at
+5734071 in the scan SRAM test, on the net named as its cell.
+
 Hold buffers by stage and kind on release 1.4 (``make hold-buffers HOLD_RESULTS=`` on the
 release build), by what each chain of hold buffers ends on:
 

@@ -385,6 +385,10 @@ foreach inst [$block getInsts] {
     if {[regexp {^clk_(pix_root$|trunk_|tap_[a-z0-9]+$)} [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 [[$block findBTerm clk_pix] getNet] setDoNotTouch 1
+# clk_reg's tree is built as before; left off the list, its 196 registers got none, and the ECO
+# stage put 196 slew buffers on their clock pins (run 47)
+lappend clock_nets [[[$block findBTerm clk_reg] getNet] getName]
+
 # the builder splits the net list at spaces, so the names go in as they are, without list quoting
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $clock_nets " "]]
 puts "trunk: [llength $clock_nets] nets for the local trees: $clock_nets"

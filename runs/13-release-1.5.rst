@@ -105,6 +105,23 @@ makes 4,360 hold buffers through global route, against 5,210 for release 1.4 at 
 The database was built with the trunk nets named as their cells. Commit 2b15587 renamed them
 ``<cell>_net``, since a net and a cell of one name stop the scan netlist from building.
 
+Run 47 was then routed (``do-5_2_route``, 0 violations after 17 iterations) and put through the
+ECO stage's commands (15:45 to 15:56), but not finished or signed off. On the ECO stage's
+extraction:
+
+- The stage began at setup WNS 17.0 ps at SS and hold WNS -43.2 ps, with 198 slew misses.
+- The port round (9 clock buffers one flavour faster, none above a tap) left port register
+  skew within -48.1 ps, against the 41.65 ps limit. The 48.1 ps is a capture register early
+  against the mean, so it is open.
+- The hold step inserted 184 buffers and 196 slew buffers, and left 0 router markers.
+- Before the new nets had parasitics, it read setup +25.7 ps and hold -5.3 ps at FF.
+
+The slew buffers stand on the ``clk_reg`` registers' clock pins. ``clk_reg`` was not in the tree
+builder's net list, so its 196 registers got no tree. Commit 765df83 adds it. A tree step
+on the same placement then built the ``clk_reg`` tree and gave the same tap figures. Hold buffers
+through the ECO stage come to 4,544 (3,744 + 616 + 184), against 5,324 for release 1.4 and the
+2,700 target.
+
 CI (``.ci/run`` on a clean clone with an empty HOME) passed at 2b15587 in 811 s. It failed at
 5734071 in the scan SRAM test, on the net named as its cell.
 

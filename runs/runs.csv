@@ -45,4 +45,4 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 44,"release 1.4 at one commit: fresh clone of 8798dac, empty build/, lock beside; make signoff, --release, views, views-test-checks and picture on that build","sign-off PASS (lock compared, power goal met, every own check passed); --release PASS; views built and checked; digest, runs/signoff.csv rows, hand-off figures and picture equal to run 40's",55.3 (sign-off SS),0,"8.4 (sign-off FF; 27.2 SS, 18.4 TT)",0,1 after route; 0 after ECO; DRC pass,5531.8 (sign-off cell area),sign-off run with --record,12-release-1.4.rst,4099 tree + 1111 global route + 114 ECO,"37792 (check_vt count, fill and taps aside; 656 spares)",733.6 target at SS (tree step); clk_pix insertion 652.3 with the driving cell
 45,"trial change T1 on run 44's database, in its clone at 8798dac (make change-signoff CHANGE=trial, eco/trial copied in, untracked)","SIGNOFF PASS remosaic-trial: 29 passed (frozen, equiv, rtl, routing, drc among them); rows equal to run 41's",55.3 (sign-off SS),0,8.4 (sign-off FF),,0 after the change's route; DRC pass,,signoff run signoff/change.toml --record,12-release-1.4.rst,none added,,
 46,"clk_pix trunk, first version, on the release 1.4 RTL (build/flow-trunk, 8 threads): root at the pin, H-tree to eight channel taps, matched branches to c, s and se, local trees per net","tree step; every unit gate at tap c, channel taps padded with 5 to 8 delay buffers each",,,,,,,flow log and own probes,13-release-1.5.rst,6801 in the tree database,,
-47,"the same flow (5734071) on the release 1.5 RTL with gate copies (9c902d9), build/flow-t2, 8 threads","global route, no overflow; tree step: make clock-taps pass, make clock-parting FAIL (5381 registers beyond 150 ps), SRAM lead at FF 17.6 to 50.9 ps",51.9 (global route SS with 50 ps margin),,20.0 (global route with 20 ps margin),0,,,repair_timing after global route; make clock-taps and clock-parting (estimated parasitics),13-release-1.5.rst,3744 after the tree and 616 after global route (release 1.4: 4099 and 1111),36129 after the tree,599.8 to 617.2 (tap means)
+47,"the same flow (5734071) on the release 1.5 RTL with gate copies (9c902d9), build/flow-t2, 8 threads; routed and the ECO stage's commands run by hand","ECO stage (not finished or signed off); tree step: make clock-taps pass, make clock-parting FAIL (5381 registers beyond 150 ps), SRAM lead at FF 17.6 to 50.9 ps; clk_reg without a tree (196 slew buffers)",25.7 (ECO extraction SS),0,-5.3 (ECO hold step at FF before the new nets' parasitics),0,0 router violations; 0 markers after the hold step,,ECO stage reports; make clock-taps and clock-parting (estimated parasitics),13-release-1.5.rst,3744 after the tree; 616 after global route; 184 in the ECO stage (release 1.4: 4099; 1111; 114),36129 after the tree,599.8 to 617.2 (tap means)

@@ -122,7 +122,8 @@ on the same placement then built the ``clk_reg`` tree and gave the same tap figu
 through the ECO stage come to 4,544 (3,744 + 616 + 184), against 5,324 for release 1.4 and the
 2,700 target.
 
-CI (``.ci/run`` on a clean clone with an empty HOME) passed at 2b15587 in 811 s. It failed at
+CI (``.ci/run`` on a clean clone with an empty HOME) passed at 2b15587 in 811 s and at 8316001
+in 801 s. It failed at
 5734071 in the scan SRAM test, on the net named as its cell.
 
 Hold buffers by stage and kind on release 1.4 (``make hold-buffers HOLD_RESULTS=`` on the

@@ -163,7 +163,10 @@ proc delay_branch {net name} {
 # one level above the leaves or higher, whichever first gives its macro's clock a lead of 45 ps
 # at the fast corner over the tree's registers, which the macros' 50 ps hold requirement needs.
 # One level above gave leads of -18 to -46 ps at FF (first trunk database): the gate and the
-# macro's 25 fF clock pin take longer than the leaf buffer.
+# macro's 25 fF clock pin take longer than the leaf buffer. The tree's root was still too low for
+# the raw macros (leads of -7.5 to +31.8 ps at FF, 511 hold buffers on SRAM data pins, runs 47
+# and 51), so the last level tried is the net that feeds the tree's gate copy or ungated branch
+# buffer, beside that gate (run 52: leads of 40 to 76 ps at FF, no hold buffer on an SRAM pin).
 proc leaf_buffers {net} {
     set leaves {}
     set nets [list $net]
@@ -237,6 +240,12 @@ foreach entry $::sram_gates {
         }
     }
     if {![llength $path]} { set path [list $tree_net] }
+    foreach term [$tree_net getITerms] {
+        if {[$term isOutputSignal]} {
+            set feed [[$term getInst] findITerm [expr {[string match ICG* [[[$term getInst] getMaster] getName]] ? "CLK" : "A"}]]
+            if {[$feed getNet] ne "NULL"} { lappend path [$feed getNet] }
+        }
+    }
     set register_mean [lindex [tree_mean [tap_registers $tree_net]] 2]
     set macro_pin [macro_clock_pin $gate]
     set level 0
@@ -265,7 +274,10 @@ foreach tap $taps {
     foreach term [[$block findNet clk_tap_${tap}_net] getITerms] {
         set inst [$term getInst]
         if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set mean [tree_mean [tap_registers [[$inst findITerm GCLK] getNet]]]
+        # an SRAM gate that joined at the tap has no registers below it
+        set gate_pins [tap_registers [[$inst findITerm GCLK] getNet]]
+        if {![llength $gate_pins]} continue
+        set mean [tree_mean $gate_pins]
         puts [format "cts: tap %-3s gate %-40s %5d registers, mean %.1f ps slow, %.1f ps fast" $tap [$inst getName] {*}$mean]
         if {$latest eq "" || [lindex $mean 1] > [lindex $latest 1]} { set latest $mean }
     }

@@ -2,8 +2,15 @@ global block dbu die keepouts mouth_y column_west column_east guide_west guide_e
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set trunk_cell BUFx16f_ASAP7_75t_R
-set free_cell BUFx4f_ASAP7_75t_R
+# Cells of the clock path. With BUFx16f RVT the trunk took 223 to 267 ps at SS to the taps, a
+# BUFx4f ungated branch buffer drove 35 fF at 143 ps of slew, and ICGx2 RVT gate copies drove
+# their trees' roots at up to 134 ps (run 47); tap means stood at 600 to 617 ps. The trunk is
+# SLVT, the ungated branch buffers, gate copies and local tree buffers LVT (run 52: taps at 145 to
+# 175 ps, tap means 345 to 387 ps). Each is a swap within one outline, so no placement changes.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set free_cell BUFx16f_ASAP7_75t_L
+set gate_cell ICGx4_ASAP7_75t_L
+set tree_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # outline, macros and keep-outs
 set raw {}
@@ -123,6 +130,7 @@ proc add_buffer {name driver_net point cell} {
 set root [$block findInst clk_pix_root]
 if {$root eq "NULL"} { error "trunk: no clk_pix_root" }
 $root setDoNotTouch 0
+$root swapMaster [[ord::get_db] findMaster $trunk_cell]
 set root_net [[$root findITerm Y] getNet]
 lassign [$root getLocation] root_x root_y
 set root_point [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
@@ -320,6 +328,7 @@ proc nearest_tap {point} {
     return $best
 }
 dict for {gate tap} $gate_taps {
+    [$block findInst $gate] swapMaster [[ord::get_db] findMaster $gate_cell]
     if {![dict exists $taps $tap]} { set tap [nearest_tap [centre_of [$block findInst $gate]]] }
     set inst [$block findInst $gate]
     [$inst findITerm CLK] connect [$block findNet clk_tap_${tap}_net]
@@ -362,6 +371,7 @@ set placed_gates {}
 foreach entry $::sram_gates {
     lassign $entry name net
     set inst [$block findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $gate_cell]
     if {$net eq ""} {
         set macro_point [centre_of $inst]
         foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -389,6 +399,9 @@ foreach inst [$block getInsts] {
 # stage put 196 slew buffers on their clock pins (run 47)
 lappend clock_nets [[[$block findBTerm clk_reg] getNet] getName]
 
-# the builder splits the net list at spaces, so the names go in as they are, without list quoting
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $clock_nets " "]]
+# The builder's default clusters gave leaves of 7 to 19 sinks and four levels under a gate of
+# 1,268 registers (run 47); clusters of up to 40 sinks within 80 um give three (run 51).
+# The builder splits the net list at spaces, so the names go in as they are, without list quoting.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $tree_cells \
+    -sink_clustering_size 40 -sink_clustering_max_diameter 80 -clk_nets [join $clock_nets " "]]
 puts "trunk: [llength $clock_nets] nets for the local trees: $clock_nets"

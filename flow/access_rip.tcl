@@ -6,7 +6,10 @@
 proc access_rip_nets {block} {
     set nets {}
     if {![info exists ::env(RIP_PINS)]} { return $nets }
-    foreach name $::env(RIP_PINS) {
+    # the router names pins with escaped brackets, as the database does, so the list is split at
+    # spaces rather than read as a Tcl list, which would drop the backslashes
+    foreach name [split [string trim $::env(RIP_PINS)] " "] {
+        if {$name eq ""} continue
         if {![regexp {^(.+)/([^/]+)$} $name -> inst_name term_name]} { error "RIP_PINS: $name is no pin" }
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} { error "RIP_PINS: no instance $inst_name" }

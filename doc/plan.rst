@@ -552,46 +552,105 @@ the command's 2.47 % and 2.69 %).
 Clock structure
 ---------------
 
-``clk_pix`` enters on M5 at the centre of the south edge, in the gap between the guide pairs.
-``clk_reg`` enters on the south edge east of the guide macros, among the register port pins. Each
-unit's clock passes its ``clock_gate`` (``ICGx2_ASAP7_75t_R``), which the RTL instantiates. The
-flow adds no clock gates of its own, because ICG cells are on its don't-use list.
+``clk_pix`` enters on M5 at the centre of the south edge, in the gap between the guide pairs, and
+``clk_reg`` on the south edge east of the guide macros, among the register port pins. A
+``BUFx16f`` (``clk_pix_root``) beside the ``clk_pix`` pin is the pin net's only load, so the
+chip's clock driver sees a few microns of wire and one input. It is placed FIRM with the pins,
+before the final global placement.
 
-The trees are built by the flow's clock tree step, which clusters the sinks and buffers the nets.
-Clock wires are estimated with the mean resistance and capacitance of M6 and M7, where the
-router puts the trees' long nets. With the M5 figures used before, the estimate after the tree
-put every tree's leaves 18 to 55 ps later than the routed database showed at FF, and the raw
-buffer's tree, whose nets are the longest, the most; with M6 and M7 the leaves come within 4 to
-12 ps of the routed figures (Runs, closure).
+From the root a trunk carries ``clk_pix`` to the taps, each the root of its own local trees. The
+channel taps ``clk_tap_m0`` to ``clk_tap_m7`` are the leaves of an H-tree on the row 4 um below
+the raw macros' south edge, with one buffer at the end of each hop: north from the root to a
+split (81.0 um), to the centre of each half's four channel mouths (142.0 um), to the middle of
+two mouths (49.7 um) and to a mouth (24.8 um). The centre column, the guide area and the south
+band east of the guide macros lie too near the root for a leaf. Their taps stand at the centroid
+of their clock sinks and are fed by matched branches, four buffers with hops of the same lengths
+found on a 2 um grid of free points (within 0.3 um on the placement of run 47). Delay cells are
+not used there, because a cell's delay falls about twice as much from SS to FF as a wire's. A
+near region with fewer than 24 sinks gets no tap (the south band west in run 47), and its sinks
+join the nearest one.
 
-The builder leaves some of its upper buffers at their parent's branch point, up to 80 um from the
-leaf buffers that they drive; on the second placement the long nets made the ``refine`` tree's
-leaves spread from 393 to 549 ps at the fast corner. After the tree is built, every tree buffer
-that drives four or more standard cells and stands over 20 um from their centre is moved there
-and legalized; buffers that drive macros keep the builder's place (Runs, second route).
+========  ==============  ==========================================================================
+tap       fed by          clocks
+========  ==============  ==========================================================================
+m0 to m7  H-tree          one raw bank pair's gate copy each, and the ungated registers of the
+                          channel
+c         matched branch  the gates of the raw writer and readers, ``refine``, ``row_select`` and
+                          ``window``, and the ungated registers of the centre column
+s         matched branch  the ungated registers of the guide area and the four guide SRAM gates
+se        matched branch  ``refine``'s output gate copy and the ungated registers of the south
+                          band east
+========  ==============  ==========================================================================
 
-The builder pads every branch of ``clk_pix`` with chains of ``BUFx24`` delay buffers toward the
-latency of its slowest branch, the raw buffer's gated tree, which spans the whole width behind its
-gate. It balances that way only coarsely. After it, the mean arrival of each register tree (a
-clock gate's registers, or the ungated ones) is compared with the latest one at the slow corner,
-and a tree that arrives more than 10 ps earlier gets ``BUFx2`` delay buffers in front of its
-root, one at a time, until it does not. Each macro's own gate is a sink of its registers' tree,
-the raw ones behind the raw buffer's clock gate and the guide ones on the ungated tree, so the
-macros move with their registers. A gate with only a macro behind it sets no target. The macros' 50 ps hold requirement is then met by the data
-paths, two to four hold buffers on each macro input. Three other arrangements were tried and
-dropped, because they clocked the macros later than their registers (Runs, clock tree and the raw
-macros' hold). The ``clk_pix`` pin net and the
-nets of the first three buffer levels get a rule of double spacing on M5 to M7. Double width is
-not in the M5 to M7 width tables (on M5, 0.024 um is followed by 0.12 um), and the doubled M5 wires
-of the first routed database drew 33 "rect only" router markers, so the rule widens the spacing
-only, which shields the trunk from its neighbours' coupling.
-Clock nets are routed on M4 to M7, and other signals on M2 to M7. The clock tree step's own
-timing repair is skipped. Once the tree is built the constraints are read again, so that the port
-budgets count from the mean arrival of the built tree, and setup and hold are then repaired with
-a hold margin of 20 ps before the cells are legalized again.
+Each register gate is placed beside the tap that holds most of its registers, on the tap
+buffer's net (Clock gate copies). The ungated registers of a tap hang on their own branch buffer
+(``clk_tap_<tap>_free``) beside it, so the gated and ungated registers of one tap share the trunk
+down to the tap buffer. The root, trunk and tap buffers are FIRM and ``dont_touch``, and no other
+cell stands between the root and a tap. The ECO stage's port round and flavour swaps leave every
+cell named ``clk_pix_root``, ``clk_trunk_*`` or ``clk_tap_*`` as built, so the round reaches no
+buffer above a local tree. The tree builder gets each gate copy's net, each ungated branch and
+``clk_reg`` as separate nets (``-clk_nets``), so it balances none of these trees against another.
+It clusters up to 40 sinks within 80 um on a leaf.
 
-The ``clk_reg`` tree serves the register port, the register side of the configuration and status
-transfers, and scan chain 15. Both clocks are timed at 10 ns in mode ``shift``.
+The root, trunk and tap buffers are ``BUFx16f_ASAP7_75t_SL``, the ungated branch buffers
+``BUFx16f_ASAP7_75t_L`` and the local tree buffers ``BUFx24_ASAP7_75t_L`` and
+``BUFx16f_ASAP7_75t_L``. The RTL's gates (``ICGx2_ASAP7_75t_R``) are swapped to
+``ICGx4_ASAP7_75t_L`` when the trunk is built, and the flow adds no clock gate of its own (ICG
+cells are on its don't-use list). With RVT cells, a ``BUFx4f`` ungated branch buffer, ``ICGx2``
+gates and the builder's default clusters, the tap buffers arrived at 223 to 267 ps at SS, the
+local trees added 340 to 420 ps and the tap means were 600 to 617 ps (run 47).
+
+Clock wires are estimated with the mean resistance and capacitance of M6 and M7, where the router
+puts the long clock nets, which brought every tree's leaves within 4 to 12 ps of the routed
+figures at FF (Runs, closure). After the trees are built, a sink over 40 um from its leaf buffer
+moves to the nearest leaf buffer of the same tree, and every tree buffer that drives four or more
+standard cells from over 20 um away is moved to their centre and legalized. Buffers that drive
+macros stay (Runs, second route). The constraints are then read again, so that the port budgets
+count from the mean arrival of the built tree.
+
+Each SRAM gate is left off while the trees are built. It then joins its registers' local tree on
+the branch to the nearest leaf buffer, one level above the leaves at first and one level higher
+at a time, up to the net that feeds the tree's gate copy or ungated branch buffer, until its
+macro's clock leads the mean of the tree's registers by 45 ps at FF, for the macros' 50 ps hold
+requirement. Run 47 gave the raw macros only 17.6 to 33.3 ps at FF. Run 52 gives 40 to 76 ps at
+FF and 66.9 to 108.4 ps at SS over the 20 macros, and the paths into the macros must meet setup
+at SS with that lead.
+
+The balance step reads each tap's registers late at SS and early at FF. At each tap the ungated
+branch first gets ``BUFx4f_ASAP7_75t_R`` buffers, one at a time, until its mean is within 10 ps
+of the tap's latest gate copy at SS or 5 ps at FF. Each tap's shared branch, below its tap
+buffer, is then delayed the same way toward the latest tap. The root, the trunk and one gate's
+tree alone are never delayed, and the SRAM gates set no target. The pixel capture registers on a
+leaf then get ``BUFx2_ASAP7_75t_R`` delay buffers until their mean at SS is no more than 15 ps
+ahead of the clock's mean. The tree step's own timing repair is skipped, and setup and hold are
+repaired after these steps with a hold margin of 20 ps.
+
+The figures of runs 47 and 52 come from the tree step on one placement, with estimated parasitics
+and an ideal edge at the pin, and run 52 has the present configuration. Routed figures and the
+insertion with the constraints' driving cell are given in the release record (Runs, release 1.5).
+The parting of two registers is the clock delay from the point where their paths divide down to the
+later of them, and it is limited for registers under one tap or under two sibling taps.
+
+=============================================  ===============================================
+run 52, at SS unless noted                     figure
+=============================================  ===============================================
+tap buffer arrival                             145 to 175 ps (``c`` 150.8 ps)
+tap mean                                       344.8 (``m1``) to 387.0 ps (``m4``)
+delay buffers on the taps' shared branches     9
+hold buffers after the tree                    992, none on an SRAM pin, 744 on scan inputs
+parting within a tap, limit 150 ps             153 to 198 ps
+parting between sibling taps, limit 150 ps     225 to 243 ps
+port registers from the mean                   launch +21 ps, capture up to +30 ps
+=============================================  ===============================================
+
+The pin, root, trunk and tap nets get a rule of double spacing on M5 to M7. Double width is not
+in the M5 to M7 width tables (on M5, 0.024 um is followed by 0.12 um), and doubled M5 wires drew
+33 "rect only" router markers in the first routed database, so the rule widens the spacing only,
+which shields the trunk from its neighbours' coupling. Clock nets are routed on M4 to M7, and
+other signals on M2 to M7. The ECO stage's hold step and each metal-only change route every
+non-default-rule net afresh, now the whole trunk, so the trunk's arrivals come from the final
+extraction. The ``clk_reg`` tree serves the register port, the register side of the configuration
+and status transfers, and scan chain 15. Both clocks are timed at 10 ns in mode ``shift``.
 
 Clock gate copies (release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -659,16 +718,19 @@ inverters and clock gates, and a flop that reaches neither clock stops the flow.
 flops are sorted from west to east and divided into fifteen strips of equal count, chains 0 to 14.
 Chain 15 takes every ``clk_reg`` flop.
 
-Within a chain the flops are grouped by the clock gate that they sit behind, so that consecutive
-flops share a clock tree wherever the strip allows, and the chain passes from one tree to another
-only between groups (two to five times per chain). Each group is linked from south to north over
-its western half and from north to south over its eastern half, so that it begins and ends near
-the south edge, where the scan pins are. Both ends of a chain are port registers in mode
+Within a chain the flops are grouped by the clock gate that they sit behind, each gate copy forming
+a group of its own, so that consecutive flops share a clock tree wherever the strip allows, and the
+chain passes from one tree to another only between groups. Two trees under one tap share the trunk
+down to the tap buffer, and trees under two taps share it down to the trunk buffer where their
+branches part (Clock structure). The chains are stitched before the trunk is built, so the ungated
+flops of a strip form one group even where they lie under two taps. Each group is linked from south
+to north over its western half and from north to south over its eastern half, so that it begins and
+ends near the south edge, where the scan pins are. Both ends of a chain are port registers in mode
 ``func`` (the scan ports are timed there too), so each chain starts and ends on the southernmost
-ungated flops of its strip, and the ungated group follows the first flop. The two outer strips
-hold only the raw buffer's gated flops, so each takes the two nearest ungated flops of the next
-strip inwards. No chain ends on a synchronizer's first stage (``sync_first``), whose output would
-then reach a port.
+ungated flops of its strip, and the ungated group follows the first flop. The two outer strips hold
+only the raw buffer's gated flops, so each takes the two nearest ungated flops of the next strip
+inwards. No chain ends on a synchronizer's first stage (``sync_first``), whose output would then
+reach a port.
 
 ``SDFH`` has only the ``QN`` output, and each stage's ``SI`` is driven by the ``QN`` of the stage
 before it. The data therefore invert at every stage, and the scan shift test accounts for it. Each
@@ -750,17 +812,22 @@ flop, delay cell and ``NAND2``, with every register beyond 40 um named; any such
 the check. The distance used in placing the groups is 34 um, which leaves room for the group's
 extent and for detailed placement's moves.
 
-Clocks and scan. One flop of each group is clocked behind the clock gate of the unit around it
-(the gate of the nearest gated register), the other on the ungated tree of the nearest ungated
+Clocks and scan. One flop of each group is clocked behind the clock gate of the unit around it (the
+gate copy of the nearest gated register), the other on the ungated clock of the nearest ungated
 register, or on ``clk_reg`` where a ``clk_reg`` register stands within 40 um, so that a new path
-shares its clock path as the unit's own paths do. Paths between the ungated and the gated trees
-share none, and hold at FF on them needs about 45 ps of data delay, which is what the two delay
-cells are for. Each spare flop has ``D`` on its group's tie-low net, so it captures 0 in every
+shares its clock path as the unit's own paths do. The groups are placed before the trunk is built,
+and the trunk step puts each ungated spare flop, like any ungated register, behind the ungated
+branch of the tap for its place. Paths between the gated and ungated registers of one tap share the
+trunk down to the tap buffer and part below it, and the two delay cells are there for the hold of
+such paths at FF. Each spare flop has ``D`` on its group's tie-low net, so it captures 0 in every
 cycle of ``func``, and ``SE`` on the scan enable net. The chains are stitched before the groups are
-placed (after the first global placement), so each spare flop is spliced into a chain of its
-clock domain between a register and that register's successor, where its two wires are shortest
-(a register on another clock net counting 20 um more). The chain report is written again from
-the netlist, and the floorplan check and the scan shift test then cover the spares.
+placed (after the first global placement), so each spare flop is spliced into a chain of its clock
+domain between a register and that register's successor, where its two wires are shortest, a
+register on another clock net counting 20 um more. A gated spare flop therefore goes beside
+registers of its own gate copy unless a place beside another tree saves over 20 um of wire. An
+ungated one is spliced by distance alone among the ungated registers, whose taps are not yet known.
+The chain report is written again from the netlist, and the floorplan check and the scan shift test
+then cover the spares.
 
 Kept as placed. The groups are placed FIRM before resizing and detailed placement, so no stage
 moves them. The combinational spares, the tie cells and their nets are ``dont_touch``, which keeps

@@ -145,6 +145,47 @@ The stage totals equal the release 1.4 record. By this count, 1,806 of the 5,210
 global-route buffers reach a scan input (315 at spare flops). The release 1.4 record gives 1,607
 (309), and the script behind that figure was not kept, so the two counts are not comparable.
 
+Runs 48 to 53 rebuilt the tree step on run 47's placement (4 threads each, side by side), to find
+where the 600 ps went. The clock path of run 47's latest ``refine`` register read, at SS::
+
+    clk_pix_root/Y       (BUFx16f_ASAP7_75t_R)    31.0
+    clk_trunk_c_0/Y      (BUFx16f_ASAP7_75t_R)    58.3
+    clk_trunk_c_1/Y      (BUFx16f_ASAP7_75t_R)    61.8
+    clk_trunk_c_2/Y      (BUFx16f_ASAP7_75t_R)    32.5
+    clk_tap_c/Y          (BUFx16f_ASAP7_75t_R)    25.0
+    clk_tap_c_delay_5..0 (BUFx4f_ASAP7_75t_R)    165.4   six balance buffers
+    u_refine.u_clock_gate.u_icg/GCLK (ICGx2)      52.2
+    four BUFx24 levels of the local tree         171.8   fanouts 2, 4, 10, 7
+
+and an ungated register under tap ``s`` passed a ``BUFx4f`` branch buffer driving 35 fF at 143 ps
+of slew. Each run changed one cause:
+
+===  ==========================================================  ================  =============  ===========
+run  change                                                      tap means, SS     SRAM lead, SS  hold bufs
+===  ==========================================================  ================  =============  ===========
+47   first trunk, all RVT, builder defaults                      599.8 to 617.2    (FF 17.6)      3,744
+48   trunk SLVT, ungated branch buffers ``BUFx16f`` LVT          507.9 to 523.8    17.6 to 60.7   2,217
+49   and gate copies ``ICGx4`` LVT, tree buffers LVT             ..                ..             2,779
+50   and clusters of up to 30 sinks within 60 um                 ..                ..             2,670
+51   and clusters of up to 40 sinks within 80 um                 387.0 to 419.4    -21.5 to 2.9   2,553
+52   and SRAM gates ``ICGx4`` LVT, joining up to their tree's    344.8 to 387.0    66.9 to 108.4  992
+     gate input
+53   as 52, clusters of up to 30 sinks within 60 um              347.4 to 388.7    67.0 to 113.5  1,011
+===  ==========================================================  ================  =============  ===========
+
+(".." where the probes were not run; the flow log gave the hold buffer count.) The faster gates and
+trees of runs 49 to 51 left the RVT SRAM gates behind their registers, and run 51 put 511 hold
+buffers on SRAM data pins. In run 52 the SRAM gates are LVT too and may join the net that feeds
+their tree's gate copy, beside it, which gave leads of 40 to 76 ps at FF and no hold buffer on an
+SRAM pin. Its 992 tree-step hold buffers end on scan inputs (744 alone, 41 with logic), flop data
+pins (50) and logic (157). The taps' shared branches took 9 delay buffers (run 47: 82) and the
+builder 124 dummy loads (376). Run 52 is the flow at a7d29ea. Its parting probe still fails: 153
+to 198 ps within a tap and 225 to 243 ps between sibling taps, with 3,913 registers beyond 150 ps.
+From a tap, a register's clock passes the balance buffers, a gate copy or the ungated branch
+buffer and at least two tree levels, about 40 to 50 ps each at SS, and between sibling taps the
+tap buffer as well. The pixel output launch registers stood 21 ps after the mean at SS and the
+capture registers up to 30 ps after it (``scripts/port_skew.tcl`` on the tree database).
+
 Not done
 --------
 

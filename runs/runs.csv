@@ -46,3 +46,9 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 45,"trial change T1 on run 44's database, in its clone at 8798dac (make change-signoff CHANGE=trial, eco/trial copied in, untracked)","SIGNOFF PASS remosaic-trial: 29 passed (frozen, equiv, rtl, routing, drc among them); rows equal to run 41's",55.3 (sign-off SS),0,8.4 (sign-off FF),,0 after the change's route; DRC pass,,signoff run signoff/change.toml --record,12-release-1.4.rst,none added,,
 46,"clk_pix trunk, first version, on the release 1.4 RTL (build/flow-trunk, 8 threads): root at the pin, H-tree to eight channel taps, matched branches to c, s and se, local trees per net","tree step; every unit gate at tap c, channel taps padded with 5 to 8 delay buffers each",,,,,,,flow log and own probes,13-release-1.5.rst,6801 in the tree database,,
 47,"the same flow (5734071) on the release 1.5 RTL with gate copies (9c902d9), build/flow-t2, 8 threads; routed and the ECO stage's commands run by hand","ECO stage (not finished or signed off); tree step: make clock-taps pass, make clock-parting FAIL (5381 registers beyond 150 ps), SRAM lead at FF 17.6 to 50.9 ps; clk_reg without a tree (196 slew buffers)",25.7 (ECO extraction SS),0,-5.3 (ECO hold step at FF before the new nets' parasitics),0,0 router violations; 0 markers after the hold step,,ECO stage reports; make clock-taps and clock-parting (estimated parasitics),13-release-1.5.rst,3744 after the tree; 616 after global route; 184 in the ECO stage (release 1.4: 4099; 1111; 114),36129 after the tree,599.8 to 617.2 (tap means)
+48,"tree step on run 47's placement (4 threads): trunk and root SLVT BUFx16f, ungated branch buffers BUFx16f LVT",tree step; make clock-taps pass,,,,,,,own probes (estimated parasitics),13-release-1.5.rst,2217 after the tree,,507.9 to 523.8 (tap means)
+49,"as run 48, and gate copies ICGx4 LVT, local tree buffers BUFx24 and BUFx16f LVT",tree step,,,,,,,flow log,13-release-1.5.rst,2779 after the tree,,
+50,"as run 49, and clusters of up to 30 sinks within 60 um",tree step,,,,,,,flow log,13-release-1.5.rst,2670 after the tree,,
+51,"as run 49, and clusters of up to 40 sinks within 80 um",tree step; make clock-taps pass; SRAM lead at SS -21.5 to 2.9 ps,,,,,,,own probes (estimated parasitics),13-release-1.5.rst,2553 after the tree (511 on SRAM data pins),,387.0 to 419.4 (tap means)
+52,"as run 51, and SRAM gates ICGx4 LVT, joining up to the net that feeds their tree's gate (a7d29ea)",tree step; make clock-taps pass; parting 153 to 243 ps (3913 registers beyond 150); SRAM lead at FF 40 to 76 ps,,,,,,,own probes (estimated parasitics),13-release-1.5.rst,992 after the tree (none on SRAM pins),,344.8 to 387.0 (tap means)
+53,"as run 52 with clusters of up to 30 sinks within 60 um",tree step; make clock-taps pass; parting 153 to 235 ps,,,,,,,own probes (estimated parasitics),13-release-1.5.rst,1011 after the tree,,347.4 to 388.7 (tap means)

@@ -55,6 +55,57 @@ dict for {tree buffers} $leaves {
 }
 puts "cts: $regrouped sinks moved to a nearer leaf buffer"
 
+# A sink left over 40 um from its tree buffer, with no nearer leaf of its tree, gets a copy of that
+# buffer beside it, on the same input net: the channel taps' few ungated registers stand up to
+# 220 um apart on one buffer, and 15 of them saw up to 71.9 ps of clock slew at TT (release run 54).
+set copied 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lassign [$output getAvgXY] found buffer_x buffer_y
+    set far {}
+    foreach term [[$output getNet] getITerms] {
+        if {[$term isOutputSignal]} continue
+        set master [[$term getInst] getMaster]
+        if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]] || [string match clkload* [[$term getInst] getName]]} continue
+        lassign [$term getAvgXY] found x y
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) > 40 * $dbu} { lappend far [list $term $x $y] }
+    }
+    while {[llength $far]} {
+        lassign [lindex $far 0] first first_x first_y
+        set group {}
+        set rest {}
+        foreach sink $far {
+            lassign $sink term x y
+            if {abs($x - $first_x) + abs($y - $first_y) <= 40 * $dbu} { lappend group $sink } else { lappend rest $sink }
+        }
+        set far $rest
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            incr sum_x [lindex $sink 1]
+            incr sum_y [lindex $sink 2]
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_far_$copied]
+        set net [odb::dbNet_create $block clknet_far_$copied]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm Y] connect $net
+        foreach sink $group {
+            set term [lindex $sink 0]
+            $term disconnect
+            $term connect $net
+        }
+        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        incr copied
+        puts [format "cts: %d sinks of %s over 40 um away on a copy of it at (%.1f, %.1f) um" [llength $group] \
+            [$inst getName] [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+    }
+}
+puts "cts: $copied tree buffers copied beside far sinks"
+
 # The tree builder leaves some of its upper buffers at their parent's branch point, up to 80 um
 # from the leaf buffers that they drive, and the long nets then make those leaves up to 150 ps
 # late (the refine tree of the second placement spread from 393 to 549 ps at FF, and hold repair
@@ -165,8 +216,8 @@ proc delay_branch {net name} {
 # One level above gave leads of -18 to -46 ps at FF (first trunk database): the gate and the
 # macro's 25 fF clock pin take longer than the leaf buffer. The tree's root was still too low for
 # the raw macros (leads of -7.5 to +31.8 ps at FF, 511 hold buffers on SRAM data pins, runs 47
-# and 51), so the last level tried is the net that feeds the tree's gate copy or ungated branch
-# buffer, beside that gate (run 52: leads of 40 to 76 ps at FF, no hold buffer on an SRAM pin).
+# and 51). The SRAM gates are LVT like the gate copies, and a guide gate may go one level
+# higher, above its tap's ungated branch buffer. A raw gate stops at its pair gate's output.
 proc leaf_buffers {net} {
     set leaves {}
     set nets [list $net]
@@ -240,9 +291,11 @@ foreach entry $::sram_gates {
         }
     }
     if {![llength $path]} { set path [list $tree_net] }
+    # above an ungated branch buffer only: above a gate copy the macro's clock would lose that
+    # gate's enable (release run 54: 16 macro clocks unequal to the netlist's in equivalence)
     foreach term [$tree_net getITerms] {
-        if {[$term isOutputSignal]} {
-            set feed [[$term getInst] findITerm [expr {[string match ICG* [[[$term getInst] getMaster] getName]] ? "CLK" : "A"}]]
+        if {[$term isOutputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+            set feed [[$term getInst] findITerm A]
             if {[$feed getNet] ne "NULL"} { lappend path [$feed getNet] }
         }
     }

@@ -400,8 +400,9 @@ foreach inst [$block getInsts] {
 lappend clock_nets [[[$block findBTerm clk_reg] getNet] getName]
 
 # The builder's default clusters gave leaves of 7 to 19 sinks and four levels under a gate of
-# 1,268 registers (run 47); clusters of up to 40 sinks within 80 um give three (run 51).
+# 1,268 registers (run 47); clusters of up to 30 sinks within 60 um give three (run 50). Leaves of
+# up to 40 sinks within 80 um saw up to 65.2 ps of clock slew at TT when routed (release run 54).
 # The builder splits the net list at spaces, so the names go in as they are, without list quoting.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $tree_cells \
-    -sink_clustering_size 40 -sink_clustering_max_diameter 80 -clk_nets [join $clock_nets " "]]
+    -sink_clustering_size 30 -sink_clustering_max_diameter 60 -clk_nets [join $clock_nets " "]]
 puts "trunk: [llength $clock_nets] nets for the local trees: $clock_nets"

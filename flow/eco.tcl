@@ -131,13 +131,14 @@ figures "before"
 # clock buffers above a launch register more than 30 ps late (its leaf buffer and two above it)
 # are made one flavour faster, in up to two rounds. A capture register's earlier clock is setup
 # lost on its input path, whose hold buffers were sized for the later clock, so capture registers
-# are left up to 36 ps late. The new cells have the outlines and pins of the old ones, so no wire
-# changes.
+# are left up to 36 ps late. The reset synchronizers' first flops count as capture registers too:
+# left out, ``u_sync_rst_pix.sync_first`` signed off 41.82 ps late at SS (release run 56). The new
+# cells have the outlines and pins of the old ones, so no wire changes.
 proc port_registers {direction} {
     set names {}
     if {$direction eq "input"} {
         foreach port [all_inputs] {
-            if {[get_full_name $port] in {clk_pix clk_reg scan_en rst_pix_n rst_reg_n}} continue
+            if {[get_full_name $port] in {clk_pix clk_reg scan_en}} continue
             foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
                 set cell [get_cells -quiet -of_objects [$end pin]]
                 if {$cell ne ""} { lappend names [get_full_name $cell] }

@@ -186,6 +186,41 @@ buffer and at least two tree levels, about 40 to 50 ps each at SS, and between s
 tap buffer as well. The pixel output launch registers stood 21 ps after the mean at SS and the
 capture registers up to 30 ps after it (``scripts/port_skew.tcl`` on the tree database).
 
+Run 54 was the first release run: a fresh clone of fcbcb88 with an empty ``build/`` and the lock
+beside it (``make signoff``, 8 threads for the flow, 14 sign-off jobs). Its first attempt at
+a7d29ea had stopped in the ECO stage: detailed routing in the hold step found no access point
+for ``u_refine.far_magnitude[3][1]$_DFF_P_/SE`` (DRT-1231), and the retry could not find that
+instance, because ``flow/access_rip.tcl`` read the router's pin names as a Tcl list and dropped
+their escaped brackets (fixed at 6fbf242). At fcbcb88 the hold step routed on its third try, with
+the nets of two such ``SE`` pins ripped up, and left no marker. The sign-off command ended::
+
+    FAIL  equiv        4 of 6 items passed
+    FAIL  clocks       14 of 16 items passed
+    FAIL  rtl          4 of 6 items passed
+    SIGNOFF FAIL remosaic (not signed off): 25 passed; failed: equiv, rtl, clocks; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+- ``equiv`` and ``rtl``: "16 of 1404 macro inputs differ", the raw macros' ``clk`` pins. The
+  SRAM gate join had taken the raw SRAM gates above their pair gate copy, onto the tap's net, so
+  the macros' clocks no longer carried the pair gate's enable. That is a change of function, and
+  the raw SRAM gates now stop at their pair gate's output (878978b).
+- ``clocks``: "71.894 ps (at most 60), spare_r08_dff_free/CLK; 15 of 6729 pins over" at TT. Two
+  ungated registers of tap ``m3`` stood 110 um and 100 um from the tree buffer that drove them
+  (the channel taps' few ungated registers are spread along the channel), and a raw leaf of 40
+  sinks reached 65.2 ps. A tree buffer is now copied beside sinks over 40 um from it, and the
+  clusters are held to 30 sinks within 60 um (878978b).
+
+Everything else passed, with setup +72.7 ps at SS and hold +8.2 ps at FF, port register skew 34.2
+ps, ``clk_pix`` insertion 369.3 ps at SS with the driving cell (release 1.4: 652.3), clock power
+7.6 mW (9.58) of 68.4 mW, and 1,748 hold buffers (992 after the tree, 715 after global route, 41
+in the ECO stage). The writer-to-bank hold at FF (``scripts/writer_bank_hold.tcl``) was +9.6 ps
+at worst over 657 endpoints, median +60.0 ps. The run was stopped during its own checks.
+
+Run 55 built the tree step of 878978b on run 47's placement. The raw SRAM gates lead their
+registers by 12.1 to 35.4 ps at FF from their pair gate's output, the guide gates by 42.4 to 46.3
+ps, 19 tree buffers were copied beside far sinks, no clock pin was over 60 ps at TT on estimated
+wires, and the tree step inserted 1,294 hold buffers.
+
 Not done
 --------
 

@@ -52,3 +52,5 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 51,"as run 49, and clusters of up to 40 sinks within 80 um",tree step; make clock-taps pass; SRAM lead at SS -21.5 to 2.9 ps,,,,,,,own probes (estimated parasitics),13-release-1.5.rst,2553 after the tree (511 on SRAM data pins),,387.0 to 419.4 (tap means)
 52,"as run 51, and SRAM gates ICGx4 LVT, joining up to the net that feeds their tree's gate (a7d29ea)",tree step; make clock-taps pass; parting 153 to 243 ps (3913 registers beyond 150); SRAM lead at FF 40 to 76 ps,,,,,,,own probes (estimated parasitics),13-release-1.5.rst,992 after the tree (none on SRAM pins),,344.8 to 387.0 (tap means)
 53,"as run 52 with clusters of up to 30 sinks within 60 um",tree step; make clock-taps pass; parting 153 to 235 ps,,,,,,,own probes (estimated parasitics),13-release-1.5.rst,1011 after the tree,,347.4 to 388.7 (tap means)
+54,"first release 1.5 run: fresh clone of fcbcb88, empty build, lock beside, make signoff (8 threads, 14 sign-off jobs)","SIGNOFF FAIL remosaic: 25 passed; failed: equiv, rtl, clocks (16 raw macro clocks joined above their pair gate; 15 clock pins over 60 ps at TT, at most 71.9 ps); the ECO stage's hold step routed on its third try (DRT-1231 on two SE pins)",72.7 (sign-off SS),0,8.2 (sign-off FF),0,0,5147.6,sign-off command,13-release-1.5.rst,992 after the tree; 715 after global route; 41 in the ECO stage (1748 in all),33688,369.3 (sign-off clock_arrival with the driving cell)
+55,"tree step of 878978b on run 47's placement (4 threads): raw SRAM gates no higher than their pair gate, far sinks on copies of their tree buffer, clusters of up to 30 sinks within 60 um",tree step; raw SRAM lead at FF 12.1 to 35.4 ps; 19 tree buffers copied; no clock pin over 60 ps at TT (estimated),,,,,,,flow log and scripts/clock_tree.tcl session at TT,13-release-1.5.rst,1294 after the tree,,441.9 (balance target at SS)

@@ -179,26 +179,26 @@ engine specification, Clock gate copies). A reading of that plan found the five 
 ======  ============================================  ========  ============================================  ======================================
 case    failing case                                  severity  fix                                           covered by
 ======  ============================================  ========  ============================================  ======================================
-C1      The existing balance steps would undo the     serious   Local trees are built per net without the     tree step, run 47: no delay cell
-        trunk: padding at the root, gated trees                 builder's balancing; the balance step delays  between root and tap (make clock-taps
-        padded below their tap, SRAM gates losing               only a tap's ungated or shared branch, reads  passes); SRAM lead at FF 17.6 to 50.9
-        their lead, builder chains at each tap.                 SS and FF, and leaves the SRAM gates out.     ps, below the planned 50 ps on 16 raw
-                                                                                                              macros (open)
-C2      Neighbours across a high branch of the        serious   The target holds under one tap or sibling     make clock-parting, run 47: FAIL,
-        H-tree part near the root, so a 150 ps                  taps; the pairs within 40 um across a higher  5,381 registers beyond 150 ps; 431,948
-        target on every pair within 40 um fails by              branch are listed with parting point and FF   near pairs across a higher branch, 516
-        construction.                                           hold slack.                                   timed, least hold +20.2 ps (open)
-C3      The raw writer and readers behind the centre  serious   A gate copy for each raw bank pair at its     bench (10 runs), coverage, SRAM clock
-        gate would part from their neighbours and               mouth (group reset stage) and one for the     test (12.43 % and 3.38 %, as release
-        from the banks.                                         writer and readers (raw reset stage); a       1.4) on the new RTL; gate-level runs,
-                                                                second refine copy for its output stages.     equivalence and the writer-to-bank
-                                                                                                              hold at FF wait for a routed database
-                                                                                                              (open)
-C4      Near taps balanced with cells at SS would     serious   Near taps are fed by matched branches of the  make clock-taps, run 47 (tree step):
-        arrive about 35 ps early at FF.                         H-tree's four hop lengths and buffer count;   tap means 599.8 to 617.2 ps at SS and
-                                                                each tap's mean is reported at SS and FF.     324.7 to 340.2 ps at FF; the final
-                                                                                                              extraction is not yet built (open)
-C5      The trial change could not be built again as  serious   The trial's spares are chosen by function     not run: no release 1.5 base yet
-        it stands: its spare group number and the               from the release 1.5 spare map and its        (open)
-        RTL patch context follow release 1.4.                   patches carried to the release 1.5 RTL.
+C1      The existing balance steps would undo the     serious   Local trees are built per net without the     runs 54 to 57: ``make clock-taps`` passes
+        trunk: padding at the root, gated trees                 builder's balancing; the balance step delays  (only trunk buffers above each tap); 17
+        padded below their tap, SRAM gates losing               only a tap's ungated or shared branch, reads  delay buffers on taps' branches (run 55);
+        their lead, builder chains at each tap.                 SS and FF, and leaves the SRAM gates out.     SRAM lead at FF 12.1 to 46.3 ps at the
+                                                                                                              tree step, raw macros below 50 ps (open)
+C2      Neighbours across a high branch of the        serious   The target holds under one tap or sibling     ``make clock-parting`` on run 54's final
+        H-tree part near the root, so a 150 ps                  taps; the pairs within 40 um across a higher  extraction: 3,844 registers beyond 150 ps
+        target on every pair within 40 um fails by              branch are listed with parting point and FF   (99.0 to 189.5 ps within a tap, 211.0 to
+        construction.                                           hold slack.                                   235.1 between siblings); target missed
+                                                                                                              and listed (open)
+C3      The raw writer and readers behind the centre  serious   A gate copy for each raw bank pair at its     bench, coverage, SRAM clock test (12.43 %
+        gate would part from their neighbours and               mouth (group reset stage) and one for the     and 3.38 %); sign-off gatesim, equiv and
+        from the banks.                                         writer and readers (raw reset stage); a       rtl pass on run 57; writer-to-bank hold
+                                                                second refine copy for its output stages.     at FF +9.6 ps at worst on run 54
+                                                                                                              (``scripts/writer_bank_hold.tcl``)
+C4      Near taps balanced with cells at SS would     serious   Near taps are fed by matched branches of the  ``make clock-taps`` at the tree step and
+        arrive about 35 ps early at FF.                         H-tree's four hop lengths and buffer count;   on run 54's final extraction; not run on
+                                                                each tap's mean is reported at SS and FF.     run 57 (open)
+C5      The trial change could not be built again as  serious   The trial's spares are chosen by function     patches apply; ``make change`` on run 54's
+        it stands: its spare group number and the               from the release 1.5 spare map and its        base routes clean with group g14's spares,
+        RTL patch context follow release 1.4.                   patches carried to the release 1.5 RTL.       98.6 um from ``valid_gap``; not signed
+                                                                                                              off on a release base (open)
 ======  ============================================  ========  ============================================  ======================================

@@ -131,9 +131,10 @@ figures "before"
 # clock buffers above a launch register more than 30 ps late (its leaf buffer and two above it)
 # are made one flavour faster, in up to two rounds. A capture register's earlier clock is setup
 # lost on its input path, whose hold buffers were sized for the later clock, so capture registers
-# are left up to 36 ps late. The reset synchronizers' first flops count as capture registers too:
-# left out, ``u_sync_rst_pix.sync_first`` signed off 41.82 ps late at SS (release run 56). The new
-# cells have the outlines and pins of the old ones, so no wire changes.
+# are left up to 36 ps late. The reset pins' registers are looked for too, since sign-off counts
+# ``u_sync_rst_pix.sync_first`` as a port register (41.82 ps late at SS in runs 56 and 57; the
+# round did not move it in run 57). The new cells have the outlines and pins of the old ones, so
+# no wire changes.
 proc port_registers {direction} {
     set names {}
     if {$direction eq "input"} {

@@ -2,8 +2,10 @@ Release 1.5 (in progress): the pixel clock on a shared trunk
 ============================================================
 
 Release 1.4 stays the released design (commit 8798dac). This record holds the work toward
-release 1.5 so far: the RTL gate copies, the first version of the trunk in the flow, and the
-first tree-step database built with both. No release 1.5 database has been routed or signed off.
+release 1.5 so far: the RTL gate copies, the trunk in the flow, the tree-step runs that set its
+cells and clusters, and three full builds from a fresh clone (runs 54, 56 and 57). The last of
+them passes every sign-off check but the port register skew, which it misses by 0.17 ps, so no
+release 1.5 database is signed off yet.
 
 Cause
 -----
@@ -221,15 +223,85 @@ registers by 12.1 to 35.4 ps at FF from their pair gate's output, the guide gate
 ps, 19 tree buffers were copied beside far sinks, no clock pin was over 60 ps at TT on estimated
 wires, and the tree step inserted 1,294 hold buffers.
 
+Run 56 was the second release run, a fresh clone of 878978b. The tree step inserted 1,294 hold
+buffers, global route 665 and the ECO stage 27, whose hold step again met DRT-1231 on two ``SE``
+pins and routed on its third try. The sign-off command passed ``equiv``, ``rtl`` and the clock
+slew this time, but not the port skew::
+
+    FAIL  clocks       15 of 16 items passed, 117 s
+            fail port_skew/func/SS/clk_pix: 0.04182 ns (at most 0.04165),
+            u_sync_rst_pix.sync_first$_DFF_P_/CLK at 0.4305, mean 0.3887; 1 of 60 port registers over
+
+The reset synchronizer's first flop is a port register for the sign-off command, but the ECO
+stage's port round left out the reset pins, so nothing moved it. It hangs on tap ``m1``'s ungated
+branch, delayed to meet that tap's gate copy. The run was stopped after 28 checks. At 3acf331 the
+port round counts the synchronizers' first flops as capture registers, and the access-fault retry
+allows five tries, since both builds needed three.
+
+Run 57 continued run 56's clone, fast-forwarded to 3acf331, so that ``make signoff`` rebuilt the
+ECO stage and everything after it (the stages before had the same inputs). The hold step again
+routed on its third try. The port round now looked for the reset pins' registers, but it still
+counted 30 capture registers, and the synchronizer's flop did not move::
+
+    FAIL  clocks       15 of 16 items passed, 121 s
+            fail port_skew/func/SS/clk_pix: 0.04182 ns (at most 0.04165),
+            u_sync_rst_pix.sync_first$_DFF_P_/CLK at 0.4305, mean 0.3887; 1 of 60 port registers over
+    SIGNOFF FAIL remosaic (not signed off): 27 passed; failed: clocks; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+Why the round missed that flop was not found in this session. The flop hangs on tap ``m1``'s
+ungated branch, below the branch buffer and the balance buffers that the round may not change.
+Every other check passed, ``equiv`` and ``rtl`` included. The own checks were stopped when a
+mistaken kill took down the ``make signoff`` shell during the full-frame scan run, so they did not
+finish on this build, and ``make views`` did not run.
+
+===================================================  =====================  ================
+figure (sign-off, ``func``, 833 ps)                  release 1.4            run 57
+===================================================  =====================  ================
+``clk_pix`` insertion at SS / TT / FF, driving cell  652.3 / 467.0 / 361.2  388.7 / 300.9 /
+                                                                            253.9 ps
+clock pin slew at TT (at most 60 ps)                 27.6 ps                51.2 ps
+port register skew (at most 41.65 ps)                22.7 ps                41.8 ps (FAIL)
+setup at SS / TT / FF                                +55.3 / +165.9 /       +47.2 / +173.2 /
+                                                     +208.2 ps              +214.9 ps
+hold at SS / TT / FF                                 +27.2 / +18.4 / +8.4   +28.4 / +19.1 /
+                                                                            +8.7 ps
+power (workload, SS)                                 70.75 mW               69.8 mW
+clock power                                          9.58 mW                8.8 mW
+sequential / combinational / SRAM power              8.97 / 4.66 / 47.54    9.0 / 4.4 / 47.5
+static drop                                          2.78 %                 2.3 %
+hold buffers, tree / global route / ECO stage        4,099 / 1,111 / 114    1,294 / 665 / 27
+placed cells                                         37,792                 34,405
+synthesized cells (logic)                            29,465 (27,292)        29,321 (27,186)
+wire length                                          309,429 um             279,110 um
+===================================================  =====================  ================
+
+The clock picture (``doc/clock.png``, ``make clock-picture``) is run 57's final database.
+
 Not done
 --------
 
-- No release 1.5 database was routed, extracted or signed off. There is no release run, no
-  release 1.5 base-layer digest, and no ``doc/clock.png``.
-- The trial change was not carried forward (review case C5). The README, the plan's Clock
-  structure, the release notes and the integration notes still describe release 1.4.
-- The gate-level runs, equivalence and the scan tests were not run on the new RTL. The
-  writer-to-bank hold at FF (review case C3) was not read.
-- None of the first six targets of release 1.5 has been met: pin transition, insertion, delay
-  cells above a tap, parting, hold buffers and clock power. Only the "no delay cell between the
-  root and a tap" row holds, at the tree step.
+- No release 1.5 database is signed off, so release 1.4 (8798dac) stays the released design. The
+  one release 1.4 target that run 57 misses is the port register skew, by 0.17 ps on
+  ``u_sync_rst_pix.sync_first``. The next step is to bring that flop within the limit (its tap's
+  ungated branch, or the port round's reach), then the release run at one commit.
+- No release run: no ``--release``, no hand-off views or pin transition figure, no release 1.5
+  digest.
+- The trial change was carried to the release 1.5 RTL (its patches apply unchanged, and the
+  patched bench passes its ten runs in Verilator). Its spares are group g14's, the nearer of the
+  two groups whose gated flop is behind ``row_select``'s gate, 98.6 um from ``valid_gap`` and
+  117.8 um from the status register, beyond the groups' 40 um reach. Built with ``make change
+  CHANGE=trial`` on run 54's base (``PASS: the base layers ... match eco/base_layers.digest
+  (252996 instances)``), it routed with no marker, and its new paths had +404.3 ps of setup at
+  SS and at least +55.9 ps of hold at FF. Its sign-off on run 54's base failed on that base's own
+  faults (``equiv``, ``rtl``, ``clocks``). It was not signed off on a release base.
+- The parting target is missed by every arrangement (runs 47, 52 and 54): 3,844 registers beyond
+  150 ps on run 54's final extraction, 99.0 to 189.5 ps within a tap and 211.0 to 235.1 ps between
+  sibling taps. The probe was not run on run 57's final database.
+- The ECO stage's hold step met DRT-1231 on two ``SE`` pins in each of runs 54, 56 and 57 and
+  routed on its third try. Why those pins lose their access point was not found.
+- ``make sim-icarus`` reports every run as failed, although each log ends ``BENCH PASS``: the
+  installed Icarus prints ``$finish called`` after it, and the locked bench make file reads the
+  last line. A listed miss.
+- The README, release notes and integration notes still describe release 1.4, apart from the
+  README's status paragraph and the specification's Clock structure.

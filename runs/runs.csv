@@ -54,3 +54,5 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 53,"as run 52 with clusters of up to 30 sinks within 60 um",tree step; make clock-taps pass; parting 153 to 235 ps,,,,,,,own probes (estimated parasitics),13-release-1.5.rst,1011 after the tree,,347.4 to 388.7 (tap means)
 54,"first release 1.5 run: fresh clone of fcbcb88, empty build, lock beside, make signoff (8 threads, 14 sign-off jobs)","SIGNOFF FAIL remosaic: 25 passed; failed: equiv, rtl, clocks (16 raw macro clocks joined above their pair gate; 15 clock pins over 60 ps at TT, at most 71.9 ps); the ECO stage's hold step routed on its third try (DRT-1231 on two SE pins)",72.7 (sign-off SS),0,8.2 (sign-off FF),0,0,5147.6,sign-off command,13-release-1.5.rst,992 after the tree; 715 after global route; 41 in the ECO stage (1748 in all),33688,369.3 (sign-off clock_arrival with the driving cell)
 55,"tree step of 878978b on run 47's placement (4 threads): raw SRAM gates no higher than their pair gate, far sinks on copies of their tree buffer, clusters of up to 30 sinks within 60 um",tree step; raw SRAM lead at FF 12.1 to 35.4 ps; 19 tree buffers copied; no clock pin over 60 ps at TT (estimated),,,,,,,flow log and scripts/clock_tree.tcl session at TT,13-release-1.5.rst,1294 after the tree,,441.9 (balance target at SS)
+56,"second release 1.5 run: fresh clone of 878978b, empty build, lock beside, make signoff (8 threads, 14 sign-off jobs)","sign-off stopped by hand after 28 checks: clocks FAIL, port register skew 41.82 ps at SS against 41.65 (u_sync_rst_pix.sync_first, which the ECO port round left out); equiv, rtl, slew and every other check that ran passed; the ECO stage's hold step routed on its third try",42.9 (ECO stage SS),0,10.1 (ECO hold step at FF before the new nets' parasitics),0,0,,sign-off command (stopped),13-release-1.5.rst,1294 after the tree; 665 after global route; 27 in the ECO stage,,
+57,"run 56's clone fast-forwarded to 3acf331 (ECO port round with the reset pins, five access tries): make signoff rebuilt the ECO stage onward","SIGNOFF FAIL remosaic: 27 passed; failed: clocks (port register skew 41.82 ps at SS against 41.65, u_sync_rst_pix.sync_first, unmoved); equiv, rtl, slew (51.2 ps at TT) passed; own checks stopped by a mistaken kill",47.2 (sign-off SS),0,8.7 (sign-off FF),0,0,5228.3,sign-off command,13-release-1.5.rst,1294 after the tree; 665 after global route; 27 in the ECO stage,34405,388.7 (sign-off clock_arrival with the driving cell)

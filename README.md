@@ -132,17 +132,25 @@ not make fail, and a long net at the `clk_pix` pin (155 ps of transition at SS b
 The picture shows the macros (grey), the standard cells (blue) and the TSV field (red) of the
 release run's final database (`make picture`).
 
-Release 1.5, which moves `clk_pix` onto a shared trunk with the clock gates at its taps, is in
-progress and not released (`runs/13-release-1.5.rst`). The RTL now holds the gate copies (one
-for each raw bank pair, one for refine's output stages), and the flow at this commit builds the
-root buffer, the H-tree, the matched branches and the per-tap local trees. Its first tree-step
-database meets none of the release 1.5 clock targets (tap means near 610 ps at SS, 5,381
-registers parting beyond 150 ps), and nothing on the new structure has been routed or signed
-off. A `make signoff` at this commit therefore builds the unfinished release 1.5 structure;
-release 1.4 is rebuilt from its own commit. The own probes of the new structure are `make
-clock-taps`, `make clock-parting`, `make hold-buffers` (each with a broken-input test,
-`test-clock-taps-bad`, `test-clock-parting-bad`, `test-hold-buffers-bad`) and `make
-clock-picture`, all outside `make signoff` so far.
+Release 1.5, which moves `clk_pix` onto a shared trunk with the clock gates at its taps, is not
+released (`runs/13-release-1.5.rst`). The flow at this commit builds the root buffer beside the
+pin, an SLVT H-tree to eight channel taps, matched branches to taps in the centre column, the
+guide area and the south band east, a copy of each unit's gate at its tap and LVT local trees.
+Its last full build (run 57, at 3acf331, continued from release run 56's clone at 878978b after
+the ECO stage changed) meets the new clock targets that were measured: `clk_pix` insertion 388.7 ps at SS with the driving cell (release 1.4: 652.3 ps), clock power 8.8 mW of 69.8 mW (9.58 mW), 1,986 hold buffers by the flow logs (1,294 after the tree, 665 after global route, 27 in the ECO stage; 5,324), only trunk buffers between the root and each tap, clock pin slew 51.2 ps at TT, setup +47.2 ps at SS and hold +8.7 ps at FF. The pin transition was not measured, since its views were not built. It misses one
+release 1.4 target by 0.17 ps: the sign-off port register skew at SS is 41.82 ps against 41.65 ps,
+on the reset synchronizer's first flop (`u_sync_rst_pix.sync_first`), which hangs on tap `m1`'s
+ungated branch behind its balance buffers, where the ECO stage's port round cannot reach. The
+parting target (150 ps under one tap or sibling taps) is missed by every arrangement tried and
+is listed. Release 1.4 therefore stays the released design, and the release run, the release 1.5
+digest and the trial change's sign-off on the new base are still to do. `make signoff` at this
+commit builds the release 1.5 structure and runs the new own checks (`make clock-taps`, the
+parting probe as a listed target, `make hold-buffers`, each with its broken-input test);
+release 1.4 is rebuilt from its own commit. `doc/clock.png` (`make clock-picture`) shows run
+57's clock distribution. `make sim-icarus` reports every bench run as failed although each log
+ends `BENCH PASS`: the installed Icarus prints a `$finish called` line after it, and the locked
+bench make file takes the last line as the verdict (a listed miss; `make sim-verilator` and the
+sign-off bench pass).
 
 ## Building and testing
 
@@ -176,6 +184,8 @@ on a deliberately broken input.
 | `make spare-reach`, `make spare-map` | each register's distance to the nearest usable spare group, every register beyond 40 um named; every spare's master, place, clock and chain |
 | `make base-digest`, `make check-base-digest` | the digest of the final database's base layers, and its comparison with `eco/base_layers.digest` |
 | `make change CHANGE=NAME`, `make change-signoff CHANGE=NAME` | a metal-only change from `eco/NAME/` on the rebuilt base, and its sign-off (`eco/README.rst`) |
+| `make clock-taps`, `make clock-parting`, `make hold-buffers` | the tap table at SS and FF with the pin-net and trunk check; the parting of registers under one tap or sibling taps, and the near pairs across a higher branch with their FF hold; hold buffers by stage and by what each chain ends on (`CLOCK_DB=`, `HOLD_RESULTS=` read another build) |
+| `make clock-picture` | `doc/clock.png`, the trunk, taps, gate copies and local tree buffers over the outline |
 | `make spare-access` | a probe: every spare signal pin has a router access point (`make test-spare-access-bad` is a listed miss: its broken input passes) |
 | `make test-checks`, `make views-test-checks`, `make test-spare-reach-bad`, `make test-base-digest-bad` | every own check on its broken input, which it must fail |
 

@@ -131,10 +131,13 @@ figures "before"
 # clock buffers above a launch register more than 30 ps late (its leaf buffer and two above it)
 # are made one flavour faster, in up to two rounds. A capture register's earlier clock is setup
 # lost on its input path, whose hold buffers were sized for the later clock, so capture registers
-# are left up to 36 ps late. The reset pins' registers are looked for too, since sign-off counts
-# ``u_sync_rst_pix.sync_first`` as a port register (41.82 ps late at SS in runs 56 and 57; the
-# round did not move it in run 57). The new cells have the outlines and pins of the old ones, so
-# no wire changes.
+# are left up to 36 ps late. The reset synchronizers' first flops are port registers for sign-off
+# too (``u_sync_rst_pix.sync_first`` was 41.82 ps late at SS in runs 56 and 57), but their input
+# path is bounded with -ignore_clock_latency and has no hold relation, so an earlier clock costs
+# them nothing. They are found from the reset pin's net and held to 20 ps, apart from the capture
+# registers' 36: run 57's round did not move that flop, and the ECO hold step routes the trunk
+# again after this round, so the final arrivals can differ from this round's. Each is reported.
+# The new cells have the outlines and pins of the old ones, so no wire changes.
 proc port_registers {direction} {
     set names {}
     if {$direction eq "input"} {
@@ -167,6 +170,32 @@ proc port_registers {direction} {
     return $pins
 }
 
+# the first flops behind the reset pin, by the netlist: its net and the buffers and inverters
+# after it, to the registers whose D pin they reach
+proc reset_registers {} {
+    set pins {}
+    set nets [list [[[ord::get_db_block] findBTerm rst_pix_n] getNet]]
+    for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} continue
+                set inst [$term getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(SDF|DFF)} $master] && [[$term getMTerm] getName] eq "D"} {
+                    set pin [get_pins -of_objects [cell_named [$inst getName]] -filter "name==CLK"]
+                    if {[get_full_name [get_property $pin clocks]] eq "clk_pix"} { lappend pins $pin }
+                } elseif {[regexp {^(BUF|INV)} $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    if {![llength $pins]} { error "eco: no clk_pix register behind rst_pix_n" }
+    return $pins
+}
+
 proc clock_mean {} {
     set sum 0.0
     set count 0
@@ -192,12 +221,18 @@ proc port_spread {pins mean limit} {
 
 set capture_pins [port_registers input]
 set launch_pins [port_registers output]
+set reset_pins [reset_registers]
 set swaps_clock 0
 for {set round 1} {$round <= 2} {incr round} {
     set mean [clock_mean]
     lassign [port_spread $capture_pins $mean 36] capture_worst capture_late
     lassign [port_spread $launch_pins $mean 30] launch_worst launch_late
-    set late [concat $capture_late $launch_late]
+    lassign [port_spread $reset_pins $mean 20] reset_worst reset_late
+    foreach pin $reset_pins {
+        note [format "port registers round %d: reset register %s %+.1f ps from the mean" $round \
+            [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $mean}]]
+    }
+    set late [concat $capture_late $launch_late $reset_late]
     note [format "port registers round %d, mean arrival %.1f ps at the slow corner: %d capture registers, worst %+.1f ps, %d over 36 ps late; %d launch registers, worst %+.1f ps, %d over 30 ps late" \
         $round $mean [llength $capture_pins] $capture_worst [llength $capture_late] [llength $launch_pins] $launch_worst [llength $launch_late]]
     if {![llength $late]} break
@@ -218,14 +253,16 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set changed 0
     foreach name $buffers { incr changed [swap $name 1] }
+    if {!$changed} { note "port registers round $round: no clock buffer above the late registers can be made faster ([join $buffers {, }])" }
     incr swaps_clock $changed
     if {!$changed} break
 }
 set mean [clock_mean]
 lassign [port_spread $capture_pins $mean 36] capture_worst capture_late
 lassign [port_spread $launch_pins $mean 30] launch_worst launch_late
-note [format "port registers after: capture worst %+.1f ps, launch worst %+.1f ps from the mean, %d clock buffers one flavour faster" \
-    $capture_worst $launch_worst $swaps_clock]
+lassign [port_spread $reset_pins $mean 20] reset_worst reset_late
+note [format "port registers after: capture worst %+.1f ps, launch worst %+.1f ps, reset worst %+.1f ps from the mean, %d clock buffers one flavour faster" \
+    $capture_worst $launch_worst $reset_worst $swaps_clock]
 figures "after the port round"
 set swaps_faster 0
 set swaps_slower 0

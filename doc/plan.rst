@@ -590,7 +590,8 @@ cell stands between the root and a tap. The ECO stage's port round and flavour s
 cell named ``clk_pix_root``, ``clk_trunk_*`` or ``clk_tap_*`` as built, so the round reaches no
 buffer above a local tree. The tree builder gets each gate copy's net, each ungated branch and
 ``clk_reg`` as separate nets (``-clk_nets``), so it balances none of these trees against another.
-It clusters up to 40 sinks within 80 um on a leaf.
+It clusters up to 30 sinks within 60 um on a leaf (leaves of 40 within 80 um reached 65.2 ps of
+clock slew at TT in release run 54).
 
 The root, trunk and tap buffers are ``BUFx16f_ASAP7_75t_SL``, the ungated branch buffers
 ``BUFx16f_ASAP7_75t_L`` and the local tree buffers ``BUFx24_ASAP7_75t_L`` and
@@ -603,16 +604,22 @@ local trees added 340 to 420 ps and the tap means were 600 to 617 ps (run 47).
 Clock wires are estimated with the mean resistance and capacitance of M6 and M7, where the router
 puts the long clock nets, which brought every tree's leaves within 4 to 12 ps of the routed
 figures at FF (Runs, closure). After the trees are built, a sink over 40 um from its leaf buffer
-moves to the nearest leaf buffer of the same tree, and every tree buffer that drives four or more
+moves to the nearest leaf buffer of the same tree. A sink still over 40 um from its tree buffer
+gets a copy of that buffer beside it, on the same input net, shared with the tree's other sinks
+within 40 um of it: the channel taps' few ungated registers stand up to 220 um apart, and 15 of
+them saw up to 71.9 ps of clock slew at TT in release run 54. Then every tree buffer that drives
+four or more
 standard cells from over 20 um away is moved to their centre and legalized. Buffers that drive
 macros stay (Runs, second route). The constraints are then read again, so that the port budgets
 count from the mean arrival of the built tree.
 
 Each SRAM gate is left off while the trees are built. It then joins its registers' local tree on
 the branch to the nearest leaf buffer, one level above the leaves at first and one level higher
-at a time, up to the net that feeds the tree's gate copy or ungated branch buffer, until its
-macro's clock leads the mean of the tree's registers by 45 ps at FF, for the macros' 50 ps hold
-requirement. Run 47 gave the raw macros only 17.6 to 33.3 ps at FF. Run 52 gives 40 to 76 ps at
+at a time, until its macro's clock leads the mean of the tree's registers by 45 ps at FF, for the
+macros' 50 ps hold requirement. A guide gate, on its tap's ungated tree, may go up to the net that
+feeds the ungated branch buffer. A raw gate stops at its pair gate copy's output net: above it, on
+the tap's net, the macro's clock would lose the copy's enable (in release run 54, equivalence found
+16 macro clock inputs unequal to the netlist's), so a raw macro may lead its registers by less. Run 47 gave the raw macros only 17.6 to 33.3 ps at FF. Run 52 gives 40 to 76 ps at
 FF and 66.9 to 108.4 ps at SS over the 20 macros, and the paths into the macros must meet setup
 at SS with that lead.
 

@@ -30,6 +30,7 @@ all: final
 -include model/model.mk
 -include tests/sram_clock/sram_clock.mk
 -include tests/scan_sram/scan_sram.mk
+-include tests/gate_watch/gate_watch.mk
 
 # seven-metal platform
 PLATFORM_INPUTS := scripts/derive_platform.tcl scripts/check_platform.tcl \
@@ -118,6 +119,8 @@ signoff: final
 	$(MAKE) --no-print-directory test-checks || failed="$$failed test-checks"; \
 	$(MAKE) --no-print-directory test-sram-clock || failed="$$failed test-sram-clock"; \
 	$(MAKE) --no-print-directory test-sram-clock-bad || failed="$$failed test-sram-clock-bad"; \
+	$(MAKE) --no-print-directory test-gate-watch || failed="$$failed test-gate-watch"; \
+	$(MAKE) --no-print-directory test-gate-watch-bad || failed="$$failed test-gate-watch-bad"; \
 	$(MAKE) --no-print-directory test-scan-sram-bad SCAN_DATABASE=$(FINAL) || failed="$$failed test-scan-sram-bad"; \
 	$(MAKE) --no-print-directory spare-reach || failed="$$failed spare-reach"; \
 	$(MAKE) --no-print-directory test-spare-reach-bad || failed="$$failed test-spare-reach-bad"; \
@@ -414,6 +417,8 @@ ci:
 	$(MAKE) test-xprop
 	$(MAKE) test-sram-clock
 	$(MAKE) test-sram-clock-bad
+	$(MAKE) test-gate-watch
+	$(MAKE) test-gate-watch-bad
 	$(MAKE) check-placed
 	$(MAKE) test-scan-sram
 	$(MAKE) test-scan-sram-bad

@@ -131,13 +131,8 @@ figures "before"
 # clock buffers above a launch register more than 30 ps late (its leaf buffer and two above it)
 # are made one flavour faster, in up to two rounds. A capture register's earlier clock is setup
 # lost on its input path, whose hold buffers were sized for the later clock, so capture registers
-# are left up to 36 ps late. The reset synchronizers' first flops are port registers for sign-off
-# too (``u_sync_rst_pix.sync_first`` was 41.82 ps late at SS in runs 56 and 57), but their input
-# path is bounded with -ignore_clock_latency and has no hold relation, so an earlier clock costs
-# them nothing. They are found from the reset pin's net and held to 20 ps, apart from the capture
-# registers' 36: run 57's round did not move that flop, and the ECO hold step routes the trunk
-# again after this round, so the final arrivals can differ from this round's. Each is reported.
-# The new cells have the outlines and pins of the old ones, so no wire changes.
+# are left up to 36 ps late. The new cells have the outlines and pins of the old ones, so no wire
+# changes.
 proc port_registers {direction} {
     set names {}
     if {$direction eq "input"} {
@@ -227,12 +222,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set mean [clock_mean]
     lassign [port_spread $capture_pins $mean 36] capture_worst capture_late
     lassign [port_spread $launch_pins $mean 30] launch_worst launch_late
-    lassign [port_spread $reset_pins $mean 20] reset_worst reset_late
-    foreach pin $reset_pins {
-        note [format "port registers round %d: reset register %s %+.1f ps from the mean" $round \
-            [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $mean}]]
-    }
-    set late [concat $capture_late $launch_late $reset_late]
+    set late [concat $capture_late $launch_late]
     note [format "port registers round %d, mean arrival %.1f ps at the slow corner: %d capture registers, worst %+.1f ps, %d over 36 ps late; %d launch registers, worst %+.1f ps, %d over 30 ps late" \
         $round $mean [llength $capture_pins] $capture_worst [llength $capture_late] [llength $launch_pins] $launch_worst [llength $launch_late]]
     if {![llength $late]} break
@@ -260,9 +250,49 @@ for {set round 1} {$round <= 2} {incr round} {
 set mean [clock_mean]
 lassign [port_spread $capture_pins $mean 36] capture_worst capture_late
 lassign [port_spread $launch_pins $mean 30] launch_worst launch_late
-lassign [port_spread $reset_pins $mean 20] reset_worst reset_late
-note [format "port registers after: capture worst %+.1f ps, launch worst %+.1f ps, reset worst %+.1f ps from the mean, %d clock buffers one flavour faster" \
-    $capture_worst $launch_worst $reset_worst $swaps_clock]
+note [format "port registers after: capture worst %+.1f ps, launch worst %+.1f ps from the mean, %d clock buffers one flavour faster" \
+    $capture_worst $launch_worst $swaps_clock]
+
+# Reset synchronizer. Its first flop is a port register for sign-off too, and the south band
+# west, where it stands beside rst_pix_n, has no tap: it hangs on a copy of tap m1's ungated tree
+# buffer at the end of 115 um of wire. After the round above it was 42.8 ps late here (run 58)
+# and 41.82 ps at sign-off (run 57). Its input path ignores clock latency and has no hold
+# relation, so its own clock path is made faster, one buffer and one flavour at a time, nearest
+# first, up to the tap's ungated branch buffer, until it is within 30 ps. The branch's delay
+# buffers that this may take serve only the tap's ungated registers.
+set reset_swaps 0
+foreach pin $reset_pins {
+    for {set step 0} {$step < 12} {incr step} {
+        sta::arrivals_invalid
+        set offset [expr {[get_property $pin arrival_max_rise] - [clock_mean]}]
+        if {$offset <= 30} break
+        set candidate ""
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {$net ne "NULL" && $candidate eq ""} {
+            set driver ""
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} { set driver [$term getInst] }
+            }
+            if {$driver eq "" || ![regexp {^(clkbuf_|clk_tap_[a-z0-9]+_free_delay_)} [$driver getName]]} break
+            set target [variant [[$driver getMaster] getName] 1]
+            if {$target ne ""} {
+                set candidate [$driver getName]
+                replace_cell [cell_named $candidate] [lindex [get_lib_cells */$target] 0]
+                lappend ::swapped [list $candidate $target]
+                incr reset_swaps
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$candidate eq ""} {
+            note [format "reset register %s: %+.1f ps from the mean, no buffer on its clock path left to make faster" [get_full_name $pin] $offset]
+            break
+        }
+    }
+    sta::arrivals_invalid
+    note [format "reset register %s: %+.1f ps from the mean at the slow corner" \
+        [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - [clock_mean]}]]
+}
+note "reset registers: $reset_swaps clock buffers one flavour faster"
 figures "after the port round"
 set swaps_faster 0
 set swaps_slower 0

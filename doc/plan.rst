@@ -588,7 +588,11 @@ buffer's net (Clock gate copies). The ungated registers of a tap hang on their o
 down to the tap buffer. The root, trunk and tap buffers are FIRM and ``dont_touch``, and no other
 cell stands between the root and a tap. The ECO stage's port round and flavour swaps leave every
 cell named ``clk_pix_root``, ``clk_trunk_*`` or ``clk_tap_*`` as built, so the round reaches no
-buffer above a local tree. The tree builder gets each gate copy's net, each ungated branch and
+buffer above a local tree. The one exception is the reset synchronizer's first flop, a port
+register whose input path ignores clock latency. The south band west has no tap, so it hangs on
+tap ``m1``'s ungated tree at the end of a long wire, and its own clock path may be made faster up
+to that tap's ungated branch buffer, the branch's delay buffers included, until it is within 30
+ps of the mean at SS. The tree builder gets each gate copy's net, each ungated branch and
 ``clk_reg`` as separate nets (``-clk_nets``), so it balances none of these trees against another.
 It clusters up to 30 sinks within 60 um on a leaf (leaves of 40 within 80 um reached 65.2 ps of
 clock slew at TT in release run 54).

@@ -278,6 +278,42 @@ wire length                                          309,429 um             279,
 
 The clock picture (``doc/clock.png``, ``make clock-picture``) is run 57's final database.
 
+Run 58 rebuilt 35f9f8a's flow in the working checkout (8 threads, empty ``build/``), to read the
+ECO stage's port round on run 57's inputs. The build repeated run 57 up to the ECO stage, whose
+report gave, at SS on the stage's own extraction::
+
+    port registers round 1, mean arrival 423.9 ps at the slow corner: 30 capture registers,
+        worst +53.4 ps, 5 over 36 ps late; 30 launch registers, worst +50.2 ps, 18 over 30 ps late
+    port registers round 2, mean arrival 422.8 ps at the slow corner: 30 capture registers,
+        worst +42.8 ps, 1 over 36 ps late; 30 launch registers, worst +35.9 ps, 16 over 30 ps late
+    port registers round 2: no clock buffer above the late registers can be made faster
+        (clkbuf_far_9, clkbuf_0_clk_tap_m1_free_net, ...)
+
+The worst capture register is ``u_sync_rst_pix.sync_first``. The timing search had found it in
+run 57 too, and the round had made its two tree buffers SLVT, from +53.4 to +42.8 ps, so the run 57
+reading above that the round did not move it was wrong: the round moved it and could go no
+further. The flop stands beside ``rst_pix_n`` at (83.1, 0.3) um, in the south band west, which
+has no tap, so it hangs on tap ``m1``'s ungated tree through a copy of a tree buffer
+(``clkbuf_far_9``, beside it) at the end of 115 um of wire from ``clkbuf_0_clk_tap_m1_free_net``
+(76.2, 115.8 um), below the four balance buffers of ``m1``'s ungated branch. Its input path is
+bounded with ``-ignore_clock_latency`` and has no hold relation, so an earlier clock costs it
+nothing. At 01163b4 the ECO stage makes that flop's own clock path faster, one buffer and one
+flavour at a time, nearest first, up to the tap's ungated branch buffer, until the flop is within
+30 ps of the mean. Rebuilt from the routed database of run 58, three swaps (``m1``'s first ungated
+delay buffer to SLVT, its second to LVT) took it to +28.1 ps, and setup (+42.9 ps) and hold at
+the stage were unchanged::
+
+    reset register u_sync_rst_pix.sync_first$_DFF_P_/CLK: +28.1 ps from the mean at the slow corner
+    reset registers: 3 clock buffers one flavour faster
+
+``signoff run --only clocks`` on run 58's final database then passed (16 of 16 items). Port
+register skew was 38.23 ps at SS (``g_group_reset[0].u_reset_stage.reset_out``), 36.46 at TT and
+38.46 at FF (``u_pix_output.pix_out_frame_start``), against 41.65 ps. Clock pin slew was 51.2 ps at
+TT and ``clk_pix`` insertion 388.7 ps at SS with the driving cell, as in run 57.
+
+Run 59, a fresh clone of fd0dec1 (the reset register held to 20 ps by the round's own reach), was
+stopped in its tree step once run 58 showed that the round could not reach further.
+
 Not done
 --------
 

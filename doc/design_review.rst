@@ -179,26 +179,32 @@ engine specification, Clock gate copies). A reading of that plan found the five 
 ======  ============================================  ========  ============================================  ======================================
 case    failing case                                  severity  fix                                           covered by
 ======  ============================================  ========  ============================================  ======================================
-C1      The existing balance steps would undo the     serious   Local trees are built per net without the     runs 54 to 57: ``make clock-taps`` passes
-        trunk: padding at the root, gated trees                 builder's balancing; the balance step delays  (only trunk buffers above each tap); 17
-        padded below their tap, SRAM gates losing               only a tap's ungated or shared branch, reads  delay buffers on taps' branches (run 55);
-        their lead, builder chains at each tap.                 SS and FF, and leaves the SRAM gates out.     SRAM lead at FF 12.1 to 46.3 ps at the
-                                                                                                              tree step, raw macros below 50 ps (open)
-C2      Neighbours across a high branch of the        serious   The target holds under one tap or sibling     ``make clock-parting`` on run 54's final
-        H-tree part near the root, so a 150 ps                  taps; the pairs within 40 um across a higher  extraction: 3,844 registers beyond 150 ps
-        target on every pair within 40 um fails by              branch are listed with parting point and FF   (99.0 to 189.5 ps within a tap, 211.0 to
-        construction.                                           hold slack.                                   235.1 between siblings); target missed
-                                                                                                              and listed (open)
+C1      The existing balance steps would undo the     serious   Local trees are built per net without the     release run 60: ``make clock-taps`` passes
+        trunk: padding at the root, gated trees                 builder's balancing; the balance step delays  at SS and FF (only trunk buffers above each
+        padded below their tap, SRAM gates losing               only a tap's ungated or shared branch, reads  of 11 taps); 17 delay buffers on taps'
+        their lead, builder chains at each tap.                 SS and FF, and leaves the SRAM gates out.     shared branches; SRAM lead at FF 15.0 to
+                                                                                                              39.9 ps, raw macros below 45 ps (listed),
+                                                                                                              one hold buffer on an SRAM data pin
+C2      Neighbours across a high branch of the        serious   The target holds under one tap or sibling     ``make clock-parting`` on run 60's final
+        H-tree part near the root, so a 150 ps                  taps; the pairs within 40 um across a higher  extraction: 3,945 registers beyond 150 ps
+        target on every pair within 40 um fails by              branch are listed with parting point and FF   (up to 226.2 ps in a tap, 248.4 ps between
+        construction.                                           hold slack.                                   siblings), a listed miss; 517 timed pairs
+                                                                                                              across a higher branch, none with negative
+                                                                                                              hold at FF
 C3      The raw writer and readers behind the centre  serious   A gate copy for each raw bank pair at its     bench, coverage, SRAM clock test (12.43 %
-        gate would part from their neighbours and               mouth (group reset stage) and one for the     and 3.38 %); sign-off gatesim, equiv and
-        from the banks.                                         writer and readers (raw reset stage); a       rtl pass on run 57; writer-to-bank hold
-                                                                second refine copy for its output stages.     at FF +9.6 ps at worst on run 54
+        gate would part from their neighbours and               mouth (group reset stage) and one for the     and 3.38 %), gate watch; sign-off
+        from the banks.                                         writer and readers (raw reset stage); a       gatesim, equiv, rtl and hold pass on run
+                                                                second refine copy for its output stages.     60; writer-to-bank hold at FF +9.6 ps at
+                                                                                                              worst on run 54
                                                                                                               (``scripts/writer_bank_hold.tcl``)
-C4      Near taps balanced with cells at SS would     serious   Near taps are fed by matched branches of the  ``make clock-taps`` at the tree step and
-        arrive about 35 ps early at FF.                         H-tree's four hop lengths and buffer count;   on run 54's final extraction; not run on
-                                                                each tap's mean is reported at SS and FF.     run 57 (open)
-C5      The trial change could not be built again as  serious   The trial's spares are chosen by function     patches apply; ``make change`` on run 54's
-        it stands: its spare group number and the               from the release 1.5 spare map and its        base routes clean with group g14's spares,
-        RTL patch context follow release 1.4.                   patches carried to the release 1.5 RTL.       98.6 um from ``valid_gap``; not signed
-                                                                                                              off on a release base (open)
+C4      Near taps balanced with cells at SS would     serious   Near taps are fed by matched branches of the  ``make clock-taps`` on run 60's final
+        arrive about 35 ps early at FF.                         H-tree's four hop lengths and buffer count;   extraction: tap buffers 139.3 to 193.0 ps
+                                                                each tap's mean is reported at SS and FF.     at SS and 103.5 to 147.3 ps at FF, tap
+                                                                                                              means 365.3 to 415.7 ps at SS and 228.5 to
+                                                                                                              279.7 ps at FF
+C5      The trial change could not be built again as  serious   The trial's spares are chosen by function     run 60: ``make change-signoff
+        it stands: its spare group number and the               from the release 1.5 spare map and its        CHANGE=trial`` on the release database,
+        RTL patch context follow release 1.4.                   patches carried to the release 1.5 RTL.       group g14, base matched the release 1.5
+                                                                                                              digest; ``SIGNOFF PASS remosaic-trial: 29
+                                                                                                              passed`` with ``frozen`` passing
 ======  ============================================  ========  ============================================  ======================================

@@ -7,8 +7,8 @@ pixel array's width. The behaviour at the ports is specified in the interface do
 engine interface), and the floorplan, power grid and clock structure in the specification
 (Remosaic engine specification, Floorplan, Power grid and Clock structure).
 
-The figures below, in the text and its tables, are those of the release 1.4 run
-(runs/12-release-1.4.rst). They are taken from its final database, its sign-off run and its
+The figures below, in the text and its tables, are those of the release 1.5 run
+(runs/13-release-1.5.rst). They are taken from its final database, its sign-off run and its
 hand-off views built by ``make views``. The generated tables of that run are the hand-off figures
 (doc/handoff_figures.rst), which ``scripts/views_figures.py`` writes into
 ``build/views/figures.rst``. Figures that rest on the SRAMs' Liberty views, which are typical
@@ -121,17 +121,19 @@ added to each):
 =====  ============================  ============================  ========
 net    north edge                    south edge                    total
 =====  ============================  ============================  ========
-VDD    79.6 mA over 70 feeds         32.7 mA over 84 feeds         112.3 mA
-VSS    70.3 mA over 70 feeds         42.0 mA over 85 feeds         112.3 mA
+VDD    79.1 mA over 70 feeds         31.7 mA over 84 feeds         110.7 mA
+VSS    69.9 mA over 70 feeds         40.8 mA over 85 feeds         110.7 mA
 =====  ============================  ============================  ========
 
-The north edge carries more because the sixteen raw macros stand along it. They count 40.6 mW of
-the 47.5 mW that the macros count in the workload (8.6 mW of Liberty power and 32 mW added), and
+The north edge carries more because the sixteen raw macros stand along it. In the release 1.4
+run, whose macro power (47.54 mW) equals this one's to 0.01 mW, they counted 40.6 mW of the 47.5 mW
+that the macros count in the workload (8.6 mW of Liberty power and 32 mW added), and
 the four guide macros at the south edge count 7.0 mW (1.0 mW and 6 mW). The block's budget is 3 %
 of 0.63 V on each net, counted from the feed points, and the die grid's own drop up to them comes
-on top. The sign-off analysis gives 2.44 % (15.3 mV) on ``VDD``, worst at
-``clkbuf_0_u_window.gated_clk`` (255.6, 147.7 um), and 2.78 % (17.5 mV) on ``VSS``, worst at
-``clkload147`` (264.1, 145.8 um), both near the middle of the block's height.
+on top. The sign-off analysis gives 2.21 % (13.9 mV) on ``VDD``, worst at
+``clkload93`` (267.1, 140.1 um), and 2.31 % (14.6 mV) on ``VSS``, worst at
+``clkbuf_1_0__f_u_window.gated_clk`` (250.8, 140.4 um), both near the middle of the block's
+height.
 
 Clocks and insertion delay
 --------------------------
@@ -158,33 +160,36 @@ driving cell of the constraints at the pin. From the hand-off figures:
 ===========  ======  =====  ==============  ==============  ===============
 clock        corner  flops  insertion       late mean       early mean
 ===========  ======  =====  ==============  ==============  ===============
-``clk_pix``  SS      6,515  568.5 ps        609.7 ps        527.4 ps
-``clk_pix``  TT      6,515  421.9 ps        452.3 ps        391.4 ps
-``clk_pix``  FF      6,515  335.1 ps        359.3 ps        310.8 ps
-``clk_reg``  SS      196    134.3 ps        145.6 ps        123.0 ps
-``clk_reg``  TT      196    105.7 ps        114.8 ps        96.5 ps
-``clk_reg``  FF      196    88.6 ps         96.4 ps         80.9 ps
+``clk_pix``  SS      6,533  376.1 ps        404.7 ps        347.6 ps
+``clk_pix``  TT      6,533  292.5 ps        314.4 ps        270.6 ps
+``clk_pix``  FF      6,533  247.8 ps        266.1 ps        229.5 ps
+``clk_reg``  SS      196    101.8 ps        110.1 ps        93.5 ps
+``clk_reg``  TT      196    82.4 ps         89.2 ps         75.6 ps
+``clk_reg``  FF      196    71.6 ps         77.5 ps         65.7 ps
 ===========  ======  =====  ==============  ==============  ===============
 
 The late mean averages the late arrivals alone (for the chip's setup budgets), the early mean the
-early ones (for hold). The 61 ``clk_pix`` and 42 ``clk_reg`` port registers average 568.2 and
-131.5 ps at SS, 0.3 ps and 2.8 ps before these figures, and 341.4 and 85.7 ps at FF, 6.3 ps after
-and 2.9 ps before them. Balance the chip's launch and capture registers of each port to the
-insertion delay. Each SRAM's clock pin hangs behind its own clock gate on the tree of
-the registers that drive it; their arrivals rest on the SRAMs' typical-only view and are
+early ones (for hold). The 60 ``clk_pix`` and 44 ``clk_reg`` port registers average 381.8 and
+98.1 ps at SS, and 251.2 and 67.4 ps at FF. Balance the chip's launch and capture registers of
+each port to the insertion delay. Each SRAM's clock pin hangs behind its own clock gate on the
+tree of the registers that drive it; their arrivals rest on the SRAMs' typical-only view and are
 estimates.
 
+The ``clk_pix`` pin's only load is the input of the root buffer ``clk_pix_root``
+(``BUFx16f_ASAP7_75t_SL``), placed beside the pin at (241.3, 0.3) um. The pin capacitance in the
+timing models, which includes 0.06 fF of wire, is 2.40 fF at SS, 2.60 fF at TT and 2.89 fF at FF.
+From the root an H-tree trunk feeds eight taps below the raw macros, and matched branches three
+more, with no delay cell above a tap (Remosaic engine specification, Clock structure).
+
 The chip's own clock driver and the transition that it gives at the pin come on top. With
-``BUFx2_ASAP7_75t_R`` at the pin, as in the sign-off constraints, the pin sees a 155.0 ps transition
-at SS and the ``clk_pix`` insertion delay is 652.3 ps (83.8 ps more), equal to the sign-off
-command's ``clock_arrival_clk_pix_func_SS_ns``. At FF it is 361.2 ps (69.1 ps transition, 26.1 ps
-more). The transition is slow because the pin's net is long. It runs about 137 um north to the
-tree's root buffer (``clkbuf_0_clk_pix``, at 254.0, 124.7 um), past a delay buffer of the tree about
-21 um north of the pin, and carries 14.3 fF of wire in the views' SPEF. For ``clk_reg`` the same
-driver gives 180.9 ps at SS and 104.8 ps at FF. The pin loads are the models' pin capacitance. With
-that driver the late arrivals average 699.8 ps over all ``clk_pix`` flip-flops at SS, the figure
-that the flow's diagnosis report ``scripts/clock_arrivals.tcl`` averages per tree. The hand-off
-figures hold every one of these with its conditions.
+``BUFx2_ASAP7_75t_R`` at the pin, as in the sign-off constraints, the pin sees a 23.6 ps
+transition at SS and 11.9 ps at FF, and the ``clk_pix`` insertion delay is 388.7 ps at SS (12.6 ps
+more than from an ideal edge), 300.9 ps at TT and 253.9 ps at FF (6.1 ps more), equal to the
+sign-off command's ``clock_arrival_clk_pix_func`` figures of each corner. For ``clk_reg`` the same
+driver gives a 60.6 ps transition and 137.5 ps of insertion at SS, and 28.3 ps and 84.8 ps at FF.
+With that driver the late arrivals average 419.3 ps over all ``clk_pix`` flip-flops at SS, the
+figure that the flow's diagnosis report ``scripts/clock_arrivals.tcl`` averages per tree. The
+hand-off figures hold every one of these with its conditions.
 
 Port budgets
 ------------
@@ -268,8 +273,8 @@ interface, Resets and Requests that meet) gives each case.
 Scan
 ----
 
-Sixteen chains, each from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``clk_pix`` with 430
-to 449 flops, chain 15 on ``clk_reg`` with 196 flops (6,711 flops in all, 98 of them spares; the
+Sixteen chains, each from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``clk_pix`` with 429
+to 451 flops, chain 15 on ``clk_reg`` with 196 flops (6,729 flops in all, 102 of them spares; the
 hand-off figures and ``scan_chains.txt`` list each chain). Every chain inverts the data at each stage, since the scan
 flop has an inverted output.
 
@@ -287,25 +292,26 @@ flop has an inverted output.
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers hold 49 spare groups, 656 cells (release 1.4 run; the spare map,
+The base layers hold 51 spare groups, 688 cells (release 1.5 run; the spare map,
 ``build/views/spares.txt``, written by ``make views``, lists each group's place and cells and each
 spare flop's clock):
 
-- 33 full groups of sixteen cells (two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, ``AOI22x1``,
+- 35 full groups of sixteen cells (two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, ``AOI22x1``,
   ``OAI22x1``, ``XOR2x1``, ``BUFx4``, all LVT; two ``HB4xp67`` delay cells, ``TIELOx1``, ``TIEHIx1``,
   RVT; two ``SDFHx1_ASAP7_75t_R``) over the centre column, the south band, the guide builder and
   the raw channels' mouths, and 16 small groups of eight cells (two flops, two inverters, a
   ``NAND2``, a ``NOR2``, a delay cell and a ``TIELO``) among the read registers up the raw
   channels;
-- 98 spare flops: 42 behind a unit's clock gate (28 the raw buffer's, 10 the refine unit's, 3 row
-  select's, 1 the window's), 50 on the ungated ``clk_pix`` tree and 6 on ``clk_reg`` by the
-  register port; the seven groups with no gated register within 40 um (the south band, the east
-  edge, the register port) have two ungated flops. Each captures 0 in every cycle of ``func`` and sits in a scan chain, so the
-  chains hold 6,711 flops, 98 more than the logic's 6,613;
+- 102 spare flops: 43 behind a clock gate copy (28 the raw buffer's gate and its bank pair copies,
+  11 the refine unit's two, 2 row select's, 2 the window's), 53 on the ungated ``clk_pix`` tree
+  and 6 on ``clk_reg`` by the register port; the eight groups with no gated register within 40 um
+  (the south band, the east edge, the register port) have two ungated flops. Each captures 0 in
+  every cycle of ``func`` and sits in a scan chain, so the chains hold 6,729 flops, 102 more than
+  the logic's 6,627;
 - every register is within 40 um of a group with a free flop, delay cell and ``NAND2``: at most
-  34.1 um, 13.9 um on average (``make spare-reach``);
-- they draw 0.11 mW of the 70.75 mW workload power, and are counted apart from the synthesized
-  cells (656 of 37,792 placed instances).
+  34.0 um, 13.9 um on average (``make spare-reach``);
+- they are counted apart from the synthesized cells (688 of 34,405 placed instances). Their share
+  of the workload power was 0.11 mW in release 1.4 and was not measured on release 1.5.
 
 A functional fix after the masks are made is delivered as a metal-only change: a folder
 ``eco/NAME/`` with the RTL patch, the bench patch and an edit script that connects named spares and
@@ -317,7 +323,7 @@ outline kept. The change's GDS differs from the release's only in metal and via 
 those masks are made again. The pins and outline are the release's, so its LEF is too, but its
 timing models must be written again with ``make views-only VIEWS=build/views-NAME
 FINAL_DIR=build/flow/results/asap7/remosaic/NAME SIGNOFF_OUT=build/eco/NAME/signoff``, whose spare
-map then lists the spares that the change took. On the release's trial change, recorded and not
+map then lists the spares that the change took. On release 1.4's trial change, recorded and not
 released (runs/12-release-1.4.rst), every views check passed, the LEF equalled the release's, and
 the hand-off figures were the release's.
 

@@ -1,29 +1,27 @@
-Remosaic engine release 1.4
+Remosaic engine release 1.5
 ===========================
 
-Version 1.4 of the ``remosaic`` hard block: one Hexadeca-Bayer remosaic engine for one
+Version 1.5 of the ``remosaic`` hard block: one Hexadeca-Bayer remosaic engine for one
 8,192-column stripe of the sensor, on ASAP7 with the seven-layer metal stack, at 1.2 GHz. It is
-release 1.3 with spare cells in the base layers and a flow for metal-only changes: function,
-cycle behaviour, outline, pins and every target of release 1.3 are held at 833 ps. Releases are
-identified by commit (README, Releases).
+release 1.4 with ``clk_pix`` on a shared trunk and the clock gates at its taps: function, cycle
+behaviour, outline, pins, memories, the spare groups' kinds and reach, and every target of
+release 1.4 are held at 833 ps. Releases are identified by commit (README, Releases).
 
 Release run
 -----------
 
 The release was built by ``make signoff`` in a fresh clone with an empty ``build/`` folder and the
 customer's lock beside it, and the sign-off command was then run with ``--release`` on the result;
-the run and its figures are recorded in runs/12-release-1.4.rst.
+the run and its figures are recorded in runs/13-release-1.5.rst.
 
 Release
-    1.4
+    1.5
 Design commit
-    8798dac. ``make signoff``, ``--release``, ``make views`` and ``make views-test-checks`` ran at
-    this commit on one build from an empty ``build/``. The base-layer digest that this build's
-    ``make base-digest`` wrote equals the committed ``eco/base_layers.digest`` byte for byte.
+    58060c1. ``make signoff``, ``--release``, ``make views`` and ``make views-test-checks`` ran at
+    this commit on one build from an empty ``build/``. The committed ``eco/base_layers.digest`` was
+    written from this build's final database.
 Build
-    8 threads, 49 min to GDS. It repeated the first release build at 7ac60ee exactly (the same
-    digest, sign-off rows, hand-off figures and picture). That first run's steps had run at three
-    commits, which is why the release was run again.
+    8 threads, 78 min to GDS, part of it beside another build's ECO stage.
 Sign-off verdict
     ``SIGNOFF PASS remosaic: 28 passed``, the lock compared, no pending row, the power goal met.
 ``--release``
@@ -31,40 +29,47 @@ Sign-off verdict
 Own checks
     All passed: floorplan (every scan flop, spares included, in a chain), Vt share, GDS layers and
     TSV field, four-state, scan shift, SRAM clock pulses, scan shift into the SRAMs with a
-    full-width frame, spare reach and spare map, base-layer digest, and every check on its broken
-    input.
+    full-width frame, the gate watch, spare reach and spare map, base-layer digest, the tap table,
+    hold buffers,
+    and every check on its broken input. The parting probe runs as a listed target: it prints
+    ``TARGET MISSED (listed, not a pass)`` (Known limitations).
 
-Changes since release 1.3
+Changes since release 1.4
 -------------------------
 
-- Spare cells. 49 groups, 656 cells (2.4 % of the logic's 27,292 cells), stand in the base
-  layers: 33 full groups of sixteen cells on a 40 um grid over the logic and 16 small groups among
-  the raw channels' read registers. Each group's combinational inputs are tied; one flop is behind
-  the clock gate of the unit around it where a gated register stands within 40 um, the other on
-  the ungated tree (``clk_reg`` by the register port); every spare flop is in a scan chain. Every
-  register is within 40 um of a usable group (``make spare-reach``). The spares are placed FIRM
-  before resizing and detailed placement and kept out of every repair step.
-- Metal-only changes. A change in ``eco/NAME/`` (RTL patch, bench patch, edit script) is built by
-  ``make change CHANGE=NAME`` on the rebuilt base, which must match the committed digest of the
-  release's base layers, and signed off with ``signoff/change.toml`` (``[frozen]``: base layers,
-  pins and outline kept). ``make signoff`` builds and signs off every change in ``eco/``; there is
-  none in this release. A trial change was built and signed off on the release database and is
-  recorded, not released (runs/12-release-1.4.rst).
-- Own checks added to ``make signoff``: the spare reach and its failure without the channel groups,
-  the spare map, the base-layer digest and its failure with one filler moved by one site.
-- Access faults. The ECO stage's hold step and the change flow run again from their input
-  database when detailed routing stops on a pin without an access point (``DRT-1231``), with that
-  pin's net ripped up as well (``flow/access_retry.sh``, at most three tries). This changes no
-  result of a build that meets no such fault.
-- Shared configuration. The sign-off configuration's platform, budgets, modes and allowances moved
-  to ``signoff/remosaic_common.toml``, which the block's and each change's configuration include.
-- Figures at 833 ps (release 1.3 in brackets). Setup +55.3 ps at SS, +165.9 ps at TT, +208.2 ps
-  at FF (+59.8, +135.7, +183.4); hold +27.2, +18.4 and +8.4 ps (+29.9, +18.8, +8.5). Workload power
-  70.75 mW (69.85), of which the spares 0.11 mW. Drop 2.44 % on ``VDD`` and 2.78 % on ``VSS`` (2.39
-  and 2.73 %). Port register skew 22.7 ps against 41.65 ps, clock pin slew 27.6 ps at TT, clock
-  insertion 652.3 ps at SS with the driving cell (619.2), SLVT 7.3 % of 37,792 instances. Hold
-  buffers 4,099 after the tree, 1,111 after global route and 114 in the ECO stage (3,579, 16,
-  117): the growth is on scan shift paths through the spare flops.
+- RTL (specification, Clock gate copies). A unit whose registers stand at several taps has a copy
+  of its clock gate for each, with the unit gate's enable, so no cycle changes: each raw bank pair
+  has its own copy of the raw gate, enabled from its group's reset stage, the raw writer and
+  readers keep the raw gate, and ``refine``'s output stages have a second copy. The bench, its
+  coverage and the SRAM clock test (raw 12.43 %, guide 3.38 % of ``workload`` cycles, as release
+  1.4) pass unchanged.
+- Clock distribution (specification, Clock structure). A ``BUFx16f`` root beside the ``clk_pix``
+  pin is the pin net's only load. An H-tree trunk of SLVT ``BUFx16f`` cells carries the clock to
+  eight channel taps below the raw macros, and matched branches of the same hop lengths and buffer
+  count to the taps of the centre column, the guide area and the south band east. No delay cell
+  stands between the root and a tap, and no repair step, swap or port round changes a trunk cell.
+  Each gate copy stands at its tap; the ungated registers of a tap hang on their own branch
+  buffer. The tree builder builds each local tree without balancing it against another, in LVT
+  cells with clusters of up to 30 sinks within 60 um, and a tree buffer is copied beside sinks
+  more than 40 um from it. The balance step delays only a tap's ungated branch (toward its latest
+  gate copy) or its shared branch (toward the latest tap), reading SS and FF. The SRAM gates join
+  their registers' local tree, so that each macro's clock leads its registers at FF.
+- ECO stage. The port round also holds the reset synchronizer's first flop within 20 ps of the
+  ``clk_pix`` mean at SS. The access-fault retry keeps the router's escaped pin names and allows
+  up to five tries; each release 1.5 build met ``DRT-1231`` on scan-enable pins and routed on a
+  later try (Known limitations).
+- Own checks added to ``make signoff``: the tap table with the pin-net and trunk check (``make
+  clock-taps``), the parting probe as a listed target, hold buffers by stage and kind against a
+  limit of 2,700 (``make hold-buffers``), and each one's failure on a broken input.
+- Figures at 833 ps (release 1.4 in brackets), from the release run: ``clk_pix`` pin transition
+  23.6 ps at SS behind the constraints' driving cell (155.0), insertion 388.7 ps at SS with the
+  driving cell (652.3), 300.9 ps at TT
+  and 253.9 ps at FF; clock power 8.83 mW (9.58); 2,351 hold buffers by ``make hold-buffers``
+  (5,324). Setup +47.2 ps at SS, +173.2 ps at TT, +214.9 ps at FF (+55.3, +165.9, +208.2); hold
+  +28.4, +19.1 and +8.7 ps (+27.2, +18.4, +8.4). Workload power 69.76 mW (70.75). Drop 2.21 % on
+  ``VDD`` and 2.31 % on ``VSS`` (2.44 and 2.78 %). Port register skew 38.5 ps against 41.65 ps
+  (22.7), clock pin slew 51.2 ps at TT (27.6), SLVT 8.1 % of 34,405 instances (7.3 % of
+  37,792).
 
 Contents
 --------
@@ -97,6 +102,7 @@ base-layer digest                        ``eco/base_layers.digest``, of the rele
 metal-only change flow                   ``eco/README.rst``, ``flow/change.tcl``,                     ``make change``,
                                          ``signoff/change.toml``                                      ``make change-signoff``
 layout picture                           doc/layout.png                                               ``make picture``
+clock picture                            doc/clock.png                                                ``make clock-picture``
 =======================================  ===========================================================  ====================
 
 Known limitations
@@ -125,8 +131,11 @@ Known limitations
 - The block is checked in R0 only. A mirrored second copy keeps its sites and M5 pins on grid but
   not its M1, M3 and M7 wiring (doc/integration.rst, Two copies on the die); DRC and LVS of a
   mirrored copy were not run.
-- Function. Four mutants of the RTL survive the bench (tests/cases/README.rst lists each with the
-  reason no run reaches it).
+- Function. Five mutants of the sign-off command's draw survive the locked bench (28 of 30 and 17
+  of 20 caught); tests/cases/README.rst lists each with the reason no run reaches it.
+  ``refine.v:106``, which holds refine's output gate copy open in binned frames, is caught by the
+  own gate watch (``make test-gate-watch``), and ``raw_bank_group.v:135`` changes nothing at the
+  ports or on a clock.
 - Size. The specification's estimate is about 50,000 cells; the block synthesizes to 29,465 cells
   (27,292 logic cells) at ``WINDOW_COLS`` 11, the widest allowed. The 656 spare cells are counted
   apart. Nothing was padded or cut.
@@ -134,24 +143,32 @@ Known limitations
   capture length (166 cycles) and no binned frame after it; the fall of ``scan_en`` with the gates
   open is judged by static timing, not by the simulation, which has no cell delays beyond a 20 ps
   flop output delay.
-- Clock structure. The raw buffer's registers stay behind one gate across the block's width, so
-  the tree builder's delay buffers still part the ungated and gated trees at the ``clk_pix`` port,
-  and paths between them share no clock path. No gate was split.
-- Clock insertion. ``clk_pix`` arrives 7.1 ps later than in release 1.1 at SS; the cause was not
-  isolated.
-- Spare flops. Seven groups (the guide builder's south band, the pixel outputs at the east edge
-  and the register port) have no gated register within 40 um, so both their flops are ungated; a
+- Clock parting. The target of at most 150 ps of clock path above either register, from their
+  last common point, for every pair under one tap or under two sibling taps, is missed and listed.
+  The release run has 3,945 registers beyond 150 ps, up to 226.2 ps within a tap and
+  248.4 ps between sibling taps (``make clock-parting``). From a tap, a register's clock passes the balance buffers, a gate copy or the ungated
+  branch buffer and at least two tree levels, about 40 to 50 ps each at SS, and between sibling
+  taps the tap buffer as well; three arrangements of cells and clusters missed it.
+- SRAM lead. Each SRAM gate joins its registers' tree until the macro's clock leads them by 45 ps
+  at FF, but a raw gate stops at its pair gate copy's output, so the raw macros lead by less
+  (15.0 ps at least at FF, over the 20 macros 15.0 to 39.9 ps). Their hold on the macro inputs is met by hold buffers.
+- Spare flop chains. A gated spare flop is spliced into a chain beside registers of its own gate
+  copy unless a place beside another tree saves over 20 um of wire, and an ungated one by distance
+  alone, since the chains are stitched before the taps are known.
+- Access faults. Every release 1.5 build met ``DRT-1231`` (a pin without an access point) on
+  scan-enable pins in the ECO stage's hold step and routed on a later try of the retry; the cause
+  was not found.
+- Icarus. ``make sim-icarus`` reports every bench run as failed, although each log ends ``BENCH
+  PASS``: the installed Icarus prints ``$finish called`` after it, and the locked bench make file
+  takes the last line as the verdict. ``make sim-verilator`` and the sign-off bench pass.
+- Spare flops. Eight groups (the south band, the pixel outputs at the east edge and the register
+  port) have no gated register within 40 um, so both their flops are ungated; a
   fix there that needs a gated flop takes one from a group farther away.
 - Spare pin access. ``make spare-access`` finds a router access point for every spare signal pin
   of the release database, but it is a probe and not an own check: its broken input (one spare
   moved onto another) still passes, since the router computes access points for each kind of
   placed cell. An access fault inside an ECO's route is met by the retry above, which was seen
   to work on one case only.
-- Clock pin. The ``clk_pix`` pin drives about 137 um of wire (14.3 fF) to the tree's root buffer,
-  with a balancing delay buffer on the same net, where release 1.3 had one buffer beside the pin.
-  Behind a ``BUFx2_ASAP7_75t_R`` the pin sees 155 ps of transition at SS, and the insertion delay
-  with that driver is 652.3 ps (619.2 ps in release 1.3). Every sign-off check passes. The chip's
-  clock driver must be sized for this load (doc/integration.rst, Clocks and insertion delay).
 - Changes. The change flow refuses a change that adds a cell, so a fix that needs more hold
   delay than the spares within reach give is not a metal-only change.
 

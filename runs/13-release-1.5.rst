@@ -1,11 +1,12 @@
-Release 1.5 (in progress): the pixel clock on a shared trunk
-============================================================
+Release 1.5: the pixel clock on a shared trunk
+==============================================
 
-Release 1.4 stays the released design (commit 8798dac). This record holds the work toward
-release 1.5 so far: the RTL gate copies, the trunk in the flow, the tree-step runs that set its
-cells and clusters, and three full builds from a fresh clone (runs 54, 56 and 57). The last of
-them passes every sign-off check but the port register skew, which it misses by 0.17 ps, so no
-release 1.5 database is signed off yet.
+Release 1.5 is commit 58060c1, signed off on the release run (run 60): a fresh clone, an empty
+``build/`` and the lock beside it, where ``make signoff`` ended ``SIGNOFF PASS remosaic: 28
+passed`` with every own check passing, and ``--release``, ``make views`` and ``make
+views-test-checks`` passed on the same build. This record holds the RTL gate copies, the trunk in
+the flow, the tree-step runs that set its cells and clusters, the full builds that led to the
+release (runs 54 to 59), the release run and the trial change.
 
 Cause
 -----
@@ -314,30 +315,389 @@ TT and ``clk_pix`` insertion 388.7 ps at SS with the driving cell, as in run 57.
 Run 59, a fresh clone of fd0dec1 (the reset register held to 20 ps by the round's own reach), was
 stopped in its tree step once run 58 showed that the round could not reach further.
 
-Not done
---------
+Release run
+-----------
 
-- No release 1.5 database is signed off, so release 1.4 (8798dac) stays the released design. The
-  one release 1.4 target that run 57 misses is the port register skew, by 0.17 ps on
-  ``u_sync_rst_pix.sync_first``. The next step is to bring that flop within the limit (its tap's
-  ungated branch, or the port round's reach), then the release run at one commit.
-- No release run: no ``--release``, no hand-off views or pin transition figure, no release 1.5
-  digest.
-- The trial change was carried to the release 1.5 RTL (its patches apply unchanged, and the
-  patched bench passes its ten runs in Verilator). Its spares are group g14's, the nearer of the
-  two groups whose gated flop is behind ``row_select``'s gate, 98.6 um from ``valid_gap`` and
-  117.8 um from the status register, beyond the groups' 40 um reach. Built with ``make change
-  CHANGE=trial`` on run 54's base (``PASS: the base layers ... match eco/base_layers.digest
-  (252996 instances)``), it routed with no marker, and its new paths had +404.3 ps of setup at
-  SS and at least +55.9 ps of hold at FF. Its sign-off on run 54's base failed on that base's own
-  faults (``equiv``, ``rtl``, ``clocks``). It was not signed off on a release base.
-- The parting target is missed by every arrangement (runs 47, 52 and 54): 3,844 registers beyond
-  150 ps on run 54's final extraction, 99.0 to 189.5 ps within a tap and 211.0 to 235.1 ps between
-  sibling taps. The probe was not run on run 57's final database.
-- The ECO stage's hold step met DRT-1231 on two ``SE`` pins in each of runs 54, 56 and 57 and
-  routed on its third try. Why those pins lose their access point was not found.
+Run 60 is the release run: a fresh clone of commit 58060c1 with an empty ``build/`` and a copy of
+the customer's lock beside it (23:59:52). At that one commit, on that one build: ``make signoff``
+(8 threads for the flow, 14 jobs for the sign-off command, with ``--record``), then ``signoff run
+signoff/remosaic.toml --release`` beside ``make views``, then ``make views-test-checks``, ``make
+picture`` and ``make clock-picture``. Once the final database stood, ``make base-digest`` wrote
+the release 1.5 digest, which was copied to ``eco/base_layers.digest`` of that clone, and the trial
+change was copied into ``eco/trial/`` there (untracked) and built and signed off with ``make
+change-signoff CHANGE=trial`` beside the own checks (Trial change, below). Run 58, in the working
+checkout, had run 60's flow inputs and gave the same ECO report, clock figures, tap table and
+parting figures. Stages overlapped with run 58's ECO stage and with the trial change, so the
+times below are longer than on an idle machine.
+
+====================================  ========  ==========
+stage                                 ended     minutes
+====================================  ========  ==========
+start (58060c1)                       23:59:52  0
+synthesis                             00:00:36  0.7
+floorplan, grid, scan flops           00:01:45  1.2
+global placement, scan stitching,     00:06:59  5.2
+spare groups
+resizing, detailed placement          00:10:22  3.4
+trunk, clock tree, balance, repair    00:19:46  9.4
+global route, detailed route, fill    00:49:49  30.1
+ECO (swaps, port round, reset         01:12:35  22.8
+register, hold; routed on the third
+try)
+final stage and GDS                   01:17:35  5.0
+sign-off command                      01:31:48  14.2
+own checks, full-frame scan run       02:14:40  42.9 (scan run 3,416 s)
+``make views``                        02:17:54  3.2
+``make views-test-checks``            02:18:20  0.4
+``--release``, beside the views       02:34:33  19.9
+====================================  ========  ==========
+
+The verdict block of ``make signoff`` (notes left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  placement    4 of 4 items passed, 46 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  bench        14 of 14 items passed, 70 s
+    PASS  equiv        6 of 6 items passed, 79 s
+    PASS  crossings    6 of 6 items passed, 80 s
+    PASS  coverage     3 of 3 items passed, 80 s
+    PASS  parasitics   3 of 3 items passed, 93 s
+    PASS  electrical   13 of 13 items passed, 95 s
+    PASS  slack        36 of 36 items passed, 96 s
+    PASS  corners      11 of 11 items passed, 96 s
+    PASS  grid         7 of 7 items passed, 124 s
+    PASS  macros       11 of 11 items passed, 159 s
+    PASS  constrained  19 of 19 items passed, 180 s
+    PASS  clocks       16 of 16 items passed, 180 s
+    PASS  exceptions   3 of 3 items passed, 180 s
+    PASS  sdc          21 of 21 items passed, 180 s
+    PASS  power        4 of 4 items passed, 253 s
+    PASS  gatesim      20 of 20 items passed, 256 s
+    PASS  lvs          7 of 7 items passed, 277 s
+    PASS  routing      7 of 7 items passed, 552 s
+    PASS  ir           2 of 2 items passed, 605 s
+    PASS  mutants      2 of 2 items passed, 637 s
+    PASS  rtl          6 of 6 items passed, 802 s
+    PASS  drc          3 of 3 items passed, 849 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS remosaic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks all passed: ``signoff: SIGNOFF PASS and every own check passed``. Among them: floorplan (utilization 52.5 %, M6 and
+M7 grid shares 17.8 % and 24.4 %, 16 chains over 6,729 scan flops), Vt (SLVT 8.1 % of 34,405),
+GDS layers and TSV field, four-state (6,989 ``clk_pix`` and 636 ``clk_reg`` edges), scan shift
+(and the cut chain 7 found), the SRAM clock watch, the gate watch, spare reach (51 groups, at most
+34.0 um), spare map, base-layer digest, the tap table at SS and FF, hold buffers (2,351 against at
+most 2,700), every check on its broken input, and the full-frame scan run:
+
+    test-scan-sram-full: PASS in 3416 s, seed 1: 16 chains shifted for 2500 clk_pix edges, 9389 raw
+    and 2349 guide macro writes in the shift, 6 and 0 in 100 capture cycles, then reset at cycle 2700
+
+The parting probe ran as a listed target and printed ``clock-parting: TARGET MISSED (listed, not a
+pass): 3945 registers part beyond 150 ps``. ``--release`` on the same build ended ``SIGNOFF PASS remosaic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+``make views`` passed every check, and ``make views-test-checks`` saw every views check fail on
+its broken copy. The base-layer digest of this build is committed as ``eco/base_layers.digest``,
+and the sign-off rows of ``remosaic`` and ``remosaic-trial`` in ``runs/signoff.csv``.
+
+Release 1.5 against release 1.4, from the two release runs (sign-off, mode ``func``, 833 ps,
+unless noted):
+
+===================================================  ========================  ========================
+figure                                               release 1.4 (8798dac)     release 1.5 (58060c1)
+===================================================  ========================  ========================
+``clk_pix`` pin transition at SS, driving cell       155.0 ps                  23.6 ps (views)
+``clk_pix`` insertion at SS / TT / FF, driving cell  652.3 / 467.0 / 361.2 ps  388.7 / 300.9 / 253.9 ps
+delay cells between the root and a tap               (no trunk)                none
+parting under one tap or sibling taps, at most 150   (no taps)                 3,945 registers beyond,
+ps                                                                             up to 226.2 ps in a tap,
+                                                                               248.4 ps between
+                                                                               siblings (missed)
+hold buffers, tree / global route / ECO stage        4,099 / 1,111 / 114       1,294 / 1,030 / 27
+(``make hold-buffers``; flow logs for 1.4)           (5,324)                   (2,351; flow logs
+                                                                               1,294 / 665 / 27)
+clock power (workload)                               9.58 mW                   8.83 mW
+tree levels, pin to register clock pin               (not counted)             9 to 13 cells
+clock tree cells                                     (not counted)             root, 16 trunk, 11
+                                                                               tap, 11 ungated branch,
+                                                                               403 tree buffers, 33
+                                                                               ICG
+balance delay buffers and dummy loads                43 and 365 at the tree    17 on taps' shared
+                                                     step (specification,      branches, 28 on ungated
+                                                     Clock gate copies)        branches, 139 dummy
+                                                                               loads
+setup at SS / TT / FF                                +55.3 / +165.9 / +208.2   +47.2 / +173.2 / +214.9
+                                                     ps                        ps
+hold at SS / TT / FF                                 +27.2 / +18.4 / +8.4 ps   +28.4 / +19.1 / +8.7 ps
+worst setup path, SS                                 (Runs, release 1.4)       ``u_guide_interp.middle_
+                                                                               record[1]`` to
+                                                                               ``row_sum[13]``
+worst hold path, FF                                  (Runs, release 1.4)       raw group 1 input
+                                                                               register to the bank 0
+                                                                               macro's ``wd_in[35]``
+port register skew (at most 41.65 ps)                22.7 ps                   38.5 ps (FF)
+clock pin slew at TT (at most 60 ps)                 27.6 ps                   51.2 ps
+power, workload at SS (at most 78 mW)                70.75 mW                  69.76 mW
+sequential / combinational / SRAM power              8.97 / 4.66 / 47.54 mW    8.98 / 4.42 / 47.53 mW
+static drop, VDD / VSS (at most 3 %)                 2.44 / 2.78 %             2.21 / 2.31 %
+SLVT share (at most 35 %)                            7.3 % of 37,792           8.1 % of 34,405
+synthesized cells (logic)                            29,465 (27,292)           29,321 (27,186)
+placed cells                                         37,792                    34,405
+spare groups, cells, reach                           49, 656, 34.1 um          51, 688, 34.0 um
+scan flops in 16 chains, chain lengths               6,711; 430 to 449, 196    6,729; 429 to 451, 196
+wire length                                          309,429 um                279,110 um
+===================================================  ========================  ========================
+
+The tap table on the final extraction (``make clock-taps``, ideal edge at the pin, midway between
+early and late arrival):
+
+====  =========  ======================  ======================  ===================
+tap   registers  tap buffer, SS / FF     register mean, SS / FF  registers at SS
+====  =========  ======================  ======================  ===================
+c     2,965      147.5 / 111.4 ps        367.7 / 240.7 ps        341.7 to 404.1 ps
+m0    154        189.6 / 144.7 ps        410.5 / 275.7 ps        407.9 to 417.3 ps
+m1    207        189.6 / 144.7 ps        405.8 / 273.8 ps        393.4 to 419.1 ps
+m2    155        193.0 / 147.3 ps        415.7 / 279.7 ps        413.4 to 421.2 ps
+m3    210        191.6 / 146.1 ps        394.6 / 265.2 ps        373.6 to 401.1 ps
+m4    206        183.5 / 138.4 ps        381.1 / 255.9 ps        346.2 to 404.8 ps
+m5    153        182.4 / 137.3 ps        391.8 / 260.5 ps        389.4 to 403.9 ps
+m6    204        182.5 / 136.7 ps        385.0 / 269.1 ps        366.5 to 408.7 ps
+m7    154        179.3 / 134.9 ps        397.9 / 263.9 ps        394.7 to 407.1 ps
+s     1,152      139.3 / 103.5 ps        365.3 / 228.5 ps        355.7 to 374.4 ps
+se    973        170.7 / 131.5 ps        402.8 / 273.9 ps        379.0 to 420.9 ps
+====  =========  ======================  ======================  ===================
+
+Only trunk buffers stand above each tap, and the pin net has one load (``clk_pix_root/A``). The
+SRAM clocks lead their trees' registers at FF by 15.0 to 39.9 ps over the 20 macros, the raw
+macros the least, since their gates stop at the pair gate copy's output.
+
+The parting probe (``make clock-parting``) on the final extraction: the worst parting within a tap
+is 96.6 ps (``s``) to 226.2 ps (``m6``, at the tap buffer), and between sibling channel taps 243.5
+to 248.4 ps, with 3,945 registers beyond 150 ps. Of the 432,142 register pairs within 40 um under
+taps that are not siblings, 517 have a timing path between them, and none has negative hold slack
+at FF.
+
+Hold buffers by stage and by what each chain ends on (``make hold-buffers``)::
+
+    chain ends on             after the tree  after global route  ECO stage   total
+    SRAM data pins only                    0                   0          1       1
+    SRAM data pins and logic               0                   0          0       0
+    scan inputs only                     801                 332          6   1,139
+    scan inputs and logic                 59                  97          0     156
+    flip-flop data pins                   44                  98         20     162
+    logic cells only                     390                 503          0     893
+    total                              1,294               1,030         27   2,351
+
+The script counts 1,030 buffers from global route, where the flow log reports 665 hold buffers
+for that stage. The difference was not analysed, and the target is judged on the script's larger
+count. Release 1.4's stage totals by the same script equal its record (4,099, 1,111 and 114).
+
+Trial change
+------------
+
+Carried from release 1.4 (Runs, release 1.4, Trial change) and signed off once in full on the
+release run's database. Specification (T1): a valid gap (``STATUS`` bit 1, ``VALID_GAP``) is
+reported for full-resolution frames only. The RTL and bench patches are release 1.4's and applied
+unchanged to the release 1.5 sources. The spares come from the release 1.5 spare map: group g14,
+whose gated flop is behind ``row_select``'s gate copy, is the nearer of the two groups with such a
+flop, 98.6 um from ``valid_gap`` and 117.8 um from the status register, beyond the groups' 40 um
+reach of one register (the change joins two units), with its delay cell and inverter.
+
+The RTL patch (``eco/trial/rtl.patch``)::
+
+    diff -ru a/rtl/remosaic.v b/rtl/remosaic.v
+    --- a/rtl/remosaic.v
+    +++ b/rtl/remosaic.v
+    @@ -89,6 +89,7 @@
+     wire begin_flush_line;
+     wire short_line;
+     wire valid_gap;
+    +wire valid_gap_full;
+     wire long_line;
+     wire stream_valid;
+     wire stream_write;
+    @@ -164,7 +165,7 @@
+         .first_line_done(first_line_done),
+         .first_line_fault(first_line_fault),
+         .short_line(short_line),
+    -    .valid_gap(valid_gap),
+    +    .valid_gap(valid_gap_full),
+         .long_line(long_line),
+         .begin_line(begin_line),
+         .begin_first_line(begin_first_line),
+    @@ -234,8 +235,10 @@
+         .frame_rows(frame_rows),
+         .frame_ended(frame_ended),
+         .slot_pixels(slot_pixels),
+    +    .gap_in(valid_gap),
+         .slot_needed(slot_needed),
+    -    .row_pixels(row_pixels)
+    +    .row_pixels(row_pixels),
+    +    .gap_full(valid_gap_full)
+     );
+
+     window #(
+    diff -ru a/rtl/row_select.v b/rtl/row_select.v
+    --- a/rtl/row_select.v
+    +++ b/rtl/row_select.v
+    @@ -9,8 +9,10 @@
+         input      [13:0] frame_rows,
+         input             frame_ended,
+         input      [119:0] slot_pixels,
+    +    input             gap_in,
+         output reg [11:0] slot_needed,
+    -    output reg [89:0] row_pixels
+    +    output reg [89:0] row_pixels,
+    +    output reg        gap_full
+     );
+
+         function [1:0] residue3;
+    @@ -43,6 +45,12 @@
+             .gated_clk(gated_clk)
+         );
+
+    +    // A valid gap is reported for full-resolution frames only: the event passes a register behind
+    +    // this unit's clock gate, which is shut for binned frames and open through reset.
+    +    always @(posedge gated_clk) begin
+    +        gap_full <= gap_in;
+    +    end
+    +
+         // row div 4 mod 3, one residue per nibble
+         wire [5:0] row_residue = {residue3(stream_row[13:10]), residue3(stream_row[9:6]), residue3(stream_row[5:2])};
+
+The bench patch (``eco/trial/tb.patch``)::
+
+    diff -ru a/model/remosaic.py b/model/remosaic.py
+    --- a/model/remosaic.py
+    +++ b/model/remosaic.py
+    @@ -606,6 +606,7 @@
+         def __init__(self, case):
+             self.case = case
+             self.events = []
+    +        self.gap_events = []
+             self.frames = []
+             self.drops = []
+             self.frame_counts = []
+    @@ -826,7 +827,8 @@
+                 self.drop(cycle, "FIRST_LINE", frame)
+                 return
+             if frame.column < frame.length:
+    -            self.event(cycle, "VALID_GAP")
+    +            # reported for full-resolution frames only, once the frame's settings are known
+    +            self.gap_events.append((cycle, frame))
+                 self.complete_line(frame)
+
+         def frame_end(self, cycle):
+    @@ -985,6 +987,12 @@
+             for frame in self.pixels.frames:
+                 frame.options, frame.numbers = self.options_at(staging, frame.start)
+
+    +        for cycle, frame in self.pixels.gap_events:
+    +            binned = {settings.binned for settings, _ in frame.options}
+    +            if len(binned) != 1:
+    +                raise CaseError("%s: a valid gap at cycle %d in a frame whose binning is not known" % (case.name, cycle))
+    +            if not binned.pop():
+    +                self.pixels.events.append((cycle, STATUS_BITS.index("VALID_GAP")))
+             for cycle, bit in self.pixels.events:
+                 status[bit].change(cycle, cycle + STATUS_LATENCY, 1)
+             reset_windows = [(op["low"], op["high"], op) for op in reg_resets]
+    diff -ru a/tests/cases/runs/binning.run b/tests/cases/runs/binning.run
+    --- a/tests/cases/runs/binning.run
+    +++ b/tests/cases/runs/binning.run
+    @@ -14,7 +14,9 @@
+
+     write CONTROL 0x3 at=+7000
+     commit
+    +# a valid gap in a binned frame, which is not reported
+     frame at=+(spacing-7000) lines=16 length=256 period=period key=2
+    +  row 5 count=100 gap=10:156
+     end
+
+     write CONTROL 0x5 at=+7000
+
+The edit script (``eco/trial/edits.tcl``)::
+
+    # Trial change T1: a valid gap is reported for full-resolution frames only. The valid_gap event of
+    # pix_input reaches row_sequencer's STATUS bit 1 register through a spare flop behind row_select's
+    # clock gate, which is shut for binned frames (rtl.patch: row_select.gap_full).
+    set source [cell {u_pix_input.valid_gap$_SDFF_PP0_}]
+    set event [cell {u_row_sequencer.status_events\[1\]$_SDFF_PP0_}]
+    # the gate in front of the event register that reads the inverted valid_gap
+    set gap_inverted [pin_net $source QN]
+    set reader [driver [pin_net $event D]]
+    set reader_pin [pin_on $reader $gap_inverted]
+
+    # Group g14's gated flop is behind row_select's clock gate: of the two groups whose gated flop is,
+    # g14 is the nearer, 98.6 um from valid_gap and 117.8 um from the status register, beyond the
+    # groups' 40 um reach of a register. The reach serves a change beside one register; this one joins
+    # two units, and the new wires' timing is read after routing.
+    set flop [spare g14 dff_gated]
+    set invert [spare g14 inv_0]
+    set delay [spare g14 hb_0]
+
+    # valid_gap, true, through a delay cell (hold from the ungated tree into the gated one) to the flop
+    attach $invert A $gap_inverted
+    attach $invert Y [new_net gap]
+    attach $delay A [net change_gap]
+    attach $delay Y [new_net gap_delayed]
+    attach $flop D [net change_gap_delayed]
+    # the flop's inverted output takes the place of valid_gap's at the event register's gate; it
+    # keeps driving the next scan stage
+    attach $reader $reader_pin [pin_net $flop QN]
+
+Build, in the release run's clone at 58060c1 once its final database was written (01:17:39):
+``make base-digest``, its digest copied to ``eco/base_layers.digest`` there, and ``make
+change-signoff CHANGE=trial``. The patched RTL synthesized to 29,332 cells (the release's RTL to
+29,321). The rebuilt base matched the digest (``PASS: the base layers of ... match
+eco/base_layers.digest (253790 instances)``). The edits, as ``flow/change.tcl`` logged them::
+
+    change: spare_g14_inv_0/A from spare_g14_lo to _01331_
+    change: spare_g14_inv_0/Y from no net to change_gap
+    change: spare_g14_hb_0/A from spare_g14_lo to change_gap
+    change: spare_g14_hb_0/Y from no net to change_gap_delayed
+    change: spare_g14_dff_gated/D from spare_g14_lo to change_gap_delayed
+    change: _42666_/A from _01331_ to spare_g14_dff_gated_scan
+    change: spares taken: spare_g14_dff_gated spare_g14_hb_0 spare_g14_inv_0
+    change: cells: 253790, as in the base
+
+The 5 changed nets and the 230 nets with a non-default rule or a port were routed again, the
+router left no marker, and every changed net has wires. The new paths after routing, extracted:
+
+====================================  ========================  =================================
+nets                                  SS setup                  FF hold
+====================================  ========================  =================================
+``_01331_``, ``change_gap``,          +366.4 ps (spare flop D)  +57.9 ps (scan SI), +99.8 ps
+``change_gap_delayed``                                          (spare flop D)
+``spare_g14_dff_gated_scan``          +491.9 ps (``STATUS`` 1)  +57.2 ps (``STATUS`` 1)
+====================================  ========================  =================================
+
+Sign-off (``signoff run signoff/change.toml -D change=trial``, 14 jobs, ``--record``): ``SIGNOFF
+PASS remosaic-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, with
+``frozen`` passing (base layers, pins and outline: 0 changes), setup +47.3 ps at SS and hold +8.7
+ps at FF, as in the release, and 69.76 mW. The trial stays a record and is not in ``eco/``.
+
+Open and listed
+---------------
+
+- The parting target is missed and listed (above). Three arrangements of the trunk's cells and
+  clusters missed it (runs 47, 52 and 54); what limits it is the clock path below a tap: the
+  balance buffers, a gate copy or the ungated branch buffer and at least two tree levels, about
+  40 to 50 ps each at SS, and between sibling taps the tap buffer as well.
+- The raw SRAM clocks lead their registers by less than 45 ps at FF (15.0 ps at least), since a
+  raw gate may not join above its pair gate copy. Hold on the macro inputs is met (one hold
+  buffer on an SRAM data pin).
+- The ECO stage's hold step met DRT-1231 on ``SE`` pins in every release 1.5 build (runs 54, 56,
+  57, 58 and 60) and routed on its third try. Why those pins lose their access point was not
+  found.
 - ``make sim-icarus`` reports every run as failed, although each log ends ``BENCH PASS``: the
   installed Icarus prints ``$finish called`` after it, and the locked bench make file reads the
   last line. A listed miss.
-- The README, release notes and integration notes still describe release 1.4, apart from the
-  README's status paragraph and the specification's Clock structure.
+- Five mutants of the sign-off draw survive the locked bench (``tests/cases/README.rst``).
+  ``refine.v:106`` is caught by the own gate watch; ``raw_bank_group.v:135`` shows at no port and
+  no clock.

@@ -58,3 +58,4 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 57,"run 56's clone fast-forwarded to 3acf331 (ECO port round with the reset pins, five access tries): make signoff rebuilt the ECO stage onward","SIGNOFF FAIL remosaic: 27 passed; failed: clocks (port register skew 41.82 ps at SS against 41.65, u_sync_rst_pix.sync_first, unmoved); equiv, rtl, slew (51.2 ps at TT) passed; own checks stopped by a mistaken kill",47.2 (sign-off SS),0,8.7 (sign-off FF),0,0,5228.3,sign-off command,13-release-1.5.rst,1294 after the tree; 665 after global route; 27 in the ECO stage,34405,388.7 (sign-off clock_arrival with the driving cell)
 58,"working checkout, empty build, 35f9f8a's flow (8 threads); the ECO stage and final rebuilt at 01163b4 (the reset synchronizer's clock path made faster up to its tap's ungated branch buffer)","final database; signoff run --only clocks PASS (16 of 16): port register skew 38.23 ps SS, 36.46 TT, 38.46 FF against 41.65; u_sync_rst_pix.sync_first +28.1 ps at the ECO stage (+42.8 before); the hold step routed on its third try",42.9 (ECO stage SS),0,10.1 (ECO hold step at FF before the new nets' parasitics),0,0,,ECO stage report; sign-off clocks,13-release-1.5.rst,1294 after the tree; 665 after global route; 27 in the ECO stage,,388.7 (sign-off clock_arrival with the driving cell)
 59,"fresh clone of fd0dec1 (reset register held to 20 ps by the port round's reach)",stopped by hand in the tree step once run 58 showed the round could not reach further,,,,,,,,13-release-1.5.rst,,,
+60,"release run of release 1.5: fresh clone of 58060c1, empty build, lock beside, make signoff (8 threads, 14 sign-off jobs), --release, make views, make views-test-checks; trial change signed off on its database","SIGNOFF PASS remosaic: 28 passed, every own check passed (parting listed as missed: 3945 registers beyond 150 ps); views and views-test-checks passed; SIGNOFF PASS remosaic-trial: 29 passed with frozen; the ECO stage's hold step routed on its third try",47.2 (sign-off SS),0,8.7 (sign-off FF),0,0,5228.3,sign-off command,13-release-1.5.rst,1294 after the tree; 1030 after global route; 27 in the ECO stage (2351 by make hold-buffers),34405,388.7 (sign-off clock_arrival with the driving cell)

@@ -10,19 +10,35 @@ GDS.
 
 ![Layout of remosaic: macros grey, standard cells blue, TSV field red](doc/layout.png)
 
-**Release 1.4 (commit 8798dac), the 1.2 GHz grade with spare cells. Signed off:** on the
-release run, a fresh clone of that commit, `make signoff` from an empty `build/` ended `SIGNOFF PASS remosaic` with `clk_pix` at
-833 ps, the customer's lock compared, the power goal met (70.75 mW against at most 78 mW) and
-every own check passing, and `signoff run --release`, `make views` and `make views-test-checks`
-passed on the same build at the same commit. The base layers
-now hold 49 spare groups (656 cells: inverters, NAND2, NOR2, AOI22, OAI22, XOR2, buffers, hold
-delay cells, scan flops and tie cells), so that a functional fix found after tape-out can be made
-on the metal and via masks alone: every register is within 40 um of a group with a free flop,
-delay cell and NAND2, and `make change CHANGE=NAME` builds such a change from `eco/NAME/` and
-`make change-signoff` signs it off with the base layers, pins and outline frozen (`eco/README.rst`).
-A trial change was built and signed off that way on the release database and is recorded, not
-released. Function, cycle behaviour, outline, pins and every target are those of release 1.3.
-The release notes are `doc/release.rst`.
+**Release 1.5 (commit 58060c1), the 1.2 GHz grade with `clk_pix` on a shared trunk. Signed
+off:** on the release run, a fresh clone of that commit, `make signoff` from an empty `build/`
+ended `SIGNOFF PASS remosaic: 28 passed` with `clk_pix` at 833 ps, the customer's lock compared,
+the power goal met (69.76 mW against at most 78 mW) and every own check passing, and `signoff run
+--release`, `make views` and `make views-test-checks` passed on the same build at the same
+commit. A buffer beside the `clk_pix` pin feeds an H-tree trunk to eight taps below the raw
+macros and matched branches to three more, and each unit's clock gate has a copy at every tap
+that holds its registers, so that registers near each other share their clock path down to their
+tap. Function, cycle behaviour, outline, pins, memories, the spare groups' kinds and reach, and
+every target of release 1.4 are held at 833 ps.
+
+| target of release 1.5 | required | release 1.4 | release 1.5 |
+|---|---|---|---|
+| `clk_pix` pin transition at SS, constraints' driving cell | at most 30 ps | 155.0 ps | 23.6 ps (11.9 ps at FF; hand-off views) |
+| `clk_pix` insertion at SS with the driving cell (sign-off `clock_arrival`) | at most 500 ps | 652.3 ps | 388.7 ps (300.9 TT, 253.9 FF) |
+| delay cells between the root and a tap | none | (no trunk) | none: only trunk buffers above each of the 11 taps (`make clock-taps`) |
+| parting of registers under one tap or sibling taps | at most 150 ps above either | (no taps) | **missed and listed**: 3,945 registers beyond 150 ps, at most 226.2 ps within a tap and 248.4 ps between siblings (`make clock-parting`) |
+| hold buffers, all stages | at most 2,700 | 5,324 | 2,351 by `make hold-buffers` (1,294 after the tree, 1,030 after global route, 27 in the ECO stage); 1,986 by the flow logs |
+| clock's share of the workload power | at most 9.0 mW | 9.58 mW | 8.83 mW |
+| every release 1.4 target at 833 ps | held | met | met: setup +47.2 ps at SS, hold +8.7 ps at FF, port register skew 38.5 ps, clock pin slew 51.2 ps at TT, power 69.76 mW, drop 2.31 %, SLVT 8.1 %, spare reach at most 34.0 um, every own check |
+
+The parting target was missed by three arrangements of the trunk's cells and clusters (runs 47,
+52 and 54) and stays listed: from a tap, a register's clock passes the balance buffers, a gate
+copy or the ungated branch buffer and at least two tree levels, and between sibling taps the tap
+buffer as well. The trial change of release 1.4, carried to the release 1.5 RTL and spares, was
+built and signed off on the release build with its base layers frozen, and is recorded, not
+released. The release notes are `doc/release.rst`.
+
+![clk_pix distribution of release 1.5: trunk, taps, gate copies and local tree buffers](doc/clock.png)
 
 ### Releases
 
@@ -30,6 +46,7 @@ A clean clone holds no tags; each release is identified by its commit.
 
 | version | grade | commit | verdict | record |
 |---|---|---|---|---|
+| 1.5 | 1.2 GHz (833 ps), `clk_pix` on a shared trunk with gate copies at its taps | 58060c1 | SIGNOFF PASS, `--release` PASS | `runs/13-release-1.5.rst` |
 | 1.4 | 1.2 GHz (833 ps), spare cells, metal-only change flow | 8798dac | SIGNOFF PASS, `--release` PASS | `runs/12-release-1.4.rst` |
 | 1.3 | 1.2 GHz (833 ps) | 475bb6d | SIGNOFF PASS, `--release` PASS | `runs/11-release-1.3.rst` |
 | 1.2 | 1.1 GHz (909 ps) | e7b8cb5 | SIGNOFF PASS, `--release` PASS | `runs/10-release-1.2.rst` |
@@ -58,16 +75,16 @@ that they draw on, and `doc/design_review.rst` the review table.
 | spare map | `build/views/spares.txt`: each spare group's place and cells, each spare flop's clock | `make views`; `make spare-map` |
 | base-layer digest of the release | `eco/base_layers.digest` (generated by `scripts/base_digest.tcl`) | `make base-digest` |
 | metal-only change flow | `eco/README.rst`, `flow/change.tcl`, `flow/change_edits.tcl`, `signoff/change.toml` | `make change CHANGE=NAME`, `make change-signoff CHANGE=NAME` |
-| layout picture | `doc/layout.png` | `make picture` |
+| layout picture, clock picture | `doc/layout.png`, `doc/clock.png` | `make picture`, `make clock-picture` |
 
 ## Targets and results
 
-Every figure is from the release run (`runs/12-release-1.4.rst`): a fresh clone of commit 8798dac
-whose `build/` started empty, with the customer's lock beside it, where `make signoff`, `signoff run
-signoff/remosaic.toml --release`, `make views` and `make views-test-checks` ran on one build. It
-repeated the first release build (7ac60ee) exactly: the same base-layer digest, sign-off rows,
-hand-off figures and picture. Runs are listed in `runs/runs.csv` with their records, and the
-sign-off command's figures are in `runs/signoff.csv`.
+Every figure is from the release run of release 1.5 (`runs/13-release-1.5.rst`, run 60): a fresh
+clone of commit 58060c1 whose `build/` started empty, with the customer's lock beside it, where
+`make signoff`, `signoff run signoff/remosaic.toml --release`, `make views` and `make
+views-test-checks` ran on one build. Release 1.4's figures are in `runs/12-release-1.4.rst`. Runs
+are listed in `runs/runs.csv` with their records, and the sign-off command's figures are in
+`runs/signoff.csv`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -75,82 +92,68 @@ sign-off command's figures are in `runs/signoff.csv`.
 | lag, input to output | at most 70,464 cycles | 61,648 (7 rows of 8,800 + 48) | sign-off bench, workload run |
 | line coverage, all runs | at least 90 % | 100 % (1,074 lines) | sign-off coverage (also in CI) |
 | branch coverage, all runs | at least 90 % | 100 % (436 branches) | sign-off coverage (also in CI) |
-| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (four survivors listed in `tests/cases/README.rst`) | sign-off mutants |
-| scan shift into the SRAMs, then reset and a frame (review case P3) | the frame matches the model | pass: full-width frame after a shift through all 16 chains with the SRAM gates open (9,318 raw and 2,476 guide writes in the shift, 3,447 s); a short frame in CI; fails when `GUIDE_WEIGHT`'s flops keep their value through reset | `make test-scan-sram-full` (make signoff), `make test-scan-sram`, `make test-scan-sram-bad` (also in CI) |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (five survivors listed in `tests/cases/README.rst`; `refine.v:106` is caught by the own gate watch) | sign-off mutants; `make test-gate-watch`, `make test-gate-watch-bad` (also in CI) |
+| scan shift into the SRAMs, then reset and a frame (review case P3) | the frame matches the model | pass: full-width frame after a shift through all 16 chains with the SRAM gates open (9,389 raw and 2,349 guide writes in the shift, 3,416 s); a short frame in CI; fails when `GUIDE_WEIGHT`'s flops keep their value through reset | `make test-scan-sram-full` (make signoff), `make test-scan-sram`, `make test-scan-sram-bad` (also in CI) |
 | SRAM clock pulses only in cycles with `ce_in` high | every macro, every bench run | all 20 macros in all ten runs (raw 12.43 %, guide 3.38 % of `workload` cycles); fails on a gate held open and on a late enable | `make test-sram-clock`, `make test-sram-clock-bad` (also in CI) |
 | gate-level runs, synthesized and final netlists | every run from four starts | pass | sign-off gatesim |
 | equivalence, final netlist to synthesized | proved | proved in `func` (scan_en = 0) | sign-off equiv |
-| cell count | estimate about 50,000; planned size corrected to about 29,400 at `WINDOW_COLS` 11; at most 60,000 | 29,465 at synthesis (27,292 logic cells); 37,792 placed cells on the final database, of which 656 are spare cells, counted apart | sign-off size; `scripts/check_vt.tcl`; `make spare-map` |
+| cell count | estimate about 50,000; planned size corrected to about 29,400 at `WINDOW_COLS` 11; at most 60,000 | 29,321 at synthesis (27,186 logic cells); 34,405 placed cells on the final database, of which 688 are spare cells, counted apart | sign-off size; `scripts/check_vt.tcl`; `make spare-map` |
 | `WINDOW_COLS` | 7 to 11 | 11, the widest | `runs/01-synthesis-window-cols.rst` |
 | outline | 486.648 x 251.91 um, 122,591 to 122,592 um² | 486.648 x 251.91 um, 122,591.5 um², 52.5 % starting utilization | sign-off goals; `make check-floorplan` |
 | M6 / M7 grid share | at most 20 % / 30 % | 17.8 % / 24.4 % | `make check-floorplan` |
 | floorplan, pins, layers, chains | held | all held; every row reaches a supply stack of each net; every scan flop, spares included, in a chain | `make check-floorplan`; grid step |
-| spare cells (review cases S1 to S5) | about 40 groups, some 2 % of the logic, every register within 40 um of a usable group | 49 groups (33 full of 16 cells, 16 small in the raw channels), 656 cells (2.4 % of 27,292); 98 spare flops, 42 behind a unit's gate, 50 on ungated `clk_pix`, 6 on `clk_reg`; reach at most 34.1 um (mean 13.9 um); 0.11 mW of the workload power; fails without the channel groups | `make spare-reach`, `make spare-map`, `make test-spare-reach-bad` |
-| metal-only change flow | a trial change signed off with base layers, pins and outline frozen | trial T1 (one gated spare flop, a delay cell, an inverter): `SIGNOFF PASS remosaic-trial: 29 passed` with `frozen` passing, on the release run's database at 8798dac (the first build's first full run failed only `record`, for want of its own rows); setup +55.3 ps at SS and hold +8.4 ps at FF as in the release; new paths +68.0 ps of hold at FF into the gated spare flop; the rebuilt base matched the digest, which fails with one filler moved by one site and on a base built with `PLACE_DENSITY` 0.62 (904 lines differ) | `make change`, `make change-signoff`, `make test-base-digest-bad` (runs/12-release-1.4.rst) |
-| clock tree balance, every `clk_pix` register tree | within 10 ps of the latest at SS after the tree | all within 10 ps of 733.6 ps (release 1.3: 677.7 ps); insertion delay 652.3 ps at SS with the driving cell (619.2 ps) | tree step log; sign-off clocks |
-| hold buffers | paid for by the data, not for tree skew | 4,099 after the tree, 1,111 after global route, 114 by the ECO stage (release 1.3: 3,579, 16, 117); the growth is on scan shift paths through the spare flops (1,607 buffers end at an `SI` pin, 1,102 in release 1.3) | flow logs; `runs/12-release-1.4.rst` |
-| global route overflow | none | 0 on every layer, 5.29 % of resources used | global route |
-| router markers | none | 1 after 20 iterations; 0 after the ECO stage | router; ECO stage |
-| flow's last timing (ECO stage, `scan_en` free) | met | setup +48.7 ps at SS, hold +28.0 ps SS, +10.0 ps FF after the hold buffers (new nets unextracted); pixel inputs +76.6 ps | the ECO stage's log |
-| sign-off setup, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner at 833 ps: +55.3 ps at SS, +165.9 ps at TT, +208.2 ps at FF in `func` (release 1.3: +59.8, +135.7, +183.4); +4.9 ns in `shift` | sign-off slack |
-| sign-off hold, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner: +27.2 ps at SS, +18.4 ps at TT, +8.4 ps at FF (the same in `shift`; release 1.3: +29.9, +18.8, +8.5) | sign-off slack |
-| port register skew, `clk_pix` | 5 % of the period (41.65 ps) at every corner | 22.7 ps at worst; clock pin slew 27.6 ps at TT against 60 ps | sign-off clocks |
+| spare cells (review cases S1 to S5) | about 40 groups, some 2 % of the logic, every register within 40 um of a usable group | 51 groups (35 full of 16 cells, 16 small in the raw channels), 688 cells (2.5 % of 27,186); 102 spare flops, 43 behind a gate copy, 53 on ungated `clk_pix`, 6 on `clk_reg`; reach at most 34.0 um (mean 13.9 um); fails without the channel groups | `make spare-reach`, `make spare-map`, `make test-spare-reach-bad` |
+| metal-only change flow | a trial change signed off with base layers, pins and outline frozen | trial T1 (one gated spare flop of group g14, a delay cell, an inverter): `SIGNOFF PASS remosaic-trial: 29 passed` with `frozen` passing (base layers, pins and outline: 0 changes) on the release run's database at 58060c1; setup +47.3 ps at SS and hold +8.7 ps at FF as in the release; new paths at least +57.2 ps of hold at FF; the rebuilt base matched the release 1.5 digest (253,790 instances), which fails with one filler moved by one site | `make change`, `make change-signoff`, `make test-base-digest-bad` (runs/13-release-1.5.rst) |
+| clock tree balance, `clk_pix` taps | every tap within 10 ps of the latest at SS, or 5 ps at FF, after the tree | 17 delay buffers on the taps' shared branches toward 441.9 ps at SS and 251.4 ps at FF; tap means 365.3 to 415.7 ps at SS on the final extraction | tree step log; `make clock-taps` |
+| hold buffers | at most 2,700 | 2,351 by `make hold-buffers`: 1,294 after the tree, 1,030 after global route, 27 in the ECO stage (release 1.4: 5,324); 1,295 of them reach a scan input | `make hold-buffers` (in make signoff) |
+| global route overflow | none | 0 on every layer, 4.81 % of resources used | global route |
+| router markers | none | 2 after detailed routing (both on supply via stacks, taken out); 0 after the ECO stage | router; ECO stage |
+| flow's last timing (ECO stage, `scan_en` free) | met | setup +42.9 ps at SS, hold +22.8 ps SS, +10.1 ps FF after the hold buffers (new nets unextracted); pixel inputs +87.8 ps | the ECO stage's log |
+| sign-off setup, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner at 833 ps: +47.2 ps at SS, +173.2 ps at TT, +214.9 ps at FF in `func` (release 1.4: +55.3, +165.9, +208.2); +4.97 ns in `shift` | sign-off slack |
+| sign-off hold, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner: +28.4 ps at SS, +19.1 ps at TT, +8.7 ps at FF (the same in `shift`; release 1.4: +27.2, +18.4, +8.4) | sign-off slack |
+| port register skew, `clk_pix` | 5 % of the period (41.65 ps) at every corner | 38.5 ps at worst (FF; 38.2 ps at SS); clock pin slew 51.2 ps at TT against 60 ps | sign-off clocks |
 | slew, capacitance, fanout | within limits | met | sign-off electrical |
 | constraints, exceptions, corners, parasitics | pass | pass | sign-off |
 | lock: the limits file equals the customer's copy | equal | equal, compared on the release run | sign-off lock |
 | structure, equivalence, netlist against RTL, crossings, placement, grid, macros | pass | pass | sign-off |
-| power (workload on the final netlist, `func`, SS, with 2.0 and 1.5 mW added at each SRAM) | at most 78 mW (project goal); activity of 95 % of pins | 70.75 mW at 1.2 GHz (SRAMs 47.54 with 38 mW added, clock 9.58, sequential 8.97, combinational 4.66, the spares 0.11; release 1.3: 69.85 mW) | sign-off power, goals |
-| static IR drop, VDD and VSS, SS, fed at the strap ends | at most 3 % (18.9 mV) | 2.44 % (15.3 mV) on VDD, 2.78 % (17.5 mV) on VSS | sign-off ir |
+| power (workload on the final netlist, `func`, SS, with 2.0 and 1.5 mW added at each SRAM) | at most 78 mW (project goal); activity of 95 % of pins | 69.76 mW at 1.2 GHz (SRAMs 47.53 with 38 mW added, clock 8.83, sequential 8.98, combinational 4.42; release 1.4: 70.75 mW) | sign-off power, goals |
+| static IR drop, VDD and VSS, SS, fed at the strap ends | at most 3 % (18.9 mV) | 2.21 % (13.9 mV) on VDD, 2.31 % (14.6 mV) on VSS | sign-off ir |
 | sign-off routing | no marker | pass: no marker, no open or short | sign-off routing |
 | DRC | no rule beyond a stock block's | pass (the flow's KLayout deck on 255 of 1,274 windows, as the command samples) | sign-off drc |
 | LVS | clean | pass (ASAP7 has no LVS deck: the GDS's metal and vias traced to the cells' pins) | sign-off lvs |
 | no shape on M8, M9 or their vias | none | none in `6_final.gds` | `scripts/check_gds_layers.py` |
 | TSV field empty on every layer | empty | empty on every layer | `scripts/check_gds_layers.py` |
-| SLVT share | at most 35 % | 7.3 % of 37,792 instances | `scripts/check_vt.tcl` |
-| scan shift through all 16 chains | every chain shifts | pass, 6,711 flops (98 of them spares) in 16 chains (430 to 449 per `clk_pix` chain, 196 on `clk_reg`); a cut chain 7 is found | `make test-scan` on the final database |
+| SLVT share | at most 35 % | 8.1 % of 34,405 instances | `scripts/check_vt.tcl` |
+| scan shift through all 16 chains | every chain shifts | pass, 6,729 flops (102 of them spares) in 16 chains (429 to 451 per `clk_pix` chain, 196 on `clk_reg`); a cut chain 7 is found | `make test-scan` on the final database |
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all fail as they must, the spare reach without the channel groups, the digest with one filler moved by one site and the access-fault wrapper on a pin that never gets access included | `make test-checks` |
-| hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 0.4 ps), clock insertion with the driving cell against the command's `clock_arrival` (equal to 0.1 ps), feed currents against the workload power, GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
+| hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 3 ps), clock insertion with the driving cell equal to the command's `clock_arrival` (388.7 ps at SS), GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
 | CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 13 min 20 s on a clone of commit 860ef76 (the release records, after the release commit 8798dac), with HOME an empty folder and a bare `PATH`; not run on the commit that adds this line | own run of `.ci/run` (runs/12-release-1.4.rst, CI) |
 
 ## Status
 
-Release 1.4 is the design at commit 8798dac. On a fresh clone of that commit with an empty
+Release 1.5 is the design at commit 58060c1. On a fresh clone of that commit with an empty
 `build/`, `make signoff` ended `SIGNOFF PASS remosaic: 28 passed`, with the customer's lock
-compared, no pending row, the power goal met and every own check passing (the spare reach, spare
-map, base-layer digest and access-fault wrapper checks included), and then `signoff run --release`
-(`SIGNOFF PASS remosaic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`), `make views` and `make views-test-checks` passed on the same build
-(`runs/12-release-1.4.rst`). The block is **signed off** at 833 ps. The trial change, built and
-signed off on that build, is recorded and not released.
+compared, no pending row, the power goal met and every own check passing (the tap table, hold
+buffers and gate watch included), and then `signoff run --release` (`SIGNOFF PASS remosaic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`), `make views`
+and `make views-test-checks` passed on the same build (`runs/13-release-1.5.rst`). The block is
+**signed off** at 833 ps. The trial change, built and signed off on that build, is recorded and
+not released. Release 1.4 (8798dac) is rebuilt from its own commit.
 
 Known limitations are listed in the release notes (`doc/release.rst`): typical-only SRAM views,
 DRC on a sample of windows, LVS traced without device extraction, one extraction corner, timing
-models whose port arcs are moved to the flat timing, the block checked in R0 only, four surviving
-mutants, seven spare groups without a gated flop, a spare access probe that its broken input does
-not make fail, and a long net at the `clk_pix` pin (155 ps of transition at SS behind a BUFx2).
+models whose port arcs are moved to the flat timing, the block checked in R0 only, the parting
+target missed (listed), raw SRAM clocks that lead their registers by less than 45 ps at FF, five
+surviving mutants of the sign-off draw, eight spare groups without a gated flop, a spare access
+probe that its broken input does not make fail, and access faults that the ECO stage's retry
+mends. `make sim-icarus` reports every bench run as failed although each log ends `BENCH PASS`:
+the installed Icarus prints a `$finish called` line after it, and the locked bench make file
+takes the last line as the verdict (a listed miss; `make sim-verilator` and the sign-off bench
+pass).
 
-The picture shows the macros (grey), the standard cells (blue) and the TSV field (red) of the
-release run's final database (`make picture`).
-
-Release 1.5, which moves `clk_pix` onto a shared trunk with the clock gates at its taps, is not
-released (`runs/13-release-1.5.rst`). The flow at this commit builds the root buffer beside the
-pin, an SLVT H-tree to eight channel taps, matched branches to taps in the centre column, the
-guide area and the south band east, a copy of each unit's gate at its tap and LVT local trees.
-Its last full build (run 57, at 3acf331, continued from release run 56's clone at 878978b after
-the ECO stage changed) meets the new clock targets that were measured: `clk_pix` insertion 388.7 ps at SS with the driving cell (release 1.4: 652.3 ps), clock power 8.8 mW of 69.8 mW (9.58 mW), 1,986 hold buffers by the flow logs (1,294 after the tree, 665 after global route, 27 in the ECO stage; 5,324), only trunk buffers between the root and each tap, clock pin slew 51.2 ps at TT, setup +47.2 ps at SS and hold +8.7 ps at FF. The pin transition was not measured, since its views were not built. It misses one
-release 1.4 target by 0.17 ps: the sign-off port register skew at SS is 41.82 ps against 41.65 ps,
-on the reset synchronizer's first flop (`u_sync_rst_pix.sync_first`), which hangs on tap `m1`'s
-ungated branch behind its balance buffers, where the ECO stage's port round cannot reach. The
-parting target (150 ps under one tap or sibling taps) is missed by every arrangement tried and
-is listed. Release 1.4 therefore stays the released design, and the release run, the release 1.5
-digest and the trial change's sign-off on the new base are still to do. `make signoff` at this
-commit builds the release 1.5 structure and runs the new own checks (`make clock-taps`, the
-parting probe as a listed target, `make hold-buffers`, each with its broken-input test);
-release 1.4 is rebuilt from its own commit. `doc/clock.png` (`make clock-picture`) shows run
-57's clock distribution. `make sim-icarus` reports every bench run as failed although each log
-ends `BENCH PASS`: the installed Icarus prints a `$finish called` line after it, and the locked
-bench make file takes the last line as the verdict (a listed miss; `make sim-verilator` and the
-sign-off bench pass).
+The layout picture shows the macros (grey), the standard cells (blue) and the TSV field (red) of
+the release run's final database (`make picture`), and the clock picture its `clk_pix`
+distribution (`make clock-picture`).
 
 ## Building and testing
 
@@ -185,6 +188,7 @@ on a deliberately broken input.
 | `make base-digest`, `make check-base-digest` | the digest of the final database's base layers, and its comparison with `eco/base_layers.digest` |
 | `make change CHANGE=NAME`, `make change-signoff CHANGE=NAME` | a metal-only change from `eco/NAME/` on the rebuilt base, and its sign-off (`eco/README.rst`) |
 | `make clock-taps`, `make clock-parting`, `make hold-buffers` | the tap table at SS and FF with the pin-net and trunk check; the parting of registers under one tap or sibling taps, and the near pairs across a higher branch with their FF hold; hold buffers by stage and by what each chain ends on (`CLOCK_DB=`, `HOLD_RESULTS=` read another build) |
+| `make test-gate-watch`, `make test-gate-watch-bad` | the bench with a watch on every register clock gate copy: each passes exactly its unit gate's edges, and no gate an edge in a binned frame; must fail with refine's output copy held open |
 | `make clock-picture` | `doc/clock.png`, the trunk, taps, gate copies and local tree buffers over the outline |
 | `make spare-access` | a probe: every spare signal pin has a router access point (`make test-spare-access-bad` is a listed miss: its broken input passes) |
 | `make test-checks`, `make views-test-checks`, `make test-spare-reach-bad`, `make test-base-digest-bad` | every own check on its broken input, which it must fail |

@@ -71,8 +71,8 @@ Parasitics. The SPEF is extracted with the kit's rules and the platform's via re
 sign-off extraction does, and equals the sign-off run's SPEF. The rules hold one process corner,
 so the three SPEF files are the same extraction under three names, and the corners differ in their
 cell libraries only. The kit's rules assume levels above M7. The flow's own reports use a
-seven-layer copy of them, and on this block the flow's final report gives setup +48.7 ps at SS
-against the sign-off run's +55.3 ps.
+seven-layer copy of them, and on this block the flow's final report gives setup +43.3 ps at SS
+against the sign-off run's +47.2 ps.
 
 Outline and TSV field
 ---------------------
@@ -221,28 +221,29 @@ delay then adds to the input paths):
 ===========  =====  ================  ================  ================  ================
 ports        check  SS, BUFx2 (ps)    FF, BUFx2 (ps)    SS, pin (ps)      FF, pin (ps)
 ===========  =====  ================  ================  ================  ================
-pix_in       setup  76.9              208.2             121.7             223.3
-pix_in       hold   69.2              44.9              62.3              39.3
-pix_out      setup  142.0             247.9             150.8             250.0
-pix_out      hold   116.0             66.1              109.2             64.3
-reg inputs   setup  4,992.8           5,090.2           5,009.3           5,096.9
-reg inputs   hold   27.1              10.1              22.8              3.4
-reg outputs  setup  4,933.0           5,071.8           4,932.9           5,071.8
-reg outputs  hold   147.8             65.8              147.7             65.7
-scan_in      setup  183.7             352.6             194.6             363.1
-scan_in      hold   60.5              15.6              48.5              10.0
-scan_out     setup  230.2             342.4             238.9             344.5
-scan_out     hold   104.7             43.8              104.5             43.6
+pix_in       setup  88.2              215.7             149.9             236.7
+pix_in       hold   91.5              56.4              64.3              46.7
+pix_out      setup  146.8             234.0             146.8             234.0
+pix_out      hold   131.9             87.5              131.9             87.5
+reg inputs   setup  5,017.4           5,103.9           5,028.8           5,108.6
+reg inputs   hold   42.6              17.7              41.7              17.5
+reg outputs  setup  4,970.5           5,096.9           4,970.7           5,096.9
+reg outputs  hold   147.8             66.1              147.7             66.0
+scan_in      setup  165.0             382.9             175.1             387.6
+scan_in      hold   29.9              10.6              -14.2             1.8
+scan_out     setup  249.0             395.4             249.0             395.4
+scan_out     hold   135.5             51.6              135.5             51.6
 ===========  =====  ================  ================  ================  ================
 
 (From ``build/views/work/standalone_func_SS.txt``, ``standalone_func_FF.txt``, ``model_SS.txt`` and
 ``model_FF.txt`` of ``make views`` on the release run, at 833 ps in ``func``.) The output rows
-differ between the two sets of columns as well, by up to 8.8 ps at SS, because the driver at the
-clock pin moves the port registers' clocks against the budgets' reference register. The pixel inputs
-have 76.9 ps of setup at SS against the 360 ps budget. The register inputs have 3.4 ps of hold at FF
-with an ideal edge at the pin, so a chip path to them needs some delay of its own, as the
-``BUFx2_ASAP7_75t_R`` of the budgets gives. The clock skew between the ``clk_pix`` port registers,
-which the budgets take as zero, is judged by sign-off (22.7 ps on the release run, limit 41.65 ps).
+differ between the two sets of columns as well, by up to 0.2 ps at SS. The pixel inputs have
+88.2 ps of setup at SS against the 360 ps budget. From an ideal edge at the pin, ``scan_in[6]`` has
+-14.2 ps of hold at SS and ``scan_in[4]`` -2.0 ps, and ``scan_in[15]`` 1.8 ps at FF, so a chip path
+to the scan inputs needs at least 15 ps of delay of its own, as the ``BUFx2_ASAP7_75t_R`` of the
+budgets gives (29.9 ps of hold at SS and 10.6 ps at FF with it). The register inputs have 17.5 ps of
+hold at FF with an ideal edge. The clock skew between the ``clk_pix`` port registers,
+which the budgets take as zero, is judged by sign-off (38.5 ps on the release run, limit 41.65 ps).
 
 Resets and programming
 ----------------------

@@ -54,8 +54,9 @@ Changes since release 1.4
   more than 40 um from it. The balance step delays only a tap's ungated branch (toward its latest
   gate copy) or its shared branch (toward the latest tap), reading SS and FF. The SRAM gates join
   their registers' local tree, so that each macro's clock leads its registers at FF.
-- ECO stage. The port round also holds the reset synchronizer's first flop within 20 ps of the
-  ``clk_pix`` mean at SS. The access-fault retry keeps the router's escaped pin names and allows
+- ECO stage. The reset synchronizer's first flop, a port register in the south band west, which
+  has no tap, gets its own clock path made faster, up to its tap's ungated branch buffer, until it
+  is within 30 ps of the ``clk_pix`` mean at SS (three swaps in the release run, +42.8 to +28.1 ps). The access-fault retry keeps the router's escaped pin names and allows
   up to five tries; each release 1.5 build met ``DRT-1231`` on scan-enable pins and routed on a
   later try (Known limitations).
 - Own checks added to ``make signoff``: the tap table with the pin-net and trunk check (``make
@@ -113,8 +114,8 @@ Known limitations
   arrivals and everything that rests on them (the macros' share of the workload power, the static
   drop, the supply currents) are estimates; the sign-off command says so in its power notes.
 - DRC. The sign-off command runs the flow's KLayout deck on a sample of windows (255 of 1,274 on
-  the release run), not on the whole layout, and does not judge the 16 rules that stock blocks
-  break too (416,978 such markers on the sampled windows).
+  the release run), not on the whole layout, and does not judge the 17 rules that stock blocks
+  break too (414,909 such markers on the sampled windows of the release run).
 - The SRAMs have no layout of their own in the kit: DRC and LVS take them as black boxes with
   their LEF pins, and the GDS holds an empty cell of each SRAM's name where the chip merges the
   SRAM layouts.
@@ -124,7 +125,7 @@ Known limitations
   left out (a note of the sign-off command).
 - Extraction has one process corner, so the SPEF is the same at SS, FF and TT. The kit's rules
   assume levels above M7, and the flow's own reports use a seven-layer copy. The flow's final
-  report reads setup +48.7 ps at SS against sign-off's +55.3 ps.
+  report reads setup +43.3 ps at SS against sign-off's +47.2 ps.
 - Timing models. The arcs of the data ports are moved to the flat timing of the block against the
   port budgets, with the budgets' common clock path credit; they hold for chip paths clocked as
   the budgets assume. The reset and scan-enable arcs are the timer's raw ones, without derates.
@@ -136,8 +137,8 @@ Known limitations
   ``refine.v:106``, which holds refine's output gate copy open in binned frames, is caught by the
   own gate watch (``make test-gate-watch``), and ``raw_bank_group.v:135`` changes nothing at the
   ports or on a clock.
-- Size. The specification's estimate is about 50,000 cells; the block synthesizes to 29,465 cells
-  (27,292 logic cells) at ``WINDOW_COLS`` 11, the widest allowed. The 656 spare cells are counted
+- Size. The specification's estimate is about 50,000 cells; the block synthesizes to 29,321 cells
+  (27,186 logic cells) at ``WINDOW_COLS`` 11, the widest allowed. The 688 spare cells are counted
   apart. Nothing was padded or cut.
 - Scan. The shift into the SRAMs is run with one seed in CI and one in ``make signoff``, with one
   capture length (166 cycles) and no binned frame after it; the fall of ``scan_en`` with the gates
@@ -169,6 +170,10 @@ Known limitations
   moved onto another) still passes, since the router computes access points for each kind of
   placed cell. An access fault inside an ECO's route is met by the retry above, which was seen
   to work on one case only.
+- Scan inputs. From an ideal edge at the ``clk_pix`` pin, as the timing models count it,
+  ``scan_in[6]`` has -14.2 ps of hold at SS, so the chip's path to the scan inputs needs at least
+  15 ps of delay of its own; with the budgets' ``BUFx2_ASAP7_75t_R`` driver it has +29.9 ps
+  (doc/integration.rst, Port budgets).
 - Changes. The change flow refuses a change that adds a cell, so a fix that needs more hold
   delay than the spares within reach give is not a metal-only change.
 

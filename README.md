@@ -145,8 +145,8 @@ DRC on a sample of windows, LVS traced without device extraction, one extraction
 models whose port arcs are moved to the flat timing, the block checked in R0 only, the parting
 target missed (listed), raw SRAM clocks that lead their registers by less than 45 ps at FF, five
 surviving mutants of the sign-off draw, eight spare groups without a gated flop, a spare access
-probe that its broken input does not make fail, and access faults that the ECO stage's retry
-mends. `make sim-icarus` reports every bench run as failed although each log ends `BENCH PASS`:
+probe that its broken input does not make fail, access faults that the ECO stage's retry
+mends, and scan inputs that need 15 ps of delay on the chip's side from an ideal clock edge. `make sim-icarus` reports every bench run as failed although each log ends `BENCH PASS`:
 the installed Icarus prints a `$finish called` line after it, and the locked bench make file
 takes the last line as the verdict (a listed miss; `make sim-verilator` and the sign-off bench
 pass).

@@ -682,6 +682,13 @@ PASS remosaic-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults
 ``frozen`` passing (base layers, pins and outline: 0 changes), setup +47.3 ps at SS and hold +8.7
 ps at FF, as in the release, and 69.76 mW. The trial stays a record and is not in ``eco/``.
 
+CI
+--
+
+``.ci/run`` on a clean clone with HOME an empty folder and a bare ``PATH`` passed on 6b06e01, the
+release 1.5 documents after the release commit, in 991 s (02:43:16 to 02:59:47), beside no other
+run. It now includes the gate watch and its broken copy.
+
 Open and listed
 ---------------
 

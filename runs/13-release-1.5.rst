@@ -687,7 +687,8 @@ CI
 
 ``.ci/run`` on a clean clone with HOME an empty folder and a bare ``PATH`` passed on 6b06e01, the
 release 1.5 documents after the release commit, in 991 s (02:43:16 to 02:59:47), beside no other
-run. It now includes the gate watch and its broken copy.
+run, and on f87a230, which records it, in 939 s (03:04:45 to 03:20:24). It now includes the gate
+watch and its broken copy.
 
 Open and listed
 ---------------

@@ -2,22 +2,73 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 export FLOW_HOME PYTHON_EXE
 
-THREADS := 8
+# threads pinned for each level, since a stage repeats exactly only at the same count: 8 for the
+# block, 6 for the derivative, so that both levels build side by side on 14 of the 15 cores
+THREADS := $(if $(filter compact,$(VARIANT)),6,8)
 SEED := 7
 BUILD ?= build/flow
-RESULTS := $(BUILD)/results/asap7/remosaic/base
-STAMPS := $(BUILD)/stamps
 PLATFORM_DIR := build/platform/asap7_7m
 KIT := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
+
+# Two levels share the RTL, bench, constraints and memories: the block of the specification
+# (VARIANT=base, level remosaic) and the compact derivative (VARIANT=compact, level
+# remosaic_compact), whose floorplan, macro, pin and trunk steps are its own (flow/compact.mk,
+# flow/compact/) and are read by no stage of the base. Its results stand beside the base's, as the
+# flow variant compact; its stamps, reports, tests and sign-off run have folders of their own.
+# Every command line of the base is as it was before the derivative, so its stages' stamps hold.
+VARIANT ?= base
+ifeq ($(VARIANT),base)
+LEVEL := remosaic
+DESIGN_CONFIG_FILE := flow/config.mk
+STAMPS := $(BUILD)/stamps
+REPORTS := $(BUILD)/reports
 SIGNOFF_OUT := build/flow-signoff
+VARIANT_ARGS :=
+SYNTH_INPUTS := flow/config.mk flow/synth.mk flow/remosaic.sdc
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.mk flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl \
+	flow/pdn.tcl flow/pdn_post.tcl
+PINS_INPUTS := flow/pins.tcl
+CTS_INPUTS := flow/cts.mk flow/cts_pre.tcl flow/trunk.tcl flow/cts.tcl flow/remosaic.sdc
+else ifeq ($(VARIANT),compact)
+LEVEL := remosaic_compact
+DESIGN_CONFIG_FILE := flow/compact.mk
+STAMPS := $(BUILD)/stamps-compact
+REPORTS := $(BUILD)/reports-compact
+SIGNOFF_OUT := build/flow-signoff-compact
+VARIANT_ARGS := FLOW_VARIANT=compact
+SYNTH_INPUTS := flow/config.mk flow/compact.mk flow/synth.mk flow/remosaic.sdc
+FLOORPLAN_INPUTS := flow/config.mk flow/compact.mk flow/floorplan.mk flow/compact/floorplan.tcl flow/scan_replace.tcl \
+	flow/compact/macros.tcl flow/pdn.tcl flow/pdn_post.tcl
+PINS_INPUTS := flow/compact/pins.tcl
+CTS_INPUTS := flow/cts.mk flow/compact/cts_pre.tcl flow/compact/trunk.tcl flow/cts.tcl flow/remosaic.sdc
+# the tests' own folders, so that both levels' sign-offs can run side by side; override keeps them
+# over the assignments of the included test makefiles
+override SCAN := build/verif/scan-compact
+override SCAN_RESULTS := $(BUILD)/results/asap7/remosaic/compact
+override SCAN_CHAINS := $(BUILD)/reports/asap7/remosaic/compact/scan_chains.txt
+override XPROP := build/verif/xprop-compact
+override SCAN_SRAM := build/scan-sram-compact
+override SRAM_CLOCK_HOME := build/sram-clock-compact
+override GATE_WATCH_HOME := build/gate-watch-compact
+else
+$(error VARIANT is base or compact, not $(VARIANT))
+endif
+RESULTS := $(BUILD)/results/asap7/remosaic/$(VARIANT)
+# the level's own files: sign-off configuration and feed points, base-layer digest, pictures
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SOURCES := signoff/$(LEVEL)_sources.toml
+DIGEST := $(if $(filter base,$(VARIANT)),eco/base_layers.digest,eco/base_layers_$(VARIANT).digest)
+BUILT_DIGEST := $(if $(filter base,$(VARIANT)),$(BUILD)/base_layers.digest,$(REPORTS)/base_layers.digest)
+PICTURE_SUFFIX := $(if $(filter base,$(VARIANT)),,_$(VARIANT))
+FLOW_REPORTS := $(BUILD)/reports/asap7/remosaic/$(VARIANT)
 
 # DFFHQx4 has no scan twin; the platform sets this list with '=', so it is given here
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-	NUM_CORES=$(THREADS) OR_SEED=$(SEED) DONT_USE_CELLS='$(DONT_USE)'
+	DESIGN_CONFIG=$(CURDIR)/$(DESIGN_CONFIG_FILE) WORK_HOME=$(CURDIR)/$(BUILD) \
+	NUM_CORES=$(THREADS) OR_SEED=$(SEED) DONT_USE_CELLS='$(DONT_USE)' $(VARIANT_ARGS)
 STAGE := STAMP_DIR=$(STAMPS) scripts/stage.sh
 
 .PHONY: all platform synth floorplan globalplace place cts route eco final signoff ir-whatif \
@@ -31,6 +82,14 @@ all: final
 -include tests/sram_clock/sram_clock.mk
 -include tests/scan_sram/scan_sram.mk
 -include tests/gate_watch/gate_watch.mk
+
+# the compact derivative's targets: each is the block's target with VARIANT=compact
+COMPACT_TARGETS := floorplan place cts route final signoff early check-floorplan check-placed test-checks \
+	power-sources picture clock-picture views views-test-checks spare-reach spare-map base-digest check-base-digest \
+	clock-taps clock-parting-target hold-buffers
+.PHONY: $(addprefix compact-,$(COMPACT_TARGETS))
+$(addprefix compact-,$(COMPACT_TARGETS)): compact-%:
+	$(MAKE) --no-print-directory VARIANT=compact $*
 
 # seven-metal platform
 PLATFORM_INPUTS := scripts/derive_platform.tcl scripts/check_platform.tcl \
@@ -49,17 +108,16 @@ RTL := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.v)))
 
 synth: platform
 	@$(STAGE) synth $(RESULTS)/1_synth.odb build/stamps/platform $(RTL) \
-		flow/config.mk flow/synth.mk flow/remosaic.sdc -- \
+		$(SYNTH_INPUTS) -- \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 floorplan: synth
-	@$(STAGE) floorplan $(RESULTS)/2_floorplan.odb $(STAMPS)/synth flow/config.mk flow/floorplan.mk \
-		flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_post.tcl -- \
+	@$(STAGE) floorplan $(RESULTS)/2_floorplan.odb $(STAMPS)/synth $(FLOORPLAN_INPUTS) -- \
 		$(ORFS) do-floorplan
 
 globalplace: floorplan
 	@$(STAGE) globalplace $(RESULTS)/3_3_place_gp.odb $(STAMPS)/floorplan flow/config.mk flow/place.mk \
-		flow/scan_stitch.tcl flow/clock_trace.tcl flow/pins.tcl flow/release_channels.tcl flow/port_registers.tcl \
+		flow/scan_stitch.tcl flow/clock_trace.tcl $(PINS_INPUTS) flow/release_channels.tcl flow/port_registers.tcl \
 		flow/spares.tcl flow/spare_sites.py flow/spare_kinds.tcl -- \
 		$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
@@ -68,7 +126,7 @@ place: globalplace
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: place
-	@$(STAGE) cts $(RESULTS)/4_cts.odb $(STAMPS)/place flow/cts.mk flow/cts_pre.tcl flow/trunk.tcl flow/cts.tcl flow/remosaic.sdc -- \
+	@$(STAGE) cts $(RESULTS)/4_cts.odb $(STAMPS)/place $(CTS_INPUTS) -- \
 		$(ORFS) do-cts
 
 route: cts
@@ -77,19 +135,19 @@ route: cts
 
 # ECO on the routed database: threshold-voltage swaps against extracted parasitics, then hold
 # buffers on the nets that the swaps left short, with only those nets routed again
-ECO_ENV := INPUT=$(RESULTS)/5_3_fillcell.odb OUTPUT=$(RESULTS)/5_4_eco.odb REPORT=$(BUILD)/reports/eco.txt \
-	ROUTE_DRC=$(BUILD)/reports/asap7/remosaic/base/5_route_drc.rpt SWAPS=$(BUILD)/reports/eco_swaps.txt \
-	SPEF=$(BUILD)/reports/eco.spef HOLD_DRC=$(BUILD)/reports/eco_hold_drc.rpt \
+ECO_ENV := INPUT=$(RESULTS)/5_3_fillcell.odb OUTPUT=$(RESULTS)/5_4_eco.odb REPORT=$(REPORTS)/eco.txt \
+	ROUTE_DRC=$(FLOW_REPORTS)/5_route_drc.rpt SWAPS=$(REPORTS)/eco_swaps.txt \
+	SPEF=$(REPORTS)/eco.spef HOLD_DRC=$(REPORTS)/eco_hold_drc.rpt \
 	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REMOSAIC_SDC=flow/remosaic.sdc \
 	DONT_USE_CELLS="$(DONT_USE)"
 eco: route
 	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_corners.tcl flow/eco_markers.tcl \
 		flow/access_rip.tcl flow/access_retry.sh flow/remosaic.sdc -- \
-		sh -c 'rm -f $(RESULTS)/5_4_eco.odb && mkdir -p $(BUILD)/reports && \
-		$(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 && \
-		DATABASE=$(RESULTS)/5_4_eco.odb SWAPS=$(BUILD)/reports/eco_swaps.txt $(OPENROAD) flow/eco_apply.tcl \
-			>> $(BUILD)/reports/eco.log 2>&1 && \
-		$(ECO_ENV) DATABASE=$(RESULTS)/5_4_eco.odb flow/access_retry.sh $(BUILD)/reports/eco.log $(OPENROAD) flow/eco_hold.tcl && \
+		sh -c 'rm -f $(RESULTS)/5_4_eco.odb && mkdir -p $(REPORTS) && \
+		$(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(REPORTS)/eco.log 2>&1 && \
+		DATABASE=$(RESULTS)/5_4_eco.odb SWAPS=$(REPORTS)/eco_swaps.txt $(OPENROAD) flow/eco_apply.tcl \
+			>> $(REPORTS)/eco.log 2>&1 && \
+		$(ECO_ENV) DATABASE=$(RESULTS)/5_4_eco.odb flow/access_retry.sh $(REPORTS)/eco.log $(OPENROAD) flow/eco_hold.tcl && \
 		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb'
 
 # the GDS's layers and the TSV field are checked by the signoff target, with the other own checks
@@ -102,15 +160,17 @@ final: eco
 # them failed. The full-frame scan run takes about 35 minutes on one core, so it runs beside the
 # sign-off command.
 FINAL := $(RESULTS)/6_final.odb
+SIGNOFF_LOG := $(if $(filter base,$(VARIANT)),$(BUILD)/signoff.log,$(REPORTS)/signoff.log)
+SCAN_SRAM_LOG := $(if $(filter base,$(VARIANT)),$(BUILD)/scan-sram-full.log,$(REPORTS)/scan-sram-full.log)
 signoff: final
 	@failed=""; \
-	mkdir -p $(BUILD); \
+	mkdir -p $(BUILD) $(REPORTS); \
 	$(MAKE) --no-print-directory $(SCAN_SRAM)/cells/models.f $(SCAN_SRAM)/vectors/full.hex $(SCAN_SRAM)/vectors/short.hex \
 		|| failed="$$failed test-scan-sram-inputs"; \
-	$(MAKE) --no-print-directory test-scan-sram-full SCAN_DATABASE=$(FINAL) > $(BUILD)/scan-sram-full.log 2>&1 & \
+	$(MAKE) --no-print-directory test-scan-sram-full SCAN_DATABASE=$(FINAL) > $(SCAN_SRAM_LOG) 2>&1 & \
 	scan_sram=$$!; \
-	signoff run signoff/remosaic.toml -j 14 --record --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log; \
-	grep -q '^SIGNOFF PASS' $(BUILD)/signoff.log || failed="$$failed signoff($$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/signoff.log))"; \
+	signoff run $(SIGNOFF_CONFIG) -j 14 --record --out $(SIGNOFF_OUT) | tee $(SIGNOFF_LOG); \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || failed="$$failed signoff($$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_LOG)))"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	DATABASE=$(FINAL) $(OPENROAD) scripts/check_vt.tcl || failed="$$failed check-vt"; \
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds || failed="$$failed check-gds"; \
@@ -133,18 +193,18 @@ signoff: final
 	$(MAKE) --no-print-directory test-clock-parting-bad || failed="$$failed test-clock-parting-bad"; \
 	$(MAKE) --no-print-directory hold-buffers || failed="$$failed hold-buffers"; \
 	$(MAKE) --no-print-directory test-hold-buffers-bad || failed="$$failed test-hold-buffers-bad"; \
-	for change in $(CHANGES); do \
+	for change in $(if $(filter base,$(VARIANT)),$(CHANGES)); do \
 		$(MAKE) --no-print-directory change-signoff CHANGE=$$change || failed="$$failed change-signoff($$change)"; \
 	done; \
 	wait $$scan_sram || failed="$$failed test-scan-sram-full"; \
-	tail -n 1 $(BUILD)/scan-sram-full.log; \
+	tail -n 1 $(SCAN_SRAM_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS and every own check passed"
+	echo "signoff: SIGNOFF PASS and every own check passed ($(LEVEL))"
 
 # ---- spare cells and metal-only changes
 # The spare groups' reach on the final database: every register within 40 um of a group with a
 # free flop, delay cell and NAND2, and the check seen to fail without the groups up the raw channels.
-SPARE_REACH := $(BUILD)/reports/spare_reach.txt
+SPARE_REACH := $(REPORTS)/spare_reach.txt
 spare-reach: final
 	DATABASE=$(FINAL) REPORT=$(SPARE_REACH) $(OPENROAD) scripts/spare_reach.tcl
 
@@ -156,7 +216,7 @@ test-spare-reach-bad: final
 # The spare map: every spare with its master and place, every spare flop clocked and chained, none
 # in use in the base.
 spare-map: final
-	DATABASE=$(FINAL) OUTPUT=$(BUILD)/reports/spares.txt REQUIRE_FREE=1 $(OPENROAD) scripts/spare_map.tcl
+	DATABASE=$(FINAL) OUTPUT=$(REPORTS)/spares.txt REQUIRE_FREE=1 $(OPENROAD) scripts/spare_map.tcl
 
 # Router access to the spares: each free spare pin on a probe net, the router's pin access over the
 # block, and every spare signal pin with an access point. A probe, not one of the own checks of
@@ -174,9 +234,8 @@ test-spare-access-bad: final
 # The digest of the base layers (every cell's master, place and orientation, fill included) that
 # each change's rebuilt base is compared with: base-digest writes it from the final database, and a
 # release commits it as eco/base_layers.digest.
-DIGEST := eco/base_layers.digest
 base-digest: final
-	DATABASE=$(FINAL) OUTPUT=$(BUILD)/base_layers.digest $(OPENROAD) scripts/base_digest.tcl
+	DATABASE=$(FINAL) OUTPUT=$(BUILT_DIGEST) $(OPENROAD) scripts/base_digest.tcl
 
 check-base-digest: final
 	DATABASE=$(FINAL) DIGEST=$(DIGEST) $(OPENROAD) scripts/base_digest.tcl
@@ -185,7 +244,7 @@ check-base-digest: final
 test-base-digest-bad: final
 	@mkdir -p $(TESTS)
 	DATABASE=$(FINAL) OUTPUT=$(TESTS)/filler_moved.odb $(OPENROAD) tests/cases/digest_filler_moved.tcl > $(TESTS)/filler_moved.build.log 2>&1
-	$(call fails_with,DATABASE=$(TESTS)/filler_moved.odb DIGEST=$(BUILD)/base_layers.digest $(OPENROAD) scripts/base_digest.tcl,digest_filler_moved,lines of the base-layer digest differ)
+	$(call fails_with,DATABASE=$(TESTS)/filler_moved.odb DIGEST=$(BUILT_DIGEST) $(OPENROAD) scripts/base_digest.tcl,digest_filler_moved,lines of the base-layer digest differ)
 
 # ---- clk_pix distribution
 # Probes of the trunk and its taps on the final database with its SPEF, or on CLOCK_DB (the tree
@@ -194,7 +253,7 @@ test-base-digest-bad: final
 CLOCK_DB ?= $(FINAL)
 CLOCK_SPEF = $(wildcard $(basename $(CLOCK_DB)).spef)
 CLOCK_READ = DATABASE=$(CLOCK_DB) $(if $(CLOCK_SPEF),SPEF=$(CLOCK_SPEF))
-CLOCK_REPORTS = $(BUILD)/reports/clock_$(notdir $(basename $(CLOCK_DB)))
+CLOCK_REPORTS = $(REPORTS)/clock_$(notdir $(basename $(CLOCK_DB)))
 CLOCK_LIMIT ?= 150
 .PHONY: clock-taps clock-parting test-clock-taps-bad test-clock-parting-bad
 
@@ -324,29 +383,29 @@ ir-whatif:
 
 # layout picture for the README: macros, standard cells and the TSV field of the final database
 picture: final
-	DATABASE=$(RESULTS)/6_final.odb OUTPUT=$(BUILD)/floorplan_boxes.txt $(OPENROAD) scripts/floorplan_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/floorplan_boxes.txt doc/layout.png 900
+	DATABASE=$(RESULTS)/6_final.odb OUTPUT=$(REPORTS)/floorplan_boxes.txt $(OPENROAD) scripts/floorplan_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(REPORTS)/floorplan_boxes.txt doc/layout$(PICTURE_SUFFIX).png 900
 
 # picture of the clk_pix distribution: root, trunk and taps, clock gates, delay cells and local tree
 # buffers of the final database, or of CLOCK_DB
 .PHONY: clock-picture
 CLOCK_DB ?= $(FINAL)
-CLOCK_PICTURE ?= doc/clock.png
+CLOCK_PICTURE ?= doc/clock$(PICTURE_SUFFIX).png
 clock-picture: $(if $(filter $(FINAL),$(CLOCK_DB)),final)
-	DATABASE=$(CLOCK_DB) OUTPUT=$(BUILD)/clock_boxes.txt $(OPENROAD) scripts/clock_boxes.tcl
-	$(PYTHON_EXE) scripts/clock_picture.py $(BUILD)/clock_boxes.txt $(CLOCK_PICTURE) 1400
+	DATABASE=$(CLOCK_DB) OUTPUT=$(REPORTS)/clock_boxes.txt $(OPENROAD) scripts/clock_boxes.tcl
+	$(PYTHON_EXE) scripts/clock_picture.py $(REPORTS)/clock_boxes.txt $(CLOCK_PICTURE) 1400
 
 # Hold buffers by the stage that added them and by the pins that each buffer's chain ends on,
 # against release 1.5's limit; HOLD_RESULTS=DIR reads another build's results.
 .PHONY: hold-buffers test-hold-buffers-bad
 HOLD_RESULTS ?= $(RESULTS)
-HOLD_LIST := $(BUILD)/reports/hold_buffers.list
+HOLD_LIST := $(REPORTS)/hold_buffers.list
 hold-buffers: LIMIT ?= 2700
 hold-buffers: $(if $(filter $(RESULTS),$(HOLD_RESULTS)),final)
-	@mkdir -p $(BUILD)/reports
+	@mkdir -p $(REPORTS)
 	TREE=$(HOLD_RESULTS)/4_cts.odb ROUTE=$(HOLD_RESULTS)/5_1_grt.odb DATABASE=$(HOLD_RESULTS)/6_final.odb \
 		OUTPUT=$(HOLD_LIST) $(OPENROAD) scripts/hold_buffers.tcl
-	python3 scripts/hold_buffers.py $(HOLD_LIST) $(BUILD)/reports/hold_buffers.txt $(LIMIT)
+	python3 scripts/hold_buffers.py $(HOLD_LIST) $(REPORTS)/hold_buffers.txt $(LIMIT)
 
 # the count on copies of the three databases with every hold buffer renamed, which must fail
 # rather than find none, and the limit on release 1.4's counts
@@ -368,36 +427,45 @@ gds-cases:
 
 # feed points of the drop analysis, from the floorplan's grid; the committed copy must match
 power-sources: floorplan
-	DATABASE=$(RESULTS)/2_floorplan.odb OUTPUT=$(BUILD)/remosaic_sources.toml $(OPENROAD) scripts/power_sources.tcl
-	cmp $(BUILD)/remosaic_sources.toml signoff/remosaic_sources.toml || \
-		{ echo "power-sources: signoff/remosaic_sources.toml is stale; copy $(BUILD)/remosaic_sources.toml over it"; exit 1; }
+	DATABASE=$(RESULTS)/2_floorplan.odb OUTPUT=$(BUILD)/$(notdir $(SOURCES)) $(OPENROAD) scripts/power_sources.tcl
+	cmp $(BUILD)/$(notdir $(SOURCES)) $(SOURCES) || \
+		{ echo "power-sources: $(SOURCES) is stale; copy $(BUILD)/$(notdir $(SOURCES)) over it"; exit 1; }
 
 # project checks on the globally placed database
-PLACED := $(RESULTS)/3_3_place_gp.odb
+# The block's checks hold the globally placed database. The derivative's hold the legalized one:
+# its guide macros' top pins stand just under the TSV field, and global placement leaves up to 16
+# of their read cells overlapping the field by up to 4 um, which legalization moves out, since no
+# row stands there (compact placements 1 to 3).
+PLACED := $(if $(filter base,$(VARIANT)),$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/3_place.odb)
+PLACED_STAGE := $(if $(filter base,$(VARIANT)),globalplace,place)
 
-check-floorplan: globalplace
-	DATABASE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(PLACED_STAGE)
+	LEVEL=$(LEVEL) DATABASE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
 
-check-placed: globalplace
+check-placed: $(PLACED_STAGE)
 	DATABASE=$(PLACED) $(OPENROAD) scripts/check_placed.tcl
 
-early: globalplace
-	signoff run signoff/remosaic.toml --early $(PLACED) --out $(SIGNOFF_OUT)-early
+early: $(PLACED_STAGE)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out $(SIGNOFF_OUT)-early
 
 # each own check must fail on its deliberately broken input, with the fault named
-TESTS := $(BUILD)/tests
+TESTS := $(if $(filter base,$(VARIANT)),$(BUILD)/tests,$(BUILD)/tests-$(VARIANT))
 define fails_with
 	@$(1) > $(TESTS)/$(2).log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ] && grep -q '$(3)' $(TESTS)/$(2).log; then echo "$(2): fails as it must"; \
 	else echo "$(2): the check did not fail with '$(3)', see $(TESTS)/$(2).log"; exit 1; fi
 endef
 
-test-checks: globalplace
+test-checks: $(PLACED_STAGE)
 	@mkdir -p $(TESTS)
 	$(call fails_with,tclsh scripts/check_platform.tcl tests/cases/platform_m8,platform_m8,names M8)
 	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_m8.gds,gds_m8,shapes on 80/0)
 	DATABASE=$(PLACED) OUTPUT=$(TESTS)/pin_moved.odb $(OPENROAD) tests/cases/floorplan_pin_moved.tcl > $(TESTS)/pin_moved.build.log 2>&1
-	$(call fails_with,DATABASE=$(TESTS)/pin_moved.odb $(OPENROAD) scripts/check_floorplan.tcl,floorplan_pin_moved,FAIL: port pix_in_valid)
+	$(call fails_with,LEVEL=$(LEVEL) DATABASE=$(TESTS)/pin_moved.odb $(OPENROAD) scripts/check_floorplan.tcl,floorplan_pin_moved,FAIL: port pix_in_valid)
+ifeq ($(VARIANT),compact)
+	DATABASE=$(PLACED) OUTPUT=$(TESTS)/field_fraction.odb $(OPENROAD) tests/cases/floorplan_field_fraction.tcl > $(TESTS)/field_fraction.build.log 2>&1
+	$(call fails_with,LEVEL=$(LEVEL) DATABASE=$(TESTS)/field_fraction.odb $(OPENROAD) scripts/check_floorplan.tcl,floorplan_field_fraction,FAIL: TSV field 81.108 x 19.467 um)
+endif
 	DATABASE=$(PLACED) OUTPUT=$(TESTS)/macro_overlap.odb $(OPENROAD) tests/cases/placed_macro_overlap.tcl > $(TESTS)/macro_overlap.build.log 2>&1
 	$(call fails_with,DATABASE=$(TESTS)/macro_overlap.odb $(OPENROAD) scripts/check_placed.tcl,placed_macro_overlap,FAIL: macros .* overlap)
 	DATABASE=$(PLACED) OUTPUT=$(TESTS)/macro_unpowered.odb $(OPENROAD) tests/cases/placed_macro_unpowered.tcl > $(TESTS)/macro_unpowered.build.log 2>&1
@@ -426,104 +494,17 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) test-checks
 
+# the compact derivative's floorplan and placement checks, beside make ci
+.PHONY: ci-compact
+ci-compact:
+	$(MAKE) VARIANT=compact check-floorplan
+	$(MAKE) VARIANT=compact check-placed
+	$(MAKE) VARIANT=compact early
+	$(MAKE) VARIANT=compact test-checks
+
 clean:
 	rm -rf $(BUILD) $(PLATFORM_DIR)
 
-# Hand-off views of the final database. views-only builds them from FINAL_DIR without starting
-# the flow. Each timing model is written in a session with its corner alone: with several
-# corners loaded, the fast model takes the slow corner's clock-to-output.
-.PHONY: views-only views-build views-test-checks
-VIEWS ?= build/views
-FINAL_DIR ?= $(RESULTS)
-# grid currents and workload power of the sign-off run's drop analysis, for the feed point table
-IR_DIR ?= $(SIGNOFF_OUT)/ir
-POWER_TSV ?= $(SIGNOFF_OUT)/power/instances.tsv
-SCAN_CHAINS ?= $(BUILD)/reports/asap7/remosaic/base/scan_chains.txt
-SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
-VIEW_WORK = $(VIEWS)/work
-VIEW_OPENROAD = PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(FINAL_DIR)/6_final.odb openroad -threads 4 -no_init -exit
-VIEW_STA = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(VIEWS)/6_final.v SPEF=$(VIEWS)/remosaic_SS.spef \
-	sta -threads 4 -no_splash -exit
 
-define view_check
-$(2) > $(VIEW_WORK)/check_$(1).log 2>&1 && echo "views: $(1): $$(tail -n 1 $(VIEW_WORK)/check_$(1).log)" || { failed="$$failed $(1)"; echo "views: $(1): FAILED, $$(tail -n 1 $(VIEW_WORK)/check_$(1).log)"; };
-endef
-
-views: final
-	@$(MAKE) --no-print-directory views-only
-
-views-only:
-	@for file in $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv $(POWER_TSV) $(SIGNOFF_REPORT); do \
-		[ -s $$file ] || { echo "views: no $$file: the views take figures from a sign-off run (make signoff)"; exit 1; }; done
-	@$(MAKE) --no-print-directory views-build
-
-views-build:
-	mkdir -p $(VIEW_WORK)
-	cp $(FINAL_DIR)/6_final.gds $(FINAL_DIR)/6_final.v $(VIEWS)/
-	LEF=$(VIEWS)/remosaic.lef $(VIEW_OPENROAD) scripts/views_lef.tcl > $(VIEW_WORK)/lef.log 2>&1
-	# The kit's extraction rules, as the sign-off extraction reads them; the flow's own reports use the
-	# seven-layer copy, with no level above M7, which reads setup about 2.5 ps lower at SS.
-	SPEF=$(VIEWS)/remosaic_SS.spef RCX_RULES=$(KIT)/rcx_patterns.rules $(VIEW_OPENROAD) scripts/views_extract.tcl \
-		> $(VIEW_WORK)/extract.log 2>&1
-	# the extraction rules hold one process corner, so every corner gets the same parasitics
-	cp $(VIEWS)/remosaic_SS.spef $(VIEWS)/remosaic_FF.spef
-	cp $(VIEWS)/remosaic_SS.spef $(VIEWS)/remosaic_TT.spef
-	MODE=func REMOSAIC_SDC=flow/remosaic.sdc OUTPUT=$(VIEWS)/remosaic_func.sdc MODEL_SDC=$(VIEWS)/remosaic_model.sdc \
-		FIGURES=$(VIEW_WORK)/flat_func.txt $(VIEW_STA) scripts/views_sdc.tcl > $(VIEW_WORK)/sdc_func.log 2>&1
-	MODE=shift REMOSAIC_SDC=flow/remosaic.sdc OUTPUT=$(VIEWS)/remosaic_shift.sdc \
-		FIGURES=$(VIEW_WORK)/flat_shift.txt $(VIEW_STA) scripts/views_sdc.tcl > $(VIEW_WORK)/sdc_shift.log 2>&1
-	# each model: write_timing_model's raw model, then its arcs moved to the flat timing port by
-	# port, as a late model (setup) and an early model (hold)
-	for corner in SS FF TT; do \
-		CORNER=$$corner MODE=func SDC=$(VIEWS)/remosaic_model.sdc REPORT=$(VIEW_WORK)/model_$$corner.txt \
-			MODEL=$(VIEW_WORK)/raw_$$corner.lib $(VIEW_STA) scripts/views_timing.tcl > $(VIEW_WORK)/model_$$corner.log 2>&1 || exit 1; \
-		CORNER=$$corner MODEL=$(VIEW_WORK)/raw_$$corner.lib SDC=$(VIEWS)/remosaic_model.sdc FLAT=$(VIEW_WORK)/model_$$corner.txt \
-			WORK=$(VIEW_WORK) DELTAS=$(VIEW_WORK)/deltas_$$corner.txt $(VIEW_STA) scripts/views_calibrate.tcl \
-			> $(VIEW_WORK)/calibrate_$$corner.log 2>&1 || { tail -n 3 $(VIEW_WORK)/calibrate_$$corner.log; exit 1; }; \
-		$(PYTHON_EXE) scripts/views_calibrate.py $(VIEW_WORK)/raw_$$corner.lib $(VIEW_WORK)/deltas_$$corner.txt \
-			$(VIEWS)/remosaic_$$corner.lib $(VIEWS)/remosaic_$${corner}_early.lib || exit 1; \
-	done
-	for run in func_SS func_FF shift_SS shift_FF; do \
-		CORNER=$${run#*_} MODE=$${run%_*} SDC=$(VIEWS)/remosaic_$${run%_*}.sdc REPORT=$(VIEW_WORK)/standalone_$$run.txt \
-			$(VIEW_STA) scripts/views_timing.tcl > $(VIEW_WORK)/standalone_$$run.log 2>&1 || exit 1; \
-	done
-	cp $(SCAN_CHAINS) $(VIEWS)/scan_chains.txt
-	# the spare map: each group's place and cells, each spare flop's clock; none in use on the base,
-	# while a change's views list the spares that it took
-	REQUIRE_FREE=$(if $(filter $(RESULTS),$(FINAL_DIR)),1,0) OUTPUT=$(VIEWS)/spares.txt $(VIEW_OPENROAD) scripts/spare_map.tcl > $(VIEW_WORK)/spares.log 2>&1 \
-		|| { tail -n 3 $(VIEW_WORK)/spares.log; exit 1; }
-	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py --signoff $(SIGNOFF_REPORT) $(VIEWS)/remosaic.lef \
-		signoff/remosaic_sources.toml $(IR_DIR) $(POWER_TSV) $(VIEWS)/scan_chains.txt $(VIEWS)/figures.rst \
-		$(VIEW_WORK)/model_SS.txt $(VIEW_WORK)/model_FF.txt $(VIEW_WORK)/model_TT.txt -- \
-		$(VIEW_WORK)/standalone_func_SS.txt $(VIEW_WORK)/standalone_func_FF.txt
-	@failed=""; \
-	$(call view_check,gds,$(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS)/6_final.gds) \
-	$(call view_check,lef,$(PYTHON_EXE) scripts/views_check_lef.py $(VIEWS)/remosaic.lef $(VIEWS)/6_final.v) \
-	$(call view_check,liberty,$(PYTHON_EXE) scripts/views_check_liberty.py $(VIEWS)/6_final.v \
-		$(foreach corner,SS FF TT,$(VIEWS)/remosaic_$(corner).lib $(VIEWS)/remosaic_$(corner)_early.lib)) \
-	$(foreach corner,SS FF TT,$(call view_check,model-$(corner),CORNER=$(corner) MODEL=$(VIEWS)/remosaic_$(corner).lib \
-		EARLY=$(VIEWS)/remosaic_$(corner)_early.lib SDC=$(VIEWS)/remosaic_model.sdc \
-		FLAT=$(VIEW_WORK)/model_$(corner).txt WORK=$(VIEW_WORK) $(VIEW_STA) scripts/views_check_model.tcl)) \
-	$(call view_check,sdc,$(PYTHON_EXE) scripts/views_check_sdc.py --signoff $(SIGNOFF_REPORT) $(VIEW_WORK)/flat_func.txt $(VIEW_WORK)/flat_shift.txt \
-		-- $(VIEW_WORK)/standalone_*.txt) \
-	if [ -n "$$failed" ]; then echo "views: checks failed:$$failed (logs in $(VIEW_WORK))"; exit 1; fi; \
-	echo "views: every check passed"
-
-# each views check must fail on its broken copy of the views, after views or views-only
-views-test-checks: TESTS = $(VIEWS)/tests
-views-test-checks:
-	@mkdir -p $(TESTS)
-	$(PYTHON_EXE) tests/cases/views_cases.py $(VIEWS) $(TESTS)
-	$(call fails_with,$(PYTHON_EXE) scripts/views_check_lef.py $(TESTS)/views_pin_moved.lef $(VIEWS)/6_final.v,views_pin_moved,FAIL: pin pix_in_valid on the north edge on M5)
-	$(call fails_with,$(PYTHON_EXE) scripts/views_check_liberty.py $(VIEWS)/6_final.v $(TESTS)/views_arc_missing.lib,views_arc_missing,port pix_in_valid: missing \[setup_rising to clk_pix\])
-	$(call fails_with,CORNER=FF MODEL=$(TESTS)/views_outputs_unclocked.lib EARLY=$(VIEWS)/remosaic_FF_early.lib SDC=$(VIEWS)/remosaic_model.sdc FLAT=$(VIEW_WORK)/model_FF.txt WORK=$(TESTS) $(VIEW_STA) scripts/views_check_model.tcl,views_outputs_unclocked,pix_out  *setup model  *none)
-	$(call fails_with,CORNER=SS MODEL=$(VIEW_WORK)/raw_SS.lib EARLY=$(VIEW_WORK)/raw_SS.lib SDC=$(VIEWS)/remosaic_model.sdc FLAT=$(VIEW_WORK)/model_SS.txt WORK=$(TESTS) $(VIEW_STA) scripts/views_check_model.tcl,views_model_raw,more than 3.0 ps apart)
-	CORNER=SS MODE=func SDC=$(TESTS)/views_no_hold_uncertainty.sdc REPORT=$(TESTS)/views_no_hold_uncertainty.txt \
-		$(VIEW_STA) scripts/views_timing.tcl > $(TESTS)/views_no_hold_uncertainty.build.log 2>&1
-	$(call fails_with,$(PYTHON_EXE) scripts/views_check_sdc.py $(VIEW_WORK)/flat_func.txt -- $(TESTS)/views_no_hold_uncertainty.txt,views_no_hold_uncertainty,func SS hold .*FAIL)
-	awk -F '\t' 'BEGIN {OFS = FS} NR > 1 {$$NF = $$NF / 2} {print}' $(POWER_TSV) > $(TESTS)/views_half_power.tsv
-	$(call fails_with,PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py $(VIEWS)/remosaic.lef signoff/remosaic_sources.toml $(IR_DIR) $(TESTS)/views_half_power.tsv $(VIEWS)/scan_chains.txt $(TESTS)/figures.rst $(VIEW_WORK)/model_SS.txt -- $(VIEW_WORK)/standalone_func_SS.txt,views_feed_current,VDD feeds carry .* the workload power draws)
-	$(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["clock_arrival_clk_pix_func_SS_ns"] += 0.010; json.dump(report, open(sys.argv[2], "w"))' \
-		$(SIGNOFF_REPORT) $(TESTS)/views_arrival_moved.json
-	$(call fails_with,PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/views_figures.py --signoff $(TESTS)/views_arrival_moved.json $(VIEWS)/remosaic.lef signoff/remosaic_sources.toml $(IR_DIR) $(POWER_TSV) $(VIEWS)/scan_chains.txt $(TESTS)/figures.rst $(VIEW_WORK)/model_SS.txt $(VIEW_WORK)/model_FF.txt -- $(VIEW_WORK)/standalone_func_SS.txt,views_arrival_moved,clk_pix SS insertion .* sign-off)
-	@echo "views-test-checks: every views check failed on its broken input"
+# hand-off views of each level
+include views.mk

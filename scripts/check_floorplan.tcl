@@ -1,4 +1,4 @@
-# usage: DATABASE=placed.odb openroad -exit scripts/check_floorplan.tcl
+# usage: LEVEL=remosaic|remosaic_compact DATABASE=placed.odb openroad -exit scripts/check_floorplan.tcl
 # Holds a placed database and the flow's settings to the floorplan and scan targets.
 
 set faults 0
@@ -11,6 +11,15 @@ proc fail {message} {
 proc pass {message} {
     puts "ok: $message"
 }
+
+# the block (remosaic, also when LEVEL is unset) or the compact derivative (remosaic_compact)
+set level remosaic
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} { set level $::env(LEVEL) }
+if {$level ni {remosaic remosaic_compact}} {
+    puts "FAIL: LEVEL is remosaic or remosaic_compact, not $level"
+    exit 1
+}
+set compact [expr {$level eq "remosaic_compact"}]
 
 if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
     puts "FAIL: no database; set DATABASE to a placed .odb"
@@ -28,7 +37,7 @@ proc um {value} {
 }
 
 proc flow_setting {name} {
-    foreach path [glob [file join $::project_root flow *.mk]] {
+    foreach path $::settings_files {
         set channel [open $path]
         set text [read $channel]
         close $channel
@@ -37,6 +46,11 @@ proc flow_setting {name} {
     return ""
 }
 set project_root [file dirname [file dirname [file normalize [info script]]]]
+
+# the derivative's own settings come first, and the block reads none of them
+set compact_settings [file join $project_root flow compact.mk]
+set settings_files [lsearch -all -inline -exact -not [glob [file join $project_root flow *.mk]] $compact_settings]
+if {$compact} { set settings_files [linsert $settings_files 0 $compact_settings] }
 
 # starting utilization: logic cells at global placement and the macros, over the core
 set cell_area 0
@@ -56,16 +70,31 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set summary [format "%.1f %% (%d cells of %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cells \
     [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}]]
-if {$utilization < 49 || $utilization > 55} {
-    fail "utilization $summary, not within 3 points of 52 %"
+if {!$compact} {
+    if {$utilization < 49 || $utilization > 55} {
+        fail "utilization $summary, not within 3 points of 52 %"
+    } else {
+        pass "utilization $summary"
+    }
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    if {abs($aspect - 2.0) > 0.1} {
+        fail "outline [um [$die dx]] x [um [$die dy]] um is not twice as wide as tall"
+    } else {
+        pass "outline [um [$die dx]] x [um [$die dy]] um"
+    }
 } else {
-    pass "utilization $summary"
-}
-set aspect [expr {double([$die dx]) / [$die dy]}]
-if {abs($aspect - 2.0) > 0.1} {
-    fail "outline [um [$die dx]] x [um [$die dy]] um is not twice as wide as tall"
-} else {
-    pass "outline [um [$die dx]] x [um [$die dy]] um"
+    # The compact derivative has an area goal instead of the outline of the specification. Its
+    # ratio and utilization follow from the macros, so they are printed and not judged.
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+    set shape [format "%.2f times as wide as tall, starting utilization %s" $aspect $summary]
+    if {$die_area > 100000} {
+        fail "outline [um [$die dx]] x [um [$die dy]] um, [format %.0f $die_area] um2 over the goal of 100000 um2, $shape"
+    } else {
+        pass "outline [um [$die dx]] x [um [$die dy]] um, [format %.0f $die_area] um2 within 100000 um2, $shape"
+    }
+    puts [format "note: at %.2f to 1 and %.1f %% the compact derivative does not hold the outline of the\
+        specification, twice as wide as tall at 52 %% starting utilization" $aspect $utilization]
 }
 
 # macros: raw banks flush along the north edge in R180 and MX pairs, guide banks on the south edge
@@ -82,6 +111,15 @@ if {[llength $raw] != 16 || [llength $guide] != 4} {
 }
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
 set tolerance [expr {$dbu / 10}]
+
+# the TSV field: the hard placement blockage across the middle of the north edge
+set field ""
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set box [$blockage getBBox]
+    if {[$box yMax] >= [$die yMax] - $tolerance && [$box xMin] < $centre && [$box xMax] > $centre} { set field $box }
+}
+
 set west_edge [$die xMax]
 set east_edge [$die xMin]
 set raw_bottom [$die yMax]
@@ -128,27 +166,97 @@ foreach inst $raw {
     if {$channel < 8 || $channel > 10} { fail "channel east of [$inst getName] is $channel um, not about 9" }
 }
 
-set guide_west [$die xMax]
-set guide_east [$die xMin]
-foreach inst $guide {
-    set name [$inst getName]
-    set box [$inst getBBox]
-    if {![regexp {u_bank(\d+)\W} $name -> bank]} {
-        fail "guide macro $name has no bank in its name"
-        continue
+if {!$compact} {
+    set guide_west [$die xMax]
+    set guide_east [$die xMin]
+    foreach inst $guide {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![regexp {u_bank(\d+)\W} $name -> bank]} {
+            fail "guide macro $name has no bank in its name"
+            continue
+        }
+        set wanted [expr {$bank % 2 ? "R0" : "MY"}]
+        if {[$inst getOrient] ne $wanted} { fail "guide macro $name is [$inst getOrient], not $wanted" }
+        if {[$box yMin] - [$die yMin] > $tolerance} { fail "guide macro $name is not on the south edge" }
+        if {[$box yMax] > $raw_bottom} { fail "guide macro $name reaches up past the raw macros' lower edge" }
+        set guide_west [expr {min($guide_west, [$box xMin])}]
+        set guide_east [expr {max($guide_east, [$box xMax])}]
     }
-    set wanted [expr {$bank % 2 ? "R0" : "MY"}]
-    if {[$inst getOrient] ne $wanted} { fail "guide macro $name is [$inst getOrient], not $wanted" }
-    if {[$box yMin] - [$die yMin] > $tolerance} { fail "guide macro $name is not on the south edge" }
-    if {[$box yMax] > $raw_bottom} { fail "guide macro $name reaches up past the raw macros' lower edge" }
-    set guide_west [expr {min($guide_west, [$box xMin])}]
-    set guide_east [expr {max($guide_east, [$box xMax])}]
+    # the guide pairs stand symmetric about the centre, with the clk_pix gap between them
+    set guide_offset [expr {abs(($guide_west + $guide_east) / 2 - $centre)}]
+    if {$guide_offset > $tolerance} { fail "guide macros are [um $guide_offset] um off the centre" }
+    pass "macros: [llength $raw] raw on the north edge, [llength $guide] guide on the south edge, centre column\
+        [um [expr {$raw_east_inner - $raw_west_inner}]] um"
+} else {
+    # compact derivative, guide pairs under the TSV field
+    set before $faults
+    set pitch [[$tech findLayer M4] getPitch]
+    set guide_west [$die xMax]
+    set guide_east [$die xMin]
+    foreach inst $guide {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![regexp {u_bank(\d+)\W} $name -> bank]} {
+            fail "guide macro $name has no bank in its name"
+            continue
+        }
+        if {![$inst isPlaced]} { fail "guide macro $name is not placed" }
+        set wanted [expr {$bank % 2 ? "MX" : "R180"}]
+        if {[$inst getOrient] ne $wanted} { fail "guide macro $name is [$inst getOrient], not $wanted" }
+        if {[$box xMin] < $raw_west_inner || [$box xMax] > $raw_east_inner} {
+            fail "guide macro $name reaches out of the centre column ([um [$box xMin]] to [um [$box xMax]] um)"
+        }
+        if {$field ne ""} {
+            set below [expr {[$field yMin] - [$box yMax]}]
+            if {$below < 0 || $below > $pitch + $tolerance} {
+                fail "guide macro $name ends [um $below] um below the TSV field, not within one M4 pitch"
+            }
+        }
+        if {[$box yMin] <= $raw_bottom} { fail "guide macro $name reaches down into the south band" }
+        set guide_west [expr {min($guide_west, [$box xMin])}]
+        set guide_east [expr {max($guide_east, [$box xMax])}]
+    }
+
+    # pairs face each other across a channel of about 16 um
+    set channels {}
+    foreach inst $guide {
+        if {[$inst getOrient] ne "R180"} continue
+        set box [$inst getBBox]
+        set partner ""
+        foreach other $guide {
+            if {[$other getOrient] eq "MX" && [[$other getBBox] xMin] > [$box xMax]} {
+                if {$partner eq "" || [[$other getBBox] xMin] < [[$partner getBBox] xMin]} { set partner $other }
+            }
+        }
+        if {$partner eq ""} {
+            fail "guide macro [$inst getName] has no MX partner to its east"
+            continue
+        }
+        set channel [expr {([[$partner getBBox] xMin] - [$box xMax]) / double($dbu)}]
+        lappend channels $channel
+        if {$channel < 15 || $channel > 17} { fail "channel east of [$inst getName] is $channel um, not about 16" }
+    }
+
+    # each guide macro has a mirror image across the centre
+    foreach inst $guide {
+        set box [$inst getBBox]
+        set mirrored 0
+        foreach other $guide {
+            set image [$other getBBox]
+            if {abs([$box xMin] + [$image xMax] - [$die xMin] - [$die xMax]) <= $tolerance
+                && abs([$box yMin] - [$image yMin]) <= $tolerance} {
+                set mirrored 1
+            }
+        }
+        if {!$mirrored} { fail "guide macro [$inst getName] has no mirror image across the centre" }
+    }
+    if {$faults == $before && [llength $guide] == 4} {
+        pass "macros: [llength $raw] raw on the north edge, [llength $guide] guide under the TSV field from\
+            [um $guide_west] to [um $guide_east] um, channels [join $channels { and }] um, centre column\
+            [um [expr {$raw_east_inner - $raw_west_inner}]] um"
+    }
 }
-# the guide pairs stand symmetric about the centre, with the clk_pix gap between them
-set guide_offset [expr {abs(($guide_west + $guide_east) / 2 - $centre)}]
-if {$guide_offset > $tolerance} { fail "guide macros are [um $guide_offset] um off the centre" }
-pass "macros: [llength $raw] raw on the north edge, [llength $guide] guide on the south edge, centre column\
-    [um [expr {$raw_east_inner - $raw_west_inner}]] um"
 
 # macro legality: inside the die, on the manufacturing grid, no overlaps
 set grid [expr {round([$tech getManufacturingGrid])}]
@@ -173,20 +281,25 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 
 # TSV field: a hard placement blockage and an obstruction on every metal, a sixth of the width and a
 # tenth of the height, centred on the north edge, with no cell or wire inside
-set field ""
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
-    set box [$blockage getBBox]
-    if {[$box yMax] >= [$die yMax] - $tolerance && [$box xMin] < $centre && [$box xMax] > $centre} { set field $box }
-}
 if {$field eq ""} {
     fail "no hard placement blockage at the middle of the north edge"
 } else {
-    set width [expr {double([$field getDX]) / [$die dx]}]
-    set height [expr {double([$field getDY]) / [$die dy]}]
     set offset [expr {abs(([$field xMin] + [$field xMax]) / 2 - $centre)}]
-    if {abs($width - 1 / 6.0) > 0.01 || abs($height - 0.1) > 0.01 || $offset > $tolerance} {
-        fail "TSV field [um [$field getDX]] x [um [$field getDY]] um, [um $offset] um off centre"
+    if {!$compact} {
+        set width [expr {double([$field getDX]) / [$die dx]}]
+        set height [expr {double([$field getDY]) / [$die dy]}]
+        if {abs($width - 1 / 6.0) > 0.01 || abs($height - 0.1) > 0.01 || $offset > $tolerance} {
+            fail "TSV field [um [$field getDX]] x [um [$field getDY]] um, [um $offset] um off centre"
+        }
+    } else {
+        # The field belongs to the die, so the derivative keeps the block's size in microns (13 % of
+        # its height) rather than fractions of its outline.
+        set width [expr {round(81.108 * $dbu)}]
+        set height [expr {round(25.191 * $dbu)}]
+        if {abs([$field getDX] - $width) > $tolerance || abs([$field getDY] - $height) > $tolerance || $offset > $tolerance} {
+            fail "TSV field [um [$field getDX]] x [um [$field getDY]] um, [um $offset] um off centre,\
+                not the block's [um $width] x [um $height] um"
+        }
     }
     set x1 [$field xMin]
     set y1 [$field yMin]
@@ -282,6 +395,9 @@ foreach {name limit} {M6 20 M7 30} {
 # pins: pixel input west and output east on M4 in the south band, the rest south on M5,
 # clk_pix between the guide pairs
 set placed_pins 0
+set band_low [expr {5 * $dbu}]
+set band_high [expr {$raw_bottom - 5 * $dbu}]
+set clock_reach [expr {3 * $dbu}]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -294,22 +410,50 @@ foreach bterm [$block getBTerms] {
     set layer [[$box getTechLayer] getName]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {[string match pix_in_* $name]} {
-        set wanted "west M4"
-        set good [expr {[$box xMin] <= [$die xMin] && $layer eq "M4" && $y < $raw_bottom}]
-    } elseif {[string match pix_out_* $name]} {
-        set wanted "east M4"
-        set good [expr {[$box xMax] >= [$die xMax] && $layer eq "M4" && $y < $raw_bottom}]
-    } elseif {$name eq "clk_pix"} {
-        set wanted "south M5 between the guide pairs"
-        set good [expr {[$box yMin] <= [$die yMin] && $layer eq "M5" && $x > $guide_west && $x < $guide_east}]
-        foreach inst $guide {
-            set macro [$inst getBBox]
-            if {$x >= [$macro xMin] && $x <= [$macro xMax]} { set good 0 }
+    if {$compact} {
+        # compact derivative, clk_pix at the centre and the other south pins either side of the
+        # centre column
+        set south [expr {[$box yMin] <= [$die yMin] && $layer eq "M5"}]
+        set in_band [expr {$y >= $band_low - $tolerance && $y <= $band_high + $tolerance}]
+        set chain -1
+        regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> chain
+        if {[string match pix_in_* $name]} {
+            set wanted "west M4 from [um $band_low] to [um $band_high] um up"
+            set good [expr {[$box xMin] <= [$die xMin] && $layer eq "M4" && $in_band}]
+        } elseif {[string match pix_out_* $name]} {
+            set wanted "east M4 from [um $band_low] to [um $band_high] um up"
+            set good [expr {[$box xMax] >= [$die xMax] && $layer eq "M4" && $in_band}]
+        } elseif {$name eq "clk_pix"} {
+            set wanted "south M5 within [um $clock_reach] um of the centre"
+            set good [expr {$south && abs($x - $centre) <= $clock_reach}]
+        } elseif {$name in {rst_pix_n scan_en} || ($chain >= 0 && $chain < 8)} {
+            set wanted "south M5 west of the centre column"
+            set good [expr {$south && [$box xMax] <= $raw_west_inner}]
+        } elseif {$name in {clk_reg rst_reg_n} || [string match reg_* $name] || $chain >= 8} {
+            set wanted "south M5 east of the centre column"
+            set good [expr {$south && [$box xMin] >= $raw_east_inner}]
+        } else {
+            set wanted "south M5"
+            set good $south
         }
     } else {
-        set wanted "south M5"
-        set good [expr {[$box yMin] <= [$die yMin] && $layer eq "M5"}]
+        if {[string match pix_in_* $name]} {
+            set wanted "west M4"
+            set good [expr {[$box xMin] <= [$die xMin] && $layer eq "M4" && $y < $raw_bottom}]
+        } elseif {[string match pix_out_* $name]} {
+            set wanted "east M4"
+            set good [expr {[$box xMax] >= [$die xMax] && $layer eq "M4" && $y < $raw_bottom}]
+        } elseif {$name eq "clk_pix"} {
+            set wanted "south M5 between the guide pairs"
+            set good [expr {[$box yMin] <= [$die yMin] && $layer eq "M5" && $x > $guide_west && $x < $guide_east}]
+            foreach inst $guide {
+                set macro [$inst getBBox]
+                if {$x >= [$macro xMin] && $x <= [$macro xMax]} { set good 0 }
+            }
+        } else {
+            set wanted "south M5"
+            set good [expr {[$box yMin] <= [$die yMin] && $layer eq "M5"}]
+        }
     }
     if {!$good} {
         fail "port $name at ([um $x], [um $y]) on $layer, wanted $wanted"

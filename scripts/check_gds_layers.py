@@ -8,16 +8,20 @@ import klayout.db as db
 
 FORBIDDEN = {75: "V7", 80: "M8", 85: "V8", 90: "M9", 95: "V9", 96: "Pad"}
 
-# the TSV field is the middle sixth of the width and the top tenth of the height; its edges
-# are left 0.5 um of slack for the rounding of the floorplan
+# The TSV field, 81.108 x 25.191 um centred on the north edge: the block's sixth of the width and
+# tenth of the height, which the compact derivative keeps as figures, since the field belongs to
+# the die (Remosaic engine specification, Compact derivative). Its edges are left 0.5 um of slack.
+FIELD_WIDTH_UM = 81.108
+FIELD_HEIGHT_UM = 25.191
 FIELD_SLACK_UM = 0.5
 
 
 def field_shapes(layout, top):
     die = top.dbbox()
     slack = FIELD_SLACK_UM
-    field = db.DBox(die.left + die.width() * 5 / 12 + slack, die.top - die.height() / 10 + slack,
-                    die.right - die.width() * 5 / 12 - slack, die.top - slack)
+    left = die.left + (die.width() - FIELD_WIDTH_UM) / 2
+    field = db.DBox(left + slack, die.top - FIELD_HEIGHT_UM + slack,
+                    left + FIELD_WIDTH_UM - slack, die.top - slack)
     found = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)

@@ -1,5 +1,5 @@
-# usage: CORNER=SS MODEL=raw.lib SDC=remosaic_model.sdc FLAT=model_SS.txt WORK=dir DELTAS=deltas.txt \
-#        PLATFORM_DIR=... NETLIST=6_final.v sta -exit scripts/views_calibrate.tcl
+# usage: CORNER=SS MODEL=raw.lib SDC=LEVEL_model.sdc FLAT=model_SS.txt WORK=dir DELTAS=deltas.txt \
+#        PLATFORM_DIR=... CELL=LEVEL NETLIST=6_final.v sta -exit scripts/views_calibrate.tcl
 #
 # write_timing_model leaves the derates out of every arc (it sets them aside while it measures),
 # keeps one clock-to-output delay, the late one, for both checks, and knows nothing of the

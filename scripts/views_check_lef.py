@@ -2,7 +2,7 @@
 edge or layer than the floorplan gives it, or when M1 to M7 lack their obstructions or the TSV
 field is open on any routing or cut layer.
 
-usage: $PYTHON_EXE scripts/views_check_lef.py remosaic.lef 6_final.v
+usage: $PYTHON_EXE scripts/views_check_lef.py LEVEL.lef 6_final.v
 """
 import re
 import sys
@@ -17,8 +17,11 @@ SUPPLIES = {"VDD": "M7", "VSS": "M7"}
 METALS = [f"M{n}" for n in range(1, 8)]
 CUTS = [f"V{n}" for n in range(1, 7)]
 
-# the TSV field is the middle sixth of the width and the top tenth of the height; its edges
-# are left 0.5 um of slack for the rounding of the floorplan
+# The TSV field, 81.108 x 25.191 um centred on the north edge: the block's sixth of the width and
+# tenth of the height, which the compact derivative keeps as figures, since the field belongs to
+# the die. Its edges are left 0.5 um of slack for the rounding of the floorplan.
+FIELD_WIDTH_UM = 81.108
+FIELD_HEIGHT_UM = 25.191
 FIELD_SLACK_UM = 0.5
 
 
@@ -91,8 +94,9 @@ def main(lef_path, netlist_path):
     for layer in METALS:
         if not any(box == (0, 0, width, height) for box in obstructions.get(layer, [])):
             faults.append(f"no obstruction over the whole block on {layer}")
-    field = (width * 5 / 12 + FIELD_SLACK_UM, height * 9 / 10 + FIELD_SLACK_UM,
-             width * 7 / 12 - FIELD_SLACK_UM, height - FIELD_SLACK_UM)
+    left = (width - FIELD_WIDTH_UM) / 2
+    field = (left + FIELD_SLACK_UM, height - FIELD_HEIGHT_UM + FIELD_SLACK_UM,
+             left + FIELD_WIDTH_UM - FIELD_SLACK_UM, height - FIELD_SLACK_UM)
     for layer in METALS + CUTS:
         covered = any(b[0] <= field[0] and b[1] <= field[1] and b[2] >= field[2] and b[3] >= field[3]
                       for b in obstructions.get(layer, []))

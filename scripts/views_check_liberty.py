@@ -1,7 +1,7 @@
 """Fails when a port of the netlist is missing from a timing model, or lacks the arcs that its
 clock and direction call for.
 
-usage: $PYTHON_EXE scripts/views_check_liberty.py 6_final.v remosaic_SS.lib [...]
+usage: $PYTHON_EXE scripts/views_check_liberty.py 6_final.v LEVEL_SS.lib [...]
 """
 import re
 import sys

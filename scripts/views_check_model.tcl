@@ -1,5 +1,5 @@
-# usage: CORNER=SS MODEL=late.lib EARLY=early.lib SDC=remosaic_model.sdc FLAT=model_SS.txt WORK=dir \
-#        PLATFORM_DIR=... NETLIST=6_final.v sta -exit scripts/views_check_model.tcl
+# usage: CORNER=SS MODEL=late.lib EARLY=early.lib SDC=LEVEL_model.sdc FLAT=model_SS.txt WORK=dir \
+#        PLATFORM_DIR=... CELL=LEVEL NETLIST=6_final.v sta -exit scripts/views_check_model.tcl
 #
 # Times the block from its models against the port budgets, the late model for setup and the
 # early one for hold, and fails where a data port's worst slack, or a port group's, lies more

@@ -76,13 +76,13 @@ proc link_model_wrapper {netlist work corner} {
     foreach declaration $declarations { lappend names [lindex [string trimright $declaration ";"] end] }
     set wrapper [file join $work model_$corner.v]
     set channel [open $wrapper w]
-    puts $channel "module remosaic_model ([join $names {, }]);"
+    puts $channel "module $::env(CELL)_model ([join $names {, }]);"
     foreach declaration $declarations { puts $channel $declaration }
-    puts $channel "remosaic block ([join [lmap name $names { format {.%s(%s)} $name $name }] {, }]);"
+    puts $channel "$::env(CELL) block ([join [lmap name $names { format {.%s(%s)} $name $name }] {, }]);"
     puts $channel "endmodule"
     close $channel
     read_verilog $wrapper
-    link_design remosaic_model
+    link_design $::env(CELL)_model
 }
 
 # The block's port constraints on the model's top. The model's arcs count from the edge at its

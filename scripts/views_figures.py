@@ -1,12 +1,13 @@
 """Figures for the integration notes, from the hand-off views and a drop analysis.
 
-usage: $PYTHON_EXE scripts/views_figures.py [--signoff report.json] remosaic.lef remosaic_sources.toml IR_DIR POWER.tsv SCAN_CHAINS.txt OUTPUT.rst \
-       MODEL_TIMING.txt [...] -- STANDALONE_TIMING.txt [...]
+usage: $PYTHON_EXE scripts/views_figures.py [--signoff report.json] [--limits LEVEL.limits.toml] LEVEL.lef LEVEL_sources.toml IR_DIR \
+       POWER.tsv SCAN_CHAINS.txt OUTPUT.rst MODEL_TIMING.txt [...] -- STANDALONE_TIMING.txt [...]
 (TIMING files are the reports of scripts/views_timing.tcl, from the model sessions (an ideal edge at
 the clock pins) and from the standalone sessions (the driving cell of the constraints at the clock
 pins); IR_DIR holds NET.current.csv, the current in each grid resistor, of the sign-off run's drop
 analysis, and POWER.tsv the same run's workload power of each instance (power/instances.tsv);
-SCAN_CHAINS is the flow's list of the scan chains, a line 'chain N CLOCK LENGTH: {flop} ...' each)
+SCAN_CHAINS is the flow's list of the scan chains, a line 'chain N CLOCK LENGTH: {flop} ...' each;
+the limits give the SRAM power that the drop analysis adds, signoff/remosaic.limits.toml unless named)
 """
 import json
 import os
@@ -164,7 +165,8 @@ def signoff_arrivals(path):
     return found
 
 
-def main(lef, sources, ir_directory, power, chains, output, model_reports, standalone_reports, signoff=None):
+def main(lef, sources, ir_directory, power, chains, output, model_reports, standalone_reports, signoff=None,
+         limits="signoff/remosaic.limits.toml"):
     width, height, pins, obstructions = views_check_lef.read_lef(lef)
     inputs = [lef, *model_reports, *standalone_reports, sources, ir_directory, power, chains] + ([signoff] if signoff else [])
     lines = ["Hand-off figures", "================", "",
@@ -229,7 +231,7 @@ def main(lef, sources, ir_directory, power, chains, output, model_reports, stand
               f"final database, the workload power of {power} at the slow corner, the SRAMs at their typical-only "
               "Liberty power with the limits' 2.0 or 1.5 mW added to each).", ""]
     rows = []
-    loaded = loaded_power(power)
+    loaded = loaded_power(power, limits)
     for net, points in sorted(feed_points(sources, height).items()):
         path = os.path.join(ir_directory, f"{net}.current.csv")
         if not os.path.exists(path):
@@ -272,11 +274,11 @@ def main(lef, sources, ir_directory, power, chains, output, model_reports, stand
 
 if __name__ == "__main__":
     arguments = sys.argv[1:]
-    signoff = None
-    if arguments[:1] == ["--signoff"]:
-        signoff, arguments = arguments[1], arguments[2:]
+    options = {}
+    while arguments[:1] in (["--signoff"], ["--limits"]) and len(arguments) > 1:
+        options[arguments[0][2:]], arguments = arguments[1], arguments[2:]
     if len(arguments) < 9 or "--" not in arguments[6:]:
         print(__doc__)
         sys.exit(2)
     split = arguments.index("--", 6)
-    sys.exit(main(*arguments[:6], arguments[6:split], arguments[split + 1:], signoff))
+    sys.exit(main(*arguments[:6], arguments[6:split], arguments[split + 1:], **options))

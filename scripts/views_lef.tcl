@@ -29,7 +29,8 @@ foreach net {VDD VSS} {
     set text [string replace $text {*}$range $pin]
 }
 
-if {![regsub {\n  END\nEND remosaic\n} $text "\n$obstructions  END\nEND remosaic\n" text]} {
+set name [$block getName]
+if {![regsub "\n  END\nEND $name\n" $text "\n$obstructions  END\nEND $name\n" text]} {
     error "views_lef: no end of the obstructions in $::env(LEF)"
 }
 set channel [open $::env(LEF) w]

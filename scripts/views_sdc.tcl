@@ -3,7 +3,7 @@ define_corners SS FF
 read_corner_libraries SS SS
 read_corner_libraries FF FF
 read_verilog $::env(NETLIST)
-link_design remosaic
+link_design $::env(CELL)
 read_spef -corner SS $::env(SPEF)
 read_spef -corner FF $::env(SPEF)
 

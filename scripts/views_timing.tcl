@@ -3,7 +3,7 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 read_corner_libraries $corner
 read_verilog $::env(NETLIST)
-link_design remosaic
+link_design $::env(CELL)
 read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 set channel [open $::env(REPORT) w]
@@ -87,5 +87,5 @@ close $channel
 
 # write_timing_model sets the derates aside while it measures: this is the raw model
 if {[info exists ::env(MODEL)]} {
-    write_timing_model -library_name remosaic_$corner -cell_name remosaic $::env(MODEL)
+    write_timing_model -library_name $::env(CELL)_$corner -cell_name $::env(CELL) $::env(MODEL)
 }

@@ -3,7 +3,9 @@ GATE_WATCH_RUNS := $(filter-out workload,$(BENCH_RUNS))
 GATE_WATCH_BINNED_RUNS := binning edges resets_pixel resets_register
 GATE_WATCH_CASES := output_gate_open
 GATE_WATCH_RTL ?= rtl
-GATE_WATCH_OUT ?= build/gate-watch/design
+# the folder of the runs: each level's sign-off gives its own, so that both can run together
+GATE_WATCH_HOME ?= build/gate-watch
+GATE_WATCH_OUT ?= $(GATE_WATCH_HOME)/design
 GATE_WATCH_FILES = $(patsubst rtl/%,$(GATE_WATCH_RTL)/%,$(BENCH_RTL))
 
 .PHONY: test-gate-watch test-gate-watch-bad
@@ -48,7 +50,7 @@ test-gate-watch: $(GATE_WATCH_OUT)/gate_watch_tb
 test-gate-watch-bad:
 	@failed=0; \
 	for case in $(GATE_WATCH_CASES); do \
-		copy=build/gate-watch/$$case; \
+		copy=$(GATE_WATCH_HOME)/$$case; \
 		rm -rf $$copy; \
 		mkdir -p $$copy; \
 		cp -r rtl $$copy/rtl; \

@@ -3,7 +3,9 @@ SRAM_CLOCK_RUNS := $(BENCH_RUNS)
 SRAM_CLOCK_FULL_RUNS := workload
 SRAM_CLOCK_CASES := gate_open enable_late
 SRAM_CLOCK_RTL ?= rtl
-SRAM_CLOCK_OUT ?= build/sram-clock/design
+# the folder of the runs: each level's sign-off gives its own, so that both can run together
+SRAM_CLOCK_HOME ?= build/sram-clock
+SRAM_CLOCK_OUT ?= $(SRAM_CLOCK_HOME)/design
 SRAM_CLOCK_FILES = $(patsubst rtl/%,$(SRAM_CLOCK_RTL)/%,$(BENCH_RTL))
 
 .PHONY: test-sram-clock test-sram-clock-bad
@@ -50,7 +52,7 @@ test-sram-clock: $(SRAM_CLOCK_OUT)/sram_clock_tb
 test-sram-clock-bad:
 	@failed=0; \
 	for case in $(SRAM_CLOCK_CASES); do \
-		copy=build/sram-clock/$$case; \
+		copy=$(SRAM_CLOCK_HOME)/$$case; \
 		rm -rf $$copy; \
 		mkdir -p $$copy; \
 		cp -r rtl $$copy/rtl; \

@@ -160,6 +160,8 @@ final: eco
 # them failed. The full-frame scan run takes about 35 minutes on one core, so it runs beside the
 # sign-off command.
 FINAL := $(RESULTS)/6_final.odb
+# jobs of the sign-off command: 7 each when both levels sign off side by side
+SIGNOFF_JOBS ?= 14
 SIGNOFF_LOG := $(if $(filter base,$(VARIANT)),$(BUILD)/signoff.log,$(REPORTS)/signoff.log)
 SCAN_SRAM_LOG := $(if $(filter base,$(VARIANT)),$(BUILD)/scan-sram-full.log,$(REPORTS)/scan-sram-full.log)
 signoff: final
@@ -169,7 +171,7 @@ signoff: final
 		|| failed="$$failed test-scan-sram-inputs"; \
 	$(MAKE) --no-print-directory test-scan-sram-full SCAN_DATABASE=$(FINAL) > $(SCAN_SRAM_LOG) 2>&1 & \
 	scan_sram=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j 14 --record --out $(SIGNOFF_OUT) | tee $(SIGNOFF_LOG); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) | tee $(SIGNOFF_LOG); \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || failed="$$failed signoff($$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_LOG)))"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	DATABASE=$(FINAL) $(OPENROAD) scripts/check_vt.tcl || failed="$$failed check-vt"; \

@@ -7,6 +7,10 @@ pixel array's width. The behaviour at the ports is specified in the interface do
 engine interface), and the floorplan, power grid and clock structure in the specification
 (Remosaic engine specification, Floorplan, Power grid and Clock structure).
 
+Release 1.6 also delivers a compact derivative, ``remosaic_compact``, a second layout of the same
+design in a smaller outline. Its views, outline, pins and supply are given in Compact derivative
+at the end, and every other section describes the block.
+
 The figures below, in the text and its tables, are those of the release 1.5 run
 (runs/13-release-1.5.rst). They are taken from its final database, its sign-off run and its
 hand-off views built by ``make views``. The generated tables of that run are the hand-off figures
@@ -368,3 +372,168 @@ block must respect spacing to its off-track shapes. In OpenROAD, ``place_macro``
 A mirrored copy is the same layout read in another orientation: its cells are the kit's cells
 flipped, which the cell library allows (``SYMMETRY X Y``). The release run checks the block in R0
 only; DRC and LVS of a mirrored copy were not run.
+
+Compact derivative
+------------------
+
+Release 1.6 adds a compact derivative of the block, ``remosaic_compact``. It has the block's RTL,
+constraints, ports, behaviour and clock grade in a second layout of 498.312 x 194.67 um
+(Remosaic engine specification, Compact derivative). The two layouts carry different cell names,
+so that a chip can use either without mixing their views. The interface, resets, programming,
+clocks, port budgets, driving cell and output load of the sections above hold for the derivative
+unchanged, and this section gives what differs. Figures named run 61 are read from the placed and
+clock tree databases of the derivative's working build of the flow at commit c9a1e29. The figures
+that need the routed database and its sign-off come from the derivative's release run.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make VARIANT=compact views``, run after ``make VARIANT=compact signoff``, writes the views of
+the derivative's final database into ``build/views-compact``, with the contents and checks of the
+block's views (Hand-off views). The RTL's top module is ``remosaic`` at both levels, and the views
+are renamed as they are written:
+
+========  ===================================================  ==============================
+view      file                                                 name
+========  ===================================================  ==============================
+GDS       ``6_final.gds``                                      top cell ``remosaic_compact``
+LEF       ``remosaic_compact.lef``                             macro ``remosaic_compact``
+Liberty   ``remosaic_compact_SS.lib``, ``_FF``, ``_TT``, and   cell ``remosaic_compact``
+          their ``_early`` models
+netlist   ``6_final.v``                                        top module ``remosaic_compact``
+SPEF      ``remosaic_compact_SS.spef``, ``_FF``, ``_TT``       design ``remosaic_compact``
+SDC       ``remosaic_compact_func.sdc``, ``_shift.sdc``,       current design
+          ``_model.sdc``                                       ``remosaic_compact``
+scan      ``scan_chains.txt``                                  every chain's flops in shift
+                                                               order
+spares    ``spares.txt``                                       the spare map
+========  ===================================================  ==============================
+
+``make views`` at either level fails when a view carries the other level's name, and
+``make views-test-checks`` shows that check failing on views renamed to the other level.
+
+Outline and TSV field
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is a rectangle of 498.312 x 194.67 um, 97,006 um², and die and core are the same
+rectangle. Coordinates are from its south-west corner. The TSV field has the block's size,
+81.108 x 25.191 um, centred on the north edge, from x = 208.602 to 289.710 um and from
+y = 169.479 um to the edge. The derivative has no cell, wire or via there on any layer and no
+supply feed, and the LEF closes it on every layer.
+
+Pins
+~~~~
+
+Signal pins lie on the die boundary, on the block's edges and layers. The centres below are read
+from the placed database of run 61 (``3_place.odb``) and are the same in its clock tree database.
+The release run's abstract and hand-off figures list them again.
+
+=======================================================  =====  =====  ===================================
+ports                                                    edge   layer  centres (run 61)
+=======================================================  =====  =====  ===================================
+``pix_in_*`` (15 pins)                                   west   M4     y = 21.708 to 23.052 um
+``pix_out_*`` (15 pins)                                  east   M4     y = 21.708 to 23.052 um
+``rst_pix_n``, ``scan_en``, chains 0 to 7                south  M5     x = 94.476 to 106.380 um
+``clk_pix``                                              south  M5     x = 250.572 um
+``clk_reg``, ``rst_reg_n``, ``reg_*``, chains 8 to 15    south  M5     x = 304.716 to 347.916 um
+``VDD``, ``VSS``                                         north  M7     strap ends, see Supply below
+                                                         south
+=======================================================  =====  =====  ===================================
+
+The pixel pins stand 0.096 um apart from y = 21.708 um upward. On the west edge their order from
+the south is ``pix_in_data[0]``, ``[3]``, ``[2]``, ``pix_in_line_start``, ``pix_in_frame_end``,
+``pix_in_data[7]``, ``[4]``, ``[1]``, ``[6]``, ``pix_in_frame_start``, ``pix_in_data[9]``,
+``pix_in_line_end``, ``pix_in_data[5]``, ``pix_in_valid`` and ``pix_in_data[8]``. On the east edge
+it is ``pix_out_data[0]``, ``pix_out_valid``, ``pix_out_line_start``, ``pix_out_line_end``,
+``pix_out_frame_start``, ``pix_out_frame_end`` and ``pix_out_data[9]`` down to ``[1]``.
+
+The south pins stand four to each gap between the M5 straps. The west group lies 92 to 104 um west
+of the centre column and the east group 5 to 48 um east of it:
+
+======================================  ======================
+ports                                   centres x (um, run 61)
+======================================  ======================
+``rst_pix_n``, ``scan_en``              94.476, 94.860
+``clk_pix``                             250.572
+``clk_reg``, ``reg_ack``                304.716, 305.100
+``reg_addr[0]`` to ``reg_addr[7]``      305.484 to 310.860
+``reg_rdata[0]`` to ``reg_rdata[15]``   311.244 to 322.380
+``reg_req``                             322.764
+``reg_wdata[0]`` to ``reg_wdata[15]``   323.148 to 334.284
+``reg_write``, ``rst_reg_n``            334.668, 336.396
+======================================  ======================
+
+=====  ===================  ====================
+chain  ``scan_in`` x (um)   ``scan_out`` x (um)
+=====  ===================  ====================
+0      95.244               95.628
+1      97.356               97.740
+2      98.124               98.508
+3      100.236              100.620
+4      101.004              101.388
+5      103.116              103.500
+6      103.884              104.268
+7      105.996              106.380
+8      336.780              337.164
+9      337.548              339.276
+10     339.660              340.044
+11     340.428              342.156
+12     342.540              342.924
+13     343.308              345.036
+14     345.420              345.804
+15     346.188              347.916
+=====  ===================  ====================
+
+Supply
+~~~~~~
+
+The supply pins are the vertical M7 straps, 0.544 um wide, one of each net in every 5.76 um, with
+the block's offsets: ``VSS`` at x = 1.44 + 5.76 n (n = 0 to 86) and ``VDD`` at x = 4.32 + 5.76 n
+(n = 0 to 85). The M5 straps under them, 0.984 um wide, have the same centres. The die's grid feeds
+the M7 straps where they meet the north and south edges, 0.3 um inside the edge. Every strap has a
+feed on the south edge, 87 ``VSS`` and 86 ``VDD``. On the north edge the straps under the TSV field
+end at its south side and take no feed (``VSS`` n = 36 to 50, ``VDD`` n = 36 to 49), which leaves
+72 feeds of each net. The 317 feed points, 159 ``VSS`` and 158 ``VDD``, are listed in
+``signoff/remosaic_compact_sources.toml``, which ``make VARIANT=compact power-sources`` derives from
+the built grid. The current through each edge and the static drop come from the derivative's
+sign-off run.
+
+Clock pin load and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk_pix`` pin's only load is the input of the root buffer ``clk_pix_root``
+(``BUFx16f_ASAP7_75t_SL``), placed beside the pin with its centre at (250.56, 0.41) um. From the
+root an H-tree trunk feeds eight taps below the raw macros, and one matched branch ends in a split
+buffer in the centre column that feeds three more, with no delay cell above a tap (Remosaic engine
+specification, Compact derivative). The pin capacitance of the timing models and the insertion
+delay of each clock at SS, TT and FF, counted as for the block (Clocks and insertion delay) from an
+ideal edge and with ``BUFx2_ASAP7_75t_R`` at the pin, come from the release run's views of the
+derivative. Figures from the release run follow in the release record.
+
+Port budget slacks
+~~~~~~~~~~~~~~~~~~
+
+The budgets are the block's (Port budgets). The worst slack of each port group within them, at SS
+and FF in mode ``func``, with the sign-off constraints' driving cell and from an ideal edge at each
+input, comes from the release run's views of the derivative (``build/views-compact/work``). The
+block's figures do not carry over, because the port registers, their clock trees and the pin wires
+differ. Figures from the release run follow in the release record.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The derivative has the block's sixteen chains, ports and shift rules (Scan). In run 61 chains 0 to
+14 on ``clk_pix`` hold 429 to 445 flops and chain 15 on ``clk_reg`` holds 197, 6,707 flops in all,
+80 of them spares in 40 groups of 488 cells. The ``scan_chains.txt`` and ``spares.txt`` of the
+release run's views are the reference.
+
+Two copies on the die
+~~~~~~~~~~~~~~~~~~~~~
+
+The stripe assignment of the two copies (Two copies on the die) holds for the derivative. The
+placement figures of that section are the block's. In a copy of the derivative mirrored about a
+vertical axis (MY), a south pin at x lies at 498.312 - x, and the straps lie at x = 1.512 + 5.76 n
+(``VSS``) and 4.392 + 5.76 n (``VDD``) from the mirrored copy's west edge. The pixel pins stay on
+M4 at y = 21.708 to 23.052 um in either orientation. The grid of a second copy comes with the
+derivative's hand-off figures (Second copy on the grid), which ``make VARIANT=compact views``
+writes.

@@ -12,6 +12,10 @@ Its ports, registers and the rules at its interfaces are given in the interface 
 (Remosaic engine interface). This document gives the function, the arithmetic, the timing of
 every output, the memory maps, the clocking and the physical plan.
 
+The physical plan is the block's in every section but the last. Release 1.6 adds a compact
+derivative, level ``remosaic_compact``, with the same function in a smaller outline, and its
+physical plan is given in Compact derivative.
+
 Colour pattern
 --------------
 
@@ -879,3 +883,252 @@ Each change is signed off with ``signoff/change.toml``: the block's limits and s
 the patched RTL and bench, and a ``[frozen]`` table whose start is the base's final database, kept
 to ``base_layers``, ``pins`` and ``outline``. ``make signoff`` builds and signs off every change in
 ``eco/``. The block's RTL and scripts stay as they are.
+
+Compact derivative
+------------------
+
+The block's area is set by its macros, not by its logic. Of release 1.5's outline of 122,591 um²
+the macros take 59,810 um² and the synthesized logic about 3,988 um² (RTL freeze). The height is a
+raw macro over a guide macro at the centre, and the south band west and east of the guide macros
+holds little logic. The die carries two engines, so every square micron of the block counts twice.
+Release 1.6 therefore adds a compact derivative, level ``remosaic_compact``, with the block's RTL,
+bench, constraints, memories, pin edges and clock grade in an outline about a fifth smaller.
+
+The derivative is a second product beside the block, not a change to it. The block keeps the
+outline of the requirements and the base layers of release 1.5, from which later metal-only
+changes start, so at every commit of release 1.6 level ``remosaic`` builds as in release 1.5 and
+its rebuilt base must match the release 1.5 base-layer digest. The derivative's outline and its
+floorplan, macro, pin and trunk steps (``flow/compact.mk`` and ``flow/compact/``) are read only by
+its own flow variant, ``compact`` (the block's make targets with ``VARIANT=compact``, or
+``make compact-TARGET``), whose results stand beside the block's. It is signed off with
+``signoff/remosaic_compact.toml``. Its limits, ``signoff/remosaic_compact.limits.toml``, are the
+block's with the outline replaced by a die area of at most 100,000 um², and every other target of
+the block holds for it. Its hand-off views carry the cell name ``remosaic_compact`` (Remosaic
+engine integration notes, Compact derivative).
+
+The derivative does not hold the outline that the requirements set for the block, a rectangle
+about twice as wide as tall at 52 % starting utilization. Its width and height follow from the
+macros. It is 2.56 times as wide as tall, and its starting utilization is 66.3 % on the floorplan
+database of run 61 (29,320 cells of 4,474 um², the flops already replaced by scan flops, and the
+macros' 59,810 um², over 97,006 um²). With the 3,988 um² of synthesized cells of the RTL freeze it
+is 65.8 %.
+
+Figures named run 61 come from the derivative's working build of the flow at commit c9a1e29,
+through the clock tree step, with estimated parasitics. The derivative had no routed database then.
+
+Outline
+~~~~~~~
+
+The width holds the block's two raw halves, 2 x 198.64 um, and a centre column for two facing
+guide pairs, 2 x (2 x 16.72 + 16) = 98.88 um, with three equal gaps, one on each side of the
+column and one between the pairs. The pairs need about 101 um with their halos, and the width is
+counted in whole steps of 0.216 um (four placement sites). That gives 2,307 steps, 498.312 um, a
+centre column 101.032 um wide and gaps of 0.717 um.
+
+The height is a raw macro (166.6 um) over a south band of about 28 um, which holds the pins, the
+input path in the west, the output path and register port in the east, and the runs of the read
+streams and write buses. In rows of 0.27 um that is 721 rows, 194.67 um, with the raw macros' south
+edge at y = 28.064 um. The outline is 498.312 x 194.67 um, 97,006 um², within the goal of at most
+100,000 um². Die and core are the same rectangle.
+
+Floorplan
+~~~~~~~~~
+
+Coordinates are read from the floorplan database of run 61.
+
+=================================  ================================================================
+item                               size and place (x, y from the south-west corner)
+=================================  ================================================================
+outline                            498.312 x 194.67 um
+raw macro halves                   198.64 um each, x 0 to 198.64 and 299.672 to 498.312
+raw pin channel                    9 um, one to each pair
+raw macros                         y 28.064 to 194.664
+centre column                      101.032 um, x 198.64 to 299.672
+guide pairs                        49.44 um each, x 199.357 to 248.797 and 249.515 to 298.955,
+                                   0.717 um from each other and from the raw halves
+guide macros                       y 85.464 to 169.464
+guide pin channel                  16 um, x 216.077 to 232.077 and 266.235 to 282.235,
+                                   y 85.464 to 169.479
+TSV field                          81.108 x 25.191 um, x 208.602 to 289.710, y 169.479 to 194.670
+keep-out below the field           3 um deep, x 208.602 to 289.710, y 166.479 to 169.479
+pocket                             101.032 x 57.4 um, x 198.64 to 299.672, y 28.064 to 85.464
+south band                         y 0 to 28.064
+macro halo                         1 um (rows), 0.5 um (grid)
+=================================  ================================================================
+
+Raw macros. They stand as in the block (Floorplan): two halves of four facing pairs along the
+north edge, flush with the west and east edges, the west macro of each pair R180 and the east one
+MX, with 9 um channels that carry a half-density blockage during global placement. The M4 tracks
+place them 0.006 um below the north edge.
+
+Guide macros. The four guide macros move from the south edge into the centre column, as two facing
+pairs directly under the TSV field, banks 0 and 1 in the west pair and banks 2 and 3 in the east
+pair. The west macro of each pair is R180 and the east one MX, which turn the pins into the 16 um
+channel with ``clk`` and ``addr_in`` at its south mouth, toward the logic below. Their top edge is
+set at the field's south side and stepped down to the M4 tracks, 0.015 um below it. The guide
+channels carry the same half-density blockage as the raw channels. No clock gap is left between
+the pairs, because the ``clk_pix`` pin lies under the pocket. As in the block, the placement script
+finds the macros by master, numbers them by instance name, and derives every coordinate from the
+outline, the macro sizes and the field.
+
+Pocket. The centre column between the south band and the guide macros, 101.032 x 57.4 um, holds
+the centre logic (``row_select``, ``window``, ``refine``, ``guide_interp`` and ``guide_builder``),
+with the guide channels above it and the middle of the south band below it. No unit is given a
+region.
+
+TSV field and keep-out. The field keeps the block's size, 81.108 x 25.191 um, centred on the north
+edge. It is set as figures, not as fractions of the outline, because the field belongs to the die.
+It is 16.3 % of the derivative's width and 12.9 % of its height, so it covers a field of a tenth of
+the height (19.467 um) with room to spare. As in the block it is a placement blockage and a routing
+obstruction on M1 to M7. Below it a placement keep-out 3 um deep spans the field's width, and the
+rows under the field and the keep-out are cut. The keep-out is needed because the guide macros'
+top pins stand just under the field. In the first placement of the derivative, global placement
+drew eight of their read cells up to 2.75 um into the field, where no row stands. In the second,
+with the rows kept under the keep-out, their end caps stood inside it and detailed placement
+stopped (``DPL-0033``). The placed database of run 61 has no cell in the field or the keep-out. As
+in the block, the rows on the south and north edges are removed and rows are cut 1 um around each
+macro.
+
+Pins
+~~~~
+
+The pins keep the block's edges and layers. Pixel inputs are on the west edge and pixel outputs on
+the east edge, on M4, within the south band's height from 5 um above the south edge to 5 um below
+the raw macros (y = 21.708 to 23.052 um in run 61). ``clk_pix`` is on M5 in the gap between M5
+straps nearest the centre of the south edge (x = 250.572 um), under the pocket. The other ports
+are on the south edge on M5, on either side of the centre column, four to each gap between M5
+straps, about 0.384 um apart around the gap's centre. ``rst_pix_n``, ``scan_en`` and chains 0 to 7
+take the gaps within 100 um west of the column, and ``clk_reg``, ``rst_reg_n``, the register port
+and chains 8 to 15 those within 100 um east of it, each group 5 um clear of the column and filled
+from its west end. In run 61 they stand at x = 94.476 to 106.380 um and x = 304.716 to 347.916 um.
+Each pin's place is listed in the integration notes (Remosaic engine integration notes, Compact
+derivative).
+
+The root buffer ``clk_pix_root`` stands beside the ``clk_pix`` pin, centred at x = 250.56 um on
+the first row, as the pin net's only load. It is placed FIRM with the pins, before the final
+global placement.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the block's layers, widths, pitches, offsets and track shares (Power grid). M5 straps
+0.984 um wide and M7 straps 0.544 um wide repeat every 5.76 um for each net, ``VSS`` from
+x = 1.44 um and ``VDD`` from x = 4.32 um. M6 straps 0.416 um wide repeat every 6.4 um, ``VSS`` from
+y = 2.70 um and ``VDD`` from y = 5.90 um. The straps stop at the TSV field and the mesh stays in one
+piece around it. The 14 ``VDD`` and 15 ``VSS`` M7 straps that meet the field end at its south side
+(y = 169.407 um), and the same straps on M5 end at or below it. The M7 straps are the supply pins.
+The die feeds every strap on the south edge, 86 ``VDD`` and 87 ``VSS``, and on the north edge the 72
+of each net that reach it (``signoff/remosaic_compact_sources.toml``).
+
+Track shares, counted by the rule of the floorplan check on the placed database of run 61:
+
+=====  ===============  ======  =====
+layer  tracks taken     share   limit
+=====  ===============  ======  =====
+M6     540 of 3,042     17.8 %  20 %
+M7     1,903 of 7,786   24.4 %  30 %
+=====  ===============  ======  =====
+
+The drop estimate of the block (Power grid) scales with the square of the distance between the
+feeds over the area. With L = 194.67 um and 97,006 um² it gives 0.128 mV for each milliwatt of
+block power, against 0.170 mV for the block. The straps under the TSV field are fed from the south
+only, over 169.4 um, which the formula does not cover. The figure is an estimate until the sign-off
+``ir`` check runs on the derivative.
+
+Clock trunk
+~~~~~~~~~~~
+
+The structure of release 1.5 is kept (Clock structure): the root buffer beside the pin, an H-tree
+trunk along the raw channel mouths with eight taps, matched branches to the near logic, gate
+copies at their taps, and SRAM gates that lead their registers. Its geometry is derived again,
+because the mouths now stand 28 um above the south edge rather than 85 um. The H-tree runs on the
+row 4 um below the raw macros. Its hops in run 61 are 23.8 um north from the root to the split,
+150.6 um to the centre of each half's four mouths, 49.7 um to the middle of two mouths and
+24.8 um to a mouth (the block: 81.0, 142.0, 49.7 and 24.8 um).
+
+Long hops. The split is two buffers side by side, ``clk_trunk_split_west`` and
+``clk_trunk_split_east``, one for each half, and each half's 151 um hop has a buffer at its middle
+(``clk_trunk_west_mid`` and ``clk_trunk_east_mid``). The tree builder's wire repair treats a clock
+net that one buffer drives over about 145 um as a long wire, and it cannot buffer a ``dont_touch``
+net. It stopped with ``RSZ-3006`` in the first tree build of the derivative, on one split buffer
+driving both halves (301 um of wire), and in the second, on a split buffer for each half driving
+its 151 um hop. The block's longest hop, 142 um, stays under that length. Every matched branch has
+a middle buffer on its 151 um hop as well, so each branch keeps the H-tree's buffers and wire.
+
+Pocket. A matched branch has four hops of the H-tree's lengths, so it can end no nearer the root
+than 150.6 - 23.8 - 49.7 - 24.8 = 52.3 um, which is where the pocket lies. Two pocket taps each on
+a branch of their own from the root would make neighbours in the pocket, such as the guide
+buffer's and ``guide_interp``'s registers, part at the root. The pocket and the middle of the south
+band are therefore fed by one matched branch (``clk_trunk_p_0``, its middle buffer
+``clk_trunk_p_0_mid``, ``clk_trunk_p_1`` and ``clk_trunk_p_2``), which ends in the split buffer
+``clk_trunk_p`` inside the pocket, and their taps stand below that buffer. The split buffer takes
+the free point that leaves its taps nearest and most nearly equally far, among the points that a
+branch reaches within 4 um of the hops' lengths. In run 61 it stands at (241.0, 59.0) um, 67.7 um
+from the root, and its branch is 0.2 um off the hops' lengths.
+
+The pocket is split at the middle of the centre column into a west and an east half, taps ``cw``
+and ``ce``, and the middle of the south band has tap ``s``. As one region, the pocket's ungated
+tree of 1,955 registers took four to five levels, and its mean arrival came 76 to 124 ps after its
+gate copies' at SS (third tree build of the derivative). The block's largest ungated tree held
+1,171 registers in three levels.
+
+======  =============  ========  ========================================  =========  ============
+tap     place (um)     distance  clocks                                    registers  mean at SS,
+                                                                                      FF (ps)
+======  =============  ========  ========================================  =========  ============
+``cw``  (227.9, 79.2)  33.2 um   the ungated registers of the pocket's     1,592      429.1, 248.3
+                                 west half (1,590)
+``ce``  (269.0, 63.4)  32.5 um   the gates of the raw writer and readers,  3,072      446.2, 239.5
+                                 ``refine``, ``row_select`` and
+                                 ``window``, and the ungated registers of
+                                 the pocket's east half (361)
+``s``   (237.8, 29.3)  32.9 um   ``refine``'s output gate copy and the     397        420.5, 226.8
+                                 ungated registers of the south band's
+                                 middle (31)
+======  =============  ========  ========================================  =========  ============
+
+The distance is the tap's from ``clk_trunk_p``. Places and distances are those of the trunk step's
+log of run 61, and register counts and means those of its balance step, after the delay buffers. The channel taps ``m0`` to ``m7`` each clock one
+raw bank pair's gate copy and 2 to 19 ungated registers, and their means are 419.5 to 436.2 ps at
+SS and 222.2 to 231.4 ps at FF. The balance step put 19 delay buffers on the taps' shared branches,
+toward the west half's mean of 429.1 ps at SS and 248.3 ps at FF, and the tree step's repair put in
+1,714 hold buffers, against the limit of 2,700 for all stages. The guide macros' clocks lead their
+registers by 52.5 to 57.7 ps at FF and the raw macros' by 12.2 to 23.1 ps.
+
+South band west and east. The derivative was planned with branches of their own for the south
+band's west and east logic, as the block has for the south band east. It departs from that plan.
+A tap needs at least 24 sinks, and in run 61 the south band east holds 18 and the south band west
+5, so neither gets a tap and their sinks join the nearest tap. The 17 pixel output registers at the
+east edge hang on the ungated tree of tap ``m7`` and the reset synchronizer's first flop on that of
+``m4``. The five ``binner`` registers of the south band west hang on the ungated tree of ``m3``.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The chains are stitched again by location after global placement, by the rules of the block
+(Scan). The chain report of run 61 (``scan_chains.txt``) gives 444 flops in chain 0, 441 in chain
+1, 433 in chains 2, 7 and 12, 432 in chain 3, 431 in chains 4 and 5, 429 in chain 6, 430 in chains
+8, 9 and 11, 434 in chains 10 and 13, 445 in chain 14, and 197 in chain 15 on ``clk_reg``. That is
+6,707 flops, 80 of them spares, so the logic's 6,627 flops are those of the block.
+
+The spare groups keep the block's kinds, rules and reach (Spare cells and metal-only changes) over
+the derivative's logic rows. The spare map of run 61 (``spares.txt`` and ``spare_sites.txt``,
+written at global placement) holds 40 groups of 488 cells:
+
+======  =====  ====================================================================
+groups  cells  kind and place
+======  =====  ====================================================================
+10      160    full, in the pocket and the south band's middle
+6       96     full, in the guide channels
+3       48     full, in the south band by the pixel outputs, by the register port and
+               under the innermost channel of the west half
+2       32     full, up two raw channels
+19      152    small, among the read registers up the raw channels
+======  =====  ====================================================================
+
+Of the 80 spare flops, 35 stand behind a gate copy (24 behind the raw buffer's gate and its pair
+copies, 5 behind ``refine``'s two, 5 behind ``row_select``'s and 1 behind ``window``'s), 38 on the
+ungated ``clk_pix`` tree and 7 on ``clk_reg``. Five full groups have two ungated flops. The reach of
+40 um is checked on the final database by ``make VARIANT=compact spare-reach``, and run 61, which has
+no final database, does not measure it. The derivative has its own spare map and its own
+base-layer digest (``eco/base_layers_compact.digest``), taken from its release database.

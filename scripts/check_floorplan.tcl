@@ -208,9 +208,12 @@ if {!$compact} {
             fail "guide macro $name reaches out of the centre column ([um [$box xMin]] to [um [$box xMax]] um)"
         }
         if {$field ne ""} {
+            # 1 um below the field, within one M4 pitch: with no gap, the router's access to
+            # each macro's top pin stood within spacing of the field's obstruction
             set below [expr {[$field yMin] - [$box yMax]}]
-            if {$below < 0 || $below > $pitch + $tolerance} {
-                fail "guide macro $name ends [um $below] um below the TSV field, not within one M4 pitch"
+            set gap [expr {1 * $dbu}]
+            if {$below < $gap || $below > $gap + $pitch + $tolerance} {
+                fail "guide macro $name ends [um $below] um below the TSV field, not 1 um within one M4 pitch"
             }
         }
         if {[$box yMin] <= $raw_bottom} { fail "guide macro $name reaches down into the south band" }

@@ -70,7 +70,7 @@ foreach half {west east} first_bank {0 8} {
 }
 
 # Compact derivative. Guide banks: two facing pairs in the centre column, directly under the TSV
-# field, with equal gaps between the raw halves and the pairs. R180 on the west and MX on the east
+# field (1 um below it), with equal gaps between the raw halves and the pairs. R180 on the west and MX on the east
 # of each pair face the pins into the channel, with clk and addr_in at its south mouth toward the
 # centre logic in the pocket below.
 set guide_master [[dict get $guide_banks 0] getMaster]
@@ -89,7 +89,13 @@ foreach blockage [$block getBlockages] {
     if {[$box yMax] == [$die yMax] && [$blockage getMaxDensity] == 0} { set field_y [$box yMin] }
 }
 if {$field_y eq ""} { error "macros: no TSV field blockage on the north edge" }
-set guide_y [expr {$field_y - $guide_height}]
+# The pairs' top edges stand 1 um below the field. Flush with it, each macro's top read data pin
+# (read_data*[0], 0.05 um from its top edge) was reached by the router within spacing of the
+# field's obstruction on M4 and M5, five markers that no routing pass could clear (release run of
+# a50e0d5, run 62).
+set guide_gap [expr {1 * $dbu}]
+set guide_top_y [expr {$field_y - $guide_gap}]
+set guide_y [expr {$guide_top_y - $guide_height}]
 set guide_channels {}
 
 proc place_below {inst x y orient limit} {
@@ -111,14 +117,14 @@ foreach side {west east} first_bank {0 2} {
     }
     set left [dict get $guide_banks $first_bank]
     set right [dict get $guide_banks [expr {$first_bank + 1}]]
-    place_below $left $x $guide_y R180 $field_y
+    place_below $left $x $guide_y R180 $guide_top_y
     set x [expr {$x + $guide_width + $guide_channel}]
-    place_below $right $x $guide_y MX $field_y
+    place_below $right $x $guide_y MX $guide_top_y
     set bottom [expr {min([[$left getBBox] yMin], [[$right getBBox] yMin])}]
     lappend guide_channels [list [expr {$x - $guide_channel}] $bottom $x $field_y]
 }
 puts [format "macros: centre column %.3f um, guide pairs %.3f um apart, guide macros from %.3f to %.3f um" \
-    [microns [expr {$column_x2 - $column_x1}]] [microns $gap] [microns $guide_y] [microns $field_y]]
+    [microns [expr {$column_x2 - $column_x1}]] [microns $gap] [microns $guide_y] [microns $guide_top_y]]
 
 foreach inst [concat [dict values $raw_banks] [dict values $guide_banks]] {
     $inst setPlacementStatus FIRM

@@ -208,3 +208,45 @@ C5      The trial change could not be built again as  serious   The trial's spar
                                                                                                               digest; ``SIGNOFF PASS remosaic-trial: 29
                                                                                                               passed`` with ``frozen`` passing
 ======  ============================================  ========  ============================================  ======================================
+
+Compact derivative (release 1.6)
+--------------------------------
+
+Release 1.6 adds a compact derivative beside the block (Remosaic engine specification, Compact
+derivative). A reading of that plan against release 1.5's floorplan, macro, trunk and views
+scripts found the four cases below. The derivative's release run has not passed yet; the column
+on the right says what has been run so far.
+
+======  ============================================  ========  ============================================  ======================================
+case    failing case                                  severity  fix                                           covered by
+======  ============================================  ========  ============================================  ======================================
+D1      The block was not protected from the          serious   The derivative's outline, floorplan, macro,   run 62 (fresh clone of a50e0d5, both
+        derivative's changes to shared scripts: the             pin and trunk steps are its own               levels side by side): ``make signoff``
+        field as fractions of the outline, the                  (``flow/compact.mk``, ``flow/compact/``),     of the block ended ``SIGNOFF PASS
+        guide macros on the south edge, the trunk's             read only by the flow variant ``compact``;    remosaic: 28 passed``; its base-layer
+        regions.                                                every command line of the block's stages is   comparison with the release 1.5 digest
+                                                                unchanged.                                    is in Runs, release 1.6; not yet run on
+                                                                                                              the release commit of 1.6
+D2      The derivative departs from the               serious   A second product with locked limits (area at  the floorplan check's compact mode on
+        specification's outline, and a field sized              most 100,000 um²); the TSV field keeps the    run 61's legalized placement: 97,006 um²,
+        by fractions would shrink to 19.5 um.                   block's figures, 81.108 x 25.191 um, in the   2.56 to 1 at 66.3 % stated, field
+                                                                floorplan, the floorplan check, the GDS       81.108 x 25.191 um empty; fails on the
+                                                                check and the LEF check.                      field cut to a tenth of the height
+                                                                                                              (``make VARIANT=compact test-checks``);
+                                                                                                              the derivative's sign-off not yet run
+D3      Two layouts would ship under one cell name.   serious   The derivative's views carry the cell name    ``make views`` and ``make
+                                                                ``remosaic_compact`` (LEF macro, Liberty      views-test-checks`` for both levels on
+                                                                cell, GDS top cell, netlist top module, SPEF  release 1.5's final database (the
+                                                                design), ``build/views-compact``; a name      derivative's views renamed from it): every
+                                                                check runs on both levels' views.             check passed, the name check failed on
+                                                                                                              each view under the other level's name;
+                                                                                                              not yet run on a derivative's final
+                                                                                                              database
+D4      The centre pocket could not be clocked as in  serious   The hops are derived again (23.8, 150.6,      run 61, tree database: ``make
+        release 1.5: a matched branch ends at least             49.7, 24.8 um); the pocket is fed by one      VARIANT=compact clock-taps`` passes at SS
+        about 52 um from the root, and two pocket               matched branch of four hops ending in split   and FF, 11 taps, tap means 378.0 to 400.6
+        taps on their own branches would part at the            buffer ``clk_trunk_p`` inside it (67.7 um     ps at SS; hold buffers 2,498 after the
+        root.                                                   from the root), with taps ``cw``, ``ce`` and  tree and global route against 2,700; the
+                                                                ``s`` below it.                               parting probe on a final database not
+                                                                                                              yet run
+======  ============================================  ========  ============================================  ======================================

@@ -14,3 +14,6 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/compact/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/compact/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/compact/pins.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/compact/cts_pre.tcl
+
+# spare group places: a macro's row halo counts as over it (flow/spare_sites.py)
+export SPARE_MACRO_HALO = 1

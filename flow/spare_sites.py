@@ -19,6 +19,7 @@ cells of each group on free sites next to its point.
 REACH is under the 40 um that the reach check allows, for the group's own extent and for the
 moves of detailed placement.
 """
+import os
 import sys
 
 GRID = 40.0
@@ -26,6 +27,12 @@ REACH = 34.0
 CHANNEL_MAX_WIDTH = 12.0
 MIN_CELLS = 100
 MOUTH = 30.0
+# Row halo around the macros that counts as over them (SPARE_MACRO_HALO, um; 0 when unset). The
+# compact derivative sets 1: its guide pairs stand 0.717 um from the raw halves, a gap with no row,
+# where global placement left a register that then became a group's place, and the group found no
+# free site within 20 um (release 1.6, run 63). The block leaves it at 0, and its places are those
+# of release 1.5.
+HALO = float(os.environ.get('SPARE_MACRO_HALO', '0'))
 
 
 def distance(a, b):
@@ -77,9 +84,11 @@ def main():
     # groups stand instead
     raw = channels(macros)
 
-    # global placement leaves some cells over the macros: a group goes at the nearest cell that is not
+    # global placement leaves some cells over the macros: a group goes at the nearest cell that is
+    # not, counting HALO um around each macro as over it
     def over_macro(point):
-        return any(x1 <= point[0] <= x2 and y1 <= point[1] <= y2 for x1, y1, x2, y2 in macros)
+        return any(x1 - HALO <= point[0] <= x2 + HALO and y1 - HALO <= point[1] <= y2 + HALO
+                   for x1, y1, x2, y2 in macros)
 
     free_cells = [c for c in cells if not over_macro(c)]
 

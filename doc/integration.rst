@@ -381,9 +381,10 @@ constraints, ports, behaviour and clock grade in a second layout of 498.312 x 19
 (Remosaic engine specification, Compact derivative). The two layouts carry different cell names,
 so that a chip can use either without mixing their views. The interface, resets, programming,
 clocks, port budgets, driving cell and output load of the sections above hold for the derivative
-unchanged, and this section gives what differs. Figures named run 61 are read from the placed and
-clock tree databases of the derivative's working build of the flow at commit c9a1e29. The figures
-that need the routed database and its sign-off come from the derivative's release run.
+unchanged, and this section gives what differs. Figures named run 63 are read from the placed and
+clock tree databases of the derivative's working build of the flow at commit abb4d8c, through the
+clock tree step, with estimated wire parasitics. The figures that need the routed database and its
+sign-off come from the derivative's release run.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -419,17 +420,21 @@ The derivative is a rectangle of 498.312 x 194.67 um, 97,006 um², and die and c
 rectangle. Coordinates are from its south-west corner. The TSV field has the block's size,
 81.108 x 25.191 um, centred on the north edge, from x = 208.602 to 289.710 um and from
 y = 169.479 um to the edge. The derivative has no cell, wire or via there on any layer and no
-supply feed, and the LEF closes it on every layer.
+supply feed, and the LEF closes it on every layer. The guide macros below the field stand 1.023 um
+clear of it. Flush with the field, the router's access to their top pins came within spacing of
+its obstruction, and the derivative's ECO stage stopped on those markers in the first release 1.6
+run (run 62).
 
 Pins
 ~~~~
 
 Signal pins lie on the die boundary, on the block's edges and layers. The centres below are read
-from the placed database of run 61 (``3_place.odb``) and are the same in its clock tree database.
-The release run's abstract and hand-off figures list them again.
+from the placed database of run 63 (``3_place.odb``) and are the same in its clock tree database
+and in the earlier working build at commit c9a1e29 (run 61), before the guide macros moved. The
+release run's abstract and hand-off figures list them again.
 
 =======================================================  =====  =====  ===================================
-ports                                                    edge   layer  centres (run 61)
+ports                                                    edge   layer  centres (run 63)
 =======================================================  =====  =====  ===================================
 ``pix_in_*`` (15 pins)                                   west   M4     y = 21.708 to 23.052 um
 ``pix_out_*`` (15 pins)                                  east   M4     y = 21.708 to 23.052 um
@@ -451,7 +456,7 @@ The south pins stand four to each gap between the M5 straps. The west group lies
 of the centre column and the east group 5 to 48 um east of it:
 
 ======================================  ======================
-ports                                   centres x (um, run 61)
+ports                                   centres x (um, run 63)
 ======================================  ======================
 ``rst_pix_n``, ``scan_en``              94.476, 94.860
 ``clk_pix``                             250.572
@@ -522,10 +527,11 @@ differ. Figures from the release run follow in the release record.
 Scan and spares
 ~~~~~~~~~~~~~~~
 
-The derivative has the block's sixteen chains, ports and shift rules (Scan). In run 61 chains 0 to
-14 on ``clk_pix`` hold 429 to 445 flops and chain 15 on ``clk_reg`` holds 197, 6,707 flops in all,
-80 of them spares in 40 groups of 488 cells. The ``scan_chains.txt`` and ``spares.txt`` of the
-release run's views are the reference.
+The derivative has the block's sixteen chains, ports and shift rules (Scan). In run 63 chains 0 to
+14 on ``clk_pix`` hold 430 to 443 flops and chain 15 on ``clk_reg`` holds 196, 6,701 flops in all,
+74 of them spares in 37 groups of 448 cells. No group's place lies within 1 um of a macro, because
+a group placed in the 0.717 um gap between a raw half and a guide pair found no free site. The
+``scan_chains.txt`` and ``spares.txt`` of the release run's views are the reference.
 
 Two copies on the die
 ~~~~~~~~~~~~~~~~~~~~~

@@ -909,12 +909,13 @@ engine integration notes, Compact derivative).
 The derivative does not hold the outline that the requirements set for the block, a rectangle
 about twice as wide as tall at 52 % starting utilization. Its width and height follow from the
 macros. It is 2.56 times as wide as tall, and its starting utilization is 66.3 % on the floorplan
-database of run 61 (29,320 cells of 4,474 um², the flops already replaced by scan flops, and the
+database of run 63 (29,320 cells of 4,474 um², the flops already replaced by scan flops, and the
 macros' 59,810 um², over 97,006 um²). With the 3,988 um² of synthesized cells of the RTL freeze it
 is 65.8 %.
 
-Figures named run 61 come from the derivative's working build of the flow at commit c9a1e29,
-through the clock tree step, with estimated parasitics. The derivative had no routed database then.
+Figures named run 63 come from the derivative's working build of the flow at commit abb4d8c,
+through the clock tree step, with estimated wire parasitics. The derivative has no routed database
+of that flow yet.
 
 Outline
 ~~~~~~~
@@ -934,7 +935,7 @@ edge at y = 28.064 um. The outline is 498.312 x 194.67 um, 97,006 um², within t
 Floorplan
 ~~~~~~~~~
 
-Coordinates are read from the floorplan database of run 61.
+Coordinates are read from the floorplan database of run 63.
 
 =================================  ================================================================
 item                               size and place (x, y from the south-west corner)
@@ -946,12 +947,12 @@ raw macros                         y 28.064 to 194.664
 centre column                      101.032 um, x 198.64 to 299.672
 guide pairs                        49.44 um each, x 199.357 to 248.797 and 249.515 to 298.955,
                                    0.717 um from each other and from the raw halves
-guide macros                       y 85.464 to 169.464
+guide macros                       y 84.456 to 168.456, 1.023 um below the TSV field
 guide pin channel                  16 um, x 216.077 to 232.077 and 266.235 to 282.235,
-                                   y 85.464 to 169.479
+                                   y 84.456 to 169.479
 TSV field                          81.108 x 25.191 um, x 208.602 to 289.710, y 169.479 to 194.670
 keep-out below the field           3 um deep, x 208.602 to 289.710, y 166.479 to 169.479
-pocket                             101.032 x 57.4 um, x 198.64 to 299.672, y 28.064 to 85.464
+pocket                             101.032 x 56.392 um, x 198.64 to 299.672, y 28.064 to 84.456
 south band                         y 0 to 28.064
 macro halo                         1 um (rows), 0.5 um (grid)
 =================================  ================================================================
@@ -965,13 +966,18 @@ Guide macros. The four guide macros move from the south edge into the centre col
 pairs directly under the TSV field, banks 0 and 1 in the west pair and banks 2 and 3 in the east
 pair. The west macro of each pair is R180 and the east one MX, which turn the pins into the 16 um
 channel with ``clk`` and ``addr_in`` at its south mouth, toward the logic below. Their top edge is
-set at the field's south side and stepped down to the M4 tracks, 0.015 um below it. The guide
-channels carry the same half-density blockage as the raw channels. No clock gap is left between
-the pairs, because the ``clk_pix`` pin lies under the pocket. As in the block, the placement script
-finds the macros by master, numbers them by instance name, and derives every coordinate from the
-outline, the macro sizes and the field.
+set 1 um below the field's south side and stepped down to the M4 tracks, 1.023 um below it, and
+the floorplan check holds that gap to within one M4 pitch. The gap keeps the router's access to
+each macro's top read data pin (``read_data*[0]``, 0.05 um below its top edge) clear of the
+field's obstruction. With the macros flush with the field, five such accesses stood within spacing
+of the obstruction after every routing pass, and the ECO stage's hold step stopped on them in the
+first release 1.6 run (run 62, a fresh clone of a50e0d5). The guide channels carry the same
+half-density blockage as the raw channels. No clock gap is left between the pairs, because the
+``clk_pix`` pin lies under the pocket. As in the block, the placement script finds the macros by
+master, numbers them by instance name, and derives every coordinate from the outline, the macro
+sizes and the field.
 
-Pocket. The centre column between the south band and the guide macros, 101.032 x 57.4 um, holds
+Pocket. The centre column between the south band and the guide macros, 101.032 x 56.392 um, holds
 the centre logic (``row_select``, ``window``, ``refine``, ``guide_interp`` and ``guide_builder``),
 with the guide channels above it and the middle of the south band below it. No unit is given a
 region.
@@ -981,26 +987,27 @@ edge. It is set as figures, not as fractions of the outline, because the field b
 It is 16.3 % of the derivative's width and 12.9 % of its height, so it covers a field of a tenth of
 the height (19.467 um) with room to spare. As in the block it is a placement blockage and a routing
 obstruction on M1 to M7. Below it a placement keep-out 3 um deep spans the field's width, and the
-rows under the field and the keep-out are cut. The keep-out is needed because the guide macros'
-top pins stand just under the field. In the first placement of the derivative, global placement
-drew eight of their read cells up to 2.75 um into the field, where no row stands. In the second,
-with the rows kept under the keep-out, their end caps stood inside it and detailed placement
-stopped (``DPL-0033``). The placed database of run 61 has no cell in the field or the keep-out. As
-in the block, the rows on the south and north edges are removed and rows are cut 1 um around each
-macro.
+rows under the field and the keep-out are cut. The keep-out was added while the guide macros
+stood flush with the field. In the first placement of the derivative, global placement drew eight
+of their read cells up to 2.75 um into the field, where no row stands. In the second, with the rows
+kept under the keep-out, their end caps stood inside it and detailed placement stopped
+(``DPL-0033``). With the macros 1 um lower the keep-out is kept, and it still holds cells 3 um
+clear of the field in the guide channels. The placed database of run 63 has no cell in the field
+or the keep-out. As in the block, the rows on the south and north edges are removed and rows are
+cut 1 um around each macro.
 
 Pins
 ~~~~
 
 The pins keep the block's edges and layers. Pixel inputs are on the west edge and pixel outputs on
 the east edge, on M4, within the south band's height from 5 um above the south edge to 5 um below
-the raw macros (y = 21.708 to 23.052 um in run 61). ``clk_pix`` is on M5 in the gap between M5
+the raw macros (y = 21.708 to 23.052 um in run 63). ``clk_pix`` is on M5 in the gap between M5
 straps nearest the centre of the south edge (x = 250.572 um), under the pocket. The other ports
 are on the south edge on M5, on either side of the centre column, four to each gap between M5
 straps, about 0.384 um apart around the gap's centre. ``rst_pix_n``, ``scan_en`` and chains 0 to 7
 take the gaps within 100 um west of the column, and ``clk_reg``, ``rst_reg_n``, the register port
 and chains 8 to 15 those within 100 um east of it, each group 5 um clear of the column and filled
-from its west end. In run 61 they stand at x = 94.476 to 106.380 um and x = 304.716 to 347.916 um.
+from its west end. In run 63 they stand at x = 94.476 to 106.380 um and x = 304.716 to 347.916 um.
 Each pin's place is listed in the integration notes (Remosaic engine integration notes, Compact
 derivative).
 
@@ -1020,7 +1027,7 @@ piece around it. The 14 ``VDD`` and 15 ``VSS`` M7 straps that meet the field end
 The die feeds every strap on the south edge, 86 ``VDD`` and 87 ``VSS``, and on the north edge the 72
 of each net that reach it (``signoff/remosaic_compact_sources.toml``).
 
-Track shares, counted by the rule of the floorplan check on the placed database of run 61:
+Track shares, counted by the rule of the floorplan check on the placed database of run 63:
 
 =====  ===============  ======  =====
 layer  tracks taken     share   limit
@@ -1042,7 +1049,7 @@ The structure of release 1.5 is kept (Clock structure): the root buffer beside t
 trunk along the raw channel mouths with eight taps, matched branches to the near logic, gate
 copies at their taps, and SRAM gates that lead their registers. Its geometry is derived again,
 because the mouths now stand 28 um above the south edge rather than 85 um. The H-tree runs on the
-row 4 um below the raw macros. Its hops in run 61 are 23.8 um north from the root to the split,
+row 4 um below the raw macros. Its hops in run 63 are 23.8 um north from the root to the split,
 150.6 um to the centre of each half's four mouths, 49.7 um to the middle of two mouths and
 24.8 um to a mouth (the block: 81.0, 142.0, 49.7 and 24.8 um).
 
@@ -1063,7 +1070,7 @@ band are therefore fed by one matched branch (``clk_trunk_p_0``, its middle buff
 ``clk_trunk_p_0_mid``, ``clk_trunk_p_1`` and ``clk_trunk_p_2``), which ends in the split buffer
 ``clk_trunk_p`` inside the pocket, and their taps stand below that buffer. The split buffer takes
 the free point that leaves its taps nearest and most nearly equally far, among the points that a
-branch reaches within 4 um of the hops' lengths. In run 61 it stands at (241.0, 59.0) um, 67.7 um
+branch reaches within 4 um of the hops' lengths. In run 63 it stands at (241.0, 59.0) um, 67.7 um
 from the root, and its branch is 0.2 um off the hops' lengths.
 
 The pocket is split at the middle of the centre column into a west and an east half, taps ``cw``
@@ -1076,59 +1083,66 @@ gate copies' at SS (third tree build of the derivative). The block's largest ung
 tap     place (um)     distance  clocks                                    registers  mean at SS,
                                                                                       FF (ps)
 ======  =============  ========  ========================================  =========  ============
-``cw``  (227.9, 79.2)  33.2 um   the ungated registers of the pocket's     1,592      429.1, 248.3
-                                 west half (1,590)
-``ce``  (269.0, 63.4)  32.5 um   the gates of the raw writer and readers,  3,072      446.2, 239.5
+``cw``  (228.0, 77.6)  31.6 um   the ungated registers of the pocket's     1,625      427.8, 247.5
+                                 west half (1,622)
+``ce``  (269.7, 63.0)  32.8 um   the gates of the raw writer and readers,  3,057      446.5, 239.6
                                  ``refine``, ``row_select`` and
                                  ``window``, and the ungated registers of
-                                 the pocket's east half (361)
-``s``   (237.8, 29.3)  32.9 um   ``refine``'s output gate copy and the     397        420.5, 226.8
+                                 the pocket's east half (344)
+``s``   (243.2, 28.9)  32.3 um   ``refine``'s output gate copy and the     386        437.2, 233.9
                                  ungated registers of the south band's
-                                 middle (31)
+                                 middle (22)
 ======  =============  ========  ========================================  =========  ============
 
 The distance is the tap's from ``clk_trunk_p``. Places and distances are those of the trunk step's
-log of run 61, and register counts and means those of its balance step, after the delay buffers. The channel taps ``m0`` to ``m7`` each clock one
-raw bank pair's gate copy and 2 to 19 ungated registers, and their means are 419.5 to 436.2 ps at
-SS and 222.2 to 231.4 ps at FF. The balance step put 19 delay buffers on the taps' shared branches,
-toward the west half's mean of 429.1 ps at SS and 248.3 ps at FF, and the tree step's repair put in
-1,714 hold buffers, against the limit of 2,700 for all stages. The guide macros' clocks lead their
-registers by 52.5 to 57.7 ps at FF and the raw macros' by 12.2 to 23.1 ps.
+log of run 63, and register counts and means those of its balance step, after the delay buffers.
+The channel taps ``m0`` to ``m7`` each clock one raw bank pair's gate copy and 2 to 19 ungated
+registers, and their means are 420.0 to 436.3 ps at SS and 222.1 to 231.0 ps at FF. The balance
+step put 20 delay buffers on the taps' shared branches, toward the west half's mean of 427.8 ps at
+SS and 247.5 ps at FF, and the tree step's repair put in 1,644 hold buffers, against the limit of
+2,700 for all stages. The guide macros' clocks lead their registers by 51.8 to 56.2 ps at FF and
+the raw macros' by 11.8 to 23.5 ps.
 
 South band west and east. The derivative was planned with branches of their own for the south
 band's west and east logic, as the block has for the south band east. It departs from that plan.
-A tap needs at least 24 sinks, and in run 61 the south band east holds 18 and the south band west
-5, so neither gets a tap and their sinks join the nearest tap. The 17 pixel output registers at the
-east edge hang on the ungated tree of tap ``m7`` and the reset synchronizer's first flop on that of
-``m4``. The five ``binner`` registers of the south band west hang on the ungated tree of ``m3``.
+A tap needs at least 24 sinks, and in run 63 the south band east holds 17 and the south band west
+none, so neither gets a tap and their sinks join the nearest tap. The 15 pixel output registers at
+the east edge and the two spare flops beside them hang on the ungated tree of tap ``m7``. The
+reset synchronizer's first flop stands in the pocket, at (277.7, 42.5) um, on the ungated tree of
+``ce``.
 
 Scan and spares
 ~~~~~~~~~~~~~~~
 
 The chains are stitched again by location after global placement, by the rules of the block
-(Scan). The chain report of run 61 (``scan_chains.txt``) gives 444 flops in chain 0, 441 in chain
-1, 433 in chains 2, 7 and 12, 432 in chain 3, 431 in chains 4 and 5, 429 in chain 6, 430 in chains
-8, 9 and 11, 434 in chains 10 and 13, 445 in chain 14, and 197 in chain 15 on ``clk_reg``. That is
-6,707 flops, 80 of them spares, so the logic's 6,627 flops are those of the block.
+(Scan). The chain report of run 63 (``scan_chains.txt``) gives 443 flops in chain 0, 440 in chain
+1, 432 in chains 2, 5 and 9, 433 in chains 3, 10 and 13, 430 in chain 4, 431 in chains 6, 7, 8, 11
+and 12, 442 in chain 14, and 196 in chain 15 on ``clk_reg``. That is 6,701 flops, 74 of them
+spares, so the logic's 6,627 flops are those of the block.
 
 The spare groups keep the block's kinds, rules and reach (Spare cells and metal-only changes) over
-the derivative's logic rows. The spare map of run 61 (``spares.txt`` and ``spare_sites.txt``,
-written at global placement) holds 40 groups of 488 cells:
+the derivative's logic rows. A group's place is a logic cell that global placement left off the
+macros, and in the derivative a cell within the 1 um row halo around a macro counts as over it
+(``SPARE_MACRO_HALO = 1`` in ``flow/compact.mk``). Without the halo, a register that global
+placement had left in the 0.717 um gap between a raw half and a guide pair, where no row stands,
+became a group's place, and the group found no free site within 20 um (the derivative's build at
+cc52e55 stopped in global placement). The block sets no halo, and its places are those of release
+1.5. The spare map of run 63 (``spares.txt`` and ``spare_sites.txt``, written at global
+placement) holds 37 groups of 448 cells:
 
 ======  =====  ====================================================================
 groups  cells  kind and place
 ======  =====  ====================================================================
-10      160    full, in the pocket and the south band's middle
+9       144    full, in the pocket and the south band's middle
 6       96     full, in the guide channels
-3       48     full, in the south band by the pixel outputs, by the register port and
-               under the innermost channel of the west half
+2       32     full, in the south band by the pixel outputs and by the register port
 2       32     full, up two raw channels
-19      152    small, among the read registers up the raw channels
+18      144    small, among the read registers up the raw channels
 ======  =====  ====================================================================
 
-Of the 80 spare flops, 35 stand behind a gate copy (24 behind the raw buffer's gate and its pair
-copies, 5 behind ``refine``'s two, 5 behind ``row_select``'s and 1 behind ``window``'s), 38 on the
-ungated ``clk_pix`` tree and 7 on ``clk_reg``. Five full groups have two ungated flops. The reach of
-40 um is checked on the final database by ``make VARIANT=compact spare-reach``, and run 61, which has
+Of the 74 spare flops, 33 stand behind a gate copy (23 behind the raw buffer's gate and its pair
+copies, 5 behind ``refine``'s two, 4 behind ``row_select``'s and 1 behind ``window``'s), 35 on the
+ungated ``clk_pix`` tree and 6 on ``clk_reg``. Four full groups have two ungated flops. The reach of
+40 um is checked on the final database by ``make VARIANT=compact spare-reach``, and run 63, which has
 no final database, does not measure it. The derivative has its own spare map and its own
 base-layer digest (``eco/base_layers_compact.digest``), taken from its release database.

@@ -59,3 +59,5 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 58,"working checkout, empty build, 35f9f8a's flow (8 threads); the ECO stage and final rebuilt at 01163b4 (the reset synchronizer's clock path made faster up to its tap's ungated branch buffer)","final database; signoff run --only clocks PASS (16 of 16): port register skew 38.23 ps SS, 36.46 TT, 38.46 FF against 41.65; u_sync_rst_pix.sync_first +28.1 ps at the ECO stage (+42.8 before); the hold step routed on its third try",42.9 (ECO stage SS),0,10.1 (ECO hold step at FF before the new nets' parasitics),0,0,,ECO stage report; sign-off clocks,13-release-1.5.rst,1294 after the tree; 665 after global route; 27 in the ECO stage,,388.7 (sign-off clock_arrival with the driving cell)
 59,"fresh clone of fd0dec1 (reset register held to 20 ps by the port round's reach)",stopped by hand in the tree step once run 58 showed the round could not reach further,,,,,,,,13-release-1.5.rst,,,
 60,"release run of release 1.5: fresh clone of 58060c1, empty build, lock beside, make signoff (8 threads, 14 sign-off jobs), --release, make views, make views-test-checks; trial change signed off on its database","SIGNOFF PASS remosaic: 28 passed, every own check passed (parting listed as missed: 3945 registers beyond 150 ps); views and views-test-checks passed; SIGNOFF PASS remosaic-trial: 29 passed with frozen; the ECO stage's hold step routed on its third try",47.2 (sign-off SS),0,8.7 (sign-off FF),0,0,5228.3,sign-off command,13-release-1.5.rst,1294 after the tree; 1030 after global route; 27 in the ECO stage (2351 by make hold-buffers),34405,388.7 (sign-off clock_arrival with the driving cell)
+61,"working checkout, compact derivative (flow variant compact, 6 threads) from c9a1e29's flow: five attempts at placement and tree (TSV field keep-out with its rows cut, split and middle trunk buffers, the pocket's four-hop branch to clk_trunk_p, pocket taps cw and ce), then global route alone",global route (attempt 5),51.8 (global route repair at its 50 ps margin; -21.6 before it),0,20.0 (global route repair margin),0,,65444 (design area at global route),global route repair log,14-release-1.6.rst,1714 after the tree; 784 after global route (2498 by scripts/hold_buffers.tcl),,378.0 to 400.6 (make clock-taps on the tree database)
+62,"first release 1.6 run: fresh clone of a50e0d5, empty build, lock beside, both levels side by side (block 8 threads, derivative 6, 7 sign-off jobs each)","block: SIGNOFF PASS remosaic: 28 passed, every own check passed (parting listed: 3945 registers beyond 150 ps), base layers match the release 1.5 digest (253790 instances), views and views-test-checks passed; derivative: routed (262627 um, 6 router markers), the ECO stage's hold step stopped on 5 markers left where each guide macro's top read data pin met the TSV field's obstruction (M4, M5), so no final database",block: 47.2 (sign-off SS); derivative: 62.0 (ECO stage SS),0,block: 8.7 (sign-off FF); derivative: 10.1 (ECO hold step FF before extraction),0,derivative: 5 left after the ECO stage,,sign-off command (block); ECO stage log (derivative),14-release-1.6.rst,block 2351 (make hold-buffers); derivative 1714 after the tree and 784 after global route,block 34405,

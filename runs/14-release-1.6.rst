@@ -226,19 +226,96 @@ Fixes since run 62
   it unset. Run on the block's placement input of runs 60 and 62, the script writes the same
   places as before (abb4d8c).
 
-Run 63 (in progress)
---------------------
+Run 63: the derivative to sign-off in the working checkout
+----------------------------------------------------------
 
-The derivative's working build at abb4d8c's flow, 6 threads, from an empty stamp of the
-derivative: floorplan with the guide macros 1 um below the field (84.456 to 168.456 um), 37 spare
-groups (448 cells, 74 flops spliced into the chains), the floorplan check holding every target on
-the legalized placement, 1,644 hold buffers after the tree. Its route, ECO stage and sign-off
-follow in this record when they have run.
+The derivative's working build at abb4d8c's flow (6 threads), from its floorplan: guide macros
+1 um below the field (84.456 to 168.456 um), 37 spare groups (448 cells, 74 flops spliced into
+the chains), 1,644 hold buffers after the tree. Final database at 08:11. Global route had no
+overflow, and detailed routing left 6 markers; the ECO stage's first step left none (``0 markers
+left``), its port round brought the port registers within +31.4 ps (capture) and +33.6 ps (launch)
+of the mean (the reset synchronizer's first flop +31.0 ps), and its hold step routed 11 buffers
+with ``router markers after the hold buffers: 0`` on the first try. Wire length 262,584 um.
+
+The sign-off command, run alone on that final database (``signoff run
+signoff/remosaic_compact.toml -j 10 --record --out build/flow-signoff-compact``; its rows in
+``runs/signoff.csv`` were not kept, since they belong to the release run)::
+
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 136.69 ps (at most 60), u_window.window_pixels[460]$_SDFF_PP0_/CLK; 1 of 6701 pins over
+            fail slew/shift/TT: 136.69 ps (at most 60), u_window.window_pixels[460]$_SDFF_PP0_/CLK; 1 of 6701 pins over
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 3.1878 % (at most 3), 20.1 mV at clkbuf_2_3__f_clk_tap_cw_free_net (217.998, 151.74)
+    SIGNOFF FAIL remosaic_compact (not signed off): 26 passed; failed: ir, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other group passed (lock, design, bench, coverage, mutants, size, structure, placement,
+equiv, crossings, parasitics, electrical, slack, corners, grid, macros, constrained, exceptions,
+sdc, power, gatesim, lvs, routing, rtl, drc, goals). The own checks run on the same database
+(``make VARIANT=compact`` each, not ``make signoff``, and without the full-frame scan run, which
+takes about an hour on one core): the floorplan check held every target; SLVT 8.2 % of 34,181
+instances; the GDS has no shape on M8, M9 or their vias and none in the TSV field; every register
+within 40 um of a spare group (at most 37.5 um, mean 14.1 um); the spare map; the base-layer
+digest (166,376 instances, written, not committed); the tap table (11 taps, only trunk buffers
+above them, one load on the pin net; SRAM lead at FF 19.1 to 64.5 ps); 2,291 hold buffers
+(1,644 after the tree, 636 after global route, 11 in the ECO stage); scan shift through all 16
+chains with the cut chain 7 found; and each of these checks failed on its broken input. The
+parting probe printed its listed miss, ``6505 registers part beyond 150 ps``.
+
+Against the targets of the derivative (release 1.5's figures in brackets):
+
+===================================================  ================================  ==========================
+target                                               run 63                            release 1.5 (run 60)
+===================================================  ================================  ==========================
+die area, at most 100,000 um²                        97,006 um²                        122,591 um²
+setup at SS / TT / FF                                +57.9 / +191.0 / +231.2 ps        +47.2 / +173.2 / +214.9 ps
+hold at SS / TT / FF                                 +28.0 / +25.5 / +10.3 ps          +28.4 / +19.1 / +8.7 ps
+port register skew, at most 41.65 ps                 35.8 ps                           38.5 ps
+clock pin slew at TT, at most 60 ps                  **136.7 ps** at one pin (missed)  51.2 ps
+``clk_pix`` insertion at SS / TT / FF, driving cell  385.7 / 299.0 / 252.9 ps          388.7 / 300.9 / 253.9 ps
+hold buffers, at most 2,700                          2,291                             2,351
+clock power, at most 9.0 mW                          **9.90 mW** (missed)              8.83 mW
+workload power, at most 78 mW                        70.68 mW                          69.76 mW
+static drop VDD / VSS, at most 3 %                   2.95 / **3.19 %** (VSS missed)    2.21 / 2.31 %
+SLVT share, at most 35 %                             8.2 % of 34,181                   8.1 % of 34,405
+spare reach, at most 40 um                           37.5 um                           34.0 um
+parting, at most 150 ps (listed for both)            6,505 beyond                      3,945 beyond
+wire length                                          262,584 um                        279,110 um
+===================================================  ================================  ==========================
+
+Tap table on the final extraction (``make VARIANT=compact clock-taps``; register mean, SS / FF):
+``ce`` 3,051 registers, 383.6 / 249.8 ps; ``cw`` 1,622, 370.3 / 259.3; ``s`` 385, 381.4 /
+241.4; ``m0`` to ``m7`` 346.7 to 377.2 / 221.4 to 245.8 ps. The worst parting within a tap is
+137.0 ps (``s``) to 225.3 ps (``ce``), between sibling channel taps 240.0 to 242.3 ps, and
+between the pocket's taps under ``clk_trunk_p`` 298.4 ps. Of 21,226 register pairs within 40 um
+under taps that are not siblings, 3 have a timing path between them and none has negative hold
+slack at FF (release 1.5: 517 of 432,142): the pocket's neighbours part inside it (review case
+D4).
+
+What the three misses point to, read but not yet acted on:
+
+- Drop on VSS: the worst point is a tree buffer of ``cw``'s ungated tree at the top of the west
+  guide channel, 150 um from the south edge, under straps that the field cuts off from the north
+  feeds; VDD's worst (2.95 %) is in the pocket. The block's guide macros and their channel logic
+  stood on the south edge, beside the feeds.
+- Clock slew: one register of ``window`` on a net of the tree whose slew reads 136.7 ps at TT; the
+  net and its driver are still to be read.
+- Clock power: 1.07 mW over release 1.5. Split by cell from the sign-off run's instance power
+  (``build/flow-signoff-compact/power/instances.tsv`` against run 62's block): the trunk, tap and
+  balance cells take 0.69 mW (block 0.79), the clock gates 0.14 (0.14), the ungated local trees
+  2.00 (2.31), the gated local trees 5.15 (5.10), and the copies of tree buffers put beside sinks
+  more than 40 um from their leaf (the tree step's ``far`` copies) 1.75 mW in 96 cells (block
+  0.27 mW in 19). The same step moved 1,197 sinks to a nearer leaf of their tree (block 32). So
+  the excess lies in the leaves of the dense pocket and guide channels standing far from their
+  sinks after the tree builder's placement, not in the trunk. The cause of the distance (the
+  builder's clusters of 30 sinks within 60 um, or legalization of leaf buffers in the pocket at
+  about 67 % utilization) is still to be read from the tree database.
 
 Listed misses and open items
 ----------------------------
 
-- The derivative is not signed off, and release 1.6's release run (both levels at one commit,
+- The derivative is not signed off: run 63 ends ``SIGNOFF FAIL remosaic_compact: 26 passed;
+  failed: ir, clocks`` (VSS drop 3.19 %, one clock pin at 136.7 ps of slew at TT), and its clock
+  power, 9.90 mW, is over the 9.0 mW target. Release 1.6's release run (both levels at one commit,
   ``SIGNOFF PASS`` for each with the lock compared, ``--release``, views, the derivative's
   base-layer digest and spare map committed, ``--record``) is still to be made.
 - The derivative's south band west and east hold 5 and 18 clock sinks, under the 24 for which a

@@ -20,46 +20,23 @@ at 52 % starting utilization): it is 2.56 to 1 at 66 %. **It is not signed off y
 last commit (`runs/14-release-1.6.rst`):
 
 - The block rebuilt at a50e0d5 from an empty `build/`, beside the derivative (run 62): `make
-  signoff` ended `SIGNOFF PASS remosaic: 28 passed` with the lock compared, so the derivative's
-  steps left the block's build as it was; the comparison of its base layers with the release 1.5
-  digest is in the record.
-- The derivative in that run routed (262,627 um of wire, 6 router markers) and stopped in the ECO
-  stage's hold step: five markers, where each guide macro's top read data pin stood within spacing
-  of the TSV field's obstruction, were left after every pass. The guide macros now stand 1 um
-  below the field (cc52e55), and the derivative is being built again (run 63).
-- At global route (run 61) the derivative had no overflow, 6.76 % of the routing resources in use,
-  setup met with 51.8 ps at the repair's 50 ps margin, and 2,498 hold buffers after the tree and
-  global route against at most 2,700.
+  signoff` ended `SIGNOFF PASS remosaic: 28 passed` with the lock compared and every own check
+  passing, `--release` ended `SIGNOFF PASS remosaic: 29 passed`, the views and their checks
+  passed, and its base layers matched the release 1.5 digest (253,790 instances).
+- The derivative in that run stopped in the ECO stage on five router markers where each guide
+  macro's top read data pin met the TSV field's obstruction. With the guide macros 1 um below the
+  field (cc52e55) and spare groups kept off the macro halos (abb4d8c), the derivative's working
+  build (run 63) reached a final database and the sign-off command ended `SIGNOFF FAIL
+  remosaic_compact: 26 passed; failed: ir, clocks`: the static drop on VSS is 3.19 % (at most 3 %;
+  VDD 2.95 %) at the top of the west guide channel, and one register clock pin has 136.7 ps of slew
+  at TT (at most 60 ps). Its clock power, 9.90 mW, is over the 9.0 mW target. Setup +57.9 ps at SS,
+  hold +10.3 ps at FF, port register skew 35.8 ps, insertion 385.7 ps at SS, 2,291 hold buffers,
+  70.68 mW, SLVT 8.2 %, spare reach 37.5 um, and every own check that ran passed. The release run
+  of release 1.6 is still to be made.
 
-**Release 1.5 (commit 58060c1), the 1.2 GHz grade with `clk_pix` on a shared trunk. Signed
-off:** on the release run, a fresh clone of that commit, `make signoff` from an empty `build/`
-ended `SIGNOFF PASS remosaic: 28 passed` with `clk_pix` at 833 ps, the customer's lock compared,
-the power goal met (69.76 mW against at most 78 mW) and every own check passing, and `signoff run
---release`, `make views` and `make views-test-checks` passed on the same build at the same
-commit. A buffer beside the `clk_pix` pin feeds an H-tree trunk to eight taps below the raw
-macros and matched branches to three more, and each unit's clock gate has a copy at every tap
-that holds its registers, so that registers near each other share their clock path down to their
-tap. Function, cycle behaviour, outline, pins, memories, the spare groups' kinds and reach, and
-every target of release 1.4 are held at 833 ps.
+![Layout of remosaic_compact (run 63): macros grey, standard cells blue, TSV field red](doc/layout_compact.png)
 
-| target of release 1.5 | required | release 1.4 | release 1.5 |
-|---|---|---|---|
-| `clk_pix` pin transition at SS, constraints' driving cell | at most 30 ps | 155.0 ps | 23.6 ps (11.9 ps at FF; hand-off views) |
-| `clk_pix` insertion at SS with the driving cell (sign-off `clock_arrival`) | at most 500 ps | 652.3 ps | 388.7 ps (300.9 TT, 253.9 FF) |
-| delay cells between the root and a tap | none | (no trunk) | none: only trunk buffers above each of the 11 taps (`make clock-taps`) |
-| parting of registers under one tap or sibling taps | at most 150 ps above either | (no taps) | **missed and listed**: 3,945 registers beyond 150 ps, at most 226.2 ps within a tap and 248.4 ps between siblings (`make clock-parting`) |
-| hold buffers, all stages | at most 2,700 | 5,324 | 2,351 by `make hold-buffers` (1,294 after the tree, 1,030 after global route, 27 in the ECO stage); 1,986 by the flow logs |
-| clock's share of the workload power | at most 9.0 mW | 9.58 mW | 8.83 mW |
-| every release 1.4 target at 833 ps | held | met | met: setup +47.2 ps at SS, hold +8.7 ps at FF, port register skew 38.5 ps, clock pin slew 51.2 ps at TT, power 69.76 mW, drop 2.31 %, SLVT 8.1 %, spare reach at most 34.0 um, every own check |
-
-The parting target was missed by three arrangements of the trunk's cells and clusters (runs 47,
-52 and 54) and stays listed: from a tap, a register's clock passes the balance buffers, a gate
-copy or the ungated branch buffer and at least two tree levels, and between sibling taps the tap
-buffer as well. The trial change of release 1.4, carried to the release 1.5 RTL and spares, was
-built and signed off on the release build with its base layers frozen, and is recorded, not
-released. The release notes are `doc/release.rst`.
-
-![clk_pix distribution of release 1.5: trunk, taps, gate copies and local tree buffers](doc/clock.png)
+![clk_pix distribution of remosaic_compact (run 63): trunk with the pocket's split buffer, taps, gate copies and local tree buffers](doc/clock_compact.png)
 
 ### Releases
 
@@ -150,7 +127,7 @@ are listed in `runs/runs.csv` with their records, and the sign-off command's fig
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all fail as they must, the spare reach without the channel groups, the digest with one filler moved by one site and the access-fault wrapper on a pin that never gets access included | `make test-checks` |
 | hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 3 ps), clock insertion with the driving cell equal to the command's `clock_arrival` (388.7 ps at SS), GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 16 min 31 s on a clone of commit 6b06e01 (the release 1.5 documents, after the release commit 58060c1) and in 15 min 39 s on f87a230, with HOME an empty folder and a bare `PATH`, the gate watch included; not run on the commit that adds this line | own run of `.ci/run` (runs/13-release-1.5.rst, CI) |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 16 min 31 s on a clone of commit 6b06e01 (the release 1.5 documents, after the release commit 58060c1) and in 15 min 39 s on f87a230, with HOME an empty folder and a bare `PATH`, the gate watch included; with the compact derivative's checks beside it (`make ci-compact`), passed in 12 min 52 s on a clean clone of b7e8721 (release 1.6 work); not run on the commit that adds this line | own run of `.ci/run` (runs/13-release-1.5.rst, CI) |
 
 ## Status
 

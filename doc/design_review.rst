@@ -233,20 +233,27 @@ D2      The derivative departs from the               serious   A second product
                                                                 floorplan, the floorplan check, the GDS       81.108 x 25.191 um empty; fails on the
                                                                 check and the LEF check.                      field cut to a tenth of the height
                                                                                                               (``make VARIANT=compact test-checks``);
-                                                                                                              the derivative's sign-off not yet run
+                                                                                                              run 63's sign-off: 26 passed, ir and
+                                                                                                              clocks failed, not signed off
 D3      Two layouts would ship under one cell name.   serious   The derivative's views carry the cell name    ``make views`` and ``make
                                                                 ``remosaic_compact`` (LEF macro, Liberty      views-test-checks`` for both levels on
                                                                 cell, GDS top cell, netlist top module, SPEF  release 1.5's final database (the
                                                                 design), ``build/views-compact``; a name      derivative's views renamed from it): every
                                                                 check runs on both levels' views.             check passed, the name check failed on
                                                                                                               each view under the other level's name;
-                                                                                                              not yet run on a derivative's final
-                                                                                                              database
+                                                                                                              run 63's final database: every check
+                                                                                                              passed but the standalone SDC check
+                                                                                                              (shift SS hold 3.7 ps from sign-off); the
+                                                                                                              name check failed on each view under the
+                                                                                                              block's name
 D4      The centre pocket could not be clocked as in  serious   The hops are derived again (23.8, 150.6,      run 61, tree database: ``make
         release 1.5: a matched branch ends at least             49.7, 24.8 um); the pocket is fed by one      VARIANT=compact clock-taps`` passes at SS
         about 52 um from the root, and two pocket               matched branch of four hops ending in split   and FF, 11 taps, tap means 378.0 to 400.6
         taps on their own branches would part at the            buffer ``clk_trunk_p`` inside it (67.7 um     ps at SS; hold buffers 2,498 after the
-        root.                                                   from the root), with taps ``cw``, ``ce`` and  tree and global route against 2,700; the
-                                                                ``s`` below it.                               parting probe on a final database not
-                                                                                                              yet run
+        root.                                                   from the root), with taps ``cw``, ``ce`` and  tree and global route against 2,700; run
+                                                                ``s`` below it.                               63's final extraction: 2,291 hold
+                                                                                                              buffers, 3 of 21,226 near pairs across a
+                                                                                                              higher branch timed, none with negative
+                                                                                                              hold at FF; parting listed (6,505 beyond
+                                                                                                              150 ps)
 ======  ============================================  ========  ============================================  ======================================

@@ -291,14 +291,32 @@ under taps that are not siblings, 3 have a timing path between them and none has
 slack at FF (release 1.5: 517 of 432,142): the pocket's neighbours part inside it (review case
 D4).
 
+``make VARIANT=compact views-only`` on run 63's final database and sign-off run (the views are
+named ``remosaic_compact`` in ``build/views-compact``) first stopped in the LEF step, which took
+the derivative's second placement blockage, the keep-out under the field, for a second field;
+``scripts/views_lef.tcl`` now takes the blockage on the north edge (the block's LEF written by it
+equals run 62's byte for byte). Then every views check passed (GDS layers and field, LEF pins and
+obstructions, Liberty arcs, the models against the flat timing at SS, FF and TT, and the name
+check: ``every view names remosaic_compact, none another level``) except the standalone SDC
+check: ``shift SS hold  standalone 24.33  project 24.33  sign-off 28.02  FAIL: more than 3.0 ps
+from sign-off``. The standalone and project timing find the worst shift-mode hold at SS on a
+``scan_in`` input (24.33 ps), where the sign-off run reads 28.02 ps, as in ``func``; the block's
+figures agree (28.43 ps in all three). Not yet analysed. ``make VARIANT=compact
+views-test-checks`` saw every views check fail on its broken copy, the six views under the
+block's name included (review case D3).
+
 What the three misses point to, read but not yet acted on:
 
 - Drop on VSS: the worst point is a tree buffer of ``cw``'s ungated tree at the top of the west
   guide channel, 150 um from the south edge, under straps that the field cuts off from the north
   feeds; VDD's worst (2.95 %) is in the pocket. The block's guide macros and their channel logic
   stood on the south edge, beside the feeds.
-- Clock slew: one register of ``window`` on a net of the tree whose slew reads 136.7 ps at TT; the
-  net and its driver are still to be read.
+- Clock slew: the register ``u_window.window_pixels[460]`` (at 245.9, 46.3 um) hangs on a
+  second-level net of ``window``'s gated tree, ``clknet_1_0__leaf_u_window.gated_clk``, driven by
+  one ``BUFx24`` that also drives 16 leaf buffers and 11 of the tree step's far-sink copies
+  (``clkbuf_far_20`` to ``32``, each a ``BUFx24`` input): 28 loads. The copies go on the input
+  net of the leaf that they copy, so many copies load the level above. Fewer far sinks (next
+  item) would take both this load and the slew away; no change was made in this session.
 - Clock power: 1.07 mW over release 1.5. Split by cell from the sign-off run's instance power
   (``build/flow-signoff-compact/power/instances.tsv`` against run 62's block): the trunk, tap and
   balance cells take 0.69 mW (block 0.79), the clock gates 0.14 (0.14), the ungated local trees
@@ -313,6 +331,8 @@ What the three misses point to, read but not yet acted on:
 Listed misses and open items
 ----------------------------
 
+- The derivative's standalone SDC check differs from sign-off by 3.7 ps on shift-mode hold at SS
+  (Run 63).
 - The derivative is not signed off: run 63 ends ``SIGNOFF FAIL remosaic_compact: 26 passed;
   failed: ir, clocks`` (VSS drop 3.19 %, one clock pin at 136.7 ps of slew at TT), and its clock
   power, 9.90 mW, is over the 9.0 mW target. Release 1.6's release run (both levels at one commit,

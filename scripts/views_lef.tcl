@@ -5,8 +5,14 @@ write_abstract_lef -bloat_occupied_layers $::env(LEF)
 # keep-out on every layer, cuts included, so its placement blockage is added to the
 # obstructions on every routing and cut layer.
 set block [ord::get_db_block]
-set blockages [$block getBlockages]
-if {[llength $blockages] != 1} { error "views_lef: [llength $blockages] placement blockages, expected the TSV field alone" }
+# The field is the placement blockage on the north edge. The compact derivative also has a
+# placement keep-out under it, which blocks no routing and is left out of the abstract.
+set die_top [[$block getDieArea] yMax]
+set blockages {}
+foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMax] == $die_top} { lappend blockages $blockage }
+}
+if {[llength $blockages] != 1} { error "views_lef: [llength $blockages] placement blockages on the north edge, expected the TSV field alone" }
 set box [[lindex $blockages 0] getBBox]
 set dbu [$block getDbUnitsPerMicron]
 set field [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {$value / double($dbu)}] }]

@@ -326,7 +326,17 @@ What the three misses point to, read but not yet acted on:
   the excess lies in the leaves of the dense pocket and guide channels standing far from their
   sinks after the tree builder's placement, not in the trunk. The cause of the distance (the
   builder's clusters of 30 sinks within 60 um, or legalization of leaf buffers in the pocket at
-  about 67 % utilization) is still to be read from the tree database.
+  about 67 % utilization) is still to be read from the tree database. A first reading of the tree
+  databases (after the regrouping and copies): 156 leaf buffers named by the builder in run 63
+  against 211 in run 62's block, standing 5.7 um from their sinks' centroid on average against
+  1.9 um.
+
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME and a bare ``PATH``, ``make ci`` with ``make
+ci-compact`` beside it: passed in 772 s at b7e8721 and in 938 s at 2abf608 (the derivative's
+floorplan, placement and early checks and its broken inputs included).
 
 Listed misses and open items
 ----------------------------
@@ -343,5 +353,10 @@ Listed misses and open items
 - Global placement of the derivative leaves cells overlapping the TSV field (up to 16, by up to
   4 um), which legalization moves out; its floorplan check therefore holds the legalized
   placement, not the globally placed one as the block's does.
+- ``duplicates --change --base 1840099`` lists five pairs: the derivative's trunk, pin, macro and
+  floorplan steps against the block's (``flow/compact/*.tcl`` against ``flow/*.tcl``, 30 to 148
+  lines each), and two runs inside the floorplan check's compact mode against its block mode.
+  They were left: the block's steps are release 1.5's inputs, which the plan keeps apart from the
+  derivative's (review case D1), and a shared procedure would change them.
 - The block's listed misses of release 1.5 stand unchanged (README, Status).
 

@@ -127,7 +127,7 @@ are listed in `runs/runs.csv` with their records, and the sign-off command's fig
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all fail as they must, the spare reach without the channel groups, the digest with one filler moved by one site and the access-fault wrapper on a pin that never gets access included | `make test-checks` |
 | hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 3 ps), clock insertion with the driving cell equal to the command's `clock_arrival` (388.7 ps at SS), GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 16 min 31 s on a clone of commit 6b06e01 (the release 1.5 documents, after the release commit 58060c1) and in 15 min 39 s on f87a230, with HOME an empty folder and a bare `PATH`, the gate watch included; with the compact derivative's checks beside it (`make ci-compact`), passed in 12 min 52 s on a clean clone of b7e8721 (release 1.6 work); not run on the commit that adds this line | own run of `.ci/run` (runs/13-release-1.5.rst, CI) |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 16 min 31 s on a clone of commit 6b06e01 (the release 1.5 documents, after the release commit 58060c1) and in 15 min 39 s on f87a230, with HOME an empty folder and a bare `PATH`, the gate watch included; with the compact derivative's checks beside it (`make ci-compact`), passed in 12 min 52 s on a clean clone of b7e8721 and in 15 min 38 s on 2abf608 (release 1.6 work); not run on the commit that adds this line | own run of `.ci/run` (runs/13-release-1.5.rst, CI) |
 
 ## Status
 

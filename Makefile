@@ -82,6 +82,7 @@ all: final
 -include tests/sram_clock/sram_clock.mk
 -include tests/scan_sram/scan_sram.mk
 -include tests/gate_watch/gate_watch.mk
+-include tests/long.mk
 
 # the compact derivative's targets: each is the block's target with VARIANT=compact
 COMPACT_TARGETS := floorplan place cts route final signoff early check-floorplan check-placed test-checks \

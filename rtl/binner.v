@@ -2,7 +2,8 @@ module binner (
     input             clk,
     input             reset,
     input             stream_valid,
-    input      [13:0] stream_row,
+    input      [3:0]  stream_row_low,
+    input      [4:0]  stream_row_head,
     input      [12:0] stream_column,
     input      [13:0] frame_length,
     input      [9:0]  guide_level,
@@ -21,7 +22,7 @@ module binner (
             valid1 <= 1'b0;
             valid <= 41'd0;
         end else begin
-            valid1 <= stream_valid && (stream_row >= 14'd7) && (stream_row[1:0] == 2'd3)
+            valid1 <= stream_valid && (stream_row_head >= 5'd7) && (stream_row_low[1:0] == 2'd3)
                       && (stream_column[1:0] == 2'd0) && (stream_column[12:4] != 9'd0);
             valid <= {valid[41:2], valid1 && ({1'b0, column1} < column_limit)};
         end

@@ -5,7 +5,8 @@ module guide_builder (
     input             stream_write,
     input      [9:0]  stream_pixel,
     input      [12:0] stream_column,
-    input      [13:0] stream_row,
+    input      [3:0]  stream_row_low,
+    input      [4:0]  stream_row_head,
     input             stream_first,
     input      [13:0] cfg_edge_flat,
     input      [63:0] bank_record,
@@ -59,9 +60,9 @@ module guide_builder (
             line_phase <= 2'd0;
             vertical_enable <= 1'b0;
         end else if (stream_valid && stream_first) begin
-            fill_bank <= stream_row[3:2];
-            line_phase <= stream_row[1:0];
-            vertical_enable <= (stream_row[1:0] == 2'd3) && (stream_row[13:3] != 11'd0);
+            fill_bank <= stream_row_low[3:2];
+            line_phase <= stream_row_low[1:0];
+            vertical_enable <= (stream_row_low[1:0] == 2'd3) && (stream_row_head >= 5'd8);
         end
     end
 

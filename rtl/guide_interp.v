@@ -3,8 +3,9 @@ module guide_interp (
     input             reset,
     input             stream_valid,
     input             stream_first,
-    input      [13:0] stream_row,
-    input      [13:0] frame_rows,
+    input      [3:0]  stream_row_low,
+    input      [4:0]  stream_row_head,
+    input      [3:0]  frame_rows_low,
     input             frame_ended,
     input      [63:0] bank_record,
     input      [13:0] level,
@@ -17,11 +18,12 @@ module guide_interp (
     output reg [9:0]  guide_level
 );
 
-    // line state, cluster row c + 1 of output row j - 7 before substitution
+    // line state, cluster row c + 1 of output row j - 7 before substitution, modulo 4
     reg        line_start;
-    reg [11:0] lower_row;
+    reg [1:0]  lower_row;
+    reg        upper_top;
     reg        line_last;
-    reg [11:0] complete_rows;
+    reg [1:0]  complete_rows;
     reg        rows_known;
 
     always @(posedge clk) begin
@@ -34,17 +36,20 @@ module guide_interp (
 
     always @(posedge clk) begin
         if (stream_valid && stream_first) begin
-            lower_row <= stream_row[13:2] - {11'd0, stream_row[1:0] != 2'd3};
-            line_last <= (stream_row[1:0] == 2'd3);
-            complete_rows <= frame_rows[13:2];
+            lower_row <= stream_row_low[3:2] - {1'b0, stream_row_low[1:0] != 2'd3};
+            upper_top <= (stream_row_head >= 5'd7) && (stream_row_head <= 5'd10);
+            line_last <= (stream_row_low[1:0] == 2'd3);
+            complete_rows <= frame_rows_low[3:2];
             rows_known <= frame_ended;
         end
     end
 
     // rows c - 1, c, c + 1 after substitution
-    wire upper_top = (lower_row == 12'd1);
-    wire lower_past = rows_known && (lower_row >= complete_rows);
-    wire middle_past = rows_known && (lower_row > complete_rows);
+    // Rows are known only in the flush, where row c + 1 lies one cluster row above to two below
+    // the frame's last complete one, so the difference modulo 4 tells them apart.
+    wire [1:0] rows_past = lower_row - complete_rows;
+    wire lower_past = rows_known && (rows_past != 2'd3);
+    wire middle_past = rows_known && (rows_past == 2'd1 || rows_past == 2'd2);
 
     reg [1:0] upper_bank;
     reg [1:0] middle_bank;

@@ -10,7 +10,7 @@ module raw_buffer #(
     input          stream_write,
     input  [9:0]   stream_pixel,
     input  [12:0]  stream_column,
-    input  [13:0]  stream_row,
+    input  [3:0]   stream_row_slot,
     input          stream_first,
     input          stream_last,
     input  [13:0]  frame_length,
@@ -58,17 +58,13 @@ module raw_buffer #(
         .gated_clk(gated_clk)
     );
 
-    // row div 4 mod 3, one residue per nibble
-    wire [5:0] row_residue = {residue3(stream_row[13:10]), residue3(stream_row[9:6]), residue3(stream_row[5:2])};
-
     // writer stage 1
     reg       write_1;
     reg       first_1;
     reg       last_1;
     reg       slot_end_1;
     reg [9:0] pixel_1;
-    reg [1:0] row_low_1;
-    reg [5:0] row_residue_1;
+    reg [3:0] row_slot_1;
 
     always @(posedge gated_clk) begin
         write_1 <= !reset && stream_valid && stream_write;
@@ -76,13 +72,10 @@ module raw_buffer #(
         last_1 <= stream_valid && stream_last;
         slot_end_1 <= &stream_column;
         pixel_1 <= stream_pixel;
-        row_low_1 <= stream_row[1:0];
-        row_residue_1 <= row_residue;
+        row_slot_1 <= stream_row_slot;
     end
 
-    // slot of the line, row mod 12 = 4 (row div 4 mod 3) + row mod 4
-    wire [3:0] residue_sum = {2'b00, row_residue_1[5:4]} + {2'b00, row_residue_1[3:2]} + {2'b00, row_residue_1[1:0]};
-    wire [3:0] row_slot_1 = {residue3(residue_sum), row_low_1};
+    // slot of the line, row mod 12
     wire [1:0] group_1 = quotient3(row_slot_1);
     wire [1:0] slot_1 = residue3(row_slot_1);
 

@@ -8,7 +8,8 @@ module refine #(
     input      [1:0]                  cfg_phase,
     input      [7:0]                  cfg_guide_weight,
     input                             stream_valid,
-    input      [13:0]                 stream_row,
+    input      [3:0]                  stream_row_low,
+    input      [4:0]                  stream_row_head,
     input      [12:0]                 stream_column,
     input      [13:0]                 frame_length,
     input      [9*WINDOW_COLS*10-1:0] window_pixels,
@@ -109,7 +110,7 @@ module refine #(
     );
 
     // position class: native row and column mod 8 with the phase in bit 2, and the target parity
-    wire [2:0] output_row = stream_row[2:0] + 3'd1;
+    wire [2:0] output_row = stream_row_low[2:0] + 3'd1;
     wire [7:0] stream_class = {output_row[2] ^ cfg_phase[1], output_row[1:0], output_row[0] ^ cfg_phase[1],
                                stream_column[2] ^ cfg_phase[0], stream_column[1:0], stream_column[0] ^ cfg_phase[0]};
 
@@ -124,7 +125,7 @@ module refine #(
             valid1 <= 1'b0;
             valid <= 41'd0;
         end else begin
-            valid1 <= stream_valid && (stream_row >= 14'd7) && (stream_column[12:4] != 9'd0);
+            valid1 <= stream_valid && (stream_row_head >= 5'd7) && (stream_column[12:4] != 9'd0);
             valid <= {valid[41:2], valid1 && ({1'b0, column1} < column_limit)};
         end
     end

@@ -94,11 +94,13 @@ wire stream_valid;
 wire stream_write;
 wire [9:0] stream_pixel;
 wire [12:0] stream_column;
-wire [13:0] stream_row;
+wire [3:0] stream_row_low;
+wire [3:0] stream_row_slot;
+wire [4:0] stream_row_head;
 wire stream_first;
 wire stream_last;
 wire [13:0] frame_length;
-wire [13:0] frame_rows;
+wire [3:0] frame_rows_low;
 wire frame_ended;
 
 // active and staged configuration
@@ -173,8 +175,10 @@ row_sequencer u_row_sequencer (
     .stream_write(stream_write),
     .stream_first(stream_first),
     .frame_length(frame_length),
-    .stream_row(stream_row),
-    .frame_rows(frame_rows),
+    .stream_row_low(stream_row_low),
+    .stream_row_slot(stream_row_slot),
+    .stream_row_head(stream_row_head),
+    .frame_rows_low(frame_rows_low),
     .frame_ended(frame_ended),
     .config_ready(config_ready),
     .staged_binned(staged_binned),
@@ -215,7 +219,7 @@ raw_buffer #(
     .stream_write(stream_write),
     .stream_pixel(stream_pixel),
     .stream_column(stream_column),
-    .stream_row(stream_row),
+    .stream_row_slot(stream_row_slot),
     .stream_first(stream_first),
     .stream_last(stream_last),
     .frame_length(frame_length),
@@ -230,8 +234,10 @@ row_select u_row_select (
     .cfg_binned(cfg_binned),
     .stream_valid(stream_valid),
     .stream_first(stream_first),
-    .stream_row(stream_row),
-    .frame_rows(frame_rows),
+    .stream_row_low(stream_row_low),
+    .stream_row_slot(stream_row_slot),
+    .stream_row_head(stream_row_head),
+    .frame_rows_low(frame_rows_low),
     .frame_ended(frame_ended),
     .slot_pixels(slot_pixels),
     .slot_needed(slot_needed),
@@ -274,7 +280,8 @@ guide_builder u_guide_builder (
     .stream_write(stream_write),
     .stream_pixel(stream_pixel),
     .stream_column(stream_column),
-    .stream_row(stream_row),
+    .stream_row_low(stream_row_low),
+    .stream_row_head(stream_row_head),
     .stream_first(stream_first),
     .cfg_edge_flat(cfg_edge_flat),
     .bank_record(bank_record),
@@ -308,8 +315,9 @@ guide_interp u_guide_interp (
     .reset(unit_reset[7]),
     .stream_valid(stream_valid),
     .stream_first(stream_first),
-    .stream_row(stream_row),
-    .frame_rows(frame_rows),
+    .stream_row_low(stream_row_low),
+    .stream_row_head(stream_row_head),
+    .frame_rows_low(frame_rows_low),
     .frame_ended(frame_ended),
     .bank_record(bank_record),
     .level(level),
@@ -336,7 +344,8 @@ refine #(
     .cfg_phase(cfg_phase),
     .cfg_guide_weight(cfg_guide_weight),
     .stream_valid(stream_valid),
-    .stream_row(stream_row),
+    .stream_row_low(stream_row_low),
+    .stream_row_head(stream_row_head),
     .stream_column(stream_column),
     .frame_length(frame_length),
     .window_pixels(window_pixels),
@@ -352,7 +361,8 @@ binner u_binner (
     .clk(clk_pix),
     .reset(unit_reset[9]),
     .stream_valid(stream_valid),
-    .stream_row(stream_row),
+    .stream_row_low(stream_row_low),
+    .stream_row_head(stream_row_head),
     .stream_column(stream_column),
     .frame_length(frame_length),
     .guide_level(guide_level),

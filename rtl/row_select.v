@@ -5,24 +5,15 @@ module row_select (
     input             cfg_binned,
     input             stream_valid,
     input             stream_first,
-    input      [13:0] stream_row,
-    input      [13:0] frame_rows,
+    input      [3:0]  stream_row_low,
+    input      [3:0]  stream_row_slot,
+    input      [4:0]  stream_row_head,
+    input      [3:0]  frame_rows_low,
     input             frame_ended,
     input      [119:0] slot_pixels,
     output reg [11:0] slot_needed,
     output reg [89:0] row_pixels
 );
-
-    function [1:0] residue3;
-        input [3:0] value;
-        begin
-            case (value)
-                4'd0, 4'd3, 4'd6, 4'd9, 4'd12, 4'd15: residue3 = 2'd0;
-                4'd1, 4'd4, 4'd7, 4'd10, 4'd13: residue3 = 2'd1;
-                default: residue3 = 2'd2;
-            endcase
-        end
-    endfunction
 
     function [11:0] rotate;
         input [11:0] value;
@@ -43,33 +34,24 @@ module row_select (
         .gated_clk(gated_clk)
     );
 
-    // row div 4 mod 3, one residue per nibble
-    wire [5:0] row_residue = {residue3(stream_row[13:10]), residue3(stream_row[9:6]), residue3(stream_row[5:2])};
-
     // line decode, stage 1
     reg        start_1;
     reg        top_range_1;
     reg [3:0]  row_low_1;
-    reg [5:0]  row_residue_1;
-    reg [14:0] excess_1;
+    reg [3:0]  line_slot_1;
+    reg [3:0]  excess_1;
     reg        ended_1;
-    reg        short_1;
 
     always @(posedge gated_clk) begin
         start_1 <= !reset && stream_valid && stream_first;
-        top_range_1 <= stream_row[13:4] == 10'd0;
-        row_low_1 <= stream_row[3:0];
-        row_residue_1 <= row_residue;
-        excess_1 <= {1'b0, stream_row} - {1'b0, frame_rows};
+        top_range_1 <= !stream_row_head[4];
+        row_low_1 <= stream_row_low;
+        line_slot_1 <= stream_row_slot;
+        excess_1 <= stream_row_low - frame_rows_low;
         ended_1 <= frame_ended;
-        short_1 <= frame_ended && frame_rows[13:3] == 11'd0;
     end
 
     // line decode, stage 2
-    wire [3:0] residue_sum = {2'b00, row_residue_1[5:4]} + {2'b00, row_residue_1[3:2]} + {2'b00, row_residue_1[1:0]};
-    wire [3:0] line_slot_1 = {residue3(residue_sum), row_low_1[1:0]};
-    wire       excess_small_1 = excess_1[13:4] == 10'd0;
-
     reg        start_2;
     reg        active_2;
     reg [3:0]  row_low_2;
@@ -77,7 +59,7 @@ module row_select (
 
     always @(posedge gated_clk) begin
         start_2 <= !reset && start_1;
-        active_2 <= (!top_range_1 || row_low_1 >= 4'd7) && !short_1;
+        active_2 <= !top_range_1 || row_low_1 >= 4'd7;
         row_low_2 <= row_low_1;
         slot_hot_2 <= 12'd1 << line_slot_1;
     end
@@ -99,13 +81,15 @@ module row_select (
             localparam [3:0] FIRST_BELOW = 11 - w;
             localparam [3:0] TOP_OFFSET = w + 13;
 
-            // row r - 4 + w is above the frame, or below it
+            // row r - 4 + w is above the frame, or below it; once the frame has ended, a line
+            // is streamed from one row before its row count (a frame end on the first pixel of
+            // the last line) to six after it, so bit 3 of the difference marks the row before
             reg top;
             reg bottom;
 
             always @(posedge gated_clk) begin
                 top <= top_range_1 && row_low_1 < FIRST_BELOW;
-                bottom <= ended_1 && !excess_1[14] && (!excess_small_1 || excess_1[3:0] >= FIRST_BELOW);
+                bottom <= ended_1 && !excess_1[3] && excess_1 >= FIRST_BELOW;
             end
 
             // rows above the frame take min(6, row + 8), rows below it row - 8

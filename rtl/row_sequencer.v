@@ -20,8 +20,10 @@ module row_sequencer (
     input stream_write,
     input stream_first,
     input [13:0] frame_length,
-    output reg [13:0] stream_row,
-    output reg [13:0] frame_rows,
+    output reg [3:0] stream_row_low,
+    output reg [3:0] stream_row_slot,
+    output reg [4:0] stream_row_head,
+    output reg [3:0] frame_rows_low,
     output reg frame_ended,
 
     input config_ready,
@@ -55,9 +57,7 @@ localparam ENDED = 2'd3;
 reg [1:0] frame_state;
 reg end_pending;
 reg [2:0] flush_index;
-reg [13:0] line_count;
-reg [13:0] line_count_next;
-reg [13:0] stream_row_next;
+reg [3:0] line_count;
 reg eight_lines;
 reg [9:0] since_low;
 reg [9:0] since_high;
@@ -93,7 +93,7 @@ wire first_short = first_good & (end_pending | pixel_frame_end);
 wire line_accept = pixel_line_start & in_active & gap_ok;
 wire line_early = pixel_line_start & in_active & ~gap_ok;
 wire end_now = in_active & (pixel_frame_end | line_early | frame_nested);
-wire enough_lines = eight_lines | (line_accept & (line_count == 14'd7));
+wire enough_lines = eight_lines | (line_accept & (line_count == 4'd7));
 wire frame_done = end_now & enough_lines;
 wire frame_short = end_now & ~enough_lines;
 
@@ -124,49 +124,51 @@ always @(posedge clk) begin
 end
 
 // line and flush counts
-// Lines start at least 128 cycles apart, so the incremented counts are prepared a cycle
-// ahead and no 14-bit carry chain follows the start decision.
+// A frame has no largest height, so the rows are counted modulo 16 and 12 and up to 16, which
+// is all that the units need: the row's place in the line slots and banks, and the frame's top.
+wire [3:0] row_low_step = stream_row_low + 4'd1;
+wire [3:0] row_slot_step = (stream_row_slot == 4'd11) ? 4'd0 : stream_row_slot + 4'd1;
+wire [4:0] row_head_step = stream_row_head[4] ? stream_row_head : stream_row_head + 5'd1;
+
 always @(posedge clk) begin
     if (reset) begin
-        line_count <= 14'd0;
+        line_count <= 4'd0;
         eight_lines <= 1'b0;
-        stream_row <= 14'd0;
+        stream_row_low <= 4'd0;
+        stream_row_slot <= 4'd0;
+        stream_row_head <= 5'd0;
         flush_index <= 3'd0;
     end else if (frame_accept) begin
-        line_count <= 14'd1;
+        line_count <= 4'd1;
         eight_lines <= 1'b0;
-        stream_row <= 14'd0;
+        stream_row_low <= 4'd0;
+        stream_row_slot <= 4'd0;
+        stream_row_head <= 5'd0;
         flush_index <= 3'd0;
     end else if (line_accept) begin
-        line_count <= line_count_next;
-        eight_lines <= eight_lines | (line_count == 14'd7);
-        stream_row <= stream_row_next;
+        line_count <= line_count + 4'd1;
+        eight_lines <= eight_lines | (line_count == 4'd7);
+        stream_row_low <= row_low_step;
+        stream_row_slot <= row_slot_step;
+        stream_row_head <= row_head_step;
     end else if (begin_flush_line) begin
-        stream_row <= stream_row_next;
+        stream_row_low <= row_low_step;
+        stream_row_slot <= row_slot_step;
+        stream_row_head <= row_head_step;
         flush_index <= flush_index + 3'd1;
     end
 end
 
-always @(posedge clk) begin
-    if (reset) begin
-        line_count_next <= 14'd0;
-        stream_row_next <= 14'd0;
-    end else begin
-        line_count_next <= line_count + 14'd1;
-        stream_row_next <= stream_row + 14'd1;
-    end
-end
-
-// frame end and row count
+// frame end and row count modulo 16
 always @(posedge clk) begin
     if (reset) begin
         frame_ended <= 1'b0;
-        frame_rows <= 14'd0;
+        frame_rows_low <= 4'd0;
     end else if (frame_accept) begin
         frame_ended <= 1'b0;
     end else if (frame_done) begin
         frame_ended <= 1'b1;
-        frame_rows <= line_accept ? line_count_next : line_count;
+        frame_rows_low <= line_accept ? line_count + 4'd1 : line_count;
     end
 end
 
@@ -330,8 +332,8 @@ reg [12:0] tag_end_column;
 reg tag_frame_start_line;
 reg tag_frame_end_line;
 
-wire row_seven_up = (|stream_row[13:3]) | (stream_row[2:0] == 3'd7);
-wire bin_row = (stream_row[1:0] == 2'd3) & (stream_write | (flush_index <= 3'd4));
+wire row_seven_up = stream_row_head >= 5'd7;
+wire bin_row = (stream_row_low[1:0] == 2'd3) & (stream_write | (flush_index <= 3'd4));
 wire tag_line = stream_valid & stream_first & row_seven_up & (~cfg_binned | bin_row);
 wire tag_hit_end = tag_column == tag_end_column;
 
@@ -354,7 +356,7 @@ always @(posedge clk) begin
     end else if (tag_line) begin
         tag_wait <= 1'b1;
         tag_count <= 6'd1;
-        tag_frame_start_line <= stream_row == 14'd7;
+        tag_frame_start_line <= stream_row_head == 5'd7;
         tag_frame_end_line <= ~stream_write & (cfg_binned | (flush_index == 3'd7));
     end else if (tag_wait) begin
         tag_wait <= tag_count != TAG_START;

@@ -262,13 +262,12 @@ synchronizer is bounded by one period of its clock and has no hold check.
 2. Release ``rst_reg_n`` and ``rst_pix_n`` in either order. The register port acknowledges a
    request sampled at the second ``clk_reg`` edge after ``rst_reg_n`` is sampled high; input pins
    are processed from the third ``clk_pix`` edge after ``rst_pix_n`` is sampled high.
-3. After a pixel reset the pixel side fetches the current settings from the register side (about
-   four ``clk_reg`` cycles); frames that start before the fetch ends are dropped whole and counted
-   (``CONFIG_WAIT``).
+3. After a pixel reset the pixel side fetches the current settings from the register side. Frames
+   that start before the fetch ends are dropped whole and counted (``CONFIG_WAIT``).
 4. Program ``CONTROL`` (``BINNED``, ``PHASE``), ``EDGE_FLAT`` and ``GUIDE_WEIGHT`` by four-phase
    handshakes on ``clk_reg``, then write 1 to ``COMMIT``. ``STATUS`` bit 15 (``COMMIT_PENDING``)
-   reads 1 until the pixel side has loaded the set, at the first frame start it accepts after the
-   transfer; that frame and its output use it whole.
+   reads 1 until the pixel side has loaded the set at a frame start that it accepts, and that frame
+   and its output use the set whole.
 5. Changes while frames run follow the same order: write the set, commit, and poll
    ``COMMIT_PENDING``.
 

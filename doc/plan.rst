@@ -310,7 +310,7 @@ After a pixel-domain reset the pixel side requests the current snapshot, and eve
 starts before that transfer ends is dropped whole and counted. A register-domain reset returns the
 programmed set and the snapshot to their reset values and leaves the pixel side's settings alone,
 so a later pixel reset loads the reset values. The behaviour at each port is stated in the
-interface document.
+interface document (Remosaic engine interface, Register access, Requests that meet and Resets).
 
 Clock gating uses ``clock_gate`` (an ICG cell with its test enable on ``scan_en``) on each unit's
 stage enable, ORed with the synchronized reset so that a synchronous reset reaches every flop. The

@@ -178,6 +178,7 @@ signoff: final
 	DATABASE=$(FINAL) $(OPENROAD) scripts/check_vt.tcl || failed="$$failed check-vt"; \
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds || failed="$$failed check-gds"; \
 	$(MAKE) --no-print-directory test-xprop || failed="$$failed test-xprop"; \
+	$(MAKE) --no-print-directory sim-long || failed="$$failed sim-long"; \
 	$(MAKE) --no-print-directory test-scan SCAN_DATABASE=$(FINAL) || failed="$$failed test-scan"; \
 	$(MAKE) --no-print-directory test-checks || failed="$$failed test-checks"; \
 	$(MAKE) --no-print-directory test-sram-clock || failed="$$failed test-sram-clock"; \
@@ -424,9 +425,9 @@ test-hold-buffers-bad: $(if $(filter $(RESULTS),$(HOLD_RESULTS)),final)
 	python3 tests/cases/hold_buffers_release_1_4.py $(TESTS)/hold_release_1_4.list
 	$(call fails_with,python3 scripts/hold_buffers.py $(TESTS)/hold_release_1_4.list $(TESTS)/hold_release_1_4.txt 2700,hold_buffers_release_1_4,FAIL: 5324 hold buffers against at most 2700)
 
-# broken layouts for the GDS check
-gds-cases:
-	$(PYTHON_EXE) tests/cases/gds_cases.py
+# layouts for the GDS check: broken ones, and one with shapes that abut the TSV field
+gds-cases: platform
+	$(PYTHON_EXE) tests/cases/gds_cases.py $(PLATFORM_DIR)
 
 # feed points of the drop analysis, from the floorplan's grid; the committed copy must match
 power-sources: floorplan
@@ -462,6 +463,9 @@ endef
 test-checks: $(PLACED_STAGE)
 	@mkdir -p $(TESTS)
 	$(call fails_with,tclsh scripts/check_platform.tcl tests/cases/platform_m8,platform_m8,names M8)
+	tclsh tests/cases/platform_pad_removed.tcl $(PLATFORM_DIR) $(TESTS)/platform_pad_removed > $(TESTS)/platform_pad_removed.build.log 2>&1
+	$(call fails_with,tclsh scripts/check_platform.tcl $(TESTS)/platform_pad_removed,platform_pad_removed,removes LAYER Pad)
+	grep -q 'changes <produce-placement-blockages>true' $(TESTS)/platform_pad_removed.log
 	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_m8.gds,gds_m8,shapes on 80/0)
 	DATABASE=$(PLACED) OUTPUT=$(TESTS)/pin_moved.odb $(OPENROAD) tests/cases/floorplan_pin_moved.tcl > $(TESTS)/pin_moved.build.log 2>&1
 	$(call fails_with,LEVEL=$(LEVEL) DATABASE=$(TESTS)/pin_moved.odb $(OPENROAD) scripts/check_floorplan.tcl,floorplan_pin_moved,FAIL: port pix_in_valid)
@@ -474,6 +478,13 @@ endif
 	DATABASE=$(PLACED) OUTPUT=$(TESTS)/macro_unpowered.odb $(OPENROAD) tests/cases/placed_macro_unpowered.tcl > $(TESTS)/macro_unpowered.build.log 2>&1
 	$(call fails_with,DATABASE=$(TESTS)/macro_unpowered.odb $(OPENROAD) scripts/check_placed.tcl,placed_macro_unpowered,FAIL: check_power_grid)
 	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_tsv_wire.gds,gds_tsv_wire,shapes in the TSV field)
+	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_field_edges.gds,gds_field_edges,has 4 shapes in the TSV field)
+	@for key in 19/0 20/0 30/0 40/0; do \
+		grep -q "shape on $$key in the TSV field" $(TESTS)/gds_field_edges.log || { echo "gds_field_edges: no shape on $$key reported"; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_field_clear.gds > $(TESTS)/gds_field_clear.log 2>&1
+	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py --platform $(TESTS)/no_platform tests/cases/gds_field_clear.gds,gds_no_layer_map,cannot read the layer map)
+	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py $(TESTS)/no_such.gds,gds_unreadable,cannot be read)
 	DATABASE=$(PLACED) OUTPUT=$(TESTS)/all_slvt.odb $(OPENROAD) tests/cases/all_slvt.tcl > $(TESTS)/all_slvt.build.log 2>&1
 	$(call fails_with,DATABASE=$(TESTS)/all_slvt.odb $(OPENROAD) scripts/check_vt.tcl,all_slvt,over 35 %)
 	$(call fails_with,DATABASE=$(PLACED) $(OPENROAD) tests/cases/row_without_stack.tcl,row_without_stack,rows have no supply stack)
@@ -486,6 +497,7 @@ endif
 ci:
 	signoff run signoff/remosaic.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-bench
 	$(MAKE) test-xprop
+	$(MAKE) sim-long
 	$(MAKE) test-sram-clock
 	$(MAKE) test-sram-clock-bad
 	$(MAKE) test-gate-watch

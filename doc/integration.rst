@@ -31,8 +31,9 @@ views``, and ``make views-test-checks`` shows every one of those checks failing 
 view      file                                            contents and check
 ========  ==============================================  ============================================================
 GDS       ``6_final.gds``                                 the layout with the seven-layer layer map, the SRAMs as
-                                                          empty cells of their names; checked: no shape on M8, M9, V7
-                                                          to V9 or the pad layer, and none in the TSV field
+                                                          empty cells of their names and the TSV field's placement
+                                                          blockage as a marker shape; checked: no shape on M8, M9,
+                                                          V7 to V9 or the pad layer, and none in the TSV field
 LEF       ``remosaic.lef``                                the abstract: outline, every signal pin on its edge and
                                                           layer, the M7 supply straps as pins, obstructions on M1 to
                                                           M7, the TSV field closed on every layer; checked against the
@@ -46,6 +47,17 @@ SDC       ``remosaic_model.sdc``                          the ``func`` constrain
                                                           the models were written
 scan      ``scan_chains.txt``                             every chain's flops in shift order
 ========  ==============================================  ============================================================
+
+GDS layers. The seven-layer set-up is the kit's with M8, M9, V7, V8 and V9 taken out of the
+technology LEF, the tracks, the RC set-up, the extraction rules and the KLayout layer map, and
+nothing else changed. The extraction rules number their levels from M1 up, so the pad layer's
+level becomes 8 there. The pad layer stays in the technology above M7, with no cut to it, and the
+block draws nothing on it. The stream-out writes placement blockages as marker shapes on a layer
+that no mask uses. The KLayout reader numbers that layer after the layers of the map and the
+technology LEF (26/0 with the seven-layer set-up), so the GDS check reads the number from the
+platform's layer map and technology LEF and leaves that layer and the die outline out of the TSV
+field. Any other shape that covers part of the field's interior is a fault, however small the
+overlap, while a shape that only touches the field's edge from outside is not.
 
 Timing models. Each model is written by OpenSTA's ``write_timing_model`` in a session with its
 corner alone, from constraints without a driving cell on any input: with several corners loaded the

@@ -8,10 +8,7 @@ if {[llength $argv] != 1} {
 set kit [file join $::env(FLOW_HOME) platforms asap7]
 set target [file normalize [lindex $argv 0]]
 
-# V9 joins M9 to the pad layer and nothing else, so it and Pad leave with M9.
-# Kept, V9 would become a cut from M7 to Pad that the kit does not have.
-set removed {M8 M9 V7 V8 V9 Pad}
-set gds_numbers {75 80 85 90 95 96}
+set removed {M8 M9 V7 V8 V9}
 set pattern "\\m([join $removed |])\\M"
 
 proc slurp {path} {
@@ -77,46 +74,60 @@ spit $tracks [drop_lines [slurp $tracks] "^make_tracks\\s+$pattern"]
 set rc [file join $staging setRC.tcl]
 spit $rc [drop_lines [slurp $rc] "^set_layer_rc\\s+-(layer|via)\\s+$pattern"]
 
-# extraction rules: levels above 7 go, and M7 becomes the top with empty tables above it
+# extraction rules: the levels of M8 and M9 and every table that names one of them
+# Levels count the routing layers from M1 up, so the pad layer's level 10 becomes 8. OpenRCX
+# crashes in extraction on rules whose levels have a gap.
+set routing {}
+foreach line [split [slurp [file join $kit lef asap7_tech_1x_201209.lef]] \n] {
+    regexp {^LAYER\s+(\S+)} $line -> layer
+    if {[regexp {^\s+TYPE\s+ROUTING} $line] && $layer ni $routing} { lappend routing $layer }
+}
+set renumber {0 0}
+set level 0
+foreach layer $routing {
+    if {$layer in $removed} {
+        lappend renumber [dict size $renumber] ""
+    } else {
+        lappend renumber [dict size $renumber] [incr level]
+    }
+}
 set rules [file join $staging rcx_patterns.rules]
-set top 7
 set text [slurp $rules]
 set first [string first "\nMetal " $text]
 set last [string last "END DensityModel 0" $text]
 if {$first < 0 || $last < $first} { error "$rules: no Metal sections between the header and END DensityModel" }
 set head [string range $text 0 $first]
+if {![regexp {LayerCount\s+(\d+)} $head -> layers] || $layers != [llength $routing]} {
+    error "$rules: LayerCount is not the kit's [llength $routing] routing layers"
+}
+regsub {LayerCount\s+\d+} $head "LayerCount $level" out
 set body [string range $text $first+1 $last-1]
-set tail [string range $text $last end]
-if {![regsub {LayerCount\s+\d+} $head "LayerCount $top" head]} { error "$rules: no LayerCount" }
 set sections [regexp -all -inline -indices {(?n)^Metal [^\n]*$} $body]
-set out $head
 set count [llength $sections]
 for {set i 0} {$i < $count} {incr i} {
     set start [lindex $sections $i 0]
     set stop [expr {$i + 1 < $count ? [lindex $sections $i+1 0] - 1 : [string length $body] - 1}]
     set section [string range $body $start $stop]
-    regexp {^Metal (\d+) ([A-Z]+)(?: (\d+))?(?: UNDER (\d+))?} $section -> level kind first under
-    if {$level > $top} continue
-    if {$under ne "" && $under > $top} continue
-    if {$kind in {UNDER DIAGUNDER} && $first ne "" && $first > $top} continue
-    if {$level == $top && $first eq "" && $kind in {UNDER DIAGUNDER}} {
-        set section "Metal $top $kind\nWIDTH Table 0 entries: \n\n"
+    set newline [string first \n $section]
+    set header {}
+    foreach word [split [string range $section 0 $newline-1] " "] {
+        if {[string is digit -strict $word]} { set word [dict get $renumber $word] }
+        lappend header $word
     }
-    if {$level == $top && $kind eq "OVERUNDER"} continue
-    append out $section
+    if {"" in $header} continue
+    append out [join $header " "] [string range $section $newline end]
 }
-spit $rules "[string trimright $out \n]\n$tail"
+spit $rules "$out[string range $text $last end]"
 
 # KLayout technology: layer map, connections and symbols
 set lyt [file join $staging KLayout asap7.lyt]
 set text [slurp $lyt]
+set gds_numbers {}
+foreach {entry name number} [regexp -all -inline "'$pattern\[.A-Z\]* : (\\d+)/" $text] {
+    lappend gds_numbers $number
+}
 regsub -all "'$pattern\[.A-Z\]* : \[0-9/\]+';?" $text {} text
 regsub -all {;'\)} $text {')} text
-# The stream-out writes placement blockages as marker shapes on a layer that no mask uses (26/0
-# here); the TSV field's blockage would then put a shape in the field, so none are written.
-if {![regsub {<produce-placement-blockages>true<} $text {<produce-placement-blockages>false<} text]} {
-    error "derive_platform: the layer map does not write placement blockages as expected"
-}
 spit $lyt [drop_lines $text "<(connection|symbols)>.*$pattern"]
 
 # KLayout layer properties: one <properties> block per GDS layer and purpose

@@ -159,7 +159,7 @@ distribution (`make clock-picture`).
 Tools the project needs, all used where they are installed: the sign-off command `signoff`,
 OpenROAD-flow-scripts (`$FLOW_HOME`, with OpenROAD and Yosys with its built-in slang reader),
 Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), Python 3, Tcl with tcllib, GNU
-make, `bc` and, for metal-only changes, `patch`. The ASAP7 kit comes from the flow's platform folder; nothing of it is copied into the
+make, `diff`, `bc` and, for metal-only changes, `patch`. The ASAP7 kit comes from the flow's platform folder; nothing of it is copied into the
 repository.
 
 The test commands are

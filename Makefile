@@ -92,14 +92,15 @@ COMPACT_TARGETS := floorplan place cts route final signoff early check-floorplan
 $(addprefix compact-,$(COMPACT_TARGETS)): compact-%:
 	$(MAKE) --no-print-directory VARIANT=compact $*
 
-# seven-metal platform
-PLATFORM_INPUTS := scripts/derive_platform.tcl scripts/check_platform.tcl \
+# seven-metal platform; its check runs apart (make check-platform, in make ci and make signoff), so
+# that a change to the check alone does not rebuild every stage
+PLATFORM_INPUTS := scripts/derive_platform.tcl \
 	$(addprefix $(KIT)/,config.mk lef/asap7_tech_1x_201209.lef openRoad/make_tracks.tcl setRC.tcl \
 	rcx_patterns.rules KLayout/asap7.lyt KLayout/asap7.lyp drc/asap7.lydrc openlane/config.tcl)
 
 platform:
 	@STAMP_DIR=build/stamps scripts/stage.sh platform $(PLATFORM_DIR)/config.mk $(PLATFORM_INPUTS) -- \
-		sh -c 'tclsh scripts/derive_platform.tcl $(PLATFORM_DIR) && tclsh scripts/check_platform.tcl $(PLATFORM_DIR)'
+		tclsh scripts/derive_platform.tcl $(PLATFORM_DIR)
 
 check-platform: platform
 	tclsh scripts/check_platform.tcl $(PLATFORM_DIR)
@@ -179,6 +180,7 @@ signoff: final
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds || failed="$$failed check-gds"; \
 	$(MAKE) --no-print-directory test-xprop || failed="$$failed test-xprop"; \
 	$(MAKE) --no-print-directory sim-long || failed="$$failed sim-long"; \
+	$(MAKE) --no-print-directory check-platform || failed="$$failed check-platform"; \
 	$(MAKE) --no-print-directory test-scan SCAN_DATABASE=$(FINAL) || failed="$$failed test-scan"; \
 	$(MAKE) --no-print-directory test-checks || failed="$$failed test-checks"; \
 	$(MAKE) --no-print-directory test-sram-clock || failed="$$failed test-sram-clock"; \
@@ -498,6 +500,7 @@ ci:
 	signoff run signoff/remosaic.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)-bench
 	$(MAKE) test-xprop
 	$(MAKE) sim-long
+	$(MAKE) check-platform
 	$(MAKE) test-sram-clock
 	$(MAKE) test-sram-clock-bad
 	$(MAKE) test-gate-watch

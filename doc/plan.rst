@@ -344,7 +344,8 @@ Units
 unit                domain  function
 ==================  ======  ====================================================================
 ``pix_input``       pix     input registers, marker checks, line completion, line stream
-``row_sequencer``   pix     frame state, row period, flush lines, drops, output tags
+``row_sequencer``   pix     frame state, row period, the row modulo 16 and 12 and held at 16
+                            (a frame has no largest height), flush lines, drops, output tags
 ``raw_buffer``      pix     writer, slot readers, four bank groups
 ``raw_bank_group``  pix     four 2048 x 39 macros with their local registers
 ``row_select``      pix     twelve slot streams onto nine window rows, row substitution

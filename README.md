@@ -171,7 +171,7 @@ which `.ci/run` calls side by side, after installing the Debian packages it uses
 platform. `make ci-compact` holds the compact derivative to its floorplan, placement and early
 checks and runs each own check on its broken input there (the derivative's flow through detailed
 placement, 6 threads). `make ci` runs the sign-off
-command on the bench, coverage and mutants, the four-state check, the flow through global
+command on the bench, coverage and mutants, the long bench runs, the four-state check, the flow through global
 placement with its own checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supplies, floorplan and scan targets), the SRAM clock watch, a scan shift into the
 SRAMs followed by a short frame, `signoff run --early` on the placed database, and each own check
@@ -181,6 +181,7 @@ on a deliberately broken input.
 |---|---|
 | `make vectors` | expected outputs of the bench runs from the reference model (`model/`) |
 | `make sim-verilator`, `make sim-icarus` | the ten bench runs in either simulator |
+| `make sim-long` | the long bench runs of `tests/cases/long/` (frames of 16,384 and 16,400 lines, full resolution and binned) in Verilator, with vectors from the model |
 | `make platform` | the seven-metal set-up derived from the installed ASAP7 platform into `build/` |
 | `make synth` ... `make final` | the flow stage by stage (synth, floorplan, globalplace, place, cts, route, eco, final); each restarts only when its inputs' contents change |
 | `make signoff` | everything to GDS, then the sign-off command, every own check, and every change in `eco/` built and signed off |

@@ -466,7 +466,7 @@ test-checks: $(PLACED_STAGE)
 	@mkdir -p $(TESTS)
 	$(call fails_with,tclsh scripts/check_platform.tcl tests/cases/platform_m8,platform_m8,names M8)
 	tclsh tests/cases/platform_pad_removed.tcl $(PLATFORM_DIR) $(TESTS)/platform_pad_removed > $(TESTS)/platform_pad_removed.build.log 2>&1
-	$(call fails_with,tclsh scripts/check_platform.tcl $(TESTS)/platform_pad_removed,platform_pad_removed,removes LAYER Pad)
+	$(call fails_with,tclsh scripts/check_platform.tcl $(TESTS)/platform_pad_removed,platform_pad_removed,removes pad = input)
 	grep -q 'changes <produce-placement-blockages>true' $(TESTS)/platform_pad_removed.log
 	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_m8.gds,gds_m8,shapes on 80/0)
 	DATABASE=$(PLACED) OUTPUT=$(TESTS)/pin_moved.odb $(OPENROAD) tests/cases/floorplan_pin_moved.tcl > $(TESTS)/pin_moved.build.log 2>&1

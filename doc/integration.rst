@@ -49,15 +49,16 @@ scan      ``scan_chains.txt``                             every chain's flops in
 ========  ==============================================  ============================================================
 
 GDS layers. The seven-layer set-up is the kit's with M8, M9, V7, V8 and V9 taken out of the
-technology LEF, the tracks, the RC set-up, the extraction rules and the KLayout layer map, and
-nothing else changed. The extraction rules number their levels from M1 up, so the pad layer's
-level becomes 8 there. The pad layer stays in the technology above M7, with no cut to it, and the
-block draws nothing on it. The stream-out writes placement blockages as marker shapes on a layer
-that no mask uses. The KLayout reader numbers that layer after the layers of the map and the
-technology LEF (26/0 with the seven-layer set-up), so the GDS check reads the number from the
-platform's layer map and technology LEF and leaves that layer and the die outline out of the TSV
-field. Any other shape that covers part of the field's interior is a fault, however small the
-overlap, while a shape that only touches the field's edge from outside is not.
+technology LEF, the tracks, the RC set-up, the extraction rules and the KLayout layer map. The pad
+layer, whose only cut in the kit is V9, also leaves the files that OpenROAD reads (technology LEF,
+tracks, RC set-up and extraction rules, which then end on M7), because OpenROAD's detailed router
+crashes on a routing layer right above M7 with no cut between them. The KLayout layer map and DRC
+deck keep it, and the block draws nothing on it. The stream-out writes placement blockages as
+marker shapes on a layer that no mask uses. The KLayout reader numbers that layer after the layers
+of the map and the technology LEF (26/0 with the seven-layer set-up), so the GDS check reads the
+number from the platform's layer map and technology LEF and leaves that layer and the die outline
+out of the TSV field. Any other shape that covers part of the field's interior is a fault, however
+small the overlap, while a shape that only touches the field's edge from outside is not.
 
 Timing models. Each model is written by OpenSTA's ``write_timing_model`` in a session with its
 corner alone, from constraints without a driving cell on any input: with several corners loaded the

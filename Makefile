@@ -428,8 +428,8 @@ test-hold-buffers-bad: $(if $(filter $(RESULTS),$(HOLD_RESULTS)),final)
 	$(call fails_with,python3 scripts/hold_buffers.py $(TESTS)/hold_release_1_4.list $(TESTS)/hold_release_1_4.txt 2700,hold_buffers_release_1_4,FAIL: 5324 hold buffers against at most 2700)
 
 # layouts for the GDS check: broken ones, and one with shapes that abut the TSV field
-gds-cases: platform
-	$(PYTHON_EXE) tests/cases/gds_cases.py $(PLATFORM_DIR)
+gds-cases:
+	$(PYTHON_EXE) tests/cases/gds_cases.py
 
 # feed points of the drop analysis, from the floorplan's grid; the committed copy must match
 power-sources: floorplan

@@ -54,10 +54,11 @@ layer, whose only cut in the kit is V9, also leaves the files that OpenROAD read
 tracks, RC set-up and extraction rules, which then end on M7), because OpenROAD's detailed router
 crashes on a routing layer right above M7 with no cut between them. The KLayout layer map and DRC
 deck keep it, and the block draws nothing on it. The stream-out writes placement blockages as
-marker shapes on a layer that no mask uses. The KLayout reader numbers that layer after the layers
-of the map and the technology LEF (26/0 with the seven-layer set-up), so the GDS check reads the
-number from the platform's layer map and technology LEF and leaves that layer and the die outline
-out of the TSV field. Any other shape that covers part of the field's interior is a fault, however
+marker shapes on a GDS number that the layer map leaves free (26/0 in the release run), since
+the KLayout reader numbers that layer itself. The GDS check takes every number that the
+platform's layer map names as a mask layer, except the die outline (235/0) and boundary, and
+looks for shapes in the TSV field on those; it lists the shapes on other layers that it leaves
+out. Any shape on a mask layer that covers part of the field's interior is a fault, however
 small the overlap, while a shape that only touches the field's edge from outside is not.
 
 Timing models. Each model is written by OpenSTA's ``write_timing_model`` in a session with its

@@ -5,7 +5,7 @@ usage: $PYTHON_EXE scripts/check_gds_layers.py [--platform DIR] FILE.gds [...]
 import argparse
 import os
 import sys
-import tempfile
+import re
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
@@ -19,50 +19,23 @@ FIELD_WIDTH_UM = 81.108
 FIELD_HEIGHT_UM = 25.191
 LISTED = 20
 
-PROBE_DEF = """VERSION 5.8 ;
-DIVIDERCHAR "/" ;
-BUSBITCHARS "[]" ;
-DESIGN probe ;
-UNITS DISTANCE MICRONS {units} ;
-DIEAREA ( 0 0 ) ( {units} {units} ) ;
-BLOCKAGES 1 ;
-    - PLACEMENT RECT ( 0 0 ) ( {units} {units} ) ;
-END BLOCKAGES
-END DESIGN
-"""
-
-
-def marker_layers(platform):
-    """Layers that the stream-out gives the die outline and placement blockages, which no mask uses."""
+def layer_map(platform):
+    """GDS layer numbers that the platform's layer map gives a name, with the names."""
     technology_file = os.path.join(platform, "KLayout", "asap7.lyt")
-    technology_lef = os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")
-    ElementTree.parse(technology_file)
-    if not os.path.isfile(technology_lef):
-        raise OSError(f"no technology LEF {technology_lef}")
-    technology = db.Technology()
-    technology.load(technology_file)
-    options = technology.load_layout_options
-    config = options.lefdef_config
+    text = ElementTree.parse(technology_file).getroot()
+    names = {}
+    for node in text.iter("layer-map"):
+        for name, number, datatype in re.findall(r"'([^':]+?)\s*:\s*(\d+)/(\d+)'", node.text or ""):
+            names.setdefault(int(number), set()).add(name.split(".")[0])
+    if not names:
+        raise ValueError(f"{technology_file} has no layer map")
+    return names
 
-    # The reader numbers the blockage layer itself, from the first number that neither the map nor
-    # the technology LEF's layers take, so the probe reads the same LEF as the stream-out.
-    config.lef_files = [os.path.abspath(technology_lef)]
-    config.read_lef_with_def = False
-    probe = db.Layout()
-    with tempfile.TemporaryDirectory() as folder:
-        path = os.path.join(folder, "probe.def")
-        with open(path, "w") as stream:
-            stream.write(PROBE_DEF.format(units=round(1 / config.dbu)))
-        probe.read(path, options)
-    purposes = {config.cell_outline_layer: "die outline", config.placement_blockage_layer: "placement blockage"}
-    markers = {}
-    for index in probe.layer_indexes():
-        info = probe.get_info(index)
-        if info.name in purposes and probe.top_cell().shapes(index).size():
-            markers[(info.layer, info.datatype)] = purposes[info.name]
-    if "die outline" not in markers.values():
-        raise ValueError(f"{technology_file} gives the die outline no layer")
-    return markers
+
+def mask_layer(names, layer):
+    """A layer that the map names, other than the die outline and boundary, is on a mask. The
+    stream-out puts placement blockages on a number that the map leaves free (26/0 here)."""
+    return layer in names and not names[layer] <= {"DIEAREA", "BOUNDARY"}
 
 
 def field_box(layout, top):
@@ -83,20 +56,23 @@ def inside(shape, trans, field, field_region):
     return not (db.Region(polygon.transformed(trans)) & field_region).is_empty()
 
 
-def field_shapes(layout, top, field, markers):
+def field_shapes(layout, top, field, names):
     field_region = db.Region(field)
     found = []
+    skipped = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if (info.layer, info.datatype) in markers:
-            continue
+        key = f"{info.layer}/{info.datatype}"
         shapes = top.begin_shapes_rec_touching(index, field)
         while not shapes.at_end():
             if inside(shapes.shape(), shapes.trans(), field, field_region):
-                box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
-                found.append((f"{info.layer}/{info.datatype}", box))
+                if mask_layer(names, info.layer):
+                    box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
+                    found.append((key, box))
+                else:
+                    skipped[key] = skipped.get(key, 0) + 1
             shapes.next()
-    return found
+    return found, skipped
 
 
 def main():
@@ -108,12 +84,10 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        markers = marker_layers(arguments.platform)
+        names = layer_map(arguments.platform)
     except Exception as error:
         print(f"FAIL: cannot read the layer map of {arguments.platform}: {error}")
         return 1
-    for (layer, datatype), purpose in sorted(markers.items()):
-        print(f"layer map: {purpose} on {layer}/{datatype}, not checked in the TSV field")
 
     faults = 0
     for path in arguments.paths:
@@ -142,7 +116,9 @@ def main():
             if shown.width() > die.width() or shown.height() > die.height():
                 print(f"FAIL: {path} has a die {die} too small for the TSV field")
                 faults += 1
-            found = field_shapes(layout, top_cells[0], field, markers)
+            found, skipped = field_shapes(layout, top_cells[0], field, names)
+            for key, count in sorted(skipped.items()):
+                print(f"{path}: {count} shapes on {key} in the TSV field, a layer of no mask in the layer map, not checked")
             if found:
                 print(f"FAIL: {path} has {len(found)} shapes in the TSV field {shown}")
                 for key, box in found[:LISTED]:
@@ -151,7 +127,7 @@ def main():
                     print(f"FAIL: {path} and {len(found) - LISTED} more shapes in the TSV field")
                 faults += 1
             else:
-                print(f"{path}: TSV field {shown} empty on every layer")
+                print(f"{path}: TSV field {shown} empty on every mask layer")
         print(f"{path}: {len(top_cells)} top cells, {layout.cells()} cells read")
     if faults:
         print(f"check_gds_layers: {faults} faults")

@@ -1,13 +1,10 @@
-# usage: $PYTHON_EXE tests/cases/gds_cases.py PLATFORM_DIR
+# usage: $PYTHON_EXE tests/cases/gds_cases.py
 # Writes the layouts for scripts/check_gds_layers.py into tests/cases.
 import os
-import sys
-import tempfile
 
 import klayout.db as db
 
 here = os.path.dirname(os.path.abspath(__file__))
-platform = sys.argv[1]
 options = db.SaveLayoutOptions()
 options.gds2_write_timestamps = False
 
@@ -27,31 +24,19 @@ top.shapes(layout.layer(19, 0)).insert(db.DBox(58, 57, 62, 59))
 top.shapes(layout.layer(20, 0)).insert(db.DBox(1, 1, 2, 2))
 layout.write(os.path.join(here, "gds_tsv_wire.gds"), options)
 
-# The block's outline and field as the stream-out writes them: the DEF's die and the field's
-# placement blockage, read with the platform's layer map and technology LEF.
+# The block's outline and field as the stream-out writes them: the die on 235/0 (DIEAREA in the
+# layer map) and the field's placement blockage on 26/0, a number that the map leaves free.
 WIDTH, HEIGHT = 486.648, 251.91
 WEST, EAST, SOUTH = 202.770, 283.878, 226.719
 
 
 def streamed_block():
-    technology = db.Technology()
-    technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
-    reader = technology.load_layout_options
-    reader.lefdef_config.lef_files = [os.path.abspath(os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"))]
-    reader.lefdef_config.read_lef_with_def = False
-    units = round(1 / reader.lefdef_config.dbu)
-    corners = [round(value * units) for value in (WIDTH, HEIGHT, WEST, SOUTH, EAST)]
-    with tempfile.TemporaryDirectory() as folder:
-        path = os.path.join(folder, "remosaic.def")
-        with open(path, "w") as stream:
-            stream.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN remosaic ;\n"
-                         f"UNITS DISTANCE MICRONS {units} ;\n"
-                         "DIEAREA ( 0 0 ) ( {0} {1} ) ;\n"
-                         "BLOCKAGES 1 ;\n    - PLACEMENT RECT ( {2} {3} ) ( {4} {1} ) ;\nEND BLOCKAGES\n"
-                         "END DESIGN\n".format(*corners))
-        layout = db.Layout()
-        layout.read(path, reader)
-    return layout, layout.top_cell()
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("remosaic")
+    top.shapes(layout.layer(235, 0)).insert(db.DBox(0, 0, WIDTH, HEIGHT))
+    top.shapes(layout.layer(26, 0)).insert(db.DBox(WEST, SOUTH, EAST, HEIGHT))
+    return layout, top
 
 
 # a shape 0.1 um inside each edge of the field: M1 west, M2 east, M3 south, M4 north

@@ -62,3 +62,5 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 61,"working checkout, compact derivative (flow variant compact, 6 threads) from c9a1e29's flow: five attempts at placement and tree (TSV field keep-out with its rows cut, split and middle trunk buffers, the pocket's four-hop branch to clk_trunk_p, pocket taps cw and ce), then global route alone",global route (attempt 5),51.8 (global route repair at its 50 ps margin; -21.6 before it),0,20.0 (global route repair margin),0,,65444 (design area at global route),global route repair log,14-release-1.6.rst,1714 after the tree; 784 after global route (2498 by scripts/hold_buffers.tcl),,378.0 to 400.6 (make clock-taps on the tree database)
 62,"first release 1.6 run: fresh clone of a50e0d5, empty build, lock beside, both levels side by side (block 8 threads, derivative 6, 7 sign-off jobs each)","block: SIGNOFF PASS remosaic: 28 passed, every own check passed (parting listed: 3945 registers beyond 150 ps), base layers match the release 1.5 digest (253790 instances), views and views-test-checks passed; derivative: routed (262627 um, 6 router markers), the ECO stage's hold step stopped on 5 markers left where each guide macro's top read data pin met the TSV field's obstruction (M4, M5), so no final database",block: 47.2 (sign-off SS); derivative: 62.0 (ECO stage SS),0,block: 8.7 (sign-off FF); derivative: 10.1 (ECO hold step FF before extraction),0,derivative: 5 left after the ECO stage,,sign-off command (block); ECO stage log (derivative),14-release-1.6.rst,block 2351 (make hold-buffers); derivative 1714 after the tree and 784 after global route,block 34405,
 63,"working checkout, the derivative at abb4d8c's flow (guide macros 1 um below the TSV field, spare places off the macro halos), 6 threads, to the final database; then the sign-off command alone (10 jobs) and the own checks one by one without the full-frame scan run","SIGNOFF FAIL remosaic_compact: 26 passed; failed: ir (VSS drop 3.19 % at a cw tree buffer at the top of the west guide channel; VDD 2.95 %), clocks (one clock pin, u_window.window_pixels[460], 136.7 ps of slew at TT); clock power 9.90 mW over the 9.0 mW target; every own check that ran passed (parting listed: 6505 registers beyond 150 ps); the ECO stage routed with 0 markers on its first try",57.9 (sign-off SS),0,10.3 (sign-off FF),0,0,5234.4,sign-off command,14-release-1.6.rst,1644 after the tree; 636 after global route; 11 in the ECO stage (2291 by make hold-buffers),34181,383.6 (ce) and 346.7 to 381.4 (sign-off extraction; clock_arrival 385.7 with the driving cell)
+64,"working copy of the release 1.6 RTL (row counts modulo 16 and 12) on release 1.5's flow and derivation, 8 threads",stopped by hand in detailed routing once the release run started; passed track assignment,52.6 (global route repair at its 50 ps margin),0,20.0 (global route repair margin),0,,63101 (synthesis),global route repair log,15-release-1.6.rst,1321 after the tree; 691 after global route,,
+65,"first release 1.6 run: fresh clone of 9579835 (pad layer kept in the technology LEF), empty build, lock beside",detailed routing stopped in track assignment (signal 11 in FlexTAWorker::assignIroute_availTracks),52.6 (global route repair at its 50 ps margin),0,20.0 (global route repair margin),0,,,route log,15-release-1.6.rst,1321 after the tree; 691 after global route,,

@@ -8,31 +8,32 @@ with a fixed lag of seven row times plus 48 cycles. It holds twelve raw rows in 
 ASAP7 with the metal stack cut to seven layers, as one flat level, from hand-written Verilog to
 GDS.
 
-![Layout of remosaic: macros grey, standard cells blue, TSV field red](doc/layout.png)
+![Layout of remosaic (release 1.6, run 66): macros grey, standard cells blue, TSV field red](doc/layout.png)
 
-**Two levels.** The block of the specification, level `remosaic`, is release 1.5 below, signed
-off and unchanged. Release 1.6, in progress, adds a second product beside it: the compact
-derivative, level `remosaic_compact`, with the same RTL, bench, constraints, memories, pin edges
-and grade in an outline of 498.312 x 194.67 um (97,006 um², against the block's 122,591 um² and
-a goal of at most 100,000 um²), built by the same make targets with `VARIANT=compact` (or `make
-compact-TARGET`). The derivative does not hold the specification's outline (twice as wide as tall
-at 52 % starting utilization): it is 2.56 to 1 at 66 %. **It is not signed off yet.** State at the
-last commit (`runs/14-release-1.6.rst`):
+**Release 1.6, in progress: not signed off.** Release 1.6 is the block, level `remosaic`, with
+two faults of release 1.5 mended and laid out again: the frame's row counts wrapped at 16,384
+lines, so that taller frames lost their last output lines and their frame end marker, and the
+seven-layer derivation changed the kit beyond M8, M9 and their vias. The GDS check now looks at the
+TSV field exactly. Its release run (run 66, `runs/15-release-1.6.rst`: a fresh clone built from
+b7beef5 to GDS, fast-forwarded to 9d95f61 for `make signoff`, whose changes touch no stage) ended
+`SIGNOFF FAIL remosaic (not signed off): 27 passed; failed: clocks`. The port register skew of
+`clk_pix` is 46.4 ps at TT and 52.0 ps at FF against 41.65 ps (38.8 ps at SS, which passes): the
+15 output registers `pix_out_data` sit on the late leaf of tap `se`'s ungated tree, and the ECO
+stage's port round judges SS only. The two items are listed in `tb/pending`. Everything else in the
+command passed: setup +74.1 ps at SS, hold +3.3 ps at FF, drop 2.25 % on VDD and 2.35 % on VSS,
+69.62 mW, clock pin slew 39.2 ps at TT. Release 1.5 (58060c1) stays the signed-off design.
 
-- The block rebuilt at a50e0d5 from an empty `build/`, beside the derivative (run 62): `make
-  signoff` ended `SIGNOFF PASS remosaic: 28 passed` with the lock compared and every own check
-  passing, `--release` ended `SIGNOFF PASS remosaic: 29 passed`, the views and their checks
-  passed, and its base layers matched the release 1.5 digest (253,790 instances).
-- The derivative in that run stopped in the ECO stage on five router markers where each guide
-  macro's top read data pin met the TSV field's obstruction. With the guide macros 1 um below the
-  field (cc52e55) and spare groups kept off the macro halos (abb4d8c), the derivative's working
-  build (run 63) reached a final database and the sign-off command ended `SIGNOFF FAIL
-  remosaic_compact: 26 passed; failed: ir, clocks`: the static drop on VSS is 3.19 % (at most 3 %;
-  VDD 2.95 %) at the top of the west guide channel, and one register clock pin has 136.7 ps of slew
-  at TT (at most 60 ps). Its clock power, 9.90 mW, is over the 9.0 mW target. Setup +57.9 ps at SS,
-  hold +10.3 ps at FF, port register skew 35.8 ps, insertion 385.7 ps at SS, 2,291 hold buffers,
-  70.68 mW, SLVT 8.2 %, spare reach 37.5 um, and every own check that ran passed. The release run
-  of release 1.6 is still to be made.
+The seven-layer derivation keeps the pad layer in the KLayout layer map and DRC deck and the
+stream-out of placement blockages as in the kit, but takes the pad layer out of the technology
+LEF, tracks, RC set-up and extraction rules as well as M8 and M9: with the pad layer right above M7
+and no cut between them, OpenROAD's detailed router crashed in track assignment (run 65). This is
+a listed departure from the statement of work's "changes nothing else".
+
+The compact derivative, level `remosaic_compact` (same RTL, bench, constraints, memories, pin edges
+and grade in an outline of 498.312 x 194.67 um, built by the same targets with `VARIANT=compact`
+or `make compact-TARGET`), is deferred and not part of release 1.6. Its last build (run 63,
+`runs/14-release-1.6.rst`) ended `SIGNOFF FAIL remosaic_compact: 26 passed; failed: ir, clocks`,
+with clock power over its target; it does not hold the specification's outline.
 
 ![Layout of remosaic_compact (run 63): macros grey, standard cells blue, TSV field red](doc/layout_compact.png)
 
@@ -44,6 +45,7 @@ A clean clone holds no tags; each release is identified by its commit.
 
 | version | grade | commit | verdict | record |
 |---|---|---|---|---|
+| 1.6 (in progress) | 1.2 GHz (833 ps), frames of any height, seven-layer derivation and TSV field check mended | not released (run 66 at 9d95f61) | SIGNOFF FAIL: clocks, port register skew at TT and FF (listed in `tb/pending`) | `runs/15-release-1.6.rst` |
 | 1.5 | 1.2 GHz (833 ps), `clk_pix` on a shared trunk with gate copies at its taps | 58060c1 | SIGNOFF PASS, `--release` PASS | `runs/13-release-1.5.rst` |
 | 1.4 | 1.2 GHz (833 ps), spare cells, metal-only change flow | 8798dac | SIGNOFF PASS, `--release` PASS | `runs/12-release-1.4.rst` |
 | 1.3 | 1.2 GHz (833 ps) | 475bb6d | SIGNOFF PASS, `--release` PASS | `runs/11-release-1.3.rst` |

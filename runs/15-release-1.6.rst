@@ -103,3 +103,88 @@ have left V2 unchecked. A copy with a shape 0.1 um inside each edge of the field
 fails (``has 4 shapes in the TSV field``); the 0.5 um slack passed it. On the release run's final
 GDS the field holds one shape on 235/0 and one on 26/0, both left out and listed, and nothing on a
 mask layer.
+
+Release run
+-----------
+
+Run 66 is the release run: a fresh clone of commit b7beef5 with an empty ``build/`` and the
+customer's lock beside it, built stage by stage to GDS (8 threads). Before ``make signoff`` the
+clone was fast-forwarded to 9d95f61, whose changes (the platform check, the GDS check and its
+cases, documents) are inputs of no stage, so every stage stayed up to date. ``make signoff`` was
+started first at 49d5576 and stopped in its sign-off command once the GDS check's marker number
+was found wrong (TSV field check, above), then run again at 9d95f61 (14 jobs). ``make views``,
+``make views-test-checks``, ``make picture`` and ``make clock-picture`` ran beside the own checks,
+and ``signoff run --release`` beside those (8 jobs).
+
+====================================  ========  ==========
+stage                                 ended     minutes
+====================================  ========  ==========
+start (b7beef5)                       20:27:12  0
+synthesis                             20:28:48  1.6
+floorplan, grid, scan flops           20:30:44  1.9
+global placement, scan stitching,     20:38:32  7.8
+spare groups
+resizing, detailed placement          20:44:40  6.1
+trunk, clock tree, balance, repair    21:01:43  17.1
+global route, detailed route, fill    21:55:40  54.0
+ECO (swaps, port round, reset         22:22:48  27.1
+register, hold; routed on its first
+try)
+final stage and GDS                   22:33:36  10.8
+sign-off command (second start)       23:03:02  27.1
+``make views``                        23:11:31  8.5
+====================================  ========  ==========
+
+The stages overlapped with a CI run of 426bf00 (20:34 to 21:07), so their times are longer than on
+an idle machine. The sign-off command's verdict::
+
+    FAIL  clocks       14 of 16 items passed, 378 s
+            fail port_skew/func/TT/clk_pix: 0.04644 ns (at most 0.04165), u_pix_output.pix_out_data[0]$_SDFF_PP0_/CLK at 0.3528, mean 0.3064; 15 of 60 port registers over
+            fail port_skew/func/FF/clk_pix: 0.051965 ns (at most 0.04165), u_pix_output.pix_out_data[0]$_SDFF_PP0_/CLK at 0.3104, mean 0.2584; 15 of 60 port registers over
+    SIGNOFF FAIL remosaic (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================================  ========================  ============================
+figure                                  release 1.5 (run 60)      release 1.6 (run 66)
+======================================  ========================  ============================
+cells at synthesis                      29,321                    28,950
+setup at SS, TT, FF (``func``)          +47.2, +173.2, +214.9 ps  +74.1, +161.7, +205.3 ps
+hold at SS, TT, FF (``func``)           +28.4, +19.1, +8.7 ps     +29.0, +14.8, +3.3 ps
+port register skew, ``clk_pix``         38.2 SS, 38.5 FF ps       38.8 SS, 46.4 TT, 52.0 FF ps
+clock pin slew at TT                    51.2 ps                   39.2 ps
+drop on VDD, VSS                        2.21, 2.31 %              2.25, 2.35 %
+workload power                          69.76 mW                  69.62 mW
+wire length                             279,110 um                273,845 um
+hold buffers (tree, global route, ECO)  1,294, 1,030, 27          1,321, 691, 39
+router markers after detailed routing   2                         0
+mutants caught (all, control)           28 of 30, 17 of 20        28 of 30, 17 of 20
+======================================  ========================  ============================
+
+Port register skew. The ECO stage's port round measured the launch registers at SS only, and
+stopped with the 15 ``pix_out_data`` registers +34.2 ps from the mean at SS, since no clock buffer
+above them could be made faster (``clkbuf_leaf_20_clk_tap_se_free_net``,
+``clkbuf_1_1_0_clk_tap_se_free_net``, ``clkbuf_0_clk_tap_se_free_net``). Sign-off reads them +38.8
+ps at SS, which passes, but +46.4 ps at TT and +52.0 ps at FF: tap ``se``'s ungated tree is later
+than the mean by more at the faster corners, where the trunk's share of the insertion shrinks. In
+release 1.5 the same registers passed at every corner. The fix is for the port round to judge all
+three corners and to move the late launch registers up the tree (onto an earlier net of tap ``se``'s
+ungated branch) where no buffer can be made faster. It was not made in this run, and both items
+stand in ``tb/pending``.
+
+Hold at FF is +3.3 ps (release 1.5 +8.7 ps), on a path inside ``refine``'s divider, within the
+margin that the flow's repair leaves (10 ps at the ECO stage before extraction).
+
+Own checks of ``make signoff`` on run 66: the four-state check, ``make sim-long``, the platform
+check, the floorplan check, SLVT 8.1 % of 34,066 instances, the GDS layers and exact TSV field
+(nothing on a mask layer in the field), scan shift through all 16 chains (6,645 flops), the SRAM
+clock watch, the gate watch, spare reach (largest 34.2 um, mean 14.3 um), the spare map, the
+base-layer digest (253,644 instances), the tap table at SS and FF, 2,366 hold buffers against at
+most 2,700, and every check on its broken input passed. The parting probe printed ``TARGET MISSED
+(listed, not a pass): 3924 registers part beyond 150 ps``. The base-layer digest of run 66 is not
+committed, since release 1.6 is not released: ``eco/base_layers.digest`` stays release 1.5's.
+
+The full-frame scan run into the SRAMs (``make test-scan-sram-full``), started beside the sign-off
+command at 22:36, had not ended when this record was written (80 minutes in, against 57 in run 60
+on a quieter machine), so it is not counted as passed, and ``make signoff`` had not printed its
+summary. ``signoff run --release`` on the same build ended ``SIGNOFF FAIL remosaic (not signed off):
+28 passed; failed: clocks`` (23:40). ``make views`` and ``make views-test-checks`` passed, with every
+views check within its 3 ps.

@@ -64,3 +64,4 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 63,"working checkout, the derivative at abb4d8c's flow (guide macros 1 um below the TSV field, spare places off the macro halos), 6 threads, to the final database; then the sign-off command alone (10 jobs) and the own checks one by one without the full-frame scan run","SIGNOFF FAIL remosaic_compact: 26 passed; failed: ir (VSS drop 3.19 % at a cw tree buffer at the top of the west guide channel; VDD 2.95 %), clocks (one clock pin, u_window.window_pixels[460], 136.7 ps of slew at TT); clock power 9.90 mW over the 9.0 mW target; every own check that ran passed (parting listed: 6505 registers beyond 150 ps); the ECO stage routed with 0 markers on its first try",57.9 (sign-off SS),0,10.3 (sign-off FF),0,0,5234.4,sign-off command,14-release-1.6.rst,1644 after the tree; 636 after global route; 11 in the ECO stage (2291 by make hold-buffers),34181,383.6 (ce) and 346.7 to 381.4 (sign-off extraction; clock_arrival 385.7 with the driving cell)
 64,"working copy of the release 1.6 RTL (row counts modulo 16 and 12) on release 1.5's flow and derivation, 8 threads",stopped by hand in detailed routing once the release run started; passed track assignment,52.6 (global route repair at its 50 ps margin),0,20.0 (global route repair margin),0,,63101 (synthesis),global route repair log,15-release-1.6.rst,1321 after the tree; 691 after global route,,
 65,"first release 1.6 run: fresh clone of 9579835 (pad layer kept in the technology LEF), empty build, lock beside",detailed routing stopped in track assignment (signal 11 in FlexTAWorker::assignIroute_availTracks),52.6 (global route repair at its 50 ps margin),0,20.0 (global route repair margin),0,,,route log,15-release-1.6.rst,1321 after the tree; 691 after global route,,
+66,"release 1.6 run: fresh clone of b7beef5, empty build, lock beside, built to GDS (8 threads); fast-forwarded to 9d95f61 (no stage input changed) for make signoff (14 sign-off jobs), then --release, make views, make views-test-checks","SIGNOFF FAIL remosaic: 27 passed; failed: clocks (clk_pix port register skew 46.4 ps at TT and 52.0 ps at FF against 41.65, 15 pix_out_data registers on tap se; 38.8 ps at SS); listed in tb/pending; views and views-test-checks passed; own checks: see the record",74.1 (sign-off SS),0,3.3 (sign-off FF),0,0,5172.2,sign-off command,15-release-1.6.rst,1321 after the tree; 691 after global route; 39 in the ECO stage (2366 by make hold-buffers),34066,

@@ -21,7 +21,13 @@ b7beef5 to GDS, fast-forwarded to 9d95f61 for `make signoff`, whose changes touc
 15 output registers `pix_out_data` sit on the late leaf of tap `se`'s ungated tree, and the ECO
 stage's port round judges SS only. The two items are listed in `tb/pending`. Everything else in the
 command passed: setup +74.1 ps at SS, hold +3.3 ps at FF, drop 2.25 % on VDD and 2.35 % on VSS,
-69.62 mW, clock pin slew 39.2 ps at TT. Release 1.5 (58060c1) stays the signed-off design.
+69.62 mW, clock pin slew 39.2 ps at TT. Every own check of `make signoff` that finished passed
+(the long bench runs, the platform check, the exact TSV field check on the final GDS, scan shift,
+spare reach, the tap table, 2,366 hold buffers, each check on its broken input). The full-frame
+scan run into the SRAMs had not ended at the last commit and is not counted. `--release` failed on
+the same clocks items, the parting probe is missed as in release 1.5 (listed), and the views and
+their checks passed. Release 1.5 (58060c1) stays the signed-off design, and `eco/base_layers.digest`
+stays its digest.
 
 The seven-layer derivation keeps the pad layer in the KLayout layer map and DRC deck and the
 stream-out of placement blockages as in the kit, but takes the pad layer out of the technology

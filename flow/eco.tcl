@@ -7,6 +7,7 @@
 # usage: INPUT=5_3_fillcell.odb OUTPUT=5_4_eco.odb REPORT=eco.txt ROUTE_DRC=5_route_drc.rpt \
 #        SWAPS=eco_swaps.txt SPEF=eco.spef openroad -exit flow/eco.tcl
 #        then DATABASE=5_4_eco.odb SWAPS=eco_swaps.txt openroad -exit flow/eco_apply.tcl
+#        (the swaps, and the clock leaves that the port round moves, one "connect" line each)
 #        then flow/eco_hold.tcl on the same database
 # (the Makefile's eco stage sets PLATFORM_DIR, RCX_RULES, REMOSAIC_SDC and DONT_USE_CELLS)
 
@@ -126,18 +127,20 @@ proc pin_slack {side ports delay} {
 figures "before"
 
 # Port registers of clk_pix. Sign-off holds each one within 5 % of the period (41.65 ps) of the
-# mean arrival over all the clock's registers at every corner. The launch registers beside the
-# east edge hang on the tree's last leaves there and arrived 61 ps after that mean at SS, so the
-# clock buffers above a launch register more than 30 ps late (its leaf buffer and two above it)
-# are made one flavour faster, in up to two rounds. A capture register's earlier clock is setup
-# lost on its input path, whose hold buffers were sized for the later clock, so capture registers
-# are left up to 36 ps late. The new cells have the outlines and pins of the old ones, so no wire
-# changes.
+# mean arrival over all the clock's registers, at SS, TT and FF alike. Both corners loaded here
+# are read: the slow corner's late arrivals (arrival_max_rise) and the fast corner's early ones
+# (arrival_min_rise), the latter scaled to late by the constraints' derates (1.05 over 0.95 on
+# every cell and net of a register's clock path), since sign-off reads the late arrival at each
+# corner. TT lies between the two (release run 66: 38.8, 46.4 and 52.0 ps for one register).
+set derate_ratio [expr {1.05 / 0.95}]
+
+# the registers of the input ports (capture) and of the output ports (launch) that sign-off holds
+# to the limit: the scan ports are left out, whose budget in shift mode is 0.5 ns
 proc port_registers {direction} {
     set names {}
     if {$direction eq "input"} {
         foreach port [all_inputs] {
-            if {[get_full_name $port] in {clk_pix clk_reg scan_en}} continue
+            if {[get_full_name $port] in {clk_pix clk_reg} || [string match scan_* [get_full_name $port]]} continue
             foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
                 set cell [get_cells -quiet -of_objects [$end pin]]
                 if {$cell ne ""} { lappend names [get_full_name $cell] }
@@ -146,6 +149,7 @@ proc port_registers {direction} {
     }
     if {$direction eq "output"} {
         foreach port [all_outputs] {
+            if {[string match scan_* [get_full_name $port]]} continue
             foreach end [find_timing_paths -to $port -path_delay max -group_path_count 10 -endpoint_path_count 1] {
                 foreach pin [[$end path] pins] {
                     set cell [get_cells -quiet -of_objects $pin]
@@ -191,40 +195,165 @@ proc reset_registers {} {
     return $pins
 }
 
-proc clock_mean {} {
-    set sum 0.0
+# mean arrival over the clock's registers: late at the slow corner, early at the fast one
+proc clock_means {} {
+    sta::arrivals_invalid
+    set slow 0.0
+    set fast 0.0
     set count 0
     foreach pin [all_registers -clock clk_pix -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} continue
-        set sum [expr {$sum + $arrival}]
+        set slow [expr {$slow + $arrival}]
+        set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
         incr count
     }
-    return [expr {$sum / $count}]
+    return [list [expr {$slow / $count}] [expr {$fast / $count}]]
 }
 
-proc port_spread {pins mean limit} {
+# a register's offsets from the mean, slow and fast, both as late arrivals
+proc offsets {pin means} {
+    lassign $means slow fast
+    return [list [expr {[get_property $pin arrival_max_rise] - $slow}] \
+        [expr {([get_property $pin arrival_min_rise] - $fast) * $::derate_ratio}]]
+}
+
+# the offset of largest size over the registers and both corners, and the registers over the limit
+# at either corner
+proc port_spread {pins means limit} {
     set worst 0.0
     set late {}
     foreach pin $pins {
-        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
-        if {abs($offset) > abs($worst)} { set worst $offset }
-        if {$offset > $limit} { lappend late $pin }
+        set over 0
+        foreach offset [offsets $pin $means] corner {slow fast} {
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+                set ::worst_at "[get_full_name $pin] $corner"
+            }
+            if {$offset > $limit} { set over 1 }
+        }
+        if {$over} { lappend late $pin }
     }
     return [list $worst $late]
+}
+
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return ""
+}
+
+proc pin_of {term} {
+    return [get_pins -of_objects [cell_named [[$term getInst] getName]] -filter "name==[[$term getMTerm] getName]"]
+}
+
+proc distance {a b} {
+    lassign [$a getAvgXY] found ax ay
+    lassign [$b getAvgXY] found bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Launch registers' leaf. The pixel launch registers stand at the east edge beside their pins and
+# share leaves of their own, whose buffer can hang on a long wire from its parent: in release run
+# 66 the 15 of them were on one leaf of tap se's ungated tree, 144 um of wire from its parent
+# buffer, and were 38.8 ps late at SS, 46.4 at TT and 52.0 at FF. The wire's delay is about the
+# same at every corner while the mean falls from slow to fast, so making buffers faster, which
+# this round does below, gained at SS and left FF over the limit. Such a leaf buffer's input moves
+# up its tree, as far as the tap's ungated branch net, to the net at which its registers' predicted
+# offsets at both corners are nearest zero: the arrival at the new driver's output, and the present
+# wire's delay scaled by the length from the new driver. The moved buffer and its registers stay
+# in place; the two nets are routed again by flow/eco_hold.tcl, and until then this session reads
+# the new connection without its wire.
+set ::connected {}
+proc move_leaves {pins means limit} {
+    set leaves [dict create]
+    foreach pin $pins {
+        dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+    set block [ord::get_db_block]
+    dict for {leaf_name group} $leaves {
+        # the group's extreme offsets at each corner
+        set lows {1e9 1e9}
+        set highs {-1e9 -1e9}
+        foreach pin $group {
+            foreach corner {0 1} offset [offsets $pin $means] {
+                lset lows $corner [expr {min([lindex $lows $corner], $offset)}]
+                lset highs $corner [expr {max([lindex $highs $corner], $offset)}]
+            }
+        }
+        set worst [expr {max(-[lindex $lows 0], -[lindex $lows 1], [lindex $highs 0], [lindex $highs 1])}]
+        if {max([lindex $highs 0], [lindex $highs 1]) <= $limit} continue
+        set leaf_driver [driver_of [$block findNet $leaf_name]]
+        if {$leaf_driver eq "" || ![string match clkbuf_* [[$leaf_driver getInst] getName]]} {
+            note "launch leaf $leaf_name: its driver is no tree buffer, left as built"
+            continue
+        }
+        set input [[$leaf_driver getInst] findITerm A]
+        set parent [driver_of [$input getNet]]
+        if {$parent eq ""} continue
+        set input_pin [pin_of $input]
+        set parent_pin [pin_of $parent]
+        # the present wire, late at the slow corner and early at the fast one
+        set wire_slow [expr {[get_property $input_pin arrival_max_rise] - [get_property $parent_pin arrival_max_rise]}]
+        set wire_fast [expr {[get_property $input_pin arrival_min_rise] - [get_property $parent_pin arrival_min_rise]}]
+        set length [distance $parent $input]
+        set best ""
+        set best_worst $worst
+        set candidate $parent
+        while {1} {
+            set above [[$candidate getInst] findITerm A]
+            if {$above eq "NULL" || [$above getNet] eq "NULL"} break
+            set candidate [driver_of [$above getNet]]
+            if {$candidate eq "" || ![regexp {^(clkbuf_|clk_tap_[a-z0-9]+_free$)} [[$candidate getInst] getName]]} break
+            set candidate_pin [pin_of $candidate]
+            set scale [expr {[distance $candidate $input] / double($length)}]
+            set shift_slow [expr {[get_property $input_pin arrival_max_rise] - [get_property $candidate_pin arrival_max_rise] - $wire_slow * $scale}]
+            set shift_fast [expr {([get_property $input_pin arrival_min_rise] - [get_property $candidate_pin arrival_min_rise] - $wire_fast * $scale) * $::derate_ratio}]
+            set predicted [expr {max(-([lindex $lows 0] - $shift_slow), -([lindex $lows 1] - $shift_fast), \
+                [lindex $highs 0] - $shift_slow, [lindex $highs 1] - $shift_fast)}]
+            note [format "launch leaf %s: %d registers, %+.1f to %+.1f ps slow, %+.1f to %+.1f ps fast; on %s predicted %.1f ps at worst" \
+                $leaf_name [llength $group] [lindex $lows 0] [lindex $highs 0] [lindex $lows 1] [lindex $highs 1] \
+                [[$candidate getNet] getName] $predicted]
+            if {$predicted < $best_worst - 5} {
+                set best $candidate
+                set best_worst $predicted
+            }
+            if {[string match clk_tap_* [[$candidate getInst] getName]]} break
+        }
+        if {$best eq ""} continue
+        set old [$input getNet]
+        set new [$best getNet]
+        $input disconnect
+        $input connect $new
+        lappend ::connected [list [[$input getInst] getName] A [$new getName] [$old getName]]
+        note [format "launch leaf %s: %s moved from %s to %s, predicted %.1f ps at worst (%.1f before)" \
+            $leaf_name [[$input getInst] getName] [$old getName] [$new getName] $best_worst $worst]
+    }
 }
 
 set capture_pins [port_registers input]
 set launch_pins [port_registers output]
 set reset_pins [reset_registers]
+set means [clock_means]
+lassign [port_spread $capture_pins $means 36] capture_worst capture_late
+note [format "port registers before: %d capture registers, worst %+.1f ps (%s)" [llength $capture_pins] $capture_worst $::worst_at]
+move_leaves $launch_pins $means 30
+
+# Then the clock buffers above a launch register more than 30 ps late at either corner (its leaf
+# buffer and two above it) are made one flavour faster, in up to two rounds. A capture register's
+# earlier clock is setup lost on its input path, whose hold buffers were sized for the later
+# clock, so capture registers are left up to 36 ps late. The new cells have the outlines and pins
+# of the old ones, so no wire changes.
 set swaps_clock 0
 for {set round 1} {$round <= 2} {incr round} {
-    set mean [clock_mean]
-    lassign [port_spread $capture_pins $mean 36] capture_worst capture_late
-    lassign [port_spread $launch_pins $mean 30] launch_worst launch_late
+    set means [clock_means]
+    lassign [port_spread $capture_pins $means 36] capture_worst capture_late
+    set capture_at $::worst_at
+    lassign [port_spread $launch_pins $means 30] launch_worst launch_late
     set late [concat $capture_late $launch_late]
-    note [format "port registers round %d, mean arrival %.1f ps at the slow corner: %d capture registers, worst %+.1f ps, %d over 36 ps late; %d launch registers, worst %+.1f ps, %d over 30 ps late" \
-        $round $mean [llength $capture_pins] $capture_worst [llength $capture_late] [llength $launch_pins] $launch_worst [llength $launch_late]]
+    note [format "port registers round %d, mean arrival %.1f ps slow, %.1f ps fast (early): %d capture registers, worst %+.1f ps (%s), %d over 36 ps late; %d launch registers, worst %+.1f ps (%s), %d over 30 ps late" \
+        $round {*}$means [llength $capture_pins] $capture_worst $capture_at [llength $capture_late] [llength $launch_pins] $launch_worst $::worst_at [llength $launch_late]]
     if {![llength $late]} break
     set buffers {}
     foreach pin $late {
@@ -247,24 +376,24 @@ for {set round 1} {$round <= 2} {incr round} {
     incr swaps_clock $changed
     if {!$changed} break
 }
-set mean [clock_mean]
-lassign [port_spread $capture_pins $mean 36] capture_worst capture_late
-lassign [port_spread $launch_pins $mean 30] launch_worst launch_late
-note [format "port registers after: capture worst %+.1f ps, launch worst %+.1f ps from the mean, %d clock buffers one flavour faster" \
-    $capture_worst $launch_worst $swaps_clock]
+set means [clock_means]
+lassign [port_spread $capture_pins $means 36] capture_worst capture_late
+set capture_at $::worst_at
+lassign [port_spread $launch_pins $means 30] launch_worst launch_late
+note [format "port registers after: capture worst %+.1f ps (%s), launch worst %+.1f ps (%s) from the mean, %d clock buffers one flavour faster" \
+    $capture_worst $capture_at $launch_worst $::worst_at $swaps_clock]
 
 # Reset synchronizer. Its first flop is a port register for sign-off too, and the south band
 # west, where it stands beside rst_pix_n, has no tap: it hangs on a copy of tap m1's ungated tree
 # buffer at the end of 115 um of wire. After the round above it was 42.8 ps late here (run 58)
 # and 41.82 ps at sign-off (run 57). Its input path ignores clock latency and has no hold
 # relation, so its own clock path is made faster, one buffer and one flavour at a time, nearest
-# first, up to the tap's ungated branch buffer, until it is within 30 ps. The branch's delay
-# buffers that this may take serve only the tap's ungated registers.
+# first, up to the tap's ungated branch buffer, until it is within 30 ps at both corners. The
+# branch's delay buffers that this may take serve only the tap's ungated registers.
 set reset_swaps 0
 foreach pin $reset_pins {
     for {set step 0} {$step < 12} {incr step} {
-        sta::arrivals_invalid
-        set offset [expr {[get_property $pin arrival_max_rise] - [clock_mean]}]
+        set offset [tcl::mathfunc::max {*}[offsets $pin [clock_means]]]
         if {$offset <= 30} break
         set candidate ""
         set net [[sta::sta_to_db_pin $pin] getNet]
@@ -288,9 +417,8 @@ foreach pin $reset_pins {
             break
         }
     }
-    sta::arrivals_invalid
-    note [format "reset register %s: %+.1f ps from the mean at the slow corner" \
-        [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - [clock_mean]}]]
+    note [format "reset register %s: %+.1f ps slow, %+.1f ps fast from the mean" \
+        [get_full_name $pin] {*}[offsets $pin [clock_means]]]
 }
 note "reset registers: $reset_swaps clock buffers one flavour faster"
 figures "after the port round"
@@ -372,4 +500,5 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 set channel [open $::env(SWAPS) w]
 foreach swap $::swapped { puts $channel $swap }
+foreach connection $::connected { puts $channel [concat connect $connection] }
 close $channel

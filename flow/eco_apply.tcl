@@ -1,13 +1,26 @@
 # usage: DATABASE=5_4_eco.odb SWAPS=eco_swaps.txt openroad -exit flow/eco_apply.tcl
 # Applies the threshold-voltage swaps that flow/eco.tcl chose (one "instance master" a line) to
 # the database that it wrote before extraction, and writes it back. The flavours of a cell have
-# the same outline and pins, so no wire changes.
+# the same outline and pins, so no wire changes. A line "connect INSTANCE PIN NEW OLD" moves a
+# clock leaf buffer's input from net OLD to net NEW; flow/eco_hold.tcl routes both nets again.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set applied 0
+set connected 0
 set channel [open $::env(SWAPS)]
 while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "connect"} {
+        lassign $line - name pin new old
+        set term [[$block findInst $name] findITerm $pin]
+        if {[[$term getNet] getName] ne $old} { error "eco_apply: $name/$pin is not on $old" }
+        set net [$block findNet $new]
+        if {$net eq "NULL"} { error "eco_apply: no net $new" }
+        $term disconnect
+        $term connect $net
+        incr connected
+        continue
+    }
     lassign $line name target
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
@@ -22,5 +35,5 @@ while {[gets $channel line] >= 0} {
     incr applied
 }
 close $channel
-puts "eco_apply: $applied threshold-voltage swaps applied"
+puts "eco_apply: $applied threshold-voltage swaps applied, $connected clock leaves moved"
 write_db $::env(DATABASE)

@@ -1,5 +1,5 @@
 # usage: DATABASE=5_4_eco.odb SPEF=eco.spef REPORT=eco.txt HOLD_DRC=eco_route_drc.rpt \
-#        openroad -exit flow/eco_hold.tcl
+#        SWAPS=eco_swaps.txt openroad -exit flow/eco_hold.tcl
 # (after flow/eco_apply.tcl; the Makefile's eco stage sets PLATFORM_DIR, REMOSAIC_SDC)
 
 proc note {text} {
@@ -57,6 +57,19 @@ global_route -start_incremental
 
 set dbu [$block getDbUnitsPerMicron]
 set touched {}
+
+# the nets of the clock leaves that the port round moved (flow/eco.tcl), old and new
+set channel [open $::env(SWAPS)]
+while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] ne "connect"} continue
+    foreach name [lrange $line 3 4] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco_hold: no net $name" }
+        lappend touched $net
+    }
+    note "clock leaf [lindex $line 1] moved to [lindex $line 3]: both nets routed again"
+}
+close $channel
 
 # Slew misses that the swaps leave: a long wire from a driver already at its fastest flavour, or
 # from a port to its buffer (scan_in[5] reached its buffer 150 um away, 355 ps against 320 ps).

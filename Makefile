@@ -143,7 +143,7 @@ ECO_ENV := INPUT=$(RESULTS)/5_3_fillcell.odb OUTPUT=$(RESULTS)/5_4_eco.odb REPOR
 	PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REMOSAIC_SDC=flow/remosaic.sdc \
 	DONT_USE_CELLS="$(DONT_USE)"
 eco: route
-	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_corners.tcl flow/eco_markers.tcl \
+	@$(STAGE) eco $(RESULTS)/5_4_eco.odb $(STAMPS)/route flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/eco_corners.tcl flow/eco_markers.tcl flow/eco_leaf_copy.tcl \
 		flow/access_rip.tcl flow/access_retry.sh flow/remosaic.sdc -- \
 		sh -c 'rm -f $(RESULTS)/5_4_eco.odb && mkdir -p $(REPORTS) && \
 		$(ECO_ENV) $(OPENROAD) flow/eco.tcl > $(REPORTS)/eco.log 2>&1 && \

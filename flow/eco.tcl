@@ -7,7 +7,7 @@
 # usage: INPUT=5_3_fillcell.odb OUTPUT=5_4_eco.odb REPORT=eco.txt ROUTE_DRC=5_route_drc.rpt \
 #        SWAPS=eco_swaps.txt SPEF=eco.spef openroad -exit flow/eco.tcl
 #        then DATABASE=5_4_eco.odb SWAPS=eco_swaps.txt openroad -exit flow/eco_apply.tcl
-#        (the swaps, and the clock leaves that the port round moves, one "connect" line each)
+#        (the clock leaves that the port round moves, one "copy" line each, then the swaps)
 #        then flow/eco_hold.tcl on the same database
 # (the Makefile's eco stage sets PLATFORM_DIR, RCX_RULES, REMOSAIC_SDC and DONT_USE_CELLS)
 
@@ -128,19 +128,22 @@ figures "before"
 
 # Port registers of clk_pix. Sign-off holds each one within 5 % of the period (41.65 ps) of the
 # mean arrival over all the clock's registers, at SS, TT and FF alike. Both corners loaded here
-# are read: the slow corner's late arrivals (arrival_max_rise) and the fast corner's early ones
-# (arrival_min_rise), the latter scaled to late by the constraints' derates (1.05 over 0.95 on
-# every cell and net of a register's clock path), since sign-off reads the late arrival at each
-# corner. TT lies between the two (release run 66: 38.8, 46.4 and 52.0 ps for one register).
-set derate_ratio [expr {1.05 / 0.95}]
+# are read, by the measure that the constraints' port budgets use (the sign-off command's SDC
+# helper, sourced by flow/remosaic.sdc): at each corner, a register's clock arrival midway between
+# early and late, and the mean over the registers, macros and clock gates left out. TT lies
+# between the two corners (release run 66: 38.8, 46.4 and 52.0 ps for one register).
+# The derates of the constraints on every cell and net of a clock path, for the arrivals that the
+# timer gives at a single pin: late at the slow corner, early at the fast one.
+set late_derate 1.05
+set early_derate 0.95
 
-# the registers of the input ports (capture) and of the output ports (launch) that sign-off holds
-# to the limit: the scan ports are left out, whose budget in shift mode is 0.5 ns
+# the registers of the input ports (capture) and of the output ports (launch), the scan ports'
+# among them as in sign-off's functional mode
 proc port_registers {direction} {
     set names {}
     if {$direction eq "input"} {
         foreach port [all_inputs] {
-            if {[get_full_name $port] in {clk_pix clk_reg} || [string match scan_* [get_full_name $port]]} continue
+            if {[get_full_name $port] in {clk_pix clk_reg scan_en}} continue
             foreach end [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
                 set cell [get_cells -quiet -of_objects [$end pin]]
                 if {$cell ne ""} { lappend names [get_full_name $cell] }
@@ -149,7 +152,6 @@ proc port_registers {direction} {
     }
     if {$direction eq "output"} {
         foreach port [all_outputs] {
-            if {[string match scan_* [get_full_name $port]]} continue
             foreach end [find_timing_paths -to $port -path_delay max -group_path_count 10 -endpoint_path_count 1] {
                 foreach pin [[$end path] pins] {
                     set cell [get_cells -quiet -of_objects $pin]
@@ -195,27 +197,24 @@ proc reset_registers {} {
     return $pins
 }
 
-# mean arrival over the clock's registers: late at the slow corner, early at the fast one
+# The mean arrival at the slow and the fast corner, in ps; each register's arrivals are kept in
+# ::arrivals by name.
 proc clock_means {} {
     sta::arrivals_invalid
-    set slow 0.0
-    set fast 0.0
-    set count 0
-    foreach pin [all_registers -clock clk_pix -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival]} continue
-        set slow [expr {$slow + $arrival}]
-        set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
-        incr count
+    lassign [::clock_arrival::measure clk_pix] name pins means
+    set ::arrivals [dict create]
+    dict for {pin corners} $pins {
+        dict set ::arrivals [get_full_name $pin] [list [expr {[dict get $corners slow] * 1e12}] \
+            [expr {[dict get $corners fast] * 1e12}]]
     }
-    return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+    return [list [expr {[dict get $means slow] * 1e12}] [expr {[dict get $means fast] * 1e12}]]
 }
 
-# a register's offsets from the mean, slow and fast, both as late arrivals
+# a register's offsets from the mean at the slow and the fast corner, in ps
 proc offsets {pin means} {
     lassign $means slow fast
-    return [list [expr {[get_property $pin arrival_max_rise] - $slow}] \
-        [expr {([get_property $pin arrival_min_rise] - $fast) * $::derate_ratio}]]
+    lassign [dict get $::arrivals [get_full_name $pin]] pin_slow pin_fast
+    return [list [expr {$pin_slow - $slow}] [expr {$pin_fast - $fast}]]
 }
 
 # the offset of largest size over the registers and both corners, and the registers over the limit
@@ -257,15 +256,21 @@ proc distance {a b} {
 # Launch registers' leaf. The pixel launch registers stand at the east edge beside their pins and
 # share leaves of their own, whose buffer can hang on a long wire from its parent: in release run
 # 66 the 15 of them were on one leaf of tap se's ungated tree, 144 um of wire from its parent
-# buffer, and were 38.8 ps late at SS, 46.4 at TT and 52.0 at FF. The wire's delay is about the
-# same at every corner while the mean falls from slow to fast, so making buffers faster, which
-# this round does below, gained at SS and left FF over the limit. Such a leaf buffer's input moves
-# up its tree, as far as the tap's ungated branch net, to the net at which its registers' predicted
-# offsets at both corners are nearest zero: the arrival at the new driver's output, and the present
-# wire's delay scaled by the length from the new driver. The moved buffer and its registers stay
-# in place; the two nets are routed again by flow/eco_hold.tcl, and until then this session reads
-# the new connection without its wire.
+# buffer, and were 38.8 ps late at SS, 46.4 at TT and 52.0 at FF after the flavour round below.
+# The wire's delay is about the same at every corner while the mean falls from slow to fast, so
+# faster cells gained at SS and left FF over the limit. A leaf of launch registers still more than
+# 36 ps late at either corner after that round has its buffer's input moved up its tree, as far
+# as the tap's ungated branch net, to the net at which its registers' predicted offsets at both
+# corners are nearest zero: the arrival at the new driver's output, and the present wire's delay
+# scaled by the length from the new driver. The leaf hangs on a copy of that net's driver, placed
+# beside it on the same input net, so that the long wire loads neither that driver nor the branch
+# below it: hung on tap se's tree root itself (a trial on run 66's routed database), the leaf came
+# out 5 ps later at FF than predicted, and the leaf of three scan port registers under the same
+# root 8 ps later than before, over the limit. The leaf buffer and its registers stay in place;
+# flow/eco_hold.tcl legalizes the copy and routes its nets and the leaf's old net again, and until
+# then this session reads the new connections without their wires.
 set ::connected {}
+source [file join [file dirname [info script]] eco_leaf_copy.tcl]
 proc move_leaves {pins means limit} {
     set leaves [dict create]
     foreach pin $pins {
@@ -308,8 +313,8 @@ proc move_leaves {pins means limit} {
             if {$candidate eq "" || ![regexp {^(clkbuf_|clk_tap_[a-z0-9]+_free$)} [[$candidate getInst] getName]]} break
             set candidate_pin [pin_of $candidate]
             set scale [expr {[distance $candidate $input] / double($length)}]
-            set shift_slow [expr {[get_property $input_pin arrival_max_rise] - [get_property $candidate_pin arrival_max_rise] - $wire_slow * $scale}]
-            set shift_fast [expr {([get_property $input_pin arrival_min_rise] - [get_property $candidate_pin arrival_min_rise] - $wire_fast * $scale) * $::derate_ratio}]
+            set shift_slow [expr {([get_property $input_pin arrival_max_rise] - [get_property $candidate_pin arrival_max_rise] - $wire_slow * $scale) / $::late_derate}]
+            set shift_fast [expr {([get_property $input_pin arrival_min_rise] - [get_property $candidate_pin arrival_min_rise] - $wire_fast * $scale) / $::early_derate}]
             set predicted [expr {max(-([lindex $lows 0] - $shift_slow), -([lindex $lows 1] - $shift_fast), \
                 [lindex $highs 0] - $shift_slow, [lindex $highs 1] - $shift_fast)}]
             note [format "launch leaf %s: %d registers, %+.1f to %+.1f ps slow, %+.1f to %+.1f ps fast; on %s predicted %.1f ps at worst" \
@@ -323,24 +328,21 @@ proc move_leaves {pins means limit} {
         }
         if {$best eq ""} continue
         set old [$input getNet]
-        set new [$best getNet]
-        $input disconnect
-        $input connect $new
-        lappend ::connected [list [[$input getInst] getName] A [$new getName] [$old getName]]
-        note [format "launch leaf %s: %s moved from %s to %s, predicted %.1f ps at worst (%.1f before)" \
-            $leaf_name [[$input getInst] getName] [$old getName] [$new getName] $best_worst $worst]
+        set driver [$best getInst]
+        set name clkbuf_copy_eco_[llength $::connected]
+        set master [[$driver getMaster] getName]
+        leaf_copy [[$input getInst] getName] [$driver getName] $name $master
+        lappend ::connected [list [[$input getInst] getName] [$driver getName] $name [$old getName] $master]
+        note [format "launch leaf %s: %s moved from %s to %s, a copy of %s beside it, predicted %.1f ps at worst (%.1f before)" \
+            $leaf_name [[$input getInst] getName] [$old getName] $name [$driver getName] $best_worst $worst]
     }
 }
 
 set capture_pins [port_registers input]
 set launch_pins [port_registers output]
 set reset_pins [reset_registers]
-set means [clock_means]
-lassign [port_spread $capture_pins $means 36] capture_worst capture_late
-note [format "port registers before: %d capture registers, worst %+.1f ps (%s)" [llength $capture_pins] $capture_worst $::worst_at]
-move_leaves $launch_pins $means 30
 
-# Then the clock buffers above a launch register more than 30 ps late at either corner (its leaf
+# First the clock buffers above a port register more than 30 ps late at either corner (its leaf
 # buffer and two above it) are made one flavour faster, in up to two rounds. A capture register's
 # earlier clock is setup lost on its input path, whose hold buffers were sized for the later
 # clock, so capture registers are left up to 36 ps late. The new cells have the outlines and pins
@@ -352,7 +354,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set capture_at $::worst_at
     lassign [port_spread $launch_pins $means 30] launch_worst launch_late
     set late [concat $capture_late $launch_late]
-    note [format "port registers round %d, mean arrival %.1f ps slow, %.1f ps fast (early): %d capture registers, worst %+.1f ps (%s), %d over 36 ps late; %d launch registers, worst %+.1f ps (%s), %d over 30 ps late" \
+    note [format "port registers round %d, mean arrival %.1f ps slow, %.1f ps fast: %d capture registers, worst %+.1f ps (%s), %d over 36 ps late; %d launch registers, worst %+.1f ps (%s), %d over 30 ps late" \
         $round {*}$means [llength $capture_pins] $capture_worst $capture_at [llength $capture_late] [llength $launch_pins] $launch_worst $::worst_at [llength $launch_late]]
     if {![llength $late]} break
     set buffers {}
@@ -376,6 +378,7 @@ for {set round 1} {$round <= 2} {incr round} {
     incr swaps_clock $changed
     if {!$changed} break
 }
+move_leaves $launch_pins [clock_means] 36
 set means [clock_means]
 lassign [port_spread $capture_pins $means 36] capture_worst capture_late
 set capture_at $::worst_at
@@ -499,6 +502,7 @@ note "swaps: $swaps_faster cells to a faster flavour, $swaps_slower to a slower 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 set channel [open $::env(SWAPS) w]
+# the copies first: a later swap may name a copy
+foreach copy $::connected { puts $channel [concat copy $copy] }
 foreach swap $::swapped { puts $channel $swap }
-foreach connection $::connected { puts $channel [concat connect $connection] }
 close $channel

@@ -1,23 +1,23 @@
 # usage: DATABASE=5_4_eco.odb SWAPS=eco_swaps.txt openroad -exit flow/eco_apply.tcl
 # Applies the threshold-voltage swaps that flow/eco.tcl chose (one "instance master" a line) to
 # the database that it wrote before extraction, and writes it back. The flavours of a cell have
-# the same outline and pins, so no wire changes. A line "connect INSTANCE PIN NEW OLD" moves a
-# clock leaf buffer's input from net OLD to net NEW; flow/eco_hold.tcl routes both nets again.
+# the same outline and pins, so no wire changes. A line "copy LEAF DRIVER COPY OLD MASTER" hangs
+# clock leaf buffer LEAF, now on net OLD, on a new copy COPY (of MASTER) of tree buffer DRIVER, on
+# DRIVER's input net (flow/eco.tcl, launch registers' leaf); flow/eco_hold.tcl legalizes the copy
+# and routes the nets again.
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set db [ord::get_db]
+source [file join [file dirname [info script]] eco_leaf_copy.tcl]
 set applied 0
 set connected 0
 set channel [open $::env(SWAPS)]
 while {[gets $channel line] >= 0} {
-    if {[lindex $line 0] eq "connect"} {
-        lassign $line - name pin new old
-        set term [[$block findInst $name] findITerm $pin]
-        if {[[$term getNet] getName] ne $old} { error "eco_apply: $name/$pin is not on $old" }
-        set net [$block findNet $new]
-        if {$net eq "NULL"} { error "eco_apply: no net $new" }
-        $term disconnect
-        $term connect $net
+    if {[lindex $line 0] eq "copy"} {
+        lassign $line - leaf driver copy old master
+        set term [[$block findInst $leaf] findITerm A]
+        if {[[$term getNet] getName] ne $old} { error "eco_apply: $leaf/A is not on $old" }
+        leaf_copy $leaf $driver $copy $master
         incr connected
         continue
     }

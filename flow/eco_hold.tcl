@@ -58,16 +58,19 @@ global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set touched {}
 
-# the nets of the clock leaves that the port round moved (flow/eco.tcl), old and new
+# the nets of the clock leaves that the port round moved onto a copy of a tree buffer
+# (flow/eco.tcl): the leaf's old net, the copy's input net and its output net
 set channel [open $::env(SWAPS)]
 while {[gets $channel line] >= 0} {
-    if {[lindex $line 0] ne "connect"} continue
-    foreach name [lrange $line 3 4] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "eco_hold: no net $name" }
+    if {[lindex $line 0] ne "copy"} continue
+    lassign $line - leaf driver copy old
+    set copy_inst [$block findInst $copy]
+    if {$copy_inst eq "NULL"} { error "eco_hold: no instance $copy" }
+    foreach net [list [$block findNet $old] [[$copy_inst findITerm A] getNet] [[$copy_inst findITerm Y] getNet]] {
+        if {$net eq "NULL"} { error "eco_hold: a net of $copy is missing" }
         lappend touched $net
     }
-    note "clock leaf [lindex $line 1] moved to [lindex $line 3]: both nets routed again"
+    note "clock leaf $leaf moved onto $copy, a copy of $driver: its nets routed again"
 }
 close $channel
 
@@ -143,7 +146,7 @@ figures "hold step, after $inserted buffers (new nets without parasitics)"
 # only the new buffers move
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^eco_(hold|slew)_buffer} [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![regexp {^(eco_(hold|slew)_buffer|clkbuf_copy_eco_)} [$inst getName]]} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }

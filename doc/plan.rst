@@ -772,29 +772,30 @@ and the 20 ps of hold (``flow/grt_pre.tcl``).
 The ``eco`` stage then works on the routed database in three sessions. The first
 (``flow/eco.tcl``) takes out a supply via stack wherever the router left a marker against one,
 writes the database, extracts the routed parasitics, and times the block at both corners with
-``scan_en`` free. First the ``clk_pix`` port registers (those of the scan ports aside), since
-sign-off holds each one within 5 % of the period of the clock's mean arrival at SS, TT and FF;
-the session reads each register's offset from that mean at the slow and at the fast corner. A
-leaf of pixel launch registers more than 30 ps late at either corner has its leaf buffer's input
-moved up its tree, at most to the tap's ungated branch net, to the net at which the registers'
-offsets are predicted nearest zero at both corners: a long wire to such a leaf is late by about
-as much at FF as at SS, while the mean falls, so faster cells alone do not serve. Then the leaf
-buffer and two buffers above each port register still more than 30 ps late at either corner
-are made one flavour faster, in up to two rounds. Apart from a moved leaf, the session changes
-only threshold voltage flavours, whose cells have the same outline and pins: each cell on a path
-with less than 5 ps of setup slack and each driver of a slew miss one flavour faster, and on each
-path with less than 5 ps of hold slack the cells with 40 ps of setup slack one flavour slower.
-The second session (``flow/eco_apply.tcl``) applies the swaps and the moved leaves to the
-database written before extraction, since extraction drops the router's patches from the wires
-in memory.
+``scan_en`` free. First the ``clk_pix`` port registers, since sign-off holds each one within 5 %
+of the period of the clock's mean arrival at SS, TT and FF; the session reads the offsets at the
+slow and the fast corner by the measure that the port budgets use (the arrival midway between
+early and late, the mean over the registers without macros and clock gates). The leaf buffer and
+two buffers above each port register more than 30 ps late at either corner are made one flavour
+faster, in up to two rounds. A leaf of launch registers still more than 36 ps late then hangs on a
+copy of a buffer higher up its tree, at most the tap's ungated branch buffer, placed beside that
+buffer on its input net: the one at which the registers' offsets are predicted nearest zero at
+both corners. A long wire to such a leaf is late by about as much at FF as at SS while the mean
+falls, so faster cells alone do not serve, and the copy keeps the wire's load off the tree's other
+branches. Apart from such a copy, the session changes only threshold voltage flavours, whose
+cells have the same outline and pins: each cell on a path with less than 5 ps of setup slack and
+each driver of a slew miss one flavour faster, and on each path with less than 5 ps of hold slack
+the cells with 40 ps of setup slack one flavour slower. The second session
+(``flow/eco_apply.tcl``) applies the copies and the swaps to the database written before
+extraction, since extraction drops the router's patches from the wires in memory.
 
 The third session (``flow/eco_hold.tcl``) reads that database with the extracted parasitics at
 both corners. It puts a ``BUFx4`` halfway between the driver and each pin still over its slew
 limit, and a ``BUFx2`` in front of each endpoint with less than 10 ps of hold slack at either
 corner (up to four rounds; an endpoint without 50 ps of setup slack is skipped). Only the new
-cells are legalized. The wires of the nets whose pins changed (a moved leaf's old and new net
-among them), and of the nets with a
-non-default rule or a port, are taken off, and the router routes them around the rest (an
+cells and copies are legalized. The wires of the nets whose pins changed (a moved leaf's old
+net and its copy's nets among them), and of the nets with a non-default rule or a port, are taken
+off, and the router routes them around the rest (an
 untouched ``clk_reg`` root net was left open by the router otherwise, ``DRT-0206``). The stage
 stops if any router marker is left. The GDS is streamed from the result.
 

@@ -7,9 +7,10 @@ pixel array's width. The behaviour at the ports is specified in the interface do
 engine interface), and the floorplan, power grid and clock structure in the specification
 (Remosaic engine specification, Floorplan, Power grid and Clock structure).
 
-Release 1.6 also delivers a compact derivative, ``remosaic_compact``, a second layout of the same
-design in a smaller outline. Its views, outline, pins and supply are given in Compact derivative
-at the end, and every other section describes the block.
+Release 1.6 delivers the block only. The compact derivative, ``remosaic_compact``, a second layout
+of the same design in a smaller outline, is deferred: it is not signed off and not part of the
+release. Compact derivative, at the end, describes its last build (run 63) for planning only, and
+every other section describes the block.
 
 The figures below, in the text and its tables, are those of the release 1.5 run
 (runs/13-release-1.5.rst). They are taken from its final database, its sign-off run and its
@@ -389,15 +390,15 @@ only; DRC and LVS of a mirrored copy were not run.
 Compact derivative
 ------------------
 
-Release 1.6 adds a compact derivative of the block, ``remosaic_compact``. It has the block's RTL,
-constraints, ports, behaviour and clock grade in a second layout of 498.312 x 194.67 um
-(Remosaic engine specification, Compact derivative). The two layouts carry different cell names,
+The compact derivative, ``remosaic_compact``, is deferred and not part of release 1.6. It has the
+block's RTL, constraints, ports, behaviour and clock grade in a second layout of 498.312 x 194.67
+um (Remosaic engine specification, Compact derivative). The two layouts carry different cell names,
 so that a chip can use either without mixing their views. The interface, resets, programming,
 clocks, port budgets, driving cell and output load of the sections above hold for the derivative
 unchanged, and this section gives what differs. Figures named run 63 are read from the placed and
 clock tree databases of the derivative's working build of the flow at commit abb4d8c, through the
 clock tree step, with estimated wire parasitics. The figures that need the routed database and its
-sign-off come from the derivative's release run.
+sign-off come from its last build (run 63), which ended ``SIGNOFF FAIL`` on drop and clock slew.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -163,12 +163,12 @@ Port register skew. The ECO stage's port round measured the launch registers at 
 stopped with the 15 ``pix_out_data`` registers +34.2 ps from the mean at SS, since no clock buffer
 above them could be made faster (``clkbuf_leaf_20_clk_tap_se_free_net``,
 ``clkbuf_1_1_0_clk_tap_se_free_net``, ``clkbuf_0_clk_tap_se_free_net``). Sign-off reads them +38.8
-ps at SS, which passes, but +46.4 ps at TT and +52.0 ps at FF: tap ``se``'s ungated tree is later
-than the mean by more at the faster corners, where the trunk's share of the insertion shrinks. In
-release 1.5 the same registers passed at every corner. The fix is for the port round to judge all
-three corners and to move the late launch registers up the tree (onto an earlier net of tap ``se``'s
-ungated branch) where no buffer can be made faster. It was not made in this run, and both items
-stand in ``tb/pending``.
+ps at SS, which passes, but +46.4 ps at TT and +52.0 ps at FF. Read on run 66's database, the 15
+registers are the whole of leaf 20 of tap ``se``'s ungated tree, whose leaf buffer at (483.5, 79.7)
+um hangs from ``clkbuf_1_1_0`` at (350.7, 68.0) um by 144 um of wire. That wire takes about 28 ps
+at SS and at FF alike, since the extraction has one process corner, while the mean insertion that
+the offset is counted from falls at the faster corners; so the leaf's offset grows from SS to FF.
+In release 1.5 the same registers passed at every corner. Both items stood in ``tb/pending``.
 
 Hold at FF is +3.3 ps (release 1.5 +8.7 ps), on a path inside ``refine``'s divider, within the
 margin that the flow's repair leaves (10 ps at the ECO stage before extraction).
@@ -188,3 +188,66 @@ on a quieter machine), so it is not counted as passed, and ``make signoff`` had 
 summary. ``signoff run --release`` on the same build ended ``SIGNOFF FAIL remosaic (not signed off):
 28 passed; failed: clocks`` (23:40). ``make views`` and ``make views-test-checks`` passed, with every
 views check within its 3 ps.
+
+Port round
+----------
+
+Two trials of the ECO stage, each on run 66's routed database (a clone at the trial's commit whose
+stages up to routing were up to date, so that only the ECO and final stages ran), followed by
+``signoff run --only clocks,timing`` with its own output folder.
+
+Run 67, commit 09fa146. The port round judged the slow and the fast corner, the fast one read
+early and scaled to late by the derates, left the scan ports out, and moved a launch leaf over 30
+ps late onto the parent net whose predicted offsets were nearest zero at both corners: leaf 20
+went onto the root net of tap ``se``'s ungated tree. ``pix_out_data`` then read +3.0 ps at SS and
++20.0 ps at FF, but the port register skew failed at every corner (45.1 ps SS, 45.9 ps TT, 46.2 ps
+FF) on four registers ``u_guide_buffer.bank_data3[*]`` of leaf 21, which the round had left out as
+scan port registers: sign-off judges the ``func`` mode, where they are port registers too, and the
+root net's other leaves came out about 8 ps later with the long wire added to it. Setup +74.1 ps at
+SS, hold +2.9 ps at FF.
+
+Run 68, commit d1da530. The port round reads each register's offset with the port budgets' own
+measure (``::clock_arrival::measure`` of the constraints: at each corner, midway between early and
+late arrival, mean over the port registers without macros and clock gates), which equals the
+sign-off command's figure, and keeps the scan port registers. Two rounds of faster clock buffers
+come first (for leaves over 30 ps late at either corner), and then a launch leaf still over 36 ps
+late hangs on a copy of the chosen buffer higher up its tree, placed on that buffer and driven from
+the same net, so that the leaf's long wire loads no branch of the tree
+(``flow/eco_leaf_copy.tcl``). On run 66's database it swapped five clock buffers to faster ones
+and hung leaf 20 on ``clkbuf_copy_eco_0``, a copy of ``clkbuf_0_clk_tap_se_free_net``, with 17.1 ps
+predicted at worst; 39 hold buffers followed, and the ECO stage routed on its first try with no
+marker. Sign-off (clocks and timing only):
+
+==========================  =====================  =====================  =====================
+figure                      SS                     TT                     FF
+==========================  =====================  =====================  =====================
+port register skew          25.9 ps                33.4 ps                39.0 ps
+(at most 41.65)             (``column_sum[5]``)                           (``bank_data3[39]``)
+``pix_out_data`` offsets    -22.7 to -21.8 ps      about -6 ps            +3.9 ps
+==========================  =====================  =====================  =====================
+
+Setup was +74.1 ps at SS and hold +3.29 ps at FF, as in run 66. No port register was over its
+limit at any corner, and the only failures were the two rows of
+``tb/pending``, which the command named as rows under which nothing fails; the list was emptied
+(commit c6091b5). The FF figure leaves 2.65 ps of margin, on scan port registers of
+``guide_buffer``'s bank 3 (leaf 21), which the round does not move since none is over 36 ps.
+
+Run 69 was the release run of this fix: a fresh clone of 09fa146 with an empty ``build/`` and the
+lock beside it, fast-forwarded to d1da530 while the route stage ran (only the ECO stage's scripts
+changed) and to c6091b5 after the final stage. Its ECO stage wrote the same changes as run 68
+(``eco.txt`` equal). The machine was shut down while its ``make signoff`` ran, before the sign-off
+command had printed a verdict, and the build was lost with the machine, so run 69 has no result.
+
+==========================  ========  ==========
+stage (run 69)              ended     minutes
+==========================  ========  ==========
+start (09fa146)             00:54:40  0
+synthesis                   00:56:38  2.0
+floorplan                   00:58:58  2.3
+global placement            01:09:00  10.0
+detailed placement          01:14:52  5.9
+clock tree                  01:31:40  16.8
+routing                     02:29:24  57.7
+ECO (d1da530)               03:01:44  32.3
+final stage and GDS         03:13:51  12.1
+==========================  ========  ==========

@@ -65,3 +65,6 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 64,"working copy of the release 1.6 RTL (row counts modulo 16 and 12) on release 1.5's flow and derivation, 8 threads",stopped by hand in detailed routing once the release run started; passed track assignment,52.6 (global route repair at its 50 ps margin),0,20.0 (global route repair margin),0,,63101 (synthesis),global route repair log,15-release-1.6.rst,1321 after the tree; 691 after global route,,
 65,"first release 1.6 run: fresh clone of 9579835 (pad layer kept in the technology LEF), empty build, lock beside",detailed routing stopped in track assignment (signal 11 in FlexTAWorker::assignIroute_availTracks),52.6 (global route repair at its 50 ps margin),0,20.0 (global route repair margin),0,,,route log,15-release-1.6.rst,1321 after the tree; 691 after global route,,
 66,"release 1.6 run: fresh clone of b7beef5, empty build, lock beside, built to GDS (8 threads); fast-forwarded to 9d95f61 (no stage input changed) for make signoff (14 sign-off jobs), then --release, make views, make views-test-checks","SIGNOFF FAIL remosaic: 27 passed; failed: clocks (clk_pix port register skew 46.4 ps at TT and 52.0 ps at FF against 41.65, 15 pix_out_data registers on tap se; 38.8 ps at SS); listed in tb/pending; views and views-test-checks passed; own checks: see the record",74.1 (sign-off SS),0,3.3 (sign-off FF),0,0,5172.2,sign-off command,15-release-1.6.rst,1321 after the tree; 691 after global route; 39 in the ECO stage (2366 by make hold-buffers),34066,
+67,"ECO trial at 09fa146 on run 66's routed database (port round at SS and FF, scan ports left out, late leaf moved onto its tree's root net); signoff run --only clocks and timing","SIGNOFF FAIL on clocks: port register skew 45.1 ps SS, 45.9 TT, 46.2 FF on four scan port registers u_guide_buffer.bank_data3 (leaf 21); pix_out_data +3.0 SS, +20.0 FF",74.1 (sign-off SS),0,2.9 (sign-off FF),,,,"sign-off command (clocks, timing)",15-release-1.6.rst,,,
+68,"ECO trial at d1da530 on run 66's routed database (offsets by the port budgets' measure, scan port registers kept, five faster clock buffers, leaf 20 hung on a copy of tap se's ungated root buffer); signoff run --only clocks and timing","clocks and timing passed but for the two pending rows, named as rows under which nothing fails: port register skew 25.9 ps SS, 33.4 TT, 39.0 FF against 41.65; ECO routed on its first try, 0 markers",74.1 (sign-off SS),0,3.29 (sign-off FF),,0,,"sign-off command (clocks, timing)",15-release-1.6.rst,39 in the ECO stage,,
+69,"release 1.6 run: fresh clone of 09fa146, empty build, lock beside, fast-forwarded to d1da530 during routing and to c6091b5 after the final stage; make signoff (14 jobs)","no result: the machine was shut down during make signoff, before the sign-off command's verdict, and the build was lost; the ECO stage's changes equalled run 68's",,,,,,,,15-release-1.6.rst,,,

@@ -12,10 +12,10 @@ of the same design in a smaller outline, is deferred: it is not signed off and n
 release. Compact derivative, at the end, describes its last build (run 63) for planning only, and
 every other section describes the block.
 
-The figures below, in the text and its tables, are those of the release 1.5 run
-(runs/13-release-1.5.rst). They are taken from its final database, its sign-off run and its
-hand-off views built by ``make views``. The generated tables of that run are the hand-off figures
-(doc/handoff_figures.rst), which ``scripts/views_figures.py`` writes into
+The figures below, in the text and its tables, are those of the release 1.6 run
+(runs/15-release-1.6.rst, run 70). They are taken from its final database, its sign-off run and
+its hand-off views built by ``make views``. The generated tables of that run are the hand-off
+figures (doc/handoff_figures.rst), which ``scripts/views_figures.py`` writes into
 ``build/views/figures.rst``. Figures that rest on the SRAMs' Liberty views, which are typical
 only, are marked as estimates.
 
@@ -67,8 +67,8 @@ corner alone, from constraints without a driving cell on any input: with several
 fast model takes the slow clock-to-output, and a clock port's driving cell would be counted into
 every arc. ``write_timing_model`` sets the derates aside while it measures, keeps the late
 clock-to-output delay only, and cannot know the common clock path inside the block that a budget
-shares with its capture. Its raw model therefore reads the data ports' slacks 3.6 to 79.9 ps too
-well at SS and 2.2 to 46.9 ps too well at FF (``build/views/work/deltas_SS.txt`` and
+shares with its capture. Its raw model therefore reads the data ports' slacks 2.9 to 67.2 ps too
+well at SS and 2.5 to 39.7 ps too well at FF (``build/views/work/deltas_SS.txt`` and
 ``deltas_FF.txt``). ``scripts/views_calibrate.tcl`` times the raw model against the port budgets one
 data port at a time, and ``scripts/views_calibrate.py`` moves each port's arcs by the difference
 from the flat, derated timing of the same session: setup and hold constraints in both models, the
@@ -90,8 +90,8 @@ Parasitics. The SPEF is extracted with the kit's rules and the platform's via re
 sign-off extraction does, and equals the sign-off run's SPEF. The rules hold one process corner,
 so the three SPEF files are the same extraction under three names, and the corners differ in their
 cell libraries only. The kit's rules assume levels above M7. The flow's own reports use a
-seven-layer copy of them, and on this block the flow's final report gives setup +43.3 ps at SS
-against the sign-off run's +47.2 ps.
+seven-layer copy of them, and on this block the flow's final report gives setup +68.8 ps at SS
+against the sign-off run's +74.1 ps.
 
 Outline and TSV field
 ---------------------
@@ -140,19 +140,17 @@ added to each):
 =====  ============================  ============================  ========
 net    north edge                    south edge                    total
 =====  ============================  ============================  ========
-VDD    79.1 mA over 70 feeds         31.7 mA over 84 feeds         110.7 mA
-VSS    69.9 mA over 70 feeds         40.8 mA over 85 feeds         110.7 mA
+VDD    78.9 mA over 70 feeds         31.6 mA over 84 feeds         110.5 mA
+VSS    69.8 mA over 70 feeds         40.7 mA over 85 feeds         110.5 mA
 =====  ============================  ============================  ========
 
-The north edge carries more because the sixteen raw macros stand along it. In the release 1.4
-run, whose macro power (47.54 mW) equals this one's to 0.01 mW, they counted 40.6 mW of the 47.5 mW
-that the macros count in the workload (8.6 mW of Liberty power and 32 mW added), and
+The north edge carries more because the sixteen raw macros stand along it. They count 40.6 mW of
+the 47.5 mW that the macros count in the workload (8.6 mW of Liberty power and 32 mW added), and
 the four guide macros at the south edge count 7.0 mW (1.0 mW and 6 mW). The block's budget is 3 %
 of 0.63 V on each net, counted from the feed points, and the die grid's own drop up to them comes
-on top. The sign-off analysis gives 2.21 % (13.9 mV) on ``VDD``, worst at
-``clkload93`` (267.1, 140.1 um), and 2.31 % (14.6 mV) on ``VSS``, worst at
-``clkbuf_1_0__f_u_window.gated_clk`` (250.8, 140.4 um), both near the middle of the block's
-height.
+on top. The sign-off analysis gives 2.25 % (14.1 mV) on ``VDD``, worst at ``clkload95``
+(243.1, 135.8 um), and 2.35 % (14.8 mV) on ``VSS``, worst at
+``clkbuf_1_1__f_u_window.gated_clk`` (252.8, 148.0 um), both near the centre of the block.
 
 Clocks and insertion delay
 --------------------------
@@ -179,34 +177,34 @@ driving cell of the constraints at the pin. From the hand-off figures:
 ===========  ======  =====  ==============  ==============  ===============
 clock        corner  flops  insertion       late mean       early mean
 ===========  ======  =====  ==============  ==============  ===============
-``clk_pix``  SS      6,533  376.1 ps        404.7 ps        347.6 ps
-``clk_pix``  TT      6,533  292.5 ps        314.4 ps        270.6 ps
-``clk_pix``  FF      6,533  247.8 ps        266.1 ps        229.5 ps
-``clk_reg``  SS      196    101.8 ps        110.1 ps        93.5 ps
-``clk_reg``  TT      196    82.4 ps         89.2 ps         75.6 ps
-``clk_reg``  FF      196    71.6 ps         77.5 ps         65.7 ps
+``clk_pix``  SS      6,449  383.3 ps        412.2 ps        354.3 ps
+``clk_pix``  TT      6,449  298.0 ps        320.2 ps        275.8 ps
+``clk_pix``  FF      6,449  252.2 ps        270.8 ps        233.6 ps
+``clk_reg``  SS      196    100.3 ps        108.4 ps        92.2 ps
+``clk_reg``  TT      196    80.6 ps         87.3 ps         74.0 ps
+``clk_reg``  FF      196    69.7 ps         75.4 ps         64.0 ps
 ===========  ======  =====  ==============  ==============  ===============
 
 The late mean averages the late arrivals alone (for the chip's setup budgets), the early mean the
-early ones (for hold). The 60 ``clk_pix`` and 44 ``clk_reg`` port registers average 381.8 and
-98.1 ps at SS, and 251.2 and 67.4 ps at FF. Balance the chip's launch and capture registers of
+early ones (for hold). The 61 ``clk_pix`` and 44 ``clk_reg`` port registers average 379.6 and
+101.7 ps at SS, and 253.7 and 70.8 ps at FF. Balance the chip's launch and capture registers of
 each port to the insertion delay. Each SRAM's clock pin hangs behind its own clock gate on the
 tree of the registers that drive it; their arrivals rest on the SRAMs' typical-only view and are
 estimates.
 
 The ``clk_pix`` pin's only load is the input of the root buffer ``clk_pix_root``
 (``BUFx16f_ASAP7_75t_SL``), placed beside the pin at (241.3, 0.3) um. The pin capacitance in the
-timing models, which includes 0.06 fF of wire, is 2.40 fF at SS, 2.60 fF at TT and 2.89 fF at FF.
+timing models, which includes 0.06 fF of wire, is 2.40 fF at SS, 2.59 fF at TT and 2.89 fF at FF.
 From the root an H-tree trunk feeds eight taps below the raw macros, and matched branches three
 more, with no delay cell above a tap (Remosaic engine specification, Clock structure).
 
 The chip's own clock driver and the transition that it gives at the pin come on top. With
-``BUFx2_ASAP7_75t_R`` at the pin, as in the sign-off constraints, the pin sees a 23.6 ps
-transition at SS and 11.9 ps at FF, and the ``clk_pix`` insertion delay is 388.7 ps at SS (12.6 ps
-more than from an ideal edge), 300.9 ps at TT and 253.9 ps at FF (6.1 ps more), equal to the
+``BUFx2_ASAP7_75t_R`` at the pin, as in the sign-off constraints, the pin sees a 23.5 ps
+transition at SS and 11.9 ps at FF, and the ``clk_pix`` insertion delay is 395.8 ps at SS (12.5 ps
+more than from an ideal edge), 306.3 ps at TT and 258.3 ps at FF (6.1 ps more), equal to the
 sign-off command's ``clock_arrival_clk_pix_func`` figures of each corner. For ``clk_reg`` the same
-driver gives a 60.6 ps transition and 137.5 ps of insertion at SS, and 28.3 ps and 84.8 ps at FF.
-With that driver the late arrivals average 419.3 ps over all ``clk_pix`` flip-flops at SS, the
+driver gives a 61.5 ps transition and 136.8 ps of insertion at SS, and 28.6 ps and 83.2 ps at FF.
+With that driver the late arrivals average 426.8 ps over all ``clk_pix`` flip-flops at SS, the
 figure that the flow's diagnosis report ``scripts/clock_arrivals.tcl`` averages per tree. The
 hand-off figures hold every one of these with its conditions.
 
@@ -240,29 +238,30 @@ delay then adds to the input paths):
 ===========  =====  ================  ================  ================  ================
 ports        check  SS, BUFx2 (ps)    FF, BUFx2 (ps)    SS, pin (ps)      FF, pin (ps)
 ===========  =====  ================  ================  ================  ================
-pix_in       setup  88.2              215.7             149.9             236.7
-pix_in       hold   91.5              56.4              64.3              46.7
-pix_out      setup  146.8             234.0             146.8             234.0
-pix_out      hold   131.9             87.5              131.9             87.5
-reg inputs   setup  5,017.4           5,103.9           5,028.8           5,108.6
-reg inputs   hold   42.6              17.7              41.7              17.5
-reg outputs  setup  4,970.5           5,096.9           4,970.7           5,096.9
-reg outputs  hold   147.8             66.1              147.7             66.0
-scan_in      setup  165.0             382.9             175.1             387.6
-scan_in      hold   29.9              10.6              -14.2             1.8
-scan_out     setup  249.0             395.4             249.0             395.4
-scan_out     hold   135.5             51.6              135.5             51.6
+pix_in       setup  87.2              205.4             121.0             219.3
+pix_in       hold   81.4              51.7              53.4              38.4
+pix_out      setup  165.4             257.6             165.4             257.6
+pix_out      hold   90.2              54.1              90.2              54.1
+reg inputs   setup  5,013.3           5,108.6           5,024.9           5,113.4
+reg inputs   hold   29.1              9.7               24.6              6.1
+reg outputs  setup  4,951.3           5,082.1           4,951.4           5,082.1
+reg outputs  hold   157.2             72.3              157.3             72.3
+scan_in      setup  222.6             415.2             234.0             420.4
+scan_in      hold   27.9              8.3               -17.8             -6.1
+scan_out     setup  282.9             407.0             282.9             407.0
+scan_out     hold   137.3             63.3              137.3             63.3
 ===========  =====  ================  ================  ================  ================
 
 (From ``build/views/work/standalone_func_SS.txt``, ``standalone_func_FF.txt``, ``model_SS.txt`` and
 ``model_FF.txt`` of ``make views`` on the release run, at 833 ps in ``func``.) The output rows
-differ between the two sets of columns as well, by up to 0.2 ps at SS. The pixel inputs have
-88.2 ps of setup at SS against the 360 ps budget. From an ideal edge at the pin, ``scan_in[6]`` has
--14.2 ps of hold at SS and ``scan_in[4]`` -2.0 ps, and ``scan_in[15]`` 1.8 ps at FF, so a chip path
-to the scan inputs needs at least 15 ps of delay of its own, as the ``BUFx2_ASAP7_75t_R`` of the
-budgets gives (29.9 ps of hold at SS and 10.6 ps at FF with it). The register inputs have 17.5 ps of
-hold at FF with an ideal edge. The clock skew between the ``clk_pix`` port registers,
-which the budgets take as zero, is judged by sign-off (38.5 ps on the release run, limit 41.65 ps).
+differ between the two sets of columns as well, by up to 0.1 ps at SS. The pixel inputs have
+87.2 ps of setup at SS against the 360 ps budget. From an ideal edge at the pin, three scan inputs
+miss hold: ``scan_in[6]`` by 17.8 ps, ``scan_in[5]`` by 6.5 ps and ``scan_in[14]`` by 5.3 ps at
+SS, and by 2.8, 6.1 and 1.7 ps at FF. A chip path to the scan inputs therefore needs at least 18 ps
+of delay of its own, as the ``BUFx2_ASAP7_75t_R`` of the budgets gives (27.9 ps of hold at SS and
+8.3 ps at FF with it). The register inputs have 6.1 ps of hold at FF with an ideal edge. The clock
+skew between the ``clk_pix`` port registers, which the budgets take as zero, is judged by sign-off
+(25.9 ps at SS, 33.4 ps at TT and 39.0 ps at FF on the release run, limit 41.65 ps).
 
 Resets and programming
 ----------------------
@@ -292,10 +291,10 @@ interface, Resets and Requests that meet) gives each case.
 Scan
 ----
 
-Sixteen chains, each from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``clk_pix`` with 429
-to 451 flops, chain 15 on ``clk_reg`` with 196 flops (6,729 flops in all, 102 of them spares; the
-hand-off figures and ``scan_chains.txt`` list each chain). Every chain inverts the data at each stage, since the scan
-flop has an inverted output.
+Sixteen chains, each from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``clk_pix`` with 424
+to 442 flops, chain 15 on ``clk_reg`` with 196 flops (6,645 flops in all, 104 of them spares; the
+hand-off figures and ``scan_chains.txt`` list each chain). Every chain inverts the data at each
+stage, since the scan flop has an inverted output.
 
 - Shift: ``scan_en`` high, both clocks at 10 ns or slower. ``scan_in`` and ``scan_out`` budgets are
   3 ns before and after the edge at the port registers, minimum 0.
@@ -311,26 +310,27 @@ flop has an inverted output.
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers hold 51 spare groups, 688 cells (release 1.5 run; the spare map,
+The base layers hold 52 spare groups, 696 cells (release 1.6 run; the spare map,
 ``build/views/spares.txt``, written by ``make views``, lists each group's place and cells and each
 spare flop's clock):
 
 - 35 full groups of sixteen cells (two ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, ``AOI22x1``,
-  ``OAI22x1``, ``XOR2x1``, ``BUFx4``, all LVT; two ``HB4xp67`` delay cells, ``TIELOx1``, ``TIEHIx1``,
-  RVT; two ``SDFHx1_ASAP7_75t_R``) over the centre column, the south band, the guide builder and
-  the raw channels' mouths, and 16 small groups of eight cells (two flops, two inverters, a
-  ``NAND2``, a ``NOR2``, a delay cell and a ``TIELO``) among the read registers up the raw
-  channels;
-- 102 spare flops: 43 behind a clock gate copy (28 the raw buffer's gate and its bank pair copies,
-  11 the refine unit's two, 2 row select's, 2 the window's), 53 on the ungated ``clk_pix`` tree
+  ``OAI22x1``, ``XOR2x1``, ``BUFx4``, all LVT; two ``HB4xp67`` delay cells, ``TIELOx1``,
+  ``TIEHIx1``, RVT; two ``SDFHx1_ASAP7_75t_R``) over the centre column, the south band, the guide
+  builder and the raw channels' mouths, and 17 small groups of eight cells (two flops, two
+  inverters, a ``NAND2``, a ``NOR2``, a delay cell and a ``TIELO``) among the read registers up the
+  raw channels;
+- 104 spare flops: 44 behind a clock gate copy (29 the raw buffer's gate and its bank pair copies,
+  11 the refine unit's two, 2 row select's, 2 the window's), 54 on the ungated ``clk_pix`` tree
   and 6 on ``clk_reg`` by the register port; the eight groups with no gated register within 40 um
   (the south band, the east edge, the register port) have two ungated flops. Each captures 0 in
-  every cycle of ``func`` and sits in a scan chain, so the chains hold 6,729 flops, 102 more than
-  the logic's 6,627;
+  every cycle of ``func`` and sits in a scan chain, so the chains hold 6,645 flops, 104 more than
+  the logic's 6,541;
 - every register is within 40 um of a group with a free flop, delay cell and ``NAND2``: at most
-  34.0 um, 13.9 um on average (``make spare-reach``);
-- they are counted apart from the synthesized cells (688 of 34,405 placed instances). Their share
-  of the workload power was 0.11 mW in release 1.4 and was not measured on release 1.5.
+  34.2 um, 14.3 um on average (``make spare-reach``);
+- they are counted apart from the synthesized cells (696 of 34,067 placed instances). Their share
+  of the workload power is 0.12 mW, summed over the spares in the sign-off run's power report
+  (``power/instances.tsv``).
 
 A functional fix after the masks are made is delivered as a metal-only change: a folder
 ``eco/NAME/`` with the RTL patch, the bench patch and an edit script that connects named spares and

@@ -1,76 +1,71 @@
-Remosaic engine release 1.5
+Remosaic engine release 1.6
 ===========================
 
-Version 1.5 of the ``remosaic`` hard block: one Hexadeca-Bayer remosaic engine for one
+Version 1.6 of the ``remosaic`` hard block: one Hexadeca-Bayer remosaic engine for one
 8,192-column stripe of the sensor, on ASAP7 with the seven-layer metal stack, at 1.2 GHz. It is
-release 1.4 with ``clk_pix`` on a shared trunk and the clock gates at its taps: function, cycle
-behaviour, outline, pins, memories, the spare groups' kinds and reach, and every target of
-release 1.4 are held at 833 ps. Releases are identified by commit (README, Releases).
+release 1.5 with two faults mended and laid out again: frames of 16,384 lines or more lost their
+last output lines, and the seven-layer derivation changed the kit beyond M8, M9 and their vias.
+Function at frames of up to 16,376 lines, cycle behaviour, outline, pins, memories, the spare
+groups' kinds and reach, and every target of release 1.5 are held at 833 ps. Releases are
+identified by commit (README, Releases).
 
 Release run
 -----------
 
-The release was built by ``make signoff`` in a fresh clone with an empty ``build/`` folder and the
-customer's lock beside it, and the sign-off command was then run with ``--release`` on the result;
-the run and its figures are recorded in runs/13-release-1.5.rst.
+The release was built by ``make`` in a fresh clone with an empty ``build/`` folder and the
+customer's lock beside it, and ``make signoff`` and the sign-off command with ``--release`` were
+run on the result; the run and its figures are recorded in runs/15-release-1.6.rst (run 70).
 
 Release
-    1.5
+    1.6
 Design commit
-    58060c1. ``make signoff``, ``--release``, ``make views`` and ``make views-test-checks`` ran at
-    this commit on one build from an empty ``build/``. The committed ``eco/base_layers.digest`` was
-    written from this build's final database.
+    a79491f. The clone was fast-forwarded to 0738c5c before ``make signoff``. The commits after
+    a79491f change documents, run records and a Makefile comment only, so no stage ran again,
+    and ``make signoff``, ``--release``, ``make views`` and ``make views-test-checks`` ran on the
+    build of a79491f. The committed ``eco/base_layers.digest`` was written from its final
+    database.
 Build
-    8 threads, 78 min to GDS, part of it beside another build's ECO stage.
+    8 threads, 72 min to GDS.
 Sign-off verdict
-    ``SIGNOFF PASS remosaic: 28 passed``, the lock compared, no pending row, the power goal met.
+    ``SIGNOFF PASS remosaic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+    record``, with the customer's lock compared and no pending row.
 ``--release``
-    ``SIGNOFF PASS remosaic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` on the same build.
+    ``SIGNOFF PASS remosaic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 Own checks
-    All passed: floorplan (every scan flop, spares included, in a chain), Vt share, GDS layers and
-    TSV field, four-state, scan shift, SRAM clock pulses, scan shift into the SRAMs with a
-    full-width frame, the gate watch, spare reach and spare map, base-layer digest, the tap table,
-    hold buffers,
-    and every check on its broken input. The parting probe runs as a listed target: it prints
-    ``TARGET MISSED (listed, not a pass)`` (Known limitations).
+    every own check of ``make signoff`` passed: the four-state check, the long bench runs, the
+    platform check, the floorplan check, SLVT 8.1 % of 34,067 instances, the GDS layers and the
+    exact TSV field, scan shift through all 16 chains, the full-frame scan run into the SRAMs
+    (4,272 s), the SRAM clock watch, the gate watch, spare reach (34.2 um at most), the spare map,
+    the base-layer digest (253,644 instances), the tap table at SS and FF, 2,366 hold buffers, and
+    each check on its broken input. The parting probe printed its listed miss (Known limitations).
+    ``make views`` and ``make views-test-checks`` passed.
 
-Changes since release 1.4
+Changes since release 1.5
 -------------------------
 
-- RTL (specification, Clock gate copies). A unit whose registers stand at several taps has a copy
-  of its clock gate for each, with the unit gate's enable, so no cycle changes: each raw bank pair
-  has its own copy of the raw gate, enabled from its group's reset stage, the raw writer and
-  readers keep the raw gate, and ``refine``'s output stages have a second copy. The bench, its
-  coverage and the SRAM clock test (raw 12.43 %, guide 3.38 % of ``workload`` cycles, as release
-  1.4) pass unchanged.
-- Clock distribution (specification, Clock structure). A ``BUFx16f`` root beside the ``clk_pix``
-  pin is the pin net's only load. An H-tree trunk of SLVT ``BUFx16f`` cells carries the clock to
-  eight channel taps below the raw macros, and matched branches of the same hop lengths and buffer
-  count to the taps of the centre column, the guide area and the south band east. No delay cell
-  stands between the root and a tap, and no repair step, swap or port round changes a trunk cell.
-  Each gate copy stands at its tap; the ungated registers of a tap hang on their own branch
-  buffer. The tree builder builds each local tree without balancing it against another, in LVT
-  cells with clusters of up to 30 sinks within 60 um, and a tree buffer is copied beside sinks
-  more than 40 um from it. The balance step delays only a tap's ungated branch (toward its latest
-  gate copy) or its shared branch (toward the latest tap), reading SS and FF. The SRAM gates join
-  their registers' local tree, so that each macro's clock leads its registers at FF.
-- ECO stage. The reset synchronizer's first flop, a port register in the south band west, which
-  has no tap, gets its own clock path made faster, up to its tap's ungated branch buffer, until it
-  is within 30 ps of the ``clk_pix`` mean at SS (three swaps in the release run, +42.8 to +28.1 ps). The access-fault retry keeps the router's escaped pin names and allows
-  up to five tries; each release 1.5 build met ``DRT-1231`` on scan-enable pins and routed on a
-  later try (Known limitations).
-- Own checks added to ``make signoff``: the tap table with the pin-net and trunk check (``make
-  clock-taps``), the parting probe as a listed target, hold buffers by stage and kind against a
-  limit of 2,700 (``make hold-buffers``), and each one's failure on a broken input.
-- Figures at 833 ps (release 1.4 in brackets), from the release run: ``clk_pix`` pin transition
-  23.6 ps at SS behind the constraints' driving cell (155.0), insertion 388.7 ps at SS with the
-  driving cell (652.3), 300.9 ps at TT
-  and 253.9 ps at FF; clock power 8.83 mW (9.58); 2,351 hold buffers by ``make hold-buffers``
-  (5,324). Setup +47.2 ps at SS, +173.2 ps at TT, +214.9 ps at FF (+55.3, +165.9, +208.2); hold
-  +28.4, +19.1 and +8.7 ps (+27.2, +18.4, +8.4). Workload power 69.76 mW (70.75). Drop 2.21 % on
-  ``VDD`` and 2.31 % on ``VSS`` (2.44 and 2.78 %). Port register skew 38.5 ps against 41.65 ps
-  (22.7), clock pin slew 51.2 ps at TT (27.6), SLVT 8.1 % of 34,405 instances (7.3 % of
-  37,792).
+- RTL (specification, Units). The frame's row counts no longer wrap. The sequencer sends
+  each unit only the part of the row that it reads (the row modulo 16, modulo 12, a count held at
+  16, and the frame's line count modulo 16), so frames of any height keep every output line and
+  their end marker. ``make sim-long`` replays frames of 16,384 and 16,400 lines at full resolution
+  and 16,384 lines binned, with expected outputs from the reference model; both failed on the
+  release 1.5 RTL. 28,950 cells at synthesis (29,321).
+- Seven-layer derivation (statement of work). The KLayout layer map and DRC deck keep
+  the pad layer, and the stream-out writes placement blockages as in the kit. The pad layer leaves
+  the technology LEF, tracks, RC set-up and extraction rules with M8 and M9, a listed departure
+  (Known limitations). ``scripts/check_platform.tcl`` holds every derived file to the kit's.
+- GDS check. The TSV field is checked exactly, on every layer that the layer map names as a mask
+  layer; the die outline and the placement-blockage marker, which no mask uses, are listed as left
+  out.
+- ECO stage. The port round reads each ``clk_pix`` port register's offset from the mean at the slow
+  and the fast corner by the port budgets' own measure. A leaf of launch registers that faster
+  clock buffers leave more than 36 ps late hangs on a copy of a buffer higher up its tree, placed
+  beside it: the 15 ``pix_out`` registers at the east edge now hang on a copy of tap ``se``'s
+  ungated tree root.
+- Interface document. The outcome wherever requests meet is stated (Remosaic engine interface).
+- Figures at 833 ps (release 1.5 in brackets), from the release run: setup +74.1 ps at SS (+47.2),
+  hold +3.3 ps at FF (+8.7), port register skew of ``clk_pix`` 39.0 ps at FF (38.5), clock pin slew
+  39.2 ps at TT (51.2), workload power 69.64 mW (69.76), drop 2.25 % on VDD and 2.35 % on VSS (2.21
+  and 2.31), 34,067 placed cells (34,405), 2,366 hold buffers (2,351).
 
 Contents
 --------
@@ -115,7 +110,7 @@ Known limitations
   drop, the supply currents) are estimates; the sign-off command says so in its power notes.
 - DRC. The sign-off command runs the flow's KLayout deck on a sample of windows (255 of 1,274 on
   the release run), not on the whole layout, and does not judge the 17 rules that stock blocks
-  break too (414,909 such markers on the sampled windows of the release run).
+  break too (415,859 such markers on the sampled windows of the release run).
 - The SRAMs have no layout of their own in the kit: DRC and LVS take them as black boxes with
   their LEF pins, and the GDS holds an empty cell of each SRAM's name where the chip merges the
   SRAM layouts.
@@ -125,7 +120,9 @@ Known limitations
   left out (a note of the sign-off command).
 - Extraction has one process corner, so the SPEF is the same at SS, FF and TT. The kit's rules
   assume levels above M7, and the flow's own reports use a seven-layer copy. The flow's final
-  report reads setup +43.3 ps at SS against sign-off's +47.2 ps.
+  report reads setup +68.8 ps at SS against sign-off's +74.1 ps, and hold -1.6 ps against
+  sign-off's +3.3 ps at FF; the flow's hold figure was not analysed, and sign-off's is the one
+  that is judged.
 - Timing models. The arcs of the data ports are moved to the flat timing of the block against the
   port budgets, with the budgets' common clock path credit; they hold for chip paths clocked as
   the budgets assume. The reset and scan-enable arcs are the timer's raw ones, without derates.
@@ -134,31 +131,31 @@ Known limitations
   mirrored copy were not run.
 - Function. Five mutants of the sign-off command's draw survive the locked bench (28 of 30 and 17
   of 20 caught); tests/cases/README.rst lists each with the reason no run reaches it.
-  ``refine.v:106``, which holds refine's output gate copy open in binned frames, is caught by the
+  ``refine.v:107``, which holds refine's output gate copy open in binned frames, is caught by the
   own gate watch (``make test-gate-watch``), and ``raw_bank_group.v:135`` changes nothing at the
   ports or on a clock.
-- Size. The specification's estimate is about 50,000 cells; the block synthesizes to 29,321 cells
-  (27,186 logic cells) at ``WINDOW_COLS`` 11, the widest allowed. The 688 spare cells are counted
+- Size. The specification's estimate is about 50,000 cells; the block synthesizes to 28,950 cells
+  (26,844 logic cells) at ``WINDOW_COLS`` 11, the widest allowed. The 696 spare cells are counted
   apart. Nothing was padded or cut.
 - Scan. The shift into the SRAMs is run with one seed in CI and one in ``make signoff``, with one
-  capture length (166 cycles) and no binned frame after it; the fall of ``scan_en`` with the gates
+  capture length (100 cycles) and no binned frame after it; the fall of ``scan_en`` with the gates
   open is judged by static timing, not by the simulation, which has no cell delays beyond a 20 ps
   flop output delay.
 - Clock parting. The target of at most 150 ps of clock path above either register, from their
   last common point, for every pair under one tap or under two sibling taps, is missed and listed.
-  The release run has 3,945 registers beyond 150 ps, up to 226.2 ps within a tap and
-  248.4 ps between sibling taps (``make clock-parting``). From a tap, a register's clock passes the balance buffers, a gate copy or the ungated
+  The release run has 3,907 registers beyond 150 ps, up to 225.4 ps within a tap and
+  247.6 ps between sibling taps (``make clock-parting``). From a tap, a register's clock passes the balance buffers, a gate copy or the ungated
   branch buffer and at least two tree levels, about 40 to 50 ps each at SS, and between sibling
   taps the tap buffer as well; three arrangements of cells and clusters missed it.
 - SRAM lead. Each SRAM gate joins its registers' tree until the macro's clock leads them by 45 ps
   at FF, but a raw gate stops at its pair gate copy's output, so the raw macros lead by less
-  (15.0 ps at least at FF, over the 20 macros 15.0 to 39.9 ps). Their hold on the macro inputs is met by hold buffers.
+  (over the 20 macros 17.4 to 38.5 ps at FF in the release run). Their hold on the macro inputs is met by hold buffers.
 - Spare flop chains. A gated spare flop is spliced into a chain beside registers of its own gate
   copy unless a place beside another tree saves over 20 um of wire, and an ungated one by distance
   alone, since the chains are stitched before the taps are known.
 - Access faults. Every release 1.5 build met ``DRT-1231`` (a pin without an access point) on
   scan-enable pins in the ECO stage's hold step and routed on a later try of the retry; the cause
-  was not found.
+  was not found. The release 1.6 run routed on its first try.
 - Icarus. ``make sim-icarus`` reports every bench run as failed, although each log ends ``BENCH
   PASS``: the installed Icarus prints ``$finish called`` after it, and the locked bench make file
   takes the last line as the verdict. ``make sim-verilator`` and the sign-off bench pass.
@@ -171,9 +168,20 @@ Known limitations
   placed cell. An access fault inside an ECO's route is met by the retry above, which was seen
   to work on one case only.
 - Scan inputs. From an ideal edge at the ``clk_pix`` pin, as the timing models count it,
-  ``scan_in[6]`` has -14.2 ps of hold at SS, so the chip's path to the scan inputs needs at least
-  15 ps of delay of its own; with the budgets' ``BUFx2_ASAP7_75t_R`` driver it has +29.9 ps
+  ``scan_in[6]`` has -17.8 ps of hold at SS, so the chip's path to the scan inputs needs at least
+  18 ps of delay of its own; with the budgets' ``BUFx2_ASAP7_75t_R`` driver it has +27.9 ps
   (doc/integration.rst, Port budgets).
+- Seven-layer derivation. The statement of work asks that the derivation remove M8, M9 and their
+  vias and change nothing else. The KLayout layer map, the DRC deck and the stream-out keep the
+  pad layer and the placement blockages as in the kit, but the pad layer also leaves the technology
+  LEF, the tracks, the RC set-up and the extraction rules, because OpenROAD's detailed router
+  crashed in track assignment with a routing layer right above M7 and no cut between them. This is
+  a departure from "changes nothing else", held by ``scripts/check_platform.tcl`` to exactly those
+  files.
+- Port register skew. At FF the ``clk_pix`` port registers spread to 39.0 ps against 41.65 ps, a
+  margin of 2.65 ps, on the scan port registers of the guide buffer's bank 3
+  (``u_guide_buffer.bank_data3[39]``). The ECO stage's port round moves only leaves over 36 ps
+  late, and it predicts a moved leaf's offsets before the leaf's new nets are routed.
 - Changes. The change flow refuses a change that adds a cell, so a fix that needs more hold
   delay than the spares within reach give is not a metal-only change.
 

@@ -34,7 +34,7 @@ Once a frame has ended, a line is streamed from one row before its line count (a
 first pixel of the last line) to six rows after it, so the bottom-row decisions in ``row_select``
 and ``guide_interp`` are exact from the count modulo 16 (and the cluster row modulo 4). The line
 count is four bits with the sticky eight-line flag. The change removes the residue logic of row
-select and the raw writer: 28,970 cells at synthesis against 29,321.
+select and the raw writer: 28,950 cells at synthesis against 29,321.
 
 The bench gains two long runs in ``tests/cases/long/`` (``make sim-long``, outside the sign-off
 bench's draw, with vectors from the model), run by ``make ci`` and ``make signoff``:
@@ -251,3 +251,96 @@ routing                     02:29:24  57.7
 ECO (d1da530)               03:01:44  32.3
 final stage and GDS         03:13:51  12.1
 ==========================  ========  ==========
+
+Release run
+-----------
+
+Run 70 is the release run of release 1.6, on a new machine after run 69 was lost: a fresh clone of
+commit a79491f with an empty ``build/`` and the customer's lock beside it, built stage by stage to
+GDS (8 threads). Before ``make signoff`` (14 sign-off jobs) the clone was fast-forwarded to 0738c5c,
+whose changes are documents and run records, so every stage stayed up to date. ``signoff run
+--release`` (8 jobs), ``make views``, ``make views-test-checks``, ``make picture`` and ``make
+clock-picture`` ran beside the own checks once the sign-off command had ended. A CI run of a79491f
+ran beside the first stages at the lowest priority (CI, below).
+
+==========================  ========  ==========
+stage (run 70)              ended     minutes
+==========================  ========  ==========
+start (a79491f)             03:30:38  0
+synthesis                   03:31:43  1.1
+floorplan                   03:33:13  1.5
+global placement            03:37:50  4.6
+detailed placement          03:41:08  3.3
+clock tree                  03:51:31  10.4
+routing                     04:22:37  31.1
+ECO                         04:36:40  14.1
+final stage and GDS         04:42:47  6.1
+sign-off command            04:55:33  12.7
+``--release``               05:14:36  19.1
+``make views``              05:19:03  4.5
+==========================  ========  ==========
+
+The ECO stage made the same changes as run 68 on run 66's database: five clock buffers of tap
+``se``'s ungated tree one flavour faster, leaf 20 on ``clkbuf_copy_eco_0``, seven cells one flavour
+slower for hold and 39 hold buffers, routed with no marker on the first try::
+
+    launch leaf clknet_leaf_20_clk_tap_se_free_net: clkbuf_leaf_20_clk_tap_se_free_net moved from clknet_1_1_0_clk_tap_se_free_net to clkbuf_copy_eco_0, a copy of clkbuf_0_clk_tap_se_free_net beside it, predicted 17.1 ps at worst (46.6 before)
+    hold step, after 39 buffers (new nets without parasitics): setup WNS 68.8 ps, hold WNS 30.4 ps at the slow corner, 10.1 ps at the fast one
+    router markers after the hold buffers: 0
+
+The sign-off command's verdict, in ``make signoff`` and with ``--release``::
+
+    PASS  clocks       16 of 16 items passed, 160 s
+    SIGNOFF PASS remosaic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS remosaic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+======================================  ========================  ============================
+figure                                  run 66                    run 70
+======================================  ========================  ============================
+cells at synthesis                      28,950                    28,950
+setup at SS, TT, FF (``func``)          +74.1, +161.7, +205.3 ps  +74.1, +161.8, +205.3 ps
+hold at SS, TT, FF (``func``)           +29.0, +14.8, +3.3 ps     +27.0, +14.8, +3.3 ps
+port register skew, ``clk_pix``         38.8 SS, 46.4 TT,         25.9 SS, 33.4 TT, 39.0 FF ps
+                                        52.0 FF ps
+clock pin slew at TT                    39.2 ps                   39.2 ps
+drop on VDD, VSS                        2.25, 2.35 %              2.25, 2.35 %
+workload power                          69.62 mW                  69.64 mW
+wire length                             273,845 um                273,835 um
+hold buffers (tree, global route, ECO)  1,321, 691, 39            1,321, 691, 39
+router markers after detailed routing   0                         0
+mutants caught (all, control)           28 of 30, 17 of 20        28 of 30, 17 of 20
+======================================  ========================  ============================
+
+The hold buffer counts by stage are those of the flow logs. ``make hold-buffers`` counts 2,366 in
+both runs, and on run 70 it gives 1,321, 1,006 and 39 by stage, 1,215 of them reaching a scan input
+(the script's count at global route has been larger than the flow log's since release 1.5). The worst port
+register at FF is ``u_guide_buffer.bank_data3[39]``, a scan port register of leaf 21, 2.65 ps inside
+the limit, and the 15 ``pix_out_data`` registers are no longer the latest at any corner.
+
+Own checks of ``make signoff`` on run 70, all passed: the four-state check (6,989 ``clk_pix`` and 636
+``clk_reg`` edges), ``make sim-long`` (``tall_full`` 4,206,660 cycles, ``tall_binned`` 2,106,564),
+the platform check (197 files against the kit), the floorplan check, SLVT 8.1 % of 34,067
+instances, the GDS layers and the exact TSV field (one shape on 235/0 and one on 26/0 in the field,
+both left out and listed, nothing on a mask layer), scan shift through all 16 chains (6,645 flops),
+the SRAM clock watch, the gate watch, spare reach (largest 34.2 um, mean 14.3 um), the spare map
+(52 groups, 696 cells), the base-layer digest (253,644 instances in 932 rows), the tap table at SS
+and FF (tap means 362.7 to 403.6 ps at SS, 245.0 to 281.0 ps at FF), 2,366 hold buffers against at
+most 2,700, and every check on its broken input. The full-frame scan run into the SRAMs passed::
+
+    test-scan-sram-full: PASS in 4272 s, seed 1: 16 chains shifted for 2500 clk_pix edges, 9144 raw and 2492 guide macro writes in the shift, 8 and 2 in 100 capture cycles, then reset at cycle 2700 (from build/flow/results/asap7/remosaic/base/6_final.odb)
+    signoff: SIGNOFF PASS and every own check passed (remosaic)
+
+The parting probe printed ``TARGET MISSED (listed, not a pass): 3907 registers part beyond 150
+ps``, up to 225.4 ps within a tap and 247.6 ps between sibling taps. ``make views`` and ``make
+views-test-checks`` passed, with every views check within its 3 ps, and the layout and clock
+pictures were drawn from the final database.
+
+CI
+--
+
+``.ci/run`` on a clean clone of a79491f, with HOME an empty folder and only ``PATH`` in the
+environment, passed in about 22 minutes (03:30 to 03:53), at the lowest priority beside the release
+run's first stages: the sign-off command's bench items, the long bench runs, the four-state check,
+the platform check, the SRAM clock watch, the gate watch, the placed checks, the scan run into the
+SRAMs with a short frame, ``--early`` and every own check on its broken input, with the compact
+derivative's checks beside them.

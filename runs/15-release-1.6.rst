@@ -343,4 +343,5 @@ environment, passed in about 22 minutes (03:30 to 03:53), at the lowest priority
 run's first stages: the sign-off command's bench items, the long bench runs, the four-state check,
 the platform check, the SRAM clock watch, the gate watch, the placed checks, the scan run into the
 SRAMs with a short frame, ``--early`` and every own check on its broken input, with the compact
-derivative's checks beside them.
+derivative's checks beside them. A second run on a clean clone of 0431383, which adds the release
+documents, passed in 21 min 31 s on an otherwise idle machine.

@@ -129,7 +129,7 @@ are listed in `runs/runs.csv` with their records, and the sign-off command's fig
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all fail as they must, the spare reach without the channel groups, the digest with one filler moved by one site and the access-fault wrapper on a pin that never gets access included | `make test-checks` |
 | hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 3 ps), clock insertion with the driving cell equal to the command's `clock_arrival` (395.8 ps at SS), GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in about 22 minutes on a clean clone of a79491f (the release commit), with HOME an empty folder and a bare environment, the compact derivative's checks beside it, at the lowest priority beside the release run's stages; not run on the commits after it, which change documents and records only | own run of `.ci/run` (runs/15-release-1.6.rst, CI) |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in about 22 minutes on a clean clone of a79491f (the release commit), at the lowest priority beside the release run's stages, and in 21 min 31 s on 0431383 (the release documents) on an otherwise idle machine, with HOME an empty folder and a bare environment and the compact derivative's checks beside it; not run on the commit that adds this line | own run of `.ci/run` (runs/15-release-1.6.rst, CI) |
 
 ## Status
 

@@ -484,6 +484,7 @@ endif
 	@for key in 19/0 20/0 30/0 40/0; do \
 		grep -q "shape on $$key in the TSV field" $(TESTS)/gds_field_edges.log || { echo "gds_field_edges: no shape on $$key reported"; exit 1; }; \
 	done
+	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_field_well.gds,gds_field_well,shape on 1/0 in the TSV field)
 	$(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_field_clear.gds > $(TESTS)/gds_field_clear.log 2>&1
 	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py --platform $(TESTS)/no_platform tests/cases/gds_field_clear.gds,gds_no_layer_map,cannot read the layer map)
 	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py $(TESTS)/no_such.gds,gds_unreadable,cannot be read)

@@ -56,11 +56,14 @@ tracks, RC set-up and extraction rules, which then end on M7), because OpenROAD'
 crashes on a routing layer right above M7 with no cut between them. The KLayout layer map and DRC
 deck keep it, and the block draws nothing on it. The stream-out writes placement blockages as
 marker shapes on a GDS number that the layer map leaves free (26/0 in the release run), since
-the KLayout reader numbers that layer itself. The GDS check takes every number that the
-platform's layer map names as a mask layer, except the die outline (235/0) and boundary, and
-looks for shapes in the TSV field on those; it lists the shapes on other layers that it leaves
-out. Any shape on a mask layer that covers part of the field's interior is a fault, however
-small the overlap, while a shape that only touches the field's edge from outside is not.
+the KLayout reader numbers that layer itself. The GDS check looks for shapes in the TSV field on
+every layer of the file, including the front-end layers that the standard cells draw on (well
+1/0, fin 2/0 and the others), which the layer map does not name. Two shapes are left out and
+listed in its output. One is the die outline, a box equal to the die on a number that the layer
+map names only DIEAREA or BOUNDARY (235/0). The other is the field's placement blockage marker,
+one box exactly equal to the field on a number that the map does not name, so a marker of any
+other size is a fault. Any other shape that covers part of the field's interior is a fault,
+however small the overlap, while a shape that only touches the field's edge from outside is not.
 
 Timing models. Each model is written by OpenSTA's ``write_timing_model`` in a session with its
 corner alone, from constraints without a driving cell on any input: with several corners loaded the

@@ -1,4 +1,5 @@
-"""Fails when a GDS holds a shape on M8, M9 or a via above M7, or any shape in the TSV field.
+"""Fails when a GDS holds a shape on M8, M9 or a via above M7, or any shape in the TSV field on
+any layer. Only the die outline and the field's placement blockage marker are left out.
 
 usage: $PYTHON_EXE scripts/check_gds_layers.py [--platform DIR] FILE.gds [...]
 """
@@ -32,10 +33,18 @@ def layer_map(platform):
     return names
 
 
-def mask_layer(names, layer):
-    """A layer that the map names, other than the die outline and boundary, is on a mask. The
-    stream-out puts placement blockages on a number that the map leaves free (26/0 here)."""
-    return layer in names and not names[layer] <= {"DIEAREA", "BOUNDARY"}
+def outline_layer(names, layer):
+    return layer in names and names[layer] <= {"DIEAREA", "BOUNDARY"}
+
+
+def exact_box(shape, trans):
+    """The shape's box when the shape is a rectangle, else None."""
+    if shape.is_text():
+        return None
+    polygon = shape.polygon
+    if polygon is None or not polygon.is_box():
+        return None
+    return polygon.transformed(trans).bbox()
 
 
 def field_box(layout, top):
@@ -58,21 +67,32 @@ def inside(shape, trans, field, field_region):
 
 def field_shapes(layout, top, field, names):
     field_region = db.Region(field)
+    die = top.bbox()
     found = []
-    skipped = {}
+    left_out = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         key = f"{info.layer}/{info.datatype}"
         shapes = top.begin_shapes_rec_touching(index, field)
         while not shapes.at_end():
-            if inside(shapes.shape(), shapes.trans(), field, field_region):
-                if mask_layer(names, info.layer):
-                    box = shapes.shape().bbox().transformed(shapes.trans()).to_dtype(layout.dbu)
-                    found.append((key, box))
-                else:
-                    skipped[key] = skipped.get(key, 0) + 1
+            shape, trans = shapes.shape(), shapes.trans()
             shapes.next()
-    return found, skipped
+            if not inside(shape, trans, field, field_region):
+                continue
+            box = exact_box(shape, trans)
+
+            # The stream-out writes the die on a layer that the map names DIEAREA, and the
+            # field's placement blockage on a number that the map leaves free (26/0 here).
+            if box is not None:
+                if box == die and outline_layer(names, info.layer) and "outline" not in left_out:
+                    left_out["outline"] = (key, box.to_dtype(layout.dbu))
+                    continue
+                if box == field and info.layer not in names and "marker" not in left_out:
+                    left_out["marker"] = (key, box.to_dtype(layout.dbu))
+                    continue
+
+            found.append((key, shape.bbox().transformed(trans).to_dtype(layout.dbu)))
+    return found, left_out
 
 
 def main():
@@ -116,9 +136,11 @@ def main():
             if shown.width() > die.width() or shown.height() > die.height():
                 print(f"FAIL: {path} has a die {die} too small for the TSV field")
                 faults += 1
-            found, skipped = field_shapes(layout, top_cells[0], field, names)
-            for key, count in sorted(skipped.items()):
-                print(f"{path}: {count} shapes on {key} in the TSV field, a layer of no mask in the layer map, not checked")
+            found, left_out = field_shapes(layout, top_cells[0], field, names)
+            if "outline" in left_out:
+                print(f"{path}: die outline on {left_out['outline'][0]} left out: {left_out['outline'][1]}")
+            if "marker" in left_out:
+                print(f"{path}: placement blockage marker of the TSV field on {left_out['marker'][0]} left out: {left_out['marker'][1]}")
             if found:
                 print(f"FAIL: {path} has {len(found)} shapes in the TSV field {shown}")
                 for key, box in found[:LISTED]:
@@ -127,7 +149,7 @@ def main():
                     print(f"FAIL: {path} and {len(found) - LISTED} more shapes in the TSV field")
                 faults += 1
             else:
-                print(f"{path}: TSV field {shown} empty on every mask layer")
+                print(f"{path}: TSV field {shown} empty on every layer")
         print(f"{path}: {len(top_cells)} top cells, {layout.cells()} cells read")
     if faults:
         print(f"check_gds_layers: {faults} faults")

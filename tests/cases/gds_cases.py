@@ -54,3 +54,8 @@ top.shapes(layout.layer(20, 0)).insert(db.DBox(EAST, 235, EAST + 1, 240))
 top.shapes(layout.layer(30, 0)).insert(db.DBox(240, SOUTH - 1, 245, SOUTH))
 top.shapes(layout.layer(30, 0)).insert(db.DBox(WEST - 1, SOUTH - 1, WEST, SOUTH))
 layout.write(os.path.join(here, "gds_field_clear.gds"), options)
+
+# a 1 x 1 um well shape (1/0, a layer that the map does not name) at the field's centre
+layout, top = streamed_block()
+top.shapes(layout.layer(1, 0)).insert(db.DBox(242.824, 238.815, 243.824, 239.815))
+layout.write(os.path.join(here, "gds_field_well.gds"), options)

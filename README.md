@@ -123,7 +123,7 @@ are listed in `runs/runs.csv` with their records, and the sign-off command's fig
 | DRC | no rule beyond a stock block's | pass (the flow's KLayout deck on 255 of 1,274 windows, as the command samples) | sign-off drc |
 | LVS | clean | pass (ASAP7 has no LVS deck: the GDS's metal and vias traced to the cells' pins) | sign-off lvs |
 | no shape on M8, M9 or their vias | none | none in `6_final.gds` | `scripts/check_gds_layers.py` |
-| TSV field empty on every layer | empty | empty on every mask layer; the die outline (235/0) and the placement blockage marker (26/0) are not mask layers and are listed as not checked | `scripts/check_gds_layers.py` |
+| TSV field empty on every layer | no shape on any layer but the die outline and the field's placement blockage marker | empty in run 70's GDS, every layer checked, with the die outline (235/0) and the blockage marker (26/0) listed as left out | `scripts/check_gds_layers.py` |
 | SLVT share | at most 35 % | 8.1 % of 34,067 instances | `scripts/check_vt.tcl` |
 | scan shift through all 16 chains | every chain shifts | pass, 6,645 flops (104 of them spares) in 16 chains (424 to 442 per `clk_pix` chain, 196 on `clk_reg`); a cut chain 7 is found | `make test-scan` on the final database |
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |

@@ -42,7 +42,7 @@ views-build:
 	cp $(FINAL_DIR)/6_final.gds $(FINAL_DIR)/6_final.v $(VIEWS)/
 	LEF=$(VIEW_CELL).lef $(VIEW_OPENROAD) scripts/views_lef.tcl > $(VIEW_WORK)/lef.log 2>&1
 	# The kit's extraction rules, as the sign-off extraction reads them; the flow's own reports use the
-	# seven-layer copy, with no level above M7, which reads setup about 2.5 ps lower at SS.
+	# seven-layer copy, in which the pad layer is level 8 and lies right above M7.
 	SPEF=$(VIEW_CELL)_SS.spef RCX_RULES=$(KIT)/rcx_patterns.rules $(VIEW_OPENROAD) scripts/views_extract.tcl \
 		> $(VIEW_WORK)/extract.log 2>&1
 	$(PYTHON_EXE) scripts/views_rename.py $(VIEW_TOP) $(LEVEL) $(VIEWS)/6_final.gds $(VIEWS)/6_final.v \

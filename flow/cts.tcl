@@ -1,9 +1,9 @@
 set block [ord::get_db_block]
 
 # trunk: double spacing from the clk_pix pin to every tap. Double width is not in the width tables
-# of M5 to M7 (0.024 um on M5 is followed by 0.12 um), and the router marked the doubled M5 wires
+# of M5 and M6 (0.024 um on M5 is followed by 0.12 um), and the router marked the doubled M5 wires
 # "rect only" (first routed database), so the rule widens the space only.
-create_ndr -name clock_trunk -spacing {M5:M7 *2}
+create_ndr -name clock_trunk -spacing {M5:M6 *2}
 set trunk {}
 foreach net [$block getNets] {
     if {[regexp {^clk_(pix|pix_root_net|trunk_.*_net|tap_[a-z0-9]+_net)$} [$net getName]]} { lappend trunk $net }

@@ -4,9 +4,13 @@ export DIE_AREA = 0 0 486.648 251.91
 export CORE_AREA = 0 0 486.648 251.91
 
 # routing layers
+# Signals and clocks stop at M6, and M7 carries the grid only. The pad layer lies right on M7
+# with no cut between them, and the detailed router's track assignment takes the default via of
+# the layer above every RECTONLY layer but the top one, which is null there, so it crashes on the
+# first M7 guide.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
-export MAX_ROUTING_LAYER = M7
+export MAX_ROUTING_LAYER = M6
 
 # hooks
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

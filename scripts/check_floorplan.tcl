@@ -466,18 +466,25 @@ foreach bterm [$block getBTerms] {
 }
 pass "$placed_pins ports on their edges and layers"
 
-# routing layers: signals on M2 to M7, nothing above M7 in the technology
+# routing layers: signals on M2 to M6 (M7 holds the grid, see flow/floorplan.mk), metals end on
+# M7, and the kit's pad layer is the only routing layer above them
 set min_layer [flow_setting MIN_ROUTING_LAYER]
 set max_layer [flow_setting MAX_ROUTING_LAYER]
-if {$min_layer ne "M2" || $max_layer ne "M7"} {
-    fail "the flow routes signals on $min_layer to $max_layer, not M2 to M7"
+if {$min_layer ne "M2" || $max_layer ne "M6"} {
+    fail "the flow routes signals on $min_layer to $max_layer, not M2 to M6"
 }
-set top ""
+set metals {}
+set others {}
 foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} { set top [$layer getName] }
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[regexp {^M[0-9]+$} [$layer getName]]} { lappend metals [$layer getName] } else { lappend others [$layer getName] }
 }
+set top [lindex $metals end]
 if {$top ne "M7"} { fail "the technology's top metal is $top, not M7" }
-if {$min_layer eq "M2" && $max_layer eq "M7" && $top eq "M7"} { pass "signals on M2 to M7, technology ends on M7" }
+if {$others ne "Pad"} { fail "the technology's routing layers besides the metals are {$others}, not the pad layer" }
+if {$min_layer eq "M2" && $max_layer eq "M6" && $top eq "M7" && $others eq "Pad"} {
+    pass "signals on M2 to M6, metals end on M7 under the pad layer"
+}
 
 # scan chains: scan_in[i] through SI and QN to scan_out[i], one clock domain each
 proc clock_port {iterm} {

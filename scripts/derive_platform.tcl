@@ -11,12 +11,6 @@ set target [file normalize [lindex $argv 0]]
 set removed {M8 M9 V7 V8 V9}
 set pattern "\\m([join $removed |])\\M"
 
-# OpenROAD's detailed router crashes in track assignment (signal 11) on a technology whose pad
-# layer sits right above M7 with no cut between them, so the pad layer also leaves the technology
-# LEF, the tracks, the RC set-up and the extraction rules. V9 is its only cut in the kit.
-set routed_removed {M8 M9 V7 V8 V9 Pad}
-set routed_pattern "\\m([join $routed_removed |])\\M"
-
 proc slurp {path} {
     set channel [open $path r]
     fconfigure $channel -translation binary
@@ -64,9 +58,9 @@ foreach line [split [slurp $lef] \n] {
     lappend block $line
     if {[string trim $line] ne $block_end} continue
     set drop 0
-    if {$kind eq "LAYER" && $name in $routed_removed} { set drop 1 }
+    if {$kind eq "LAYER" && $name in $removed} { set drop 1 }
     foreach inner $block {
-        if {[regexp {^\s+LAYER\s+(\S+)\s*;} $inner -> layer] && $layer in $routed_removed} { set drop 1 }
+        if {[regexp {^\s+LAYER\s+(\S+)\s*;} $inner -> layer] && $layer in $removed} { set drop 1 }
     }
     if {!$drop} { lappend kept {*}$block }
     set block_end ""
@@ -76,39 +70,54 @@ spit $lef [join $kept \n]
 
 # tracks and RC
 set tracks [file join $staging openRoad make_tracks.tcl]
-spit $tracks [drop_lines [slurp $tracks] "^make_tracks\\s+$routed_pattern"]
+spit $tracks [drop_lines [slurp $tracks] "^make_tracks\\s+$pattern"]
 set rc [file join $staging setRC.tcl]
-spit $rc [drop_lines [slurp $rc] "^set_layer_rc\\s+-(layer|via)\\s+$routed_pattern"]
+spit $rc [drop_lines [slurp $rc] "^set_layer_rc\\s+-(layer|via)\\s+$pattern"]
 
-# extraction rules: levels above 7 go, and M7 becomes the top with empty tables above it
+# extraction rules: the levels of M8 and M9 and every table that names one of them
+# Levels count the routing layers from M1 up, so the pad layer's level 10 becomes 8. OpenRCX
+# crashes in extraction on rules whose levels have a gap.
+set routing {}
+foreach line [split [slurp [file join $kit lef asap7_tech_1x_201209.lef]] \n] {
+    regexp {^LAYER\s+(\S+)} $line -> layer
+    if {[regexp {^\s+TYPE\s+ROUTING} $line] && $layer ni $routing} { lappend routing $layer }
+}
+set renumber {0 0}
+set level 0
+foreach layer $routing {
+    if {$layer in $removed} {
+        lappend renumber [dict size $renumber] ""
+    } else {
+        lappend renumber [dict size $renumber] [incr level]
+    }
+}
 set rules [file join $staging rcx_patterns.rules]
-set top 7
 set text [slurp $rules]
 set first [string first "\nMetal " $text]
 set last [string last "END DensityModel 0" $text]
 if {$first < 0 || $last < $first} { error "$rules: no Metal sections between the header and END DensityModel" }
 set head [string range $text 0 $first]
+if {![regexp {LayerCount\s+(\d+)} $head -> layers] || $layers != [llength $routing]} {
+    error "$rules: LayerCount is not the kit's [llength $routing] routing layers"
+}
+regsub {LayerCount\s+\d+} $head "LayerCount $level" out
 set body [string range $text $first+1 $last-1]
-set tail [string range $text $last end]
-if {![regsub {LayerCount\s+\d+} $head "LayerCount $top" head]} { error "$rules: no LayerCount" }
 set sections [regexp -all -inline -indices {(?n)^Metal [^\n]*$} $body]
-set out $head
 set count [llength $sections]
 for {set i 0} {$i < $count} {incr i} {
     set start [lindex $sections $i 0]
     set stop [expr {$i + 1 < $count ? [lindex $sections $i+1 0] - 1 : [string length $body] - 1}]
     set section [string range $body $start $stop]
-    regexp {^Metal (\d+) ([A-Z]+)(?: (\d+))?(?: UNDER (\d+))?} $section -> level kind first under
-    if {$level > $top} continue
-    if {$under ne "" && $under > $top} continue
-    if {$kind in {UNDER DIAGUNDER} && $first ne "" && $first > $top} continue
-    if {$level == $top && $first eq "" && $kind in {UNDER DIAGUNDER}} {
-        set section "Metal $top $kind\nWIDTH Table 0 entries: \n\n"
+    set newline [string first \n $section]
+    set header {}
+    foreach word [split [string range $section 0 $newline-1] " "] {
+        if {[string is digit -strict $word]} { set word [dict get $renumber $word] }
+        lappend header $word
     }
-    if {$level == $top && $kind eq "OVERUNDER"} continue
-    append out $section
+    if {"" in $header} continue
+    append out [join $header " "] [string range $section $newline end]
 }
-spit $rules "[string trimright $out \n]\n$tail"
+spit $rules "$out[string range $text $last end]"
 
 # KLayout technology: layer map, connections and symbols
 set lyt [file join $staging KLayout asap7.lyt]

@@ -17,7 +17,7 @@ read_liberty [file join $platform lib NLDM fakeram7_2048x39.lib]
 read_liberty [file join $platform lib NLDM fakeram_256x128.lib]
 read_db $::env(DATABASE)
 source [file join $platform setRC.tcl]
-set_wire_rc -clock -layers {M6 M7}
+set_wire_rc -clock -layers {M5 M6}
 
 proc parasitics {} {
     if {[info exists ::env(SPEF)]} {

@@ -16,7 +16,7 @@ read_liberty [file join $platform lib NLDM fakeram7_2048x39.lib]
 read_liberty [file join $platform lib NLDM fakeram_256x128.lib]
 read_db $::env(DATABASE)
 source [file join $platform setRC.tcl]
-if {[info exists ::env(CLOCK_TREE_BUILT)]} { set_wire_rc -clock -layers {M6 M7} }
+if {[info exists ::env(CLOCK_TREE_BUILT)]} { set_wire_rc -clock -layers {M5 M6} }
 
 set ::SIGNOFF_MODE $::env(MODE)
 if {[info exists ::env(CLOCK_TREE_BUILT)]} { set ::clock_tree_built 1 }

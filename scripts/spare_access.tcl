@@ -26,8 +26,8 @@ foreach inst [$block getInsts] {
 }
 if {![llength $spares]} { fail "no spare cell in $::env(DATABASE)" }
 
-# the flow's signal layers (flow/floorplan.mk: MIN_ROUTING_LAYER M2, MAX_ROUTING_LAYER M7)
-set_routing_layers -signal M2-M7
+# the flow's signal layers (flow/floorplan.mk: MIN_ROUTING_LAYER M2, MAX_ROUTING_LAYER M6)
+set_routing_layers -signal M2-M6
 pin_access
 
 set pins 0

@@ -468,6 +468,8 @@ test-checks: $(PLACED_STAGE)
 	tclsh tests/cases/platform_pad_removed.tcl $(PLATFORM_DIR) $(TESTS)/platform_pad_removed > $(TESTS)/platform_pad_removed.build.log 2>&1
 	$(call fails_with,tclsh scripts/check_platform.tcl $(TESTS)/platform_pad_removed,platform_pad_removed,removes pad = input)
 	grep -q 'changes <produce-placement-blockages>true' $(TESTS)/platform_pad_removed.log
+	tclsh tests/cases/platform_pad_openroad.tcl $(PLATFORM_DIR) $(TESTS)/platform_pad_openroad > $(TESTS)/platform_pad_openroad.build.log 2>&1
+	$(call fails_with,tclsh scripts/check_platform.tcl $(TESTS)/platform_pad_openroad,platform_pad_openroad,removes LAYER Pad)
 	$(call fails_with,$(PYTHON_EXE) scripts/check_gds_layers.py tests/cases/gds_m8.gds,gds_m8,shapes on 80/0)
 	DATABASE=$(PLACED) OUTPUT=$(TESTS)/pin_moved.odb $(OPENROAD) tests/cases/floorplan_pin_moved.tcl > $(TESTS)/pin_moved.build.log 2>&1
 	$(call fails_with,LEVEL=$(LEVEL) DATABASE=$(TESTS)/pin_moved.odb $(OPENROAD) scripts/check_floorplan.tcl,floorplan_pin_moved,FAIL: port pix_in_valid)

@@ -18,10 +18,6 @@ set kit [file normalize [file join $::env(FLOW_HOME) platforms asap7]]
 
 set removed {M8 M9 V7 V8 V9}
 set pattern "\\m([join $removed |])\\M"
-# The pad layer also leaves the files that OpenROAD reads, since its router crashes on a routing
-# layer right above M7 with no cut between them.
-set routed_removed {M8 M9 V7 V8 V9 Pad}
-set routed_files {lef/asap7_tech_1x_201209.lef openRoad/make_tracks.tcl setRC.tcl rcx_patterns.rules}
 set gds_layers {75 80 85 90 95}
 set faults 0
 
@@ -95,7 +91,7 @@ if {[llength $tech] != 1} {
     fault "expected one technology LEF under $root/lef, found [llength $tech]"
 } else {
     set routing [routing_layers $tech]
-    set expected [lmap layer $kit_routing { if {$layer in $routed_removed} continue; set layer }]
+    set expected [lmap layer $kit_routing { if {$layer in $removed} continue; set layer }]
     if {$routing ne $expected} { fault "routing layers are '$routing', not '$expected'" }
 }
 
@@ -110,11 +106,8 @@ foreach line [split [slurp $kit_lef] \n] {
         lappend kept_layers $layer
     }
 }
-proc patterns {names} {
-    global kept_layers kept_pattern removed_pattern
-    set kept_pattern "(?i)\\m([join [lmap layer $kept_layers { if {$layer in $names} continue; set layer }] |])\\M"
-    set removed_pattern "(?i)\\m([join $names |])\\M"
-}
+set kept_pattern "(?i)\\m([join $kept_layers |])\\M"
+set removed_pattern "(?i)$pattern"
 
 # units as {line text}; levels of the rules are written as the layer names of their technology LEF
 proc units {path text levels} {
@@ -280,59 +273,6 @@ proc compare_file {relative kit_path path kit_levels levels} {
     }
 }
 
-# extraction rules: the kit's sections up to the top routing level, unchanged, except that the top
-# level's own UNDER and DIAGUNDER tables are empty (nothing lies above it) and its OVERUNDER
-# sections go; LayerCount is the number of routing layers
-proc rule_sections {text} {
-    set first [string first "\nMetal " $text]
-    set last [string last "END DensityModel 0" $text]
-    if {$first < 0 || $last < $first} { return {} }
-    set body [string range $text $first+1 $last-1]
-    set starts [lmap match [regexp -all -inline -indices {(?n)^Metal [^\n]*$} $body] { lindex $match 0 }]
-    set sections [list [string range $text 0 $first] [string range $text $last end]]
-    set count [llength $starts]
-    for {set i 0} {$i < $count} {incr i} {
-        set stop [expr {$i + 1 < $count ? [lindex $starts $i+1] - 1 : [string length $body] - 1}]
-        lappend sections [string trimright [string range $body [lindex $starts $i] $stop] \n]
-    }
-    return $sections
-}
-
-proc compare_rules {kit_path path top} {
-    set kit [rule_sections [slurp $kit_path]]
-    set derived [rule_sections [slurp $path]]
-    if {![llength $kit] || ![llength $derived]} {
-        fault "rcx_patterns.rules: no Metal sections between the header and END DensityModel"
-        return
-    }
-    regsub {LayerCount\s+\d+} [lindex $kit 0] "LayerCount $top" head
-    if {[string trimright [lindex $derived 0] \n] ne [string trimright $head \n]} {
-        fault "rcx_patterns.rules: the header is not the kit's with LayerCount $top"
-    }
-    if {[lindex $derived 1] ne [lindex $kit 1]} { fault "rcx_patterns.rules: the density model differs from the kit's" }
-    set expected {}
-    foreach section [lrange $kit 2 end] {
-        regexp {^Metal (\d+) ([A-Z]+)(?: (\d+))?(?: UNDER (\d+))?} $section -> level kind first under
-        if {$level > $top || ($under ne "" && $under > $top)} continue
-        if {$kind in {UNDER DIAGUNDER} && $first ne "" && $first > $top} continue
-        if {$level == $top && $kind eq "OVERUNDER"} continue
-        if {$level == $top && $first eq "" && $kind in {UNDER DIAGUNDER}} {
-            set section "Metal $top $kind\nWIDTH Table 0 entries: "
-        }
-        lappend expected [string trimright $section]
-    }
-    set found [lmap section [lrange $derived 2 end] { string trimright $section }]
-    if {[llength $found] != [llength $expected]} {
-        fault "rcx_patterns.rules: [llength $found] sections, not the kit's [llength $expected] up to level $top"
-        return
-    }
-    foreach want $expected have $found {
-        if {$want ne $have} {
-            fault "rcx_patterns.rules: section '[first_line $have]' is not the kit's '[first_line $want]'"
-        }
-    }
-}
-
 set kit_files [lmap path [files_under $kit] { string range $path [string length $kit]+1 end }]
 set files [lmap path [files_under $root] { string range $path [string length $root]+1 end }]
 set compared 0
@@ -351,12 +291,7 @@ foreach relative [lsort $kit_files] {
         fault "$relative differs from the kit's"
         continue
     }
-    if {$relative eq "rcx_patterns.rules"} {
-        compare_rules $kit_path $path [llength $routing]
-    } else {
-        patterns [expr {$relative in $routed_files ? $routed_removed : $removed}]
-        compare_file $relative $kit_path $path $kit_routing $routing
-    }
+    compare_file $relative $kit_path $path $kit_routing $routing
     incr compared
 }
 foreach relative [lsort $files] {
@@ -368,5 +303,4 @@ if {$faults} {
     exit 1
 }
 puts "check_platform: $compared files against the kit, routing layers $routing,\
-    nothing names M8, M9, V7, V8 or V9, the pad layer only in the KLayout files, and nothing else\
-    removed or changed"
+    nothing names M8, M9, V7, V8 or V9, and nothing else removed or changed"

@@ -49,12 +49,12 @@ SDC       ``remosaic_model.sdc``                          the ``func`` constrain
 scan      ``scan_chains.txt``                             every chain's flops in shift order
 ========  ==============================================  ============================================================
 
-GDS layers. The seven-layer set-up is the kit's with M8, M9, V7, V8 and V9 taken out of the
-technology LEF, the tracks, the RC set-up, the extraction rules and the KLayout layer map. The pad
-layer, whose only cut in the kit is V9, also leaves the files that OpenROAD reads (technology LEF,
-tracks, RC set-up and extraction rules, which then end on M7), because OpenROAD's detailed router
-crashes on a routing layer right above M7 with no cut between them. The KLayout layer map and DRC
-deck keep it, and the block draws nothing on it. The stream-out writes placement blockages as
+GDS layers. The seven-layer set-up is the kit's with M8, M9, V7, V8 and V9, and whatever names
+them, taken out of the technology LEF, the tracks, the RC set-up, the extraction rules and the
+KLayout files, and nothing else changed. The pad layer, whose only cut in the kit is V9, therefore
+lies right above M7 with no cut between them, and is level 8 of the extraction rules. The block
+routes its signals and clocks on M2 to M6, leaves M7 to the grid and draws nothing on the pad
+layer. The stream-out writes placement blockages as
 marker shapes on a GDS number that the layer map leaves free (26/0 in the release run), since
 the KLayout reader numbers that layer itself. The GDS check looks for shapes in the TSV field on
 every layer of the file, including the front-end layers that the standard cells draw on (well

@@ -610,9 +610,8 @@ cells are on its don't-use list). With RVT cells, a ``BUFx4f`` ungated branch bu
 gates and the builder's default clusters, the tap buffers arrived at 223 to 267 ps at SS, the
 local trees added 340 to 420 ps and the tap means were 600 to 617 ps (run 47).
 
-Clock wires are estimated with the mean resistance and capacitance of M6 and M7, where the router
-puts the long clock nets, which brought every tree's leaves within 4 to 12 ps of the routed
-figures at FF (Runs, closure). After the trees are built, a sink over 40 um from its leaf buffer
+Clock wires are estimated with the mean resistance and capacitance of M5 and M6, where the router
+puts the long clock nets. After the trees are built, a sink over 40 um from its leaf buffer
 moves to the nearest leaf buffer of the same tree. A sink still over 40 um from its tree buffer
 gets a copy of that buffer beside it, on the same input net, shared with the tree's other sinks
 within 40 um of it: the channel taps' few ungated registers stand up to 220 um apart, and 15 of
@@ -659,11 +658,15 @@ parting between sibling taps, limit 150 ps     225 to 243 ps
 port registers from the mean                   launch +21 ps, capture up to +30 ps
 =============================================  ===============================================
 
-The pin, root, trunk and tap nets get a rule of double spacing on M5 to M7. Double width is not
-in the M5 to M7 width tables (on M5, 0.024 um is followed by 0.12 um), and doubled M5 wires drew
+The pin, root, trunk and tap nets get a rule of double spacing on M5 and M6. Double width is not
+in the M5 and M6 width tables (on M5, 0.024 um is followed by 0.12 um), and doubled M5 wires drew
 33 "rect only" router markers in the first routed database, so the rule widens the spacing only,
-which shields the trunk from its neighbours' coupling. Clock nets are routed on M4 to M7, and
-other signals on M2 to M7. The ECO stage's hold step and each metal-only change route every
+which shields the trunk from its neighbours' coupling. Clock nets are routed on M4 to M6, and
+other signals on M2 to M6. M7 carries the grid alone. In the seven-layer technology the pad layer
+lies right above M7 with no cut between them, and the installed detailed router's track
+assignment reads the default via of the layer above every RECTONLY layer except the top one. Above
+M7 that layer is the pad layer, which has no via, so the router crashes on the first M7 guide.
+The ECO stage's hold step and each metal-only change route every
 non-default-rule net afresh, now the whole trunk, so the trunk's arrivals come from the final
 extraction. The ``clk_reg`` tree serves the register port, the register side of the configuration
 and status transfers, and scan chain 15. Both clocks are timed at 10 ns in mode ``shift``.

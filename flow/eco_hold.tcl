@@ -70,15 +70,6 @@ while {[gets $channel line] >= 0} {
         if {$net eq "NULL"} { error "eco_hold: a net of $copy is missing" }
         lappend touched $net
     }
-
-    # The copy's output net was made in an earlier session and has no wire, and with two copies
-    # the global router left the second one without a guide (release run 71), so its pins are
-    # connected again here, which marks the net for the incremental route.
-    foreach pin [list [$copy_inst findITerm Y] [[$block findInst $leaf] findITerm A]] {
-        set net [$pin getNet]
-        $pin disconnect
-        $pin connect $net
-    }
     note "clock leaf $leaf moved onto $copy, a copy of $driver: its nets routed again"
 }
 close $channel
@@ -189,33 +180,33 @@ foreach net [$block getNets] {
 note "nets with a rule or a port routed afresh: $fresh"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(HOLD_DRC) -droute_end_iter 20 -verbose 1
-
-# signal nets of two or more pins that the router left without a wire
-proc unrouted_nets {block} {
+# signal nets of two or more pins without a wire, and those of them without a guide as well
+proc bare_nets {block guides} {
     set found {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {$guides && [llength [$net getGuides]]} continue
         lappend found $net
     }
     return $found
 }
-set unrouted [unrouted_nets $block]
-if {[llength $unrouted]} {
-    note "nets without a wire after routing: [lmap net $unrouted { $net getName }]; routed again"
-    global_route -start_incremental
-    foreach net $unrouted {
-        foreach pin [$net getITerms] {
-            $pin disconnect
-            $pin connect $net
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $::env(HOLD_DRC) -droute_end_iter 20 -verbose 1
-    set unrouted [unrouted_nets $block]
-    if {[llength $unrouted]} { error "eco_hold: nets without a wire: [lmap net $unrouted { $net getName }]" }
+
+# The incremental route gives no guide to a leaf copy's output net, which flow/eco_apply.tcl made
+# in an earlier session, and the detailed router leaves a net without a guide open without a
+# marker (release run 71, the second of two copies). Such nets get a global route of the block.
+set bare [bare_nets $block 1]
+if {[llength $bare]} {
+    note "nets without a guide after the incremental route: [lmap net $bare { $net getName }]"
+    global_route
+    set bare [bare_nets $block 1]
+    if {[llength $bare]} { error "eco_hold: nets without a guide: [lmap net $bare { $net getName }]" }
 }
+
+detailed_route -output_drc $::env(HOLD_DRC) -droute_end_iter 20 -verbose 1
+
+set bare [bare_nets $block 0]
+if {[llength $bare]} { error "eco_hold: nets without a wire after routing: [lmap net $bare { $net getName }]" }
 note "nets without a wire after routing: 0"
 
 filler_placement $fillers

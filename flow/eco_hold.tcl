@@ -180,33 +180,31 @@ foreach net [$block getNets] {
 note "nets with a rule or a port routed afresh: $fresh"
 global_route -end_incremental
 
-# signal nets of two or more pins without a wire, and those of them without a guide as well
-proc bare_nets {block guides} {
+detailed_route -output_drc $::env(HOLD_DRC) -droute_end_iter 20 -verbose 1
+
+# signal nets of two or more pins without a wire
+proc bare_nets {block} {
     set found {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {$guides && [llength [$net getGuides]]} continue
         lappend found $net
     }
     return $found
 }
 
 # The incremental route gives no guide to a leaf copy's output net, which flow/eco_apply.tcl made
-# in an earlier session, and the detailed router leaves a net without a guide open without a
-# marker (release run 71, the second of two copies). Such nets get a global route of the block.
-set bare [bare_nets $block 1]
+# in an earlier session, and the detailed router leaves a net without a guide open and reports no
+# marker (release run 71, the second of two copies). Such a net is routed once the others have
+# their wires, on the guides of a global route of the block, which the wired nets do not follow.
+set bare [bare_nets $block]
 if {[llength $bare]} {
-    note "nets without a guide after the incremental route: [lmap net $bare { $net getName }]"
+    note "nets without a wire after routing: [lmap net $bare { $net getName }]; global route of the block, routed again"
     global_route
-    set bare [bare_nets $block 1]
-    if {[llength $bare]} { error "eco_hold: nets without a guide: [lmap net $bare { $net getName }]" }
+    detailed_route -output_drc $::env(HOLD_DRC) -droute_end_iter 20 -verbose 1
+    set bare [bare_nets $block]
+    if {[llength $bare]} { error "eco_hold: nets without a wire: [lmap net $bare { $net getName }]" }
 }
-
-detailed_route -output_drc $::env(HOLD_DRC) -droute_end_iter 20 -verbose 1
-
-set bare [bare_nets $block 0]
-if {[llength $bare]} { error "eco_hold: nets without a wire after routing: [lmap net $bare { $net getName }]" }
 note "nets without a wire after routing: 0"
 
 filler_placement $fillers

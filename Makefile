@@ -159,8 +159,8 @@ final: eco
 
 # the sign-off command, then the project's own checks of what it does not measure, then the
 # sign-off of every metal-only change in eco/; every one runs, and the target fails if any of
-# them failed. The full-frame scan run takes about an hour on one core (2,608 to 4,272 s in the
-# release runs of 1.4 to 1.6), so it runs beside the sign-off command.
+# them failed. The full-frame scan run takes about an hour on one core (2,608 to 4,839 s in the
+# release runs of 1.4 to 1.7), so it runs beside the sign-off command.
 FINAL := $(RESULTS)/6_final.odb
 # jobs of the sign-off command: 7 each when both levels sign off side by side
 SIGNOFF_JOBS ?= 14

@@ -7,13 +7,13 @@ pixel array's width. The behaviour at the ports is specified in the interface do
 engine interface), and the floorplan, power grid and clock structure in the specification
 (Remosaic engine specification, Floorplan, Power grid and Clock structure).
 
-Release 1.6 delivers the block only. The compact derivative, ``remosaic_compact``, a second layout
+Release 1.7 delivers the block only. The compact derivative, ``remosaic_compact``, a second layout
 of the same design in a smaller outline, is deferred: it is not signed off and not part of the
 release. Compact derivative, at the end, describes its last build (run 63) for planning only, and
 every other section describes the block.
 
-The figures below, in the text and its tables, are those of the release 1.6 run
-(runs/15-release-1.6.rst, run 70). They are taken from its final database, its sign-off run and
+The figures below, in the text and its tables, are those of the release 1.7 run
+(runs/16-release-1.7.rst, run 71). They are taken from its final database, its sign-off run and
 its hand-off views built by ``make views``. The generated tables of that run are the hand-off
 figures (doc/handoff_figures.rst), which ``scripts/views_figures.py`` writes into
 ``build/views/figures.rst``. Figures that rest on the SRAMs' Liberty views, which are typical
@@ -37,8 +37,8 @@ GDS       ``6_final.gds``                                 the layout with the se
                                                           V7 to V9 or the pad layer, and none in the TSV field
 LEF       ``remosaic.lef``                                the abstract: outline, every signal pin on its edge and
                                                           layer, the M7 supply straps as pins, obstructions on M1 to
-                                                          M7, the TSV field closed on every layer; checked against the
-                                                          netlist's ports
+                                                          M7 and the pad layer, the TSV field closed on every layer;
+                                                          checked against the netlist's ports
 Liberty   ``remosaic_SS.lib``, ``_FF``, ``_TT``           late models, one per corner, for setup
 Liberty   ``remosaic_SS_early.lib``, ``_FF``, ``_TT``     early models, one per corner, for hold
 netlist   ``6_final.v``                                   the routed netlist without physical-only cells
@@ -70,8 +70,8 @@ corner alone, from constraints without a driving cell on any input: with several
 fast model takes the slow clock-to-output, and a clock port's driving cell would be counted into
 every arc. ``write_timing_model`` sets the derates aside while it measures, keeps the late
 clock-to-output delay only, and cannot know the common clock path inside the block that a budget
-shares with its capture. Its raw model therefore reads the data ports' slacks 2.9 to 67.2 ps too
-well at SS and 2.5 to 39.7 ps too well at FF (``build/views/work/deltas_SS.txt`` and
+shares with its capture. Its raw model therefore reads the data ports' slacks 2.9 to 67.0 ps too
+well at SS and 2.6 to 38.5 ps too well at FF (``build/views/work/deltas_SS.txt`` and
 ``deltas_FF.txt``). ``scripts/views_calibrate.tcl`` times the raw model against the port budgets one
 data port at a time, and ``scripts/views_calibrate.py`` moves each port's arcs by the difference
 from the flat, derated timing of the same session: setup and hold constraints in both models, the
@@ -92,9 +92,10 @@ sign-off run.
 Parasitics. The SPEF is extracted with the kit's rules and the platform's via resistances, as the
 sign-off extraction does, and equals the sign-off run's SPEF. The rules hold one process corner,
 so the three SPEF files are the same extraction under three names, and the corners differ in their
-cell libraries only. The kit's rules assume levels above M7. The flow's own reports use a
-seven-layer copy of them, and on this block the flow's final report gives setup +68.8 ps at SS
-against the sign-off run's +74.1 ps.
+cell libraries only. The kit's rules have M8 at level 8, where the block's technology has the pad
+layer, on which nothing is drawn. The flow's own reports use a seven-layer copy of them, in which
+the pad layer is level 8, and on this block the flow's final report gives setup +79.8 ps at SS and
+hold +6.9 ps at FF against the sign-off run's +89.9 ps and +7.5 ps.
 
 Outline and TSV field
 ---------------------
@@ -143,15 +144,15 @@ added to each):
 =====  ============================  ============================  ========
 net    north edge                    south edge                    total
 =====  ============================  ============================  ========
-VDD    78.9 mA over 70 feeds         31.6 mA over 84 feeds         110.5 mA
-VSS    69.8 mA over 70 feeds         40.7 mA over 85 feeds         110.5 mA
+VDD    79.0 mA over 70 feeds         31.6 mA over 84 feeds         110.6 mA
+VSS    69.9 mA over 70 feeds         40.7 mA over 85 feeds         110.6 mA
 =====  ============================  ============================  ========
 
 The north edge carries more because the sixteen raw macros stand along it. They count 40.6 mW of
 the 47.5 mW that the macros count in the workload (8.6 mW of Liberty power and 32 mW added), and
 the four guide macros at the south edge count 7.0 mW (1.0 mW and 6 mW). The block's budget is 3 %
 of 0.63 V on each net, counted from the feed points, and the die grid's own drop up to them comes
-on top. The sign-off analysis gives 2.25 % (14.1 mV) on ``VDD``, worst at ``clkload95``
+on top. The sign-off analysis gives 2.24 % (14.1 mV) on ``VDD``, worst at ``clkload95``
 (243.1, 135.8 um), and 2.35 % (14.8 mV) on ``VSS``, worst at
 ``clkbuf_1_1__f_u_window.gated_clk`` (252.8, 148.0 um), both near the centre of the block.
 
@@ -180,34 +181,34 @@ driving cell of the constraints at the pin. From the hand-off figures:
 ===========  ======  =====  ==============  ==============  ===============
 clock        corner  flops  insertion       late mean       early mean
 ===========  ======  =====  ==============  ==============  ===============
-``clk_pix``  SS      6,449  383.3 ps        412.2 ps        354.3 ps
-``clk_pix``  TT      6,449  298.0 ps        320.2 ps        275.8 ps
-``clk_pix``  FF      6,449  252.2 ps        270.8 ps        233.6 ps
-``clk_reg``  SS      196    100.3 ps        108.4 ps        92.2 ps
-``clk_reg``  TT      196    80.6 ps         87.3 ps         74.0 ps
-``clk_reg``  FF      196    69.7 ps         75.4 ps         64.0 ps
+``clk_pix``  SS      6,449  386.0 ps        415.3 ps        356.6 ps
+``clk_pix``  TT      6,449  300.1 ps        322.6 ps        277.5 ps
+``clk_pix``  FF      6,449  253.9 ps        272.8 ps        235.1 ps
+``clk_reg``  SS      196    100.8 ps        109.0 ps        92.6 ps
+``clk_reg``  TT      196    81.2 ps         88.0 ps         74.5 ps
+``clk_reg``  FF      196    70.3 ps         76.1 ps         64.5 ps
 ===========  ======  =====  ==============  ==============  ===============
 
 The late mean averages the late arrivals alone (for the chip's setup budgets), the early mean the
-early ones (for hold). The 61 ``clk_pix`` and 44 ``clk_reg`` port registers average 379.6 and
-101.7 ps at SS, and 253.7 and 70.8 ps at FF. Balance the chip's launch and capture registers of
+early ones (for hold). The 61 ``clk_pix`` and 44 ``clk_reg`` port registers average 382.4 and
+101.7 ps at SS, and 254.2 and 70.9 ps at FF. Balance the chip's launch and capture registers of
 each port to the insertion delay. Each SRAM's clock pin hangs behind its own clock gate on the
 tree of the registers that drive it; their arrivals rest on the SRAMs' typical-only view and are
 estimates.
 
 The ``clk_pix`` pin's only load is the input of the root buffer ``clk_pix_root``
 (``BUFx16f_ASAP7_75t_SL``), placed beside the pin at (241.3, 0.3) um. The pin capacitance in the
-timing models, which includes 0.06 fF of wire, is 2.40 fF at SS, 2.59 fF at TT and 2.89 fF at FF.
+timing models, which includes 0.06 fF of wire, is 2.39 fF at SS, 2.59 fF at TT and 2.89 fF at FF.
 From the root an H-tree trunk feeds eight taps below the raw macros, and matched branches three
 more, with no delay cell above a tap (Remosaic engine specification, Clock structure).
 
 The chip's own clock driver and the transition that it gives at the pin come on top. With
 ``BUFx2_ASAP7_75t_R`` at the pin, as in the sign-off constraints, the pin sees a 23.5 ps
-transition at SS and 11.9 ps at FF, and the ``clk_pix`` insertion delay is 395.8 ps at SS (12.5 ps
-more than from an ideal edge), 306.3 ps at TT and 258.3 ps at FF (6.1 ps more), equal to the
+transition at SS and 11.9 ps at FF, and the ``clk_pix`` insertion delay is 398.5 ps at SS (12.5 ps
+more than from an ideal edge), 308.3 ps at TT and 260.0 ps at FF (6.1 ps more), equal to the
 sign-off command's ``clock_arrival_clk_pix_func`` figures of each corner. For ``clk_reg`` the same
-driver gives a 61.5 ps transition and 136.8 ps of insertion at SS, and 28.6 ps and 83.2 ps at FF.
-With that driver the late arrivals average 426.8 ps over all ``clk_pix`` flip-flops at SS, the
+driver gives a 61.4 ps transition and 137.3 ps of insertion at SS, and 28.6 ps and 83.8 ps at FF.
+With that driver the late arrivals average 429.9 ps over all ``clk_pix`` flip-flops at SS, the
 figure that the flow's diagnosis report ``scripts/clock_arrivals.tcl`` averages per tree. The
 hand-off figures hold every one of these with its conditions.
 
@@ -241,30 +242,31 @@ delay then adds to the input paths):
 ===========  =====  ================  ================  ================  ================
 ports        check  SS, BUFx2 (ps)    FF, BUFx2 (ps)    SS, pin (ps)      FF, pin (ps)
 ===========  =====  ================  ================  ================  ================
-pix_in       setup  87.2              205.4             121.0             219.3
-pix_in       hold   81.4              51.7              53.4              38.4
-pix_out      setup  165.4             257.6             165.4             257.6
-pix_out      hold   90.2              54.1              90.2              54.1
-reg inputs   setup  5,013.3           5,108.6           5,024.9           5,113.4
-reg inputs   hold   29.1              9.7               24.6              6.1
-reg outputs  setup  4,951.3           5,082.1           4,951.4           5,082.1
-reg outputs  hold   157.2             72.3              157.3             72.3
-scan_in      setup  222.6             415.2             234.0             420.4
-scan_in      hold   27.9              8.3               -17.8             -6.1
-scan_out     setup  282.9             407.0             282.9             407.0
-scan_out     hold   137.3             63.3              137.3             63.3
+pix_in       setup  113.1             226.9             143.0             239.7
+pix_in       hold   76.5              45.1              47.1              33.3
+pix_out      setup  161.5             259.0             161.6             259.0
+pix_out      hold   100.3             56.5              100.3             56.4
+reg inputs   setup  5,013.8           5,108.3           5,025.2           5,113.0
+reg inputs   hold   32.1              11.4              26.1              7.3
+reg outputs  setup  4,958.4           5,086.6           4,958.4           5,086.6
+reg outputs  hold   153.6             71.6              153.5             71.5
+scan_in      setup  186.3             382.5             196.7             387.3
+scan_in      hold   35.8              7.3               -16.9             -5.9
+scan_out     setup  281.0             405.8             281.0             405.8
+scan_out     hold   111.6             59.5              111.6             59.5
 ===========  =====  ================  ================  ================  ================
 
 (From ``build/views/work/standalone_func_SS.txt``, ``standalone_func_FF.txt``, ``model_SS.txt`` and
 ``model_FF.txt`` of ``make views`` on the release run, at 833 ps in ``func``.) The output rows
 differ between the two sets of columns as well, by up to 0.1 ps at SS. The pixel inputs have
-87.2 ps of setup at SS against the 360 ps budget. From an ideal edge at the pin, three scan inputs
-miss hold: ``scan_in[6]`` by 17.8 ps, ``scan_in[5]`` by 6.5 ps and ``scan_in[14]`` by 5.3 ps at
-SS, and by 2.8, 6.1 and 1.7 ps at FF. A chip path to the scan inputs therefore needs at least 18 ps
-of delay of its own, as the ``BUFx2_ASAP7_75t_R`` of the budgets gives (27.9 ps of hold at SS and
-8.3 ps at FF with it). The register inputs have 6.1 ps of hold at FF with an ideal edge. The clock
+113.1 ps of setup at SS against the 360 ps budget. From an ideal edge at the pin, three scan inputs
+miss hold at SS: ``scan_in[6]`` by 16.9 ps, ``scan_in[5]`` by 4.7 ps and ``scan_in[14]`` by 1.3 ps.
+At FF the same three miss by 3.4, 5.9 and 5.3 ps, and ``scan_in[0]`` and ``scan_in[1]`` by 2.6 and
+1.0 ps. A chip path to the scan inputs therefore needs at least 17 ps of delay of its own, as the
+``BUFx2_ASAP7_75t_R`` of the budgets gives (35.8 ps of hold at SS and 7.3 ps at FF with it). The
+register inputs have 7.3 ps of hold at FF with an ideal edge. The clock
 skew between the ``clk_pix`` port registers, which the budgets take as zero, is judged by sign-off
-(25.9 ps at SS, 33.4 ps at TT and 39.0 ps at FF on the release run, limit 41.65 ps).
+(28.8 ps at SS, 31.6 ps at TT and 34.2 ps at FF on the release run, limit 41.65 ps).
 
 Resets and programming
 ----------------------
@@ -313,7 +315,7 @@ stage, since the scan flop has an inverted output.
 Spare cells and metal-only changes
 ----------------------------------
 
-The base layers hold 52 spare groups, 696 cells (release 1.6 run; the spare map,
+The base layers hold 52 spare groups, 696 cells (release 1.7 run; the spare map,
 ``build/views/spares.txt``, written by ``make views``, lists each group's place and cells and each
 spare flop's clock):
 
@@ -331,7 +333,7 @@ spare flop's clock):
   the logic's 6,541;
 - every register is within 40 um of a group with a free flop, delay cell and ``NAND2``: at most
   34.2 um, 14.3 um on average (``make spare-reach``);
-- they are counted apart from the synthesized cells (696 of 34,067 placed instances). Their share
+- they are counted apart from the synthesized cells (696 of 34,399 placed instances). Their share
   of the workload power is 0.12 mW, summed over the spares in the sign-off run's power report
   (``power/instances.tsv``).
 
@@ -393,7 +395,7 @@ only; DRC and LVS of a mirrored copy were not run.
 Compact derivative
 ------------------
 
-The compact derivative, ``remosaic_compact``, is deferred and not part of release 1.6. It has the
+The compact derivative, ``remosaic_compact``, is deferred and not part of release 1.7. It has the
 block's RTL, constraints, ports, behaviour and clock grade in a second layout of 498.312 x 194.67
 um (Remosaic engine specification, Compact derivative). The two layouts carry different cell names,
 so that a chip can use either without mixing their views. The interface, resets, programming,

@@ -519,7 +519,7 @@ the strap plus 0.072 + 0.016 um on each side.
   column sideways to the straps that are fed at both edges.
 
 M5 has no track limit. Its straps are the widest that the M5 width table allows, 0.984 um, and
-take a third of M5, which the vertical signals share with M3 and M7.
+take a third of M5, which the vertical signals share with M3 (M7 carries no signal, see Clock structure).
 
 Supply connection. The M7 straps are the block's supply pins. The die's grid joins the block only
 where they meet the north and south edges: 84 VDD and 85 VSS strap ends on the south edge and 70 of

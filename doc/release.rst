@@ -1,31 +1,31 @@
-Remosaic engine release 1.6
+Remosaic engine release 1.7
 ===========================
 
-Version 1.6 of the ``remosaic`` hard block: one Hexadeca-Bayer remosaic engine for one
+Version 1.7 of the ``remosaic`` hard block: one Hexadeca-Bayer remosaic engine for one
 8,192-column stripe of the sensor, on ASAP7 with the seven-layer metal stack, at 1.2 GHz. It is
-release 1.5 with two faults mended and laid out again: frames of 16,384 lines or more lost their
-last output lines, and the seven-layer derivation changed the kit beyond M8, M9 and their vias.
-Function at frames of up to 16,376 lines, cycle behaviour, outline, pins, memories, the spare
-groups' kinds and reach, and every target of release 1.5 are held at 833 ps. Releases are
-identified by commit (README, Releases).
+release 1.6 laid out again on the seven-layer set-up of the statement of work, with the GDS check
+of the TSV field mended. Function, cycle behaviour, outline, pins, memories, the spare groups'
+kinds and reach, and every target of release 1.6 are held at 833 ps. Releases are identified by
+commit (README, Releases).
 
 Release run
 -----------
 
 The release was built by ``make`` in a fresh clone with an empty ``build/`` folder and the
 customer's lock beside it, and ``make signoff`` and the sign-off command with ``--release`` were
-run on the result; the run and its figures are recorded in runs/15-release-1.6.rst (run 70).
+run on the result; the run and its figures are recorded in runs/16-release-1.7.rst (run 71).
 
 Release
-    1.6
+    1.7
 Design commit
-    a79491f. The clone was fast-forwarded to 0738c5c before ``make signoff``. The commits after
-    a79491f change documents, run records and a Makefile comment only, so no stage ran again,
-    and ``make signoff``, ``--release``, ``make views`` and ``make views-test-checks`` ran on the
-    build of a79491f. The committed ``eco/base_layers.digest`` was written from its final
-    database.
+    ca9708a. The clone of e08e9ab was built to GDS, and the sign-off command found one clock net
+    of the ECO stage open. The clone was fast-forwarded to each mend of the ECO stage's hold step
+    in turn (ba94035, stopped; 6ecb95e, whose routes missed hold at FF; ca9708a), and the ECO and
+    final stages ran again from the routed database each time; the commits between change no
+    input of the earlier stages. The committed ``eco/base_layers.digest`` was
+    written from the final database.
 Build
-    8 threads, 72 min to GDS.
+    8 threads, 77 min to the routed database, then 64 min for the ECO and final stages at ca9708a.
 Sign-off verdict
     ``SIGNOFF PASS remosaic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
     record``, with the customer's lock compared and no pending row.
@@ -33,39 +33,35 @@ Sign-off verdict
     ``SIGNOFF PASS remosaic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 Own checks
     every own check of ``make signoff`` passed: the four-state check, the long bench runs, the
-    platform check, the floorplan check, SLVT 8.1 % of 34,067 instances, the GDS layers and the
-    exact TSV field, scan shift through all 16 chains, the full-frame scan run into the SRAMs
-    (4,272 s), the SRAM clock watch, the gate watch, spare reach (34.2 um at most), the spare map,
-    the base-layer digest (253,644 instances), the tap table at SS and FF, 2,366 hold buffers, and
-    each check on its broken input. The parting probe printed its listed miss (Known limitations).
-    ``make views`` and ``make views-test-checks`` passed.
+    platform check, the floorplan check, SLVT 8.0 % of 34,399 instances, the GDS layers and the
+    TSV field on every layer, scan shift through all 16 chains, the full-frame scan run into the
+    SRAMs (4,839 s), the SRAM clock watch, the gate watch, spare reach (34.2 um at most),
+    the spare map, the base-layer digest (254,141 instances), the tap table at SS and FF, 2,665
+    hold buffers, and each check on its broken input. The parting probe printed its listed miss
+    (Known limitations). ``make views`` and ``make views-test-checks`` passed.
 
-Changes since release 1.5
+Changes since release 1.6
 -------------------------
 
-- RTL (specification, Units). The frame's row counts no longer wrap. The sequencer sends
-  each unit only the part of the row that it reads (the row modulo 16, modulo 12, a count held at
-  16, and the frame's line count modulo 16), so frames of any height keep every output line and
-  their end marker. ``make sim-long`` replays frames of 16,384 and 16,400 lines at full resolution
-  and 16,384 lines binned, with expected outputs from the reference model; both failed on the
-  release 1.5 RTL. 28,950 cells at synthesis (29,321).
-- Seven-layer derivation (statement of work). The KLayout layer map and DRC deck keep
-  the pad layer, and the stream-out writes placement blockages as in the kit. The pad layer leaves
-  the technology LEF, tracks, RC set-up and extraction rules with M8 and M9, a listed departure
-  (Known limitations). ``scripts/check_platform.tcl`` holds every derived file to the kit's.
-- GDS check. The TSV field is checked exactly, on every layer that the layer map names as a mask
-  layer; the die outline and the placement-blockage marker, which no mask uses, are listed as left
-  out.
-- ECO stage. The port round reads each ``clk_pix`` port register's offset from the mean at the slow
-  and the fast corner by the port budgets' own measure. A leaf of launch registers that faster
-  clock buffers leave more than 36 ps late hangs on a copy of a buffer higher up its tree, placed
-  beside it: the 15 ``pix_out`` registers at the east edge now hang on a copy of tap ``se``'s
-  ungated tree root.
-- Interface document. The outcome wherever requests meet is stated (Remosaic engine interface).
-- Figures at 833 ps (release 1.5 in brackets), from the release run: setup +74.1 ps at SS (+47.2),
-  hold +3.3 ps at FF (+8.7), port register skew of ``clk_pix`` 39.0 ps at FF (38.5), clock pin slew
-  39.2 ps at TT (51.2), workload power 69.64 mW (69.76), drop 2.25 % on VDD and 2.35 % on VSS (2.21
-  and 2.31), 34,067 placed cells (34,405), 2,366 hold buffers (2,351).
+- Seven-layer derivation (statement of work). ``scripts/derive_platform.tcl`` takes M8, M9, V7, V8
+  and V9, and whatever names them, out of every file of the kit and changes nothing else. The pad
+  layer stays in the technology LEF, the tracks and the extraction rules (level 8).
+  ``scripts/check_platform.tcl`` holds every derived file to the kit's with only that change, and
+  fails on release 1.6's derivation (32 faults).
+- Routing layers. Signals and clocks are routed on M2 to M6 and M7 carries the grid alone, since
+  the installed detailed router crashes on an M7 guide under the pad layer (Known limitations).
+  The trunk's double-spacing rule covers M5 and M6, and clock wires are estimated with the mean of
+  M5 and M6 before routing.
+- GDS check. The TSV field must be empty on every layer of the GDS, the front-end layers that the
+  layer map does not name included, except the die outline and the field's placement blockage
+  marker.
+- ECO stage. A net that the hold step's detailed route leaves without a wire gets the guides of a
+  global route of the block and a second detailed route, and the stage stops if a signal net is
+  still without a wire.
+- Figures at 833 ps (release 1.6 in brackets), from the release run: setup +89.9 ps at SS (+74.1),
+  hold +7.5 ps at FF (+3.3), port register skew of ``clk_pix`` 34.2 ps at FF (39.0), clock pin slew
+  36.3 ps at TT (39.2), workload power 69.69 mW (69.64), drop 2.24 % on VDD and 2.35 % on VSS (2.25
+  and 2.35), 34,399 placed cells (34,067), 2,665 hold buffers (2,366).
 
 Contents
 --------
@@ -109,8 +105,8 @@ Known limitations
   arrivals and everything that rests on them (the macros' share of the workload power, the static
   drop, the supply currents) are estimates; the sign-off command says so in its power notes.
 - DRC. The sign-off command runs the flow's KLayout deck on a sample of windows (255 of 1,274 on
-  the release run), not on the whole layout, and does not judge the 17 rules that stock blocks
-  break too (415,859 such markers on the sampled windows of the release run).
+  the release run), not on the whole layout, and does not judge the 18 rules that stock blocks
+  break too (416,094 such markers on the sampled windows of the release run).
 - The SRAMs have no layout of their own in the kit: DRC and LVS take them as black boxes with
   their LEF pins, and the GDS holds an empty cell of each SRAM's name where the chip merges the
   SRAM layouts.
@@ -119,10 +115,10 @@ Known limitations
 - Power. The workload's activity comes from a simulation without cell delays, so glitch power is
   left out (a note of the sign-off command).
 - Extraction has one process corner, so the SPEF is the same at SS, FF and TT. The kit's rules
-  assume levels above M7, and the flow's own reports use a seven-layer copy. The flow's final
-  report reads setup +68.8 ps at SS against sign-off's +74.1 ps, and hold -1.6 ps against
-  sign-off's +3.3 ps at FF; the flow's hold figure was not analysed, and sign-off's is the one
-  that is judged.
+  have M8 at level 8, where the seven-layer technology has the pad layer, on which nothing is
+  drawn. The flow's own reports use the seven-layer copy, in which the pad layer is level 8. The
+  flow's final report reads setup +79.8 ps at SS against sign-off's +89.9 ps, and hold +6.9 ps
+  against sign-off's +7.5 ps at FF. Sign-off's figures are the ones that are judged.
 - Timing models. The arcs of the data ports are moved to the flat timing of the block against the
   port budgets, with the budgets' common clock path credit; they hold for chip paths clocked as
   the budgets assume. The reset and scan-enable arcs are the timer's raw ones, without derates.
@@ -143,19 +139,19 @@ Known limitations
   flop output delay.
 - Clock parting. The target of at most 150 ps of clock path above either register, from their
   last common point, for every pair under one tap or under two sibling taps, is missed and listed.
-  The release run has 3,907 registers beyond 150 ps, up to 225.4 ps within a tap and
-  247.6 ps between sibling taps (``make clock-parting``). From a tap, a register's clock passes the balance buffers, a gate copy or the ungated
+  The release run has 4,049 registers beyond 150 ps, up to 225.8 ps within a tap and
+  249.4 ps between sibling taps (``make clock-parting``). From a tap, a register's clock passes the balance buffers, a gate copy or the ungated
   branch buffer and at least two tree levels, about 40 to 50 ps each at SS, and between sibling
   taps the tap buffer as well; three arrangements of cells and clusters missed it.
 - SRAM lead. Each SRAM gate joins its registers' tree until the macro's clock leads them by 45 ps
   at FF, but a raw gate stops at its pair gate copy's output, so the raw macros lead by less
-  (over the 20 macros 17.4 to 38.5 ps at FF in the release run). Their hold on the macro inputs is met by hold buffers.
+  (over the 20 macros 15.0 to 47.6 ps at FF in the release run). Their hold on the macro inputs is met by hold buffers.
 - Spare flop chains. A gated spare flop is spliced into a chain beside registers of its own gate
   copy unless a place beside another tree saves over 20 um of wire, and an ungated one by distance
   alone, since the chains are stitched before the taps are known.
 - Access faults. Every release 1.5 build met ``DRT-1231`` (a pin without an access point) on
   scan-enable pins in the ECO stage's hold step and routed on a later try of the retry; the cause
-  was not found. The release 1.6 run routed on its first try.
+  was not found. The ECO stage of the release 1.7 run routed on its first try.
 - Icarus. ``make sim-icarus`` reports every bench run as failed, although each log ends ``BENCH
   PASS``: the installed Icarus prints ``$finish called`` after it, and the locked bench make file
   takes the last line as the verdict. ``make sim-verilator`` and the sign-off bench pass.
@@ -168,19 +164,22 @@ Known limitations
   placed cell. An access fault inside an ECO's route is met by the retry above, which was seen
   to work on one case only.
 - Scan inputs. From an ideal edge at the ``clk_pix`` pin, as the timing models count it,
-  ``scan_in[6]`` has -17.8 ps of hold at SS, so the chip's path to the scan inputs needs at least
-  18 ps of delay of its own; with the budgets' ``BUFx2_ASAP7_75t_R`` driver it has +27.9 ps
+  ``scan_in[6]`` has -16.9 ps of hold at SS, so the chip's path to the scan inputs needs at least
+  17 ps of delay of its own; with the budgets' ``BUFx2_ASAP7_75t_R`` driver it has +35.8 ps
   (doc/integration.rst, Port budgets).
-- Seven-layer derivation. The statement of work asks that the derivation remove M8, M9 and their
-  vias and change nothing else. The KLayout layer map, the DRC deck and the stream-out keep the
-  pad layer and the placement blockages as in the kit, but the pad layer also leaves the technology
-  LEF, the tracks, the RC set-up and the extraction rules, because OpenROAD's detailed router
-  crashed in track assignment with a routing layer right above M7 and no cut between them. This is
-  a departure from "changes nothing else", held by ``scripts/check_platform.tcl`` to exactly those
-  files.
-- Port register skew. At FF the ``clk_pix`` port registers spread to 39.0 ps against 41.65 ps, a
-  margin of 2.65 ps, on the scan port registers of the guide buffer's bank 3
-  (``u_guide_buffer.bank_data3[39]``). The ECO stage's port round moves only leaves over 36 ps
+- Routing layers. Signals and clocks are routed on M2 to M6, and M7 carries the grid alone. On
+  the seven-layer set-up the pad layer lies right above M7 with no cut, and the installed detailed
+  router's track assignment reads a default via from the layer above M7 and crashes (signal 11)
+  on the first M7 guide. Release 1.6 put 0.13 % of the global route's M7 resources to use. The
+  detailed route of the release run took about 2.5 times the time and 3.7 times the memory of
+  release 1.6's, for reasons that were not analysed.
+- Hold buffers. The release run has 2,665 hold buffers against at most 2,700 (2,366 in release
+  1.6): 1,712 after the clock tree, 928 after global route and 25 in the ECO stage. The clock
+  tree step's wire estimate moved to M5 and M6 and the routes changed with the routing layers;
+  which of the two added the buffers was not analysed.
+- Port register skew. At FF the ``clk_pix`` port registers spread to 34.2 ps against 41.65 ps, a
+  margin of 7.5 ps, on a scan port register of the guide interpolator
+  (``u_guide_interp.column_sum[5]``). The ECO stage's port round moves only leaves over 36 ps
   late, and it predicts a moved leaf's offsets before the leaf's new nets are routed.
 - Changes. The change flow refuses a change that adds a cell, so a fix that needs more hold
   delay than the spares within reach give is not a metal-only change.

@@ -69,3 +69,4 @@ run,change,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,timing
 68,"ECO trial at d1da530 on run 66's routed database (offsets by the port budgets' measure, scan port registers kept, five faster clock buffers, leaf 20 hung on a copy of tap se's ungated root buffer); signoff run --only clocks and timing","clocks and timing passed but for the two pending rows, named as rows under which nothing fails: port register skew 25.9 ps SS, 33.4 TT, 39.0 FF against 41.65; ECO routed on its first try, 0 markers",74.1 (sign-off SS),0,3.29 (sign-off FF),,0,,"sign-off command (clocks, timing)",15-release-1.6.rst,39 in the ECO stage,,
 69,"release 1.6 run: fresh clone of 09fa146, empty build, lock beside, fast-forwarded to d1da530 during routing and to c6091b5 after the final stage; make signoff (14 jobs)","no result: the machine was shut down during make signoff, before the sign-off command's verdict, and the build was lost; the ECO stage's changes equalled run 68's",,,,,,,,15-release-1.6.rst,,,
 70,"release 1.6 run: fresh clone of a79491f, empty build, lock beside, built to GDS (8 threads, 72 min); fast-forwarded to 0738c5c (documents only) for make signoff (14 jobs), then --release, make views, make views-test-checks, pictures","SIGNOFF PASS remosaic: 28 passed; every own check of make signoff passed (full-frame scan run 4272 s); --release SIGNOFF PASS: 29 passed; views and views-test-checks passed; port register skew 25.9 SS, 33.4 TT, 39.0 FF ps; parting listed (3907 registers beyond 150 ps)",74.1 (sign-off SS),0,3.3 (sign-off FF),0,0,5172.6,sign-off command,15-release-1.6.rst,1321 after the tree; 691 after global route; 39 in the ECO stage (2366 by make hold-buffers),34067,"362.7 to 403.6 (tap means, final extraction)"
+71,"release 1.7 run: fresh clone of e08e9ab (pad layer kept in every file, signals on M2 to M6), empty build, lock beside, built to GDS (8 threads); ECO and final stages again at ba94035 (stopped), 6ecb95e and ca9708a; make signoff (14 jobs) on ca9708a, then --release, make views, make views-test-checks, pictures","e08e9ab: sign-off found clkbuf_copy_eco_1_net open (no guide, 0 router markers); 6ecb95e: hold at FF -5.6 ps on 41 endpoints; ca9708a: SIGNOFF PASS remosaic: 28 passed, every own check passed (full-frame scan run 4839 s); --release SIGNOFF PASS: 29 passed; views and views-test-checks passed; parting listed (4049 registers beyond 150 ps); port register skew 28.8 SS, 31.6 TT, 34.2 FF ps",89.9 (sign-off SS),0,7.5 (sign-off FF),0,0,5199.4,sign-off command,16-release-1.7.rst,1712 after the tree; 928 after global route; 25 in the ECO stage (2665 by make hold-buffers),34399,"376.4 to 416.5 (tap means, final extraction)"

@@ -8,30 +8,28 @@ with a fixed lag of seven row times plus 48 cycles. It holds twelve raw rows in 
 ASAP7 with the metal stack cut to seven layers, as one flat level, from hand-written Verilog to
 GDS.
 
-![Layout of remosaic (release 1.6, run 70): macros grey, standard cells blue, TSV field red](doc/layout.png)
+![Layout of remosaic (release 1.7, run 71): macros grey, standard cells blue, TSV field red](doc/layout.png)
 
-**Release 1.6 is signed off.** It is the block, level `remosaic`, with two faults of release 1.5
-mended and laid out again: the frame's row counts wrapped at 16,384 lines, so that taller frames
-lost their last output lines and their frame end marker, and the seven-layer derivation changed the
-kit beyond M8, M9 and their vias. The GDS check looks at the TSV field exactly. The release run (run
-70, `runs/15-release-1.6.rst`) built a fresh clone of a79491f to GDS with an empty `build/` and the
-customer's lock beside it, and ended `SIGNOFF PASS remosaic: 28 passed` in `make signoff`, with every
-own check passing, and `SIGNOFF PASS remosaic: 29 passed` with `--release`. `make views` and `make
-views-test-checks` passed on the same build. Setup is +74.1 ps at SS and hold +3.3 ps at FF at
-833 ps, and the port register skew of `clk_pix` is 39.0 ps at FF against 41.65 ps. The base-layer
-digest `eco/base_layers.digest` and the spare map (`make views`, `build/views/spares.txt`) are those
-of the run 70 database.
-
-The seven-layer derivation keeps the pad layer in the KLayout layer map and DRC deck and the
-stream-out of placement blockages as in the kit, but takes the pad layer out of the technology
-LEF, tracks, RC set-up and extraction rules as well as M8 and M9: with the pad layer right above M7
-and no cut between them, OpenROAD's detailed router crashed in track assignment (run 65). This is
-a listed departure from the statement of work's "changes nothing else" (Known limitations in the
-release notes).
+**Release 1.7 is signed off.** It is the block, level `remosaic`, of release 1.6 laid out again on
+the seven-layer set-up that the statement of work describes: the kit with M8, M9, V7, V8 and V9
+taken out of every file and nothing else changed, so the pad layer stays in the technology LEF,
+the tracks and the extraction rules, right above M7 with no cut between them. The installed
+detailed router crashes in track assignment on any M7 guide under that pad layer, so signals and
+clocks are routed on M2 to M6 and M7 carries the grid alone (`doc/plan.rst`, Clock structure;
+`runs/16-release-1.7.rst`). The GDS check of the TSV field now fails on a shape on any layer but
+the die outline and the field's placement blockage marker. The release run (run 71) built a fresh
+clone of e08e9ab to GDS with an empty `build/` and the customer's lock beside it. The sign-off
+command found one clock net of the ECO stage open, so the ECO stage's hold step was mended
+(ca9708a, after a first mend whose routes missed hold at FF) and run again from the routed database. The sign-off command then ended `SIGNOFF PASS remosaic: 28 passed`
+in `make signoff`, with every own check passing, and `SIGNOFF PASS remosaic: 29 passed` with `--release`.
+`make views` and `make views-test-checks` passed on the same build. Setup is +89.9 ps at SS and
+hold +7.5 ps at FF at 833 ps, and the port register skew of `clk_pix` is 34.2 ps at FF against 41.65 ps.
+The base-layer digest `eco/base_layers.digest` and the spare map (`make views`,
+`build/views/spares.txt`) are those of the run 71 database.
 
 The compact derivative, level `remosaic_compact` (same RTL, bench, constraints, memories, pin edges
 and grade in an outline of 498.312 x 194.67 um, built by the same targets with `VARIANT=compact`
-or `make compact-TARGET`), is deferred and not part of release 1.6. Its last build (run 63,
+or `make compact-TARGET`), is deferred and not part of release 1.7. Its last build (run 63,
 `runs/14-release-1.6.rst`) ended `SIGNOFF FAIL remosaic_compact: 26 passed; failed: ir, clocks`,
 with clock power over its target; it does not hold the specification's outline.
 
@@ -45,6 +43,7 @@ A clean clone holds no tags; each release is identified by its commit.
 
 | version | grade | commit | verdict | record |
 |---|---|---|---|---|
+| 1.7 | 1.2 GHz (833 ps), seven-layer set-up of the statement of work (signals on M2 to M6), TSV field checked on every layer | ca9708a | SIGNOFF PASS, `--release` PASS | `runs/16-release-1.7.rst` |
 | 1.6 | 1.2 GHz (833 ps), frames of any height, seven-layer derivation and TSV field check mended | a79491f | SIGNOFF PASS, `--release` PASS | `runs/15-release-1.6.rst` |
 | 1.5 | 1.2 GHz (833 ps), `clk_pix` on a shared trunk with gate copies at its taps | 58060c1 | SIGNOFF PASS, `--release` PASS | `runs/13-release-1.5.rst` |
 | 1.4 | 1.2 GHz (833 ps), spare cells, metal-only change flow | 8798dac | SIGNOFF PASS, `--release` PASS | `runs/12-release-1.4.rst` |
@@ -80,10 +79,11 @@ that they draw on, and `doc/design_review.rst` the review table.
 
 ## Targets and results
 
-Every figure is from the release run of release 1.6 (`runs/15-release-1.6.rst`, run 70): a fresh
-clone of commit a79491f whose `build/` started empty, with the customer's lock beside it, where
-`make signoff`, `signoff run signoff/remosaic.toml --release`, `make views` and `make
-views-test-checks` ran on one build. Release 1.5's figures are in `runs/13-release-1.5.rst`. Runs
+Every figure is from the release run of release 1.7 (`runs/16-release-1.7.rst`, run 71): a fresh
+clone of commit e08e9ab whose `build/` started empty, with the customer's lock beside it, and whose
+ECO and final stages ran again at ca9708a (see the record), where `make signoff`, `signoff run
+signoff/remosaic.toml --release`, `make views` and `make views-test-checks` ran on one build.
+Release 1.6's figures are in `runs/15-release-1.6.rst`. Runs
 are listed in `runs/runs.csv` with their records, and the sign-off command's figures are in
 `runs/signoff.csv`.
 
@@ -94,53 +94,54 @@ are listed in `runs/runs.csv` with their records, and the sign-off command's fig
 | line coverage, all runs | at least 90 % | 100 % (1,068 lines) | sign-off coverage (also in CI) |
 | branch coverage, all runs | at least 90 % | 100 % (435 branches) | sign-off coverage (also in CI) |
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 (five survivors listed in `tests/cases/README.rst`; `refine.v:107` is caught by the own gate watch) | sign-off mutants; `make test-gate-watch`, `make test-gate-watch-bad` (also in CI) |
-| scan shift into the SRAMs, then reset and a frame (review case P3) | the frame matches the model | pass: full-width frame after a shift through all 16 chains with the SRAM gates open (9,144 raw and 2,492 guide writes in the shift, 4,272 s); a short frame in CI; fails when `GUIDE_WEIGHT`'s flops keep their value through reset | `make test-scan-sram-full` (make signoff), `make test-scan-sram`, `make test-scan-sram-bad` (also in CI) |
+| scan shift into the SRAMs, then reset and a frame (review case P3) | the frame matches the model | pass: full-width frame after a shift through all 16 chains with the SRAM gates open (9,144 raw and 2,492 guide writes in the shift, 4,839 s); a short frame in CI; fails when `GUIDE_WEIGHT`'s flops keep their value through reset | `make test-scan-sram-full` (make signoff), `make test-scan-sram`, `make test-scan-sram-bad` (also in CI) |
 | SRAM clock pulses only in cycles with `ce_in` high | every macro, every bench run | all 20 macros in all ten runs (raw 12.43 %, guide 3.38 % of `workload` cycles); fails on a gate held open and on a late enable | `make test-sram-clock`, `make test-sram-clock-bad` (also in CI) |
 | gate-level runs, synthesized and final netlists | every run from four starts | pass | sign-off gatesim |
 | equivalence, final netlist to synthesized | proved | proved in `func` (scan_en = 0) | sign-off equiv |
-| cell count | estimate about 50,000; planned size corrected to about 29,400 at `WINDOW_COLS` 11; at most 60,000 | 28,950 at synthesis (26,844 logic cells); 34,067 placed cells on the final database, of which 696 are spare cells, counted apart | sign-off size; `scripts/check_vt.tcl`; `make spare-map` |
+| cell count | estimate about 50,000; planned size corrected to about 29,400 at `WINDOW_COLS` 11; at most 60,000 | 28,950 at synthesis (26,844 logic cells); 34,399 placed cells on the final database, of which 696 are spare cells, counted apart | sign-off size; `scripts/check_vt.tcl`; `make spare-map` |
 | `WINDOW_COLS` | 7 to 11 | 11, the widest | `runs/01-synthesis-window-cols.rst` |
 | outline | 486.648 x 251.91 um, 122,591 to 122,592 um² | 486.648 x 251.91 um, 122,591.5 um², 52.5 % starting utilization | sign-off goals; `make check-floorplan` |
 | M6 / M7 grid share | at most 20 % / 30 % | 17.8 % / 24.4 % | `make check-floorplan` |
-| floorplan, pins, layers, chains | held | all held; every row reaches a supply stack of each net; every scan flop, spares included, in a chain | `make check-floorplan`; grid step |
+| floorplan, pins, layers, chains | held | all held, signals on M2 to M6 and the metals ending on M7 under the pad layer; every row reaches a supply stack of each net; every scan flop, spares included, in a chain | `make check-floorplan`; grid step |
 | spare cells (review cases S1 to S5) | about 40 groups, some 2 % of the logic, every register within 40 um of a usable group | 52 groups (35 full of 16 cells, 17 small in the raw channels), 696 cells (2.6 % of 26,844); 104 spare flops, 44 behind a gate copy, 54 on ungated `clk_pix`, 6 on `clk_reg`; reach at most 34.2 um (mean 14.3 um); fails without the channel groups | `make spare-reach`, `make spare-map`, `make test-spare-reach-bad` |
-| metal-only change flow | a trial change signed off with base layers, pins and outline frozen | on release 1.5 (58060c1): trial T1 (one gated spare flop of group g14, a delay cell, an inverter) ended `SIGNOFF PASS remosaic-trial: 29 passed` with `frozen` passing (runs/13-release-1.5.rst); `eco/` holds no change, so none was built on release 1.6; the digest of run 70 (253,644 instances) fails with one filler moved by one site | `make change`, `make change-signoff`, `make test-base-digest-bad` |
-| clock tree balance, `clk_pix` taps | every tap within 10 ps of the latest at SS, or 5 ps at FF, after the tree | 16 delay buffers on the taps' shared branches toward 442.0 ps at SS and 250.5 ps at FF; tap means 362.7 to 403.6 ps at SS and 245.0 to 281.0 ps at FF on the final extraction | tree step log; `make clock-taps` |
-| hold buffers | at most 2,700 | 2,366 by `make hold-buffers`: 1,321 after the tree, 1,006 after global route, 39 in the ECO stage; 1,215 of them reach a scan input | `make hold-buffers` (in make signoff) |
-| global route overflow | none | 0 on every layer, 4.72 % of resources used | global route |
+| metal-only change flow | a trial change signed off with base layers, pins and outline frozen | on release 1.5 (58060c1): trial T1 (one gated spare flop of group g14, a delay cell, an inverter) ended `SIGNOFF PASS remosaic-trial: 29 passed` with `frozen` passing (runs/13-release-1.5.rst); `eco/` holds no change, so none was built on release 1.7; the digest of run 71 (254,141 instances) fails with one filler moved by one site | `make change`, `make change-signoff`, `make test-base-digest-bad` |
+| clock tree balance, `clk_pix` taps | every tap within 10 ps of the latest at SS, or 5 ps at FF, after the tree | 17 delay buffers on the taps' shared branches toward 466.0 ps at SS and 268.8 ps at FF; tap means 376.4 to 416.5 ps at SS and 243.9 to 284.7 ps at FF on the final extraction | tree step log; `make clock-taps` |
+| hold buffers | at most 2,700 | 2,665 by `make hold-buffers`: 1,712 after the tree, 928 after global route, 25 in the ECO stage; 1,293 of them reach a scan input | `make hold-buffers` (in make signoff) |
+| global route overflow | none | 0 on every layer, 5.75 % of resources used | global route |
 | router markers | none | 0 after detailed routing; 0 after the ECO stage | router; ECO stage |
-| flow's last timing (ECO stage, `scan_en` free) | met | setup +68.8 ps at SS, hold +30.4 ps SS, +10.1 ps FF after the hold buffers (new nets unextracted); pixel inputs +88.6 ps | the ECO stage's log |
-| sign-off setup, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner at 833 ps: +74.1 ps at SS, +161.8 ps at TT, +205.3 ps at FF in `func` (release 1.5: +47.2, +173.2, +214.9); +4.95 ns in `shift` | sign-off slack |
-| sign-off hold, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner: +27.0 ps at SS, +14.8 ps at TT, +3.3 ps at FF (the same in `shift`; release 1.5: +28.4, +19.1, +8.7) | sign-off slack |
-| port register skew, `clk_pix` | 5 % of the period (41.65 ps) at every corner | 39.0 ps at worst (FF; 25.9 ps at SS, 33.4 ps at TT); clock pin slew 39.2 ps at TT against 60 ps | sign-off clocks |
+| flow's last timing (ECO stage, `scan_en` free) | met | setup +80.3 ps at SS, hold +32.1 ps SS, +10.1 ps FF after the hold buffers (new nets unextracted); pixel inputs +117.5 ps | the ECO stage's log |
+| sign-off setup, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner at 833 ps: +89.9 ps at SS, +186.0 ps at TT, +227.1 ps at FF in `func` (release 1.6: +74.1, +161.8, +205.3); +4.96 ns in `shift` | sign-off slack |
+| sign-off hold, `func` and `shift`, SS, FF, TT | at least 0 | met in every mode and corner: +32.1 ps at SS, +17.3 ps at TT, +7.5 ps at FF (the same in `shift`; release 1.6: +27.0, +14.8, +3.3) | sign-off slack |
+| port register skew, `clk_pix` | 5 % of the period (41.65 ps) at every corner | 34.2 ps at worst (FF; 28.8 ps at SS, 31.6 ps at TT); clock pin slew 36.3 ps at TT against 60 ps | sign-off clocks |
 | slew, capacitance, fanout | within limits | met | sign-off electrical |
 | constraints, exceptions, corners, parasitics | pass | pass | sign-off |
 | lock: the limits file equals the customer's copy | equal | equal, compared on the release run | sign-off lock |
 | structure, equivalence, netlist against RTL, crossings, placement, grid, macros | pass | pass | sign-off |
-| power (workload on the final netlist, `func`, SS, with 2.0 and 1.5 mW added at each SRAM) | at most 78 mW (project goal); activity of 95 % of pins | 69.64 mW at 1.2 GHz (SRAMs 47.53 with 38 mW added, clock 8.89, sequential 8.85, combinational 4.37; release 1.5: 69.76 mW) | sign-off power, goals |
-| static IR drop, VDD and VSS, SS, fed at the strap ends | at most 3 % (18.9 mV) | 2.25 % (14.1 mV) on VDD, 2.35 % (14.8 mV) on VSS | sign-off ir |
+| power (workload on the final netlist, `func`, SS, with 2.0 and 1.5 mW added at each SRAM) | at most 78 mW (project goal); activity of 95 % of pins | 69.69 mW at 1.2 GHz (SRAMs 47.53 with 38 mW added, clock 8.91, sequential 8.84, combinational 4.40; release 1.6: 69.64 mW) | sign-off power, goals |
+| static IR drop, VDD and VSS, SS, fed at the strap ends | at most 3 % (18.9 mV) | 2.24 % (14.1 mV) on VDD, 2.35 % (14.8 mV) on VSS | sign-off ir |
 | sign-off routing | no marker | pass: no marker, no open or short | sign-off routing |
 | DRC | no rule beyond a stock block's | pass (the flow's KLayout deck on 255 of 1,274 windows, as the command samples) | sign-off drc |
 | LVS | clean | pass (ASAP7 has no LVS deck: the GDS's metal and vias traced to the cells' pins) | sign-off lvs |
 | no shape on M8, M9 or their vias | none | none in `6_final.gds` | `scripts/check_gds_layers.py` |
-| TSV field empty on every layer | no shape on any layer but the die outline and the field's placement blockage marker | empty in run 70's GDS, every layer checked, with the die outline (235/0) and the blockage marker (26/0) listed as left out | `scripts/check_gds_layers.py` |
-| SLVT share | at most 35 % | 8.1 % of 34,067 instances | `scripts/check_vt.tcl` |
+| TSV field empty on every layer | no shape on any layer but the die outline and the field's placement blockage marker | empty in run 71's GDS, every layer checked, with the die outline (235/0) and the blockage marker (26/0) listed as left out | `scripts/check_gds_layers.py` |
+| SLVT share | at most 35 % | 8.0 % of 34,399 instances | `scripts/check_vt.tcl` |
 | scan shift through all 16 chains | every chain shifts | pass, 6,645 flops (104 of them spares) in 16 chains (424 to 442 per `clk_pix` chain, 196 on `clk_reg`); a cut chain 7 is found | `make test-scan` on the final database |
 | four-state check after reset (Icarus) | no unknown control output | pass, 6,989 `clk_pix` and 636 `clk_reg` edges; a run without reset fails | `make test-xprop` |
 | own checks fail on their broken inputs | each fails | all fail as they must, the spare reach without the channel groups, the digest with one filler moved by one site and the access-fault wrapper on a pin that never gets access included | `make test-checks` |
-| hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 3 ps), clock insertion with the driving cell equal to the command's `clock_arrival` (395.8 ps at SS), GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
-| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in about 22 minutes on a clean clone of a79491f (the release commit), at the lowest priority beside the release run's stages, and in 21 min 31 s on 0431383 (the release documents) on an otherwise idle machine, with HOME an empty folder and a bare environment and the compact derivative's checks beside it; not run on the commit that adds this line | own run of `.ci/run` (runs/15-release-1.6.rst, CI) |
+| hand-off views | built and checked | built; LEF pins and obstructions, arcs in every model, models against the flat timing (every data port and port group within 3 ps at SS, FF and TT, after the arcs are moved to it), standalone SDC against the project and sign-off (within 3 ps), clock insertion with the driving cell equal to the command's `clock_arrival` (398.5 ps at SS), GDS layers: all pass; each check fails on its broken copy | `make views`, `make views-test-checks` |
+| CI (`.ci/run`, clean clone, empty HOME) | passes, about 20 minutes | passed in 17 min 20 s on a clean clone of 1e0a749 (the derivation and the flow's routing layers) and in 24 min 14 s on ca9708a (the release's design commit), at the lowest priority beside the release run's stages, with HOME an empty folder and a bare environment and the compact derivative's checks beside it; not run on the commit that adds this line | own run of `.ci/run` (runs/16-release-1.7.rst, CI) |
 
 ## Status
 
-Release 1.6 is the design at commit a79491f. On a fresh clone of that commit with an empty
-`build/` (run 70), `make signoff` ended `SIGNOFF PASS remosaic: 28 passed`, with the customer's lock
-compared, no pending row, the power goal met and every own check passing (the long bench runs, the
-platform check, the exact TSV field check, scan shift, the full-frame scan run into the SRAMs, the
-tap table, hold buffers and gate watch included). `signoff run --release` (`SIGNOFF PASS remosaic:
-29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`), `make views` and `make
-views-test-checks` passed on the same build. The block is **signed off** at 833 ps. Release 1.5
-(58060c1) is rebuilt from its own commit. No ECO script or metal-only change was made for release 1.6 or left
+Release 1.7 is the design at commit ca9708a. On a fresh clone of e08e9ab with an empty `build/`
+(run 71), whose ECO and final stages ran again at ca9708a, `make signoff` ended `SIGNOFF PASS
+remosaic: 28 passed`, with the customer's lock compared, no pending row, the power goal met and
+every own check passing (the long bench runs, the platform check, the TSV field check on every
+layer, scan shift, the full-frame scan run into the SRAMs, the tap table, hold buffers and gate
+watch included). `signoff run --release` (`SIGNOFF PASS remosaic: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults`), `make views` and `make views-test-checks` passed on the
+same build. The block is **signed off** at 833 ps. Release 1.6 (a79491f) is
+rebuilt from its own commit. No ECO script or metal-only change was made for release 1.7 or left
 behind by it, and `eco/` holds none. The trial change of releases 1.4 and 1.5 was never part of the
 tree; its patches and edit script are kept as text in their run records.
 
@@ -150,7 +151,7 @@ models whose port arcs are moved to the flat timing, the block checked in R0 onl
 target missed (listed), raw SRAM clocks that lead their registers by less than 45 ps at FF, five
 surviving mutants of the sign-off draw, eight spare groups without a gated flop, a spare access
 probe that its broken input does not make fail, access faults that the ECO stage's retry
-mends, and scan inputs that need 18 ps of delay on the chip's side from an ideal clock edge, the seven-layer derivation's departure for the pad layer, and a port register skew 2.65 ps inside its limit at FF. `make sim-icarus` reports every bench run as failed although each log ends `BENCH PASS`:
+mends, scan inputs that need 17 ps of delay on the chip's side from an ideal clock edge, signals and clocks routed on M2 to M6 only, 2,665 hold buffers 35 under their limit, and a port register skew 7.5 ps inside its limit at FF. `make sim-icarus` reports every bench run as failed although each log ends `BENCH PASS`:
 the installed Icarus prints a `$finish called` line after it, and the locked bench make file
 takes the last line as the verdict (a listed miss; `make sim-verilator` and the sign-off bench
 pass).

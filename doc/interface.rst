@@ -246,8 +246,10 @@ and the pipeline empties. The frame and drop counts, the sticky events not yet s
 staged and active settings return to their reset values. After it, the pixel side fetches the
 current snapshot from the register side, and every frame that starts before that fetch ends is
 dropped whole and counted (``CONFIG_WAIT``). The fetch ends at most eight ``clk_reg`` cycles after
-edge ``T + 3``, or after the register port accepts requests again if that is later. The register
-side keeps its programmed set, snapshot and sticky bits.
+edge ``T + 3``, or after the register port accepts requests again if that is later. It can end
+before edge ``T + 3`` when a commit's transfer is still under way as the reset ends, so a frame
+start before that bound may be dropped or accepted. The register side keeps its programmed set,
+snapshot and sticky bits.
 
 ``rst_reg_n`` alone: from the third ``clk_reg`` edge that samples it low until it is released, no
 request is acknowledged and ``reg_ack`` is 0. An access acknowledged at the first or second such

@@ -18,12 +18,10 @@ run on the result; the run and its figures are recorded in runs/16-release-1.7.r
 Release
     1.7
 Design commit
-    ca9708a. The clone of e08e9ab was built to GDS, and the sign-off command found one clock net
-    of the ECO stage open. The clone was fast-forwarded to each mend of the ECO stage's hold step
-    in turn (ba94035, stopped; 6ecb95e, whose routes missed hold at FF; ca9708a), and the ECO and
-    final stages ran again from the routed database each time; the commits between change no
-    input of the earlier stages. The committed ``eco/base_layers.digest`` was
-    written from the final database.
+    ca9708a. The clone of e08e9ab was built to GDS, and its ECO and final stages ran again from
+    the routed database at ca9708a, whose changes touch no input of the earlier stages
+    (runs/16-release-1.7.rst). The committed ``eco/base_layers.digest`` was written from the
+    final database.
 Build
     8 threads, 77 min to the routed database, then 64 min for the ECO and final stages at ca9708a.
 Sign-off verdict

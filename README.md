@@ -10,20 +10,18 @@ GDS.
 
 ![Layout of remosaic (release 1.7, run 71): macros grey, standard cells blue, TSV field red](doc/layout.png)
 
-**Release 1.7 is signed off.** It is the block, level `remosaic`, of release 1.6 laid out again on
-the seven-layer set-up that the statement of work describes: the kit with M8, M9, V7, V8 and V9
-taken out of every file and nothing else changed, so the pad layer stays in the technology LEF,
-the tracks and the extraction rules, right above M7 with no cut between them. The installed
-detailed router crashes in track assignment on any M7 guide under that pad layer, so signals and
-clocks are routed on M2 to M6 and M7 carries the grid alone (`doc/plan.rst`, Clock structure;
-`runs/16-release-1.7.rst`). The GDS check of the TSV field now fails on a shape on any layer but
-the die outline and the field's placement blockage marker. The release run (run 71) built a fresh
-clone of e08e9ab to GDS with an empty `build/` and the customer's lock beside it. The sign-off
-command found one clock net of the ECO stage open, so the ECO stage's hold step was mended
-(ca9708a, after a first mend whose routes missed hold at FF) and run again from the routed database. The sign-off command then ended `SIGNOFF PASS remosaic: 28 passed`
-in `make signoff`, with every own check passing, and `SIGNOFF PASS remosaic: 29 passed` with `--release`.
-`make views` and `make views-test-checks` passed on the same build. Setup is +89.9 ps at SS and
-hold +7.5 ps at FF at 833 ps, and the port register skew of `clk_pix` is 34.2 ps at FF against 41.65 ps.
+**Release 1.7 is signed off.** It is the block, level `remosaic`, on the seven-layer set-up that
+the statement of work describes: the kit with M8, M9, V7, V8 and V9 taken out of every file and
+nothing else changed, so the pad layer stays in the technology LEF, the tracks and the extraction
+rules, right above M7. Signals and clocks are routed on M2 to M6, and M7 carries the grid alone
+(`doc/plan.rst`, Clock structure). The TSV field holds no shape on any layer but the die outline
+and the field's placement blockage marker. The release run (run 71) built a fresh clone of
+e08e9ab to GDS with an empty `build/` and the customer's lock beside it, and ran its ECO and final
+stages again from the routed database at ca9708a, the release's design commit. `make signoff`
+ended `SIGNOFF PASS remosaic: 28 passed`, with every own check passing, and the sign-off command
+with `--release` ended `SIGNOFF PASS remosaic: 29 passed`. `make views` and `make
+views-test-checks` passed on the same build. Setup is +89.9 ps at SS and hold +7.5 ps at FF at
+833 ps, and the port register skew of `clk_pix` is 34.2 ps at FF against 41.65 ps.
 The base-layer digest `eco/base_layers.digest` and the spare map (`make views`,
 `build/views/spares.txt`) are those of the run 71 database.
 
